@@ -1,0 +1,693 @@
+.. ---------------------------------------------------------------
+.. plan.rst  Structure, floorplan, clocking and budgets of chobe-ring
+.. ---------------------------------------------------------------
+
+======================
+chobe-ring design plan
+======================
+
+chobe-ring is the ring interconnect of an eight-cluster vision processor,
+built in ASAP7 for a 943 ps ring clock (1.06 GHz). One hardened stop tile,
+``ring_stop``, is placed eight times in two rows of four inside the top level
+``chobe_ring``. Two counter-rotating rings (``cw`` and ``ccw``) each move one
+144-bit flit per cycle and hop, and each hop takes three cycles: the tile
+input register, the tile output register and a link register in the top. The
+top also holds the slot-sync master, the host gateway, the ring clock root and
+the ring reset synchronizer. This plan sets the structure, floorplan, clocking,
+resets and budgets. What is seen at the ports and registers is given in the
+chobe-ring interface datasheet, and the two documents together form the
+specification. Figures marked as estimates are replaced by measured ones from
+the first synthesis and the first placed tile.
+
+1. Levels and instances
+=======================
+
+The design has the two levels listed below. Their names are used by the
+sign-off configurations and the locked limits, and must not change.
+
+=========== ============== ====================== ==============
+Level       Module         Instances              Planned cells
+=========== ============== ====================== ==============
+stop tile   ``ring_stop``  ``u_stop0`` to         26,000 each
+                           ``u_stop7``
+top         ``chobe_ring`` one                    14,000 own
+=========== ============== ====================== ==============
+
+The top's own instances are listed below with the place that the floorplan
+gives them (section 5.4).
+
+================================ ============================================== ===================
+Instance                         Function                                       Placed in
+================================ ============================================== ===================
+``u_link_cw<k>``, k = 0 to 7     ``cw`` link register from stop k to stop k+1   row channel or end column after stop k
+``u_link_ccw<k>``, k = 0 to 7    ``ccw`` link register from stop k to stop k-1  row channel or end column after stop k
+``u_slot_sync_master``           slot index and ``slot_sync`` pulse             centre channel
+``u_host_gateway``               configuration requests and answers, on         west end of the
+                                 ``u_link_cw7``                                 centre channel
+``u_ring_clock_mux``             ``test_mode ? scan_clk : ring_clk``            clock root, centre
+``u_ring_reset_sync``            ring reset synchronizer                        centre channel
+``u_reset_fanout``               registered ring reset tree of equal depth      centre channel
+================================ ============================================== ===================
+
+The top holds about 3,300 flops (16 link stages of 184 bits, the gateway and
+the reset and sync trees) with little logic between them, so its own cell count
+will probably come out well under 14,000. The planned figure is corrected from
+the first synthesis.
+
+2. Stop tile
+============
+
+2.1 Units
+---------
+
+The tile holds the units listed below, one module per file. Flop counts are
+estimates at four connections. The last two columns split them by clock
+domain, which the scan chains follow (section 9).
+
+================================= ================================================== ======== ========
+Unit                              Function                                           Ring     Cluster
+================================= ================================================== ======== ========
+ring lane (x2)                    input, staging and output registers, eject and     1,100
+                                  inject select, credit bit clear and set
+slot table (x2) and slot counter  64 x 7 entries per direction, slot index, sync       910
+                                  check
+injection queue (x C)             4-flit dual-clock queue, Gray pointers, written       50    2,080
+                                  on the cluster clock
+best-effort queue                 4-flit dual-clock queue with destination              20      530
+ejection buffer                   8 flits, two write ports, one read port            1,110
+ejection output queue             8-flit dual-clock queue, written on the ring       1,090       20
+                                  clock
+credit and connection registers   counters, limits, best-effort lane pending           250
+                                  counts
+packet state                      open and drop state at source, destination and        70       40
+                                  cluster side
+configuration decoder             requests from ``cw``, read answers                    60
+cluster ports                     AXI4-Stream slave and master, TDEST decode                    280
+fault flags                       schedule, credit, sync, TDEST and configuration       10
+                                  faults
+total                                                                                4,670    2,950
+================================= ================================================== ======== ========
+
+The ejection buffer is in the ring domain because both rings can deliver to it
+in one cycle. The output queue behind it is a plain dual-clock queue with one
+write per cycle, so its Gray pointers stay safe.
+
+2.2 Sizing parameter
+--------------------
+
+``CONNECTIONS`` (C below) is the number of guaranteed connections per stop,
+from 2 to 5, and is 4 as planned. It is set once, from the first synthesis, to
+the value whose placed tile comes nearest 26,000 cells. Per-stop bandwidth does
+not depend on it. If no value in the range reaches the planned size, the
+planned size in this plan is corrected with the measured figure, and nothing is
+padded or cut. Each connection adds about 600 flops (a 532-flop queue, its
+credit bits in four lane registers, its registers and pointer synchronizers)
+and 8 bits to each link bundle.
+
+The estimates for each value, and the row that takes the measured figures, are
+listed below.
+
+============ ================= ============= ============================ ============================
+C            Flops (estimate)  Bundle bits   Cells after synthesis        Cells placed
+============ ================= ============= ============================ ============================
+2            6,420             168
+3            7,020             176
+4 (planned)  7,620             184           **from the first synthesis** **from the first placement**
+5            8,220             192
+============ ================= ============= ============================ ============================
+
+3. Clocking
+===========
+
+3.1 Clocks and muxes
+--------------------
+
+The design has three clocks, whose periods and ranges are given in section 1
+of the interface datasheet. Their paths are listed below.
+
+================= ============================ ================================ ====================================
+Clock             Enters at                    Mux                              Reaches
+================= ============================ ================================ ====================================
+ring clock        ``ring_clk``, die east edge  ``u_ring_clock_mux`` at the      link stages, centre logic and the
+                                               top's clock root                 ``ring_clk`` pins of the eight tiles
+cluster clock k   ``c<k>_clk``, die edge       the cluster clock mux inside     cluster sides of tile k's queues
+                  beside tile k                tile k, beside its ``clu_clk``   and its cluster ports
+                                               pin
+scan clock        ``scan_clk``, die east edge  input 1 of each mux above        all registers in shift mode
+================= ============================ ================================ ====================================
+
+Each mux selects the scan clock when ``test_mode`` is 1. In shift mode the
+tile's ``ring_clk`` pin therefore carries the scan clock, and the tile's
+``scan_clk`` pin feeds only its cluster clock mux. The two trees of a tile are
+separate under the scan clock too, and no chain spans both (section 9), so the
+skew between them does not meet a shift path.
+
+3.2 Clock gates
+---------------
+
+Each clock gate is the ``clock_gate`` wrapper around the kit cell
+``ICGx1_ASAP7_75t_R``, and its test enable is ``scan_en``, so all registers
+shift in shift mode. Gating has two levels.
+
+1. Each unit has first-level gates at its clock tree, one for each group that
+   can be idle as a whole. In the ring domain these are each ring lane, the
+   read sides of the queues, the ejection buffer, the write side of the output
+   queue, the tables, the table read index, the credit and connection
+   registers, the packet state, the configuration decoder and the fault flags
+   (11 gates). In the cluster domain they are the input port, the write sides
+   of the queues, the read side of the output queue with the output port, and
+   the cluster-side packet state (4 gates). A first-level gate is enabled by
+   the OR of the enables below it.
+2. Under them, each register that holds a flit (lane registers, staging,
+   queue and buffer entries) is gated by its valid or write enable. Valid bits
+   and credit fields are gated on a bit set in the incoming or the held value.
+   Counters are gated by their own update enables, tables by configuration
+   writes, and the table read index is held while no queue holds data.
+
+A gate whose registers have a reset value is also enabled while that reset is
+asserted, because the resets act synchronously and needs the clock. The link
+stages in the top follow the same rules with one flit gate and one control gate
+each.
+
+3.3 Clock tree and skew
+-----------------------
+
+Ring-domain skew must be within 100 ps across all eight tiles and the top,
+measured flat on the routed hierarchy. The budget gives 40 ps to the tile's own
+tree and 60 ps to the top, which balances its link stages and centre logic
+against the tiles' registers. The eight tiles are copies of one layout, and
+mirroring does not change their insertion delay. The top therefore delivers the
+clock to the eight ``ring_clk`` pins with equal delay, and reaches its own link
+registers later by the tile's insertion delay, which the tile's timing view
+gives. The ``ring_clk`` pins of all tiles face the centre channel, and the
+trunk runs along that channel from the root at the die centre. Each cluster
+clock has its own tree inside its tile and no skew target against the ring
+clock.
+
+4. Resets
+=========
+
+4.1 Domains and synchronizers
+-----------------------------
+
+All registers reset synchronously, because the kit's scan flops have no
+reset pin, and clocks must run during reset. Only the first two stages of each
+reset synchronizer (the ``reset_sync`` wrapper) have an asynchronous clear.
+Each synchronizer is followed by two ordinary registers on its clock, so its
+output both asserts and releases on a clock edge. Without them, a reset that
+falls just before an edge could reach some registers of a pipeline one cycle
+before others. In ``test_mode`` each synchronizer passes its input straight
+through. The reset paths are listed below.
+
+=============================== ================================ ==================================================
+Reset path                      Synchronized by                  Reaches
+=============================== ================================ ==================================================
+``ring_rst_n``                  ``u_ring_reset_sync`` in the     ``u_reset_fanout`` registers it at a root and
+                                top, on the ring clock           again on one branch for each tile and one for the
+                                                                 centre channel, and each tile, link stage and
+                                                                 centre unit registers it once more, so every
+                                                                 ring-domain register leaves reset in the same
+                                                                 cycle
+``ring_rst_n``, cluster side    a synchronizer in each tile, on  the cluster sides of the tile's dual-clock queues
+                                its cluster clock
+``c<k>_rst_n``                  a synchronizer in tile k, on     tile k's cluster domain and the cluster sides of
+                                the cluster clock                its queues
+``c<k>_rst_n``, ring side       a synchronizer in tile k, on     the ring sides of tile k's queues, the ejection
+                                the ring clock                   discard and the source packet state of stop k
+=============================== ================================ ==================================================
+
+Note that a ring reset leaves the cluster-side stream state
+(``input_open``, ``input_drop`` and ``output_open``) as it is, so that the
+rest of a cut input packet is dropped and each open output packet is closed.
+
+4.2 Minimum lengths
+-------------------
+
+Section 7.4 of the interface datasheet sets each reset's minimum length at 24
+cycles of the slowest clock that it must clear. Each step below is counted in
+cycles of its own clock, and the other clocks are at least as fast as the
+slowest, so a sum of steps is a bound in cycles of the slowest clock. Each
+synchronizer is counted with one extra cycle for the edge that follows an
+asynchronous change.
+
+The steps of ``ring_rst_n`` are listed below. Each chain ends in bold with its
+total, counted from the assertion at the port, and a chain that starts after
+another says so in its first step.
+
+========= ======= ====================================================================
+Clock     Cycles  Step
+========= ======= ====================================================================
+ring      3       synchronizer in the top, first edge and two ordinary registers
+ring      2       fan-out root and branch registers
+ring      1       local register in each tile, link stage and centre unit
+ring      1       all ring-domain registers cleared, the 24-register pipeline of each
+                  direction at once
+total     **7**   **chain A**, the ring domain in reset
+cluster   3       after chain A, ring reset into the cluster domain, first edge and two
+                  registers
+cluster   1       queue cluster sides cleared
+ring      3       cleared write pointers back through the two-stage pointer
+                  synchronizers
+total     **14**  **chain B**, both sides of each queue agree
+cluster   4       after chain A, the register view for the TDEST decode (two stages),
+                  the decode register and the registered ``s_tspace``
+total     **11**  **chain C**, the cluster side sees all connections disabled
+========= ======= ====================================================================
+
+The steps of ``c<k>_rst_n`` are listed below in the same way.
+
+========= ======= ====================================================================
+Clock     Cycles  Step
+========= ======= ====================================================================
+cluster   3       synchronizer into the cluster domain, first edge and two registers
+cluster   1       cluster domain cleared
+total     **4**   **chain A**, tile k's cluster domain in reset
+ring      4       from the port beside chain A, synchronizer into the ring domain, then
+                  the queue ring sides cleared and the read port set to discard
+ring      10      ejection buffer drained to discard, 8 flits at one per cycle, then
+                  the two-cycle move stage
+total     **14**  **chain B**, no flit from before the reset is left for the cluster
+both      3       after chain A or the first step of chain B, cleared pointers through
+                  the pointer synchronizers, each way
+total     **7**   **chain C**, both sides of each queue agree
+========= ======= ====================================================================
+
+The longest chain of each reset takes 14 cycles, so 24 cycles leave 10 in
+hand. Two handshakes run on after a reset and need no length. The output
+stream finishes the transfer it presents and its closing flits whenever the
+cluster takes them, and a source's closing flit waits in ``close_pending`` for
+the connection's next owned slot, which can be up to 64 ring cycles away and
+goes ahead of any new flit of that connection.
+
+5. Floorplan
+============
+
+5.1 Tile outline
+----------------
+
+The tile is a rectangle about 1.3 times as wide as tall, sized for 57%
+utilization. Its cell area is estimated from the planned 26,000 cells with
+about 7,620 flops. Flops are counted at the size of the kit's scan flop
+``SDFHx1`` (1.350 x 0.270 um, 0.3645 um2), because they are swapped for it after
+the floorplan. The other 18,380 cells are taken at 0.080 um2 each, a mix of
+small gates, muxes and clock gates (``NAND2xp5`` is 0.058 um2, ``AO22x1``
+0.131 um2 and ``ICGx1`` 0.262 um2). The derivation is listed below, and all of
+its figures are estimates that the first synthesis replaces.
+
+=================== ========================================================= ==================
+Quantity            Arithmetic                                                Value
+=================== ========================================================= ==================
+flop area           7,620 x 0.3645 um2                                        2,777 um2
+other cell area     18,380 x 0.080 um2                                        1,470 um2
+cell area           sum                                                       4,248 um2
+core area           4,248 / 0.57                                              7,452 um2
+core height         sqrt(7,452 / 1.3) = 75.7 um, rounded to an even number    75.60 um
+                    of 0.270 um rows (280)
+core width          7,452 / 75.60 = 98.58 um, rounded to 0.054 um sites       98.60 um
+                    (1,826)
+outline             core plus a 1.08 um margin on each side                   100.76 x 77.76 um
+=================== ========================================================= ==================
+
+The outline is 1.30 times as wide as tall. The keep-out (section 5.3) takes
+100 um2 of the core, so the utilization of the area where cells may stand is
+57.8%. The floorplan computes the outline from the synthesized netlist in the
+same way.
+
+5.2 Tile pins
+-------------
+
+Ring ports sit west and east, the cluster port south, and sync, scan and test
+north. Side pins are placed on M4 (horizontal, 48 nm pitch) and top and bottom
+pins on M5 (vertical, 48 nm pitch). West and east pins stay below the keep-out
+on both edges, so that bit i of an input bundle lies on the same track as bit i
+of the output bundle on the far edge and the pass-through runs straight. The
+pin counts at four connections are listed below against the edge length that
+is free for pins, which starts 1 um inside the core and ends 1 um short of the
+far side of the core or of the keep-out.
+
+====== ============================================ ====== ============= =========== =============
+Edge   Pins                                         Count  Free length   Tracks      Pitch used
+====== ============================================ ====== ============= =========== =============
+west   ``cw_in_*``, ``ccw_out_*``, bit by bit       368    64.7 um       1,347 (M4)  every 3rd,
+       interleaved                                                                   53.0 um used
+east   ``cw_out_*``, ``ccw_in_*``, in the same      368    64.7 um       1,347 (M4)  every 3rd,
+       order                                                                         53.0 um used
+south  ``clu_*``                                    287    96.6 um       2,012 (M5)  every 7th
+north  ``ring_clk``, ``ring_rst_n``,                42     87.7 um       1,826 (M5)  every 43rd
+       ``slot_sync``, ``stop_id``, ``stop_fault``,
+       scan and test
+====== ============================================ ====== ============= =========== =============
+
+Each link bundle is 152 + 8C bits, 184 at four connections, so each side edge
+carries 2 x 184 = 368 pins. At C = 5 it carries 384, which still fits at every
+third track (55.3 um). The south edge holds 140 inputs (the input stream,
+``clu_clk``, ``clu_rst_n`` and ``clu_m_tready``) and 147 outputs (``s_tready``,
+``s_tspace[C:0]`` and the output stream).
+
+5.3 Keep-out and pass-through
+-----------------------------
+
+The north-east corner of the tile is a 10 x 10 um keep-out for the
+junction-temperature sensor and process monitor. It carries a placement
+blockage and routing blockages on M1 to M6, and the top blocks M7 above it.
+The ``cw`` input register is placed at the west edge and its staging and output
+registers at the east edge, and the ``ccw`` lane is the mirror image. Injection
+queues and the ejection path are placed in the southern half near the cluster
+pins, and tables, counters and credit logic in the middle. The east end of the
+tile, which holds the ``cw`` staging and output registers and the ``ccw`` input
+register, is its densest datapath and lies beside the keep-out.
+
+The pass-through from input register to output register crosses the full
+width (about 100 um) in one cycle. Its 2 x 184 wires run straight on the pin
+tracks of M4, one track in three, in the band below the keep-out. The delay of
+that path at the slow corner is estimated below, with the kit's extraction
+values for M4 (about 20 ohm and 0.19 fF per um) and the kit's slow Liberty.
+
+======================================= ================================== =========
+Part                                    Basis                              Estimate
+======================================= ================================== =========
+input register clock to output          ``DFFHQNx1``, light load           95 ps
+buffer after the register               ``BUFx4``, 21 fF, 40 ps slew       80 ps
+wire, 100 um on M4                      R = 2.0 kohm, C = 19 fF, 0.5 RC    20 ps
+two- or three-input select at the end   pass, staged flit, answer          50 ps
+setup of the output register                                               20 ps
+total                                                                      265 ps
+======================================= ================================== =========
+
+Against about 870 ps available (section 6.1) the path has about 600 ps in hand.
+The risk of this path is its routing, so the wires must not detour around the
+keep-out or through a congested band, and the select in front of the output
+register takes no further logic.
+
+5.4 Top arrangement
+-------------------
+
+Tiles ``u_stop0`` to ``u_stop3`` form the north row from west to east,
+mirrored about the x axis (MX). Tiles ``u_stop7`` to ``u_stop4`` form the
+south row from west to east, mirrored about the y axis (MY). The ``cw`` ring
+therefore runs east along the north row and west along the south row. Each
+cluster port faces the die edge, and the north pins and keep-out of each tile
+face a centre channel between the rows. In the north row each keep-out lies at the
+tile's south-east corner, and in the south row at its north-west corner. The
+regions of the top are listed below.
+
+===================== ============ ===============================================================
+Region                Size         Contents
+===================== ============ ===============================================================
+row channel (x6)      12.0 um wide ``u_link_cw<k>`` and ``u_link_ccw<k+1>`` between tiles k and
+                                   k+1 of a row, in straight lines between the tiles' pins
+west end column       20.5 um wide ``u_link_cw7`` and ``u_link_ccw0``, closing the ring from
+                                   ``u_stop7`` to ``u_stop0``
+east end column       20.5 um wide ``u_link_cw3`` and ``u_link_ccw4``, closing the ring from
+                                   ``u_stop3`` to ``u_stop4``
+centre channel        26.5 um high ``u_slot_sync_master``, ``u_ring_reset_sync``,
+                                   ``u_reset_fanout``, the clock root at the die centre, and
+                                   ``u_host_gateway`` at its west end beside ``u_link_cw7``
+edge margin (x2)      5.0 um       cluster port wires between the die edge and each row
+===================== ============ ===============================================================
+
+Each row channel holds two link stages (368 flops, about 200 um2 with their
+gates and buffers) in about 930 um2, so it is mostly wiring. In an end column
+the two tiles' pins face the same way, so bit i of one tile meets bit i of the
+other without crossing. Those wires are 72 to 178 um long, and the link
+register is placed at mid height. Cluster k's ports lie on the die edge
+opposite tile k's cluster pins. The host ports are on the west edge at the
+centre channel, and ``ring_clk``, ``ring_rst_n``, ``stop_fault``, the scan
+ports and the test controls are on the east edge at the centre channel.
+
+5.5 Die size
+------------
+
+The die size follows from the tile outline of section 5.1, rounded up to
+whole bump pitches. The arithmetic is listed below and is an estimate until
+the first synthesis.
+
+============ ============================================================ ========
+Dimension    Arithmetic                                                   Value
+============ ============================================================ ========
+width        4 tiles x 100.76 + 3 row channels x 12.0 + 2 end columns     480 um
+             (20.5 um each) = 480 um, 10 bump pitches
+height       2 rows x 77.76 + centre channel 26.5 + 2 edge margins x 5.0  192 um
+             = 192 um, 4 bump pitches
+============ ============================================================ ========
+
+The host port (266 pins) needs 25.5 um of the west edge at every second M4
+track, and the east group (277 pins) needs 26.6 um of the east edge. Both
+groups are centred on the centre channel, and the end columns carry the wires
+of the few pins that lie beyond its height. Each cluster's 287 die pins lie
+opposite its tile's pins, which spread over the tile's south edge.
+
+5.6 Bumps
+---------
+
+Supply enters from bumps on a 48 um grid over the whole die, with VDD and VSS
+alternating in a checkerboard. The sites lie at x = 24 + 48i and y = 24 + 48j
+um, which on a 480 x 192 um die gives 10 x 4 = 40 sites. The site nearest the
+centre of each keep-out is removed, so each tile loses exactly one site. The
+removed sites are listed below for the estimated outline.
+
+=========== ======================= ============== ======
+Tile        Keep-out centre (um)    Removed site   Rail
+=========== ======================= ============== ======
+u_stop0     (116.2, 114.2)          (120, 120)     VDD
+u_stop1     (229.0, 114.2)          (216, 120)     VDD
+u_stop2     (341.8, 114.2)          (360, 120)     VSS
+u_stop3     (454.5, 114.2)          (456, 120)     VSS
+u_stop7     (25.5, 77.8)            (24, 72)       VSS
+u_stop6     (138.2, 77.8)           (120, 72)      VSS
+u_stop5     (251.0, 77.8)           (264, 72)      VDD
+u_stop4     (363.8, 77.8)           (360, 72)      VDD
+=========== ======================= ============== ======
+
+A site is VDD where i + j is even. This leaves 32 bumps, 16 on each rail.
+Each remaining site is at least 24.8 um from the nearest keep-out, more than
+half the pitch, so no remaining bump lies above a keep-out. The floorplan writes the bump list from the placed tiles, and the
+count is derived again from it whenever the outline changes.
+
+6. Timing budgets
+=================
+
+6.1 Ring clock paths
+--------------------
+
+The ring clock has a 943 ps period, with 30 ps setup and 8 ps hold
+uncertainty. Timing closes at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+on cells and nets, early and late, and hold at the fast corner. After the
+uncertainty a register-to-register path has 913 ps, and about 870 ps of data
+path once the late derate is applied. Less clock-to-output and setup, that
+leaves about 750 ps of logic, or 16 to 18 levels of simple gates at the slow
+corner. SLVT cells are used only where needed, at most 25% of all cells.
+Crossings between asynchronous clocks are bounded by a maximum delay of one
+ring period, ignoring clock latency, with no hold check.
+
+6.2 Link path
+-------------
+
+A hop from tile k to tile k+1 is two register-to-register paths: from the tile
+output register through the tile pin to the top link register, and from the
+link register through the next tile's pin to its input register. Each path is
+split between the tile and the top as listed below, with port budgets counted
+from the mean clock arrival at the registers.
+
+============= ============================ =================================== ==============================
+Path          Tile's share                 Top's share                         Tile constraint
+============= ============================ =================================== ==============================
+tile to link  347 ps, output register      566 ps, wire, link register setup   output delay 566 ps (60%) on
+              to pin                       and skew                            ``ring_clk``
+link to tile  347 ps, pin to input         566 ps, link register clock to      input delay 566 ps (60%) on
+              register setup               output, wire and skew               ``ring_clk``
+============= ============================ =================================== ==============================
+
+The tile needs about 170 ps on its output side (clock to output, a buffer and
+a short wire) and about 40 ps on its input side, because both registers sit at
+the edge. The top takes the larger share because its longest wires, in the end
+columns, reach 89 um on each side of the link register, and because the skew
+between a tile's registers and the link registers falls in its share.
+
+6.3 Ports
+---------
+
+The port budgets are listed below. The top's figures are the specification's
+limits, and the tile's figures leave the top its share.
+
+================================ =================== ======================= =====================================
+Ports                            Clock               Outside the top         At the tile
+================================ =================== ======================= =====================================
+``c<k>_s_t*``, ``c<k>_m_t*``     cluster clock k     450 ps input and        460 ps, so 10 ps remain for the top's
+                                                     output delay            wire of under 10 um
+``host_s_t*``, ``host_m_t*``     ring clock          380 ps input and        (top only, 533 ps inside)
+                                                     output delay
+link bundles                     ring clock          (inside the top)        section 6.2
+scan ports                       scan clock          40% of the period in    40% of the period
+                                                     shift
+================================ =================== ======================= =====================================
+
+The constraints drive each port of both levels with a ``BUFx4_ASAP7_75t_R`` and
+load it with 5 fF.
+
+7. Power and IR drop
+====================
+
+7.1 Loads
+---------
+
+Power is measured at three loads with the testbench's activity. Not every slot
+of the ring can carry traffic, because each stop ejects at most 8 flits per
+credit loop, so full load is the fullest legal schedule. On each ring, stop k
+owns the 8 indices congruent to 4k modulo 8, every flit travels seven hops
+(``cw`` from stop k to k-1, ``ccw`` from k to k+1), and 21 of every 24 ring
+registers are occupied. All guaranteed queues and the best-effort queue are
+kept full with random payload, and the configuration slot stays reserved.
+Each stop then receives 16 flits per 64 cycles, except the one stop whose flow
+yields a slot to the configuration slot, which receives 15. Quarter load is the
+same schedule with one owned slot in four used, and idle is the full-load
+tables with no traffic. The targets, at every level, are idle power at most 15%
+and quarter-load power at most 40% of full-load power.
+
+7.2 Idle count
+--------------
+
+At idle the gating rules of section 3.2 leave only the registers and gates
+listed below clocked in each tile. The count is an estimate at four
+connections, with both clocks running.
+
+======== ====== ====== ======================================================================
+Domain   Flops  Gates  Registers and gates clocked at idle
+======== ====== ====== ======================================================================
+ring     6             slot index, which counts every cycle
+ring     2             ``ring_rst_n`` and ``slot_sync`` input registers
+ring     4             cluster reset synchronizer into the ring domain
+ring     38            pointer synchronizers into the ring domain (5 x 3 bits and 1 x 4 bits,
+                       two stages)
+ring     3             TDEST fault toggle synchronizer and edge register
+ring            11     first-level gates of section 3.2
+cluster  8             cluster reset and ring reset synchronizers
+cluster  38            pointer synchronizers into the cluster domain
+cluster  24            register view for the TDEST decode (C + 8 bits, two stages)
+cluster  6             ``s_tready`` and ``s_tspace`` registers, held at 1
+cluster         4      first-level gates of section 3.2
+total    129    15
+======== ====== ====== ======================================================================
+
+A clock gate's clock pin has about four times the capacitance of a flop's
+(2.19 fF for ``ICGx1`` against 0.47 fF for ``DFFHQNx1`` in the kit's typical
+Liberty), so the idle clock load is 129 + 4 x 15 = 189 flop-equivalents.
+
+7.3 Power estimate
+------------------
+
+The estimate below compares idle and full load in flop-equivalents per ring
+cycle, where one unit is the clock energy of one flop with its share of the
+tree. A bit that toggles costs about one unit with its local wiring, and a
+toggle on a 100 um pass-through wire about four. All figures are estimates,
+and the power script on the placed tile replaces it with measured power at the
+typical corner.
+
+====== ===========================================================================
+Units  Part at full load
+====== ===========================================================================
+189    clocked at idle (section 7.2)
+504    lane flit registers, input and output, 4 x 144 bits at 7/8 occupancy
+144    lane valid and credit fields, 4 x 40 bits, open in about 90% of cycles
+72     staging registers and the gates under the lane gates
+210    flit stores (input buffer, injection queue, ejection buffer and stage,
+       output queue, output register), 6 x 140 bits at 16 flits per 64 cycles
+40     pointers, table reads and counters
+375    data toggles in the registers above, half of 750 bits
+540    pass-through wires, 2 x 144 at 7/8 occupancy, half of them toggling
+60     other long wires (ejection path, queue heads to staging)
+2,134  full load
+====== ===========================================================================
+
+Idle is then 189 / 2,134 = 9% of full load, and quarter load is
+189 + (2,134 - 189) / 4 = 675 units, or 32%. Leakage at the typical corner is
+about 1% of idle power and is left out. The result is most sensitive to the
+energy of the pass-through wires. Counted at nothing, they would leave idle at
+12% and quarter load at 34%. It also rests on the first-level gates. If each
+counter, table block and queue pointer had its own gate straight from the tree,
+about 50 more gates would toggle at idle and the estimate would rise to about
+17%, over the budget. In the top,
+the link stages are gated the same way, and its own idle share is about 3%
+(estimate), which makes about 7% for the ring as a whole.
+
+7.4 IR drop
+-----------
+
+The drop target is 3% per rail at 1.25 times full-load power. Static drop
+scales with current, and the sign-off command measures drop at the workload's
+own power, so the limit there is 3% / 1.25 = 2.4% in total. The drops of the
+two levels add, because the current of each cell flows from a bump through the
+top mesh to the tile's M6 supply pins and then through the tile grid. The
+2.4% is shared as listed below.
+
+========= ======== ======================================== =========================================
+Level     Share    Path                                     Grid
+========= ======== ======================================== =========================================
+tile      0.6%     from the tile's M6 supply pins to the    M1 rails, M5 and M6 straps, denser in the
+                   cells                                    north-east quarter
+top       1.8%     from the bumps to the tiles' M6 pins     M8 and M9 mesh, via stacks to each
+                                                            tile's M6 straps
+========= ======== ======================================== =========================================
+
+The top takes three quarters of the budget because its current travels far
+and the tile's does not. In the checkerboard, each rail's nearest bumps are 68
+um apart on the diagonal, and at each removed site the current of that corner
+comes from three or four bumps 68 um away, over the thin M9. In the tile, a
+cell is at most half a strap pitch (2.7 um) from an M6 strap. The
+densest datapath of each tile lies under the corner that lost its bump, so the
+tile grid is denser there and the top mesh carries that corner from the
+neighbouring bumps. The analysis takes each bump as a source on the M9 straps
+beneath it.
+
+8. Credit loop and output queue
+===============================
+
+The credit loop budget is the table in section 5.3 (Credit loop) of the
+interface datasheet. It gives 29 to 33 cycles with the cluster ready, against
+the bound of 34 on which the compiled schedules rest. Eight credits per loop
+give 16 flits per 64 cycles only if each credit is back within 32 cycles, and
+the read-port wait of up to 4 cycles arises only in bursts.
+
+The output queue depth follows from its full flag. The write side sees each
+read about 5 ring cycles late (the read pointer register on the cluster clock,
+two synchronizer stages, the full-flag register, and one more for the clock
+ratio). While the cluster is ready at 1.0 GHz it takes nearly one flit per
+ring cycle, so the queue itself holds at most 2 flits, and the write side also
+counts up to 5 that have already left. A depth of 2 + 5 + 1 = 8 keeps the flag
+low through a run of moves as long as the 8 credits into a stop allow, so the
+read port does not wait on the queue. With 4 entries the flag rises after four
+moves and holds the read port for 5 to 6 cycles, which makes the loop 35 or 36
+cycles.
+
+Note that full load needs each stop's cluster clock at 265 MHz or more, since
+16 flits per 64 cycles at 1.06 GHz is 265 million transfers a second each way.
+Below that the cluster is itself the backpressure, which the bound of 34 cycles
+excludes.
+
+9. Scan
+=======
+
+Scan is full muxed-D scan with the kit's scan flops, swapped in after the
+floorplan and stitched by location after a first global placement. Chains are
+listed below with their estimated lengths.
+
+======== ======== ============ ============= ================ ====================
+Level    Chains   Domain       Flops         Per chain        Scan bits at the top
+======== ======== ============ ============= ================ ====================
+tile     10       ring         about 4,670   about 470        16k to 16k+9
+tile     6        cluster      about 2,950   about 490        16k+10 to 16k+15
+top      4        ring         about 3,300   about 830        128 to 131
+======== ======== ============ ============= ================ ====================
+
+All chains stay under 1,000 flops. The top's chains are the nearest to it,
+and a fifth chain would be needed if the top's flops grew past 4,000. No chain
+mixes clock domains, so no shift path crosses between two trees. No chain
+ends on a synchronizer's first stage, because that flop drives the scan output
+port directly and may be metastable after a capture. The kit's scan flop
+``SDFHx1`` has only an inverted output, so a chain can invert its data, and the
+chain list written by the placement gives each chain's flops in order. The first
+two stages of each reset synchronizer have an asynchronous clear, have no scan
+twin and stay off the chains. In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
+all clock gates are open through their test enables and all reset
+synchronizers pass their inputs through, so the tester holds ``ring_rst_n`` and each
+``c<k>_rst_n`` high while shifting.
