@@ -120,10 +120,16 @@ that direction's output register at the end of that cycle.
 Each stop's index is 0 in the first cycle after ring reset. The slot-sync
 master drives ``slot_sync`` through registers of equal depth to every stop,
 so that all stops see the pulse in the same cycle. The pulse is high for one
-cycle every 64 cycles, in the cycle whose index is 63. When a stop sees
-``slot_sync`` high, its next index is 0. If its index was not 63, it also
-sets the sync fault (section 9). The first pulse arrives less than 64 cycles
-after ring reset.
+cycle every 64 cycles. It is high at the tile's ``slot_sync`` pin in the
+cycle whose index is 62, and the tile registers it once, so its registered
+copy is high in the cycle whose index is 63. The next index is then 0. If
+the index was not 63, the stop also sets the sync fault (section 9). The
+first pulse arrives less than 64 cycles after ring reset.
+
+After ``ring_rst_n`` is released at the top, every ring-domain register
+leaves reset at the same edge, the 7th or 8th ring clock edge after the
+release (the 8th if the first synchronizer stage resolves late), and the
+index is 0 in the first cycle after that.
 
 3.3 Configuration slot
 ----------------------

@@ -1,0 +1,14 @@
+rtl/stop/slot_counter.sv
+rtl/stop/slot_table.sv
+rtl/stop/injection_queue.sv
+rtl/stop/best_effort_queue.sv
+rtl/stop/ejection_buffer.sv
+rtl/stop/ejection_output_queue.sv
+rtl/stop/credit_registers.sv
+rtl/stop/packet_state.sv
+rtl/stop/config_decoder.sv
+rtl/stop/fault_flags.sv
+rtl/stop/cluster_input.sv
+rtl/stop/cluster_output.sv
+rtl/stop/ring_lane.sv
+rtl/stop/ring_stop.sv
