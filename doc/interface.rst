@@ -235,7 +235,8 @@ labelled k whose lane is empty after removal, and the target stop removes
 the credit at its input register and adds it to its counter for the
 returning stop. A lane slot labelled k therefore always arrives at stop k
 empty. A stop keeps a count of pending credits per direction and target
-stop, and serves targets round-robin. Each direction returns at most one
+stop, and serves targets round-robin. A credit can be inserted from the
+second cycle after its flit has left the buffer. Each direction returns at most one
 best-effort credit per 8 cycles to each stop.
 
 5.3 Credit loop
@@ -275,7 +276,11 @@ schedule.
 
 A flit leaving the buffer is discarded instead of moved (its credit is
 still returned) while the stop's cluster is in reset, and while its source
-and class are in the drop state of section 7.
+and class are in the drop state of section 7. The read port waits for room
+in the output queue even for a flit that it discards, except while the
+cluster is in reset. The buffer counts as holding a flit until that flit
+has left the read port, so a read in a cycle frees no entry for a write in
+the same cycle.
 
 The output stream presents the flit as listed below.
 
@@ -443,8 +448,11 @@ occurrence of their index.
 8.2 Register map
 ----------------
 
-The register map of each stop is listed below. Reserved bits read zero, and
-a request to an address not listed sets the configuration fault.
+The register map of each stop is listed below. Reserved bits read zero. A
+request to an address not listed sets the configuration fault, and a read of
+one is still answered, with zero data, so the gateway never waits. A write
+to ``ID`` is ignored without a fault. Requests are taken off the ``cw`` ring
+only, and a request on ``ccw`` passes every stop unchanged.
 
 =========== ===================== ======= ======================================
 Address     Register              Access  Content
@@ -484,8 +492,11 @@ configuration fault is set. A live change is therefore made in order:
 disable, read back until idle, rewrite, enable. Ownership in the tables
 must be removed everywhere before it is granted elsewhere.
 
-While a connection is disabled, its queue's ring side discards every flit
-that it holds. While a best-effort destination is disabled, a best-effort
+While a connection is disabled, its queue's ring side discards the flits
+that it holds, one per cycle. A pending closing flit goes out before the
+queue is discarded, and a flit already in the staging register can still
+be injected in the cycle after the disable. ``BE[t]`` reads idle only when
+the whole best-effort queue's ring side is empty. While a best-effort destination is disabled, a best-effort
 queue head addressed to it is discarded and sets the TDEST fault.
 
 9. Fault flags
@@ -546,7 +557,10 @@ A TDEST value is blocked when it selects a connection that does not exist
 is disabled or has a zero limit. The cluster side sees the registers through
 synchronizers, a few cycles late. A transfer to a blocked value is accepted
 and dropped, and sets the TDEST fault, so that it cannot stall the stream.
-Transfers dropped under ``input_drop`` (section 7.3) set no fault.
+Transfers dropped under ``input_drop`` (section 7.3) set no fault, so a
+packet to a blocked value sets the fault once. ``s_tready`` and
+``s_tspace`` count a dropped transfer as if it had been queued for one
+cycle.
 
 10.3 Output stream
 ------------------

@@ -1,0 +1,29 @@
+# ---------------------------------------------------------------
+# chobe_ring.toml  Sign-off configuration of the top level
+# ---------------------------------------------------------------
+include = "signoff/chobe_ring.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/chobe_ring/synth.v"
+def   = "build/chobe_ring/final.def"
+gds   = "build/chobe_ring/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/chobe_ring_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chobe_ring_shift.sdc"]
+
+[[macro]]
+name = "ring_stop"
+lef  = "build/ring_stop/views/ring_stop.lef"
+gds  = "build/ring_stop/final.gds"
+lib  = { slow = "build/ring_stop/views/ring_stop_SS.lib", typical = "build/ring_stop/views/ring_stop_TT.lib", fast = "build/ring_stop/views/ring_stop_FF.lib" }
+
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
