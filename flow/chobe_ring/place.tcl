@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------
+# place.tcl  Ring top placement with scan stitching
+# ---------------------------------------------------------------
+
+source flow/chobe_ring/settings.tcl
+source flow/scan.tcl
+set_thread_count $threads
+set build $::env(BUILD_DIR)
+
+read_db $build/3_pdn.odb
+foreach lib $slow_libs { read_liberty $lib }
+read_sdc $::env(SDC_FILE)
+source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# ---------------------------------------------------------------
+# First placement and scan chains
+# ---------------------------------------------------------------
+global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
+
+set chains [scan_stitch $scan_chain_count $scan_chain_limit $scan_domains $sync_modules $sync_instances $scan_chain_base]
+write_chain_list $chains $build/scan_chains.tsv $scan_chain_base
+
+# ---------------------------------------------------------------
+# Timing-driven placement
+# ---------------------------------------------------------------
+global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+
+# scan_en is held by case analysis in the functional SDC and enters
+# at a port, so the repair leaves it alone unless it is first given a
+# buffer of its own.
+set enable_pin [[ord::get_db_block] findBTerm scan_en]
+set enable_box [$enable_pin getBBox]
+insert_buffer -net [[$enable_pin getNet] getName] -buffer_cell $enable_buffer -buffer_name scan_en_root \
+  -location [list [ord::dbu_to_microns [expr {[$enable_box xCenter] - 2000}]] [ord::dbu_to_microns [$enable_box yCenter]]]
+
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------
+# Reports and views
+# ---------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_checks -path_delay max -format full_clock_expanded -digits 1
+
+write_db  $build/4_place.odb
+write_def $build/4_place.def

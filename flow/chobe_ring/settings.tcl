@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------
+# settings.tcl  Ring top layout settings by flow stage
+# ---------------------------------------------------------------
+
+set design             chobe_ring
+set threads            8
+
+# ---------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------
+set platform_dir       $::env(PLATFORM_DIR)
+set tech_lef           $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs          [glob $platform_dir/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
+set slow_libs          [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*.lib*]
+set rc_script          $platform_dir/setRC.tcl
+set track_script       $platform_dir/openRoad/make_tracks.tcl
+set site               asap7sc7p5t
+set row_height         0.270
+set site_width         0.054
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       50.0
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+set tile_master        ring_stop
+set north_row          {u_stop0 u_stop1 u_stop2 u_stop3}
+set south_row          {u_stop7 u_stop6 u_stop5 u_stop4}
+set tile_orientations  {u_stop0 MX u_stop1 MX u_stop2 MX u_stop3 MX u_stop4 MY u_stop5 MY u_stop6 MY u_stop7 MY}
+set core_margin        1.08
+set channel_width      10.0
+set channel_limit      12.0
+set column_width       24.0
+set centre_height      36.0
+set tile_halo          0.54
+
+# The tile's own keep-out (north-east corner of its frame) gets the
+# layer above the tile's routing blocked as well.
+set tile_keepout_size  10.0
+set tile_keepout_layers {M7}
+
+# ---------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------
+set side_pin_layer     M4
+set edge_pin_layer     M5
+set pin_length         0.240
+set pin_edge_gap       1.0
+set pin_sides {
+  west   {host_* ring_clk ring_rst_n stop_fault*}
+  east   {scan_* test_mode}
+  north  {c0_* c1_* c2_* c3_*}
+  south  {c4_* c5_* c6_* c7_*}
+}
+
+# ---------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------
+set rail_width         0.018
+set strap_width        {M5 0.120  M6 0.288  M7 0.544  M8 1.600  M9 1.600}
+set strap_spacing      {M5 0.072  M6 0.096  M7 0.544  M8 1.600  M9 1.600}
+set strap_pitch        {M5 5.400  M6 5.400  M7 10.80  M8 12.00  M9 12.00}
+set strap_offset       {M5 0.300  M6 0.513  M7 2.000  M8 3.000  M9 3.000}
+
+# The deck's via spacing above M6 is wider than pdngen's default arrays.
+set cut_pitch          {M6 0.078  M8 0.114}
+
+# Bumps on a 48 um grid over the whole die, VDD and VSS alternating.
+# Feed points are taken on every strap of the bump's net under its pad.
+set bump_pitch         48.0
+set bump_pad           16.0
+set bump_layer         M9
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+set min_routing_layer  M2
+set max_routing_layer  M7
+set min_clock_layer    M4
+set max_supply_layer   M9
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+set scan_chain_count   4
+set scan_chain_base    128
+set scan_chain_limit   1000
+set scan_domains       {ring ring_clk}
+set scan_flop_map      {DFFHQNx1 SDFHx1  DFFHQNx2 SDFHx2  DFFHQNx3 SDFHx3}
+set sync_modules       {sync_* reset_sync*}
+set sync_instances     {*_sync.* *_sync/*}
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+set place_density      0.60
+set place_pad          1
+set max_fanout         32
+set enable_buffer      BUFx4_ASAP7_75t_R
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ---------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------
+set image_resolution   0.25

@@ -1,0 +1,109 @@
+# ---------------------------------------------------------------
+# settings.tcl  Stop tile layout settings by flow stage
+# ---------------------------------------------------------------
+
+set design             ring_stop
+set threads            8
+
+# ---------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------
+set platform_dir       $::env(PLATFORM_DIR)
+set tech_lef           $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs          [glob $platform_dir/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
+set slow_libs          [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*.lib*]
+set rc_script          $platform_dir/setRC.tcl
+set track_script       $platform_dir/openRoad/make_tracks.tcl
+set site               asap7sc7p5t
+set row_height         0.270
+set site_width         0.054
+set tap_master         TAPCELL_ASAP7_75t_R
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+set core_utilization   0.57
+set utilization_band   0.03
+set aspect_ratio       1.30
+set aspect_band        0.05
+set core_margin        1.08
+set keepout_size       10.0
+set keepout_layers     {M1 M2 M3 M4 M5 M6}
+
+# Each cell must lie within 30 um of a tap, so taps 50 um apart in a
+# row leave 5 um in hand.
+set tap_distance       50.0
+
+# ---------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------
+set side_pin_layer     M4
+set edge_pin_layer     M5
+set pin_length         0.240
+set pin_edge_gap       1.0
+set pin_sides {
+  west   {cw_in_* ccw_out_*}
+  east   {cw_out_* ccw_in_*}
+  south  {clu_*}
+  north  {ring_clk ring_rst_n slot_sync stop_id* stop_fault scan_* test_mode}
+}
+set straight_pairs     {cw_in_ cw_out_  ccw_out_ ccw_in_}
+
+# ---------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------
+set rail_width         0.018
+set strap_layers       {M5 M6}
+set strap_width        {M5 0.120  M6 0.288}
+set strap_spacing      {M5 0.072  M6 0.096}
+set strap_pitch        {M5 5.400  M6 5.400}
+set strap_offset       {M5 0.300  M6 0.513}
+set supply_pin_layer   M6
+
+# The north-east quarter carries the densest datapath under the corner
+# that has no bump at the top, so it gets a second set of straps
+# between the regular ones.
+set dense_region       {0.5 0.5 1.0 1.0}
+set dense_shift        {M5 2.688  M6 2.688}
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+set min_routing_layer  M2
+set max_routing_layer  M6
+set min_clock_layer    M4
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+set scan_chain_count   16
+set scan_chain_limit   1000
+set scan_domains       {ring ring_clk  cluster clu_clk}
+set scan_flop_map      {DFFHQNx1 SDFHx1  DFFHQNx2 SDFHx2  DFFHQNx3 SDFHx3}
+set sync_modules       {sync_* reset_sync*}
+set sync_instances     {*_sync.* *_sync/*}
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+set place_density      0.75
+set place_pad          1
+set max_fanout         32
+set enable_buffer      BUFx4_ASAP7_75t_R
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Register groups held in a share of the core (x1 y1 x2 y2 as fractions
+# of its width and height). Left free, the placer pulls the lane input
+# and output registers towards the middle, so the pass-through bends.
+# The placer keeps other cells out of these shares, and wider guidance
+# (staging, queues) cost 30 to 60 ps at placement, so only the edge
+# registers are held.
+set placement_regions {
+  west_lanes     {0.00 0.00 0.05 0.86}  {u_cw_lane.slot_* u_ccw_lane.out_*}
+  east_lanes     {0.95 0.00 1.00 0.86}  {u_ccw_lane.slot_* u_cw_lane.out_*}
+}
+
+# ---------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------
+set image_resolution   0.2
