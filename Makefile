@@ -11,7 +11,7 @@ SHELL       := /bin/bash
 # Design
 # ---------------------------------------------------------------
 LEVELS              := ring_stop chobe_ring
-DEFAULT_CONNECTIONS := 4
+DEFAULT_CONNECTIONS := 5
 CONNECTIONS         ?= $(DEFAULT_CONNECTIONS)
 THREADS             ?= 8
 

@@ -12,7 +12,8 @@ and the top (``chobe_ring``) holds the link registers, the slot-sync master
 and the host gateway that loads every stop's slot table over the ring.
 This document gives what is seen at the ports and registers, fully enough
 to verify the design from. Sizes follow the parameter ``CONNECTIONS``
-(written C below, 4 in the delivered design).
+(written C below, 5 in the delivered design, chosen by the tile sizing rule
+of the design plan).
 
 1. Parameters and clocks
 ========================
@@ -24,7 +25,7 @@ Name              Value   Meaning
 ================= ======= =================================================
 ``STOPS``         8       stops on the ring, one per cluster
 ``SLOTS``         64      slot table entries per direction
-``CONNECTIONS``   4       guaranteed connections per stop (2 to 5)
+``CONNECTIONS``   5       guaranteed connections per stop (2 to 5)
 ``FLIT``          144     flit width, 16-bit header and 128-bit payload
 ``SCAN_CHAINS``   16      scan chains per tile, 4 more in the top
 ================= ======= =================================================
@@ -78,7 +79,7 @@ zero ``user``. It ends a packet that was cut (section 7).
 ---------------
 
 The link bundle of one direction is listed below. It is 152 + 8C bits wide
-(184 at four connections). Each tile has one input and one output bundle per
+(192 at five connections). Each tile has one input and one output bundle per
 direction, named ``cw_in_*``, ``cw_out_*``, ``ccw_in_*`` and ``ccw_out_*``.
 
 ================ ========== ================================================

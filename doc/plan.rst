@@ -96,25 +96,26 @@ write per cycle, so its Gray pointers stay safe.
 --------------------
 
 ``CONNECTIONS`` (C below) is the number of guaranteed connections per stop,
-from 2 to 5, and is 4 as planned. It is set once, from the first synthesis, to
-the value whose placed tile comes nearest 26,000 cells. Per-stop bandwidth does
-not depend on it. If no value in the range reaches the planned size, the
-planned size in this plan is corrected with the measured figure, and nothing is
-padded or cut. Each connection adds about 600 flops (a 532-flop queue, its
-credit bits in four lane registers, its registers and pointer synchronizers)
-and 8 bits to each link bundle.
+from 2 to 5. It is set once, from the first synthesis, to the value whose
+placed tile comes nearest 26,000 cells. Per-stop bandwidth does not depend on
+it. Each connection adds about 630 flops (a 4-flit queue, its credit bits in
+four lane registers, its registers and pointer synchronizers) and 8 bits to
+each link bundle.
 
-The estimates for each value, and the row that takes the measured figures, are
-listed below.
+The figures for each value are listed below. Synthesis counts come from the
+first synthesis of each value at 943 ps, and placed counts from the first
+placement (cells without tap cells, before the clock tree). Both runs are
+recorded in runs/ under the sizing run. C = 5 places at 25,940 cells, 60 from
+the planned 26,000, against 23,647 for C = 4, so the design uses C = 5.
 
-============ ================= ============= ============================ ============================
-C            Flops (estimate)  Bundle bits   Cells after synthesis        Cells placed
-============ ================= ============= ============================ ============================
-2            6,420             168
-3            7,020             176
-4 (planned)  7,620             184           **from the first synthesis** **from the first placement**
-5            8,220             192
-============ ================= ============= ============================ ============================
+============ ================= ============= ============== =============== ==============
+C            Flops (estimate)  Bundle bits   Synth. cells   Synth. flops    Placed cells
+============ ================= ============= ============== =============== ==============
+2            6,420             168           17,753         6,798           not placed
+3            7,020             176           19,598         7,431           not placed
+4            7,620             184           21,455         8,064           23,647
+5 (chosen)   8,220             192           23,558         8,697           25,940
+============ ================= ============= ============== =============== ==============
 
 3. Clocking
 ===========

@@ -2,7 +2,7 @@
 // cluster_input.sv  Cluster input stream, TDEST decode and drops
 // ---------------------------------------------------------------
 module cluster_input #(
-  parameter int CONNECTIONS = 4
+  parameter int CONNECTIONS = 5
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -2,7 +2,7 @@
 // cluster_output.sv  Cluster output stream with ring reset closing
 // ---------------------------------------------------------------
 module cluster_output #(
-  parameter int CONNECTIONS = 4
+  parameter int CONNECTIONS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

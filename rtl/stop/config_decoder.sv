@@ -2,7 +2,7 @@
 // config_decoder.sv  Configuration requests, register map, read answers
 // ---------------------------------------------------------------
 module config_decoder #(
-  parameter int CONNECTIONS = 4
+  parameter int CONNECTIONS = 5
 ) (
   input  logic [2:0]                   stop_id,
   input  logic                         request_valid,

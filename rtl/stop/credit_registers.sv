@@ -2,7 +2,7 @@
 // credit_registers.sv  Connection and best-effort registers with credits
 // ---------------------------------------------------------------
 module credit_registers #(
-  parameter int CONNECTIONS = 4
+  parameter int CONNECTIONS = 5
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -2,7 +2,7 @@
 // packet_state.sv  Open, closing and drop state of packets
 // ---------------------------------------------------------------
 module packet_state #(
-  parameter int CONNECTIONS = 4
+  parameter int CONNECTIONS = 5
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

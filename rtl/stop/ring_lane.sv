@@ -2,7 +2,7 @@
 // ring_lane.sv  Ring lane with eject, inject and credit fields
 // ---------------------------------------------------------------
 module ring_lane #(
-  parameter int CONNECTIONS = 4,
+  parameter int CONNECTIONS = 5,
   parameter bit DIRECTION   = 1'b0    // 0 cw, 1 ccw
 ) (
   input  logic                          clk,

@@ -2,7 +2,7 @@
 // ring_stop.sv  Ring stop tile of one cluster
 // ---------------------------------------------------------------
 module ring_stop #(
-  parameter int CONNECTIONS = 4
+  parameter int CONNECTIONS = 5
 ) (
   input  logic                     ring_clk,
   /* verilator lint_off SYNCASYNCNET */

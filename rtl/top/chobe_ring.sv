@@ -2,7 +2,7 @@
 // chobe_ring.sv  Ring top with stops, links and gateway
 // ---------------------------------------------------------------
 module chobe_ring #(
-  parameter int CONNECTIONS = 4
+  parameter int CONNECTIONS = 5
 ) (
   input  logic                 ring_clk,
   input  logic                 ring_rst_n,

@@ -2,7 +2,7 @@
 // link_stage.sv  Link register between neighbouring stops
 // ---------------------------------------------------------------
 module link_stage #(
-  parameter int CONNECTIONS = 4
+  parameter int CONNECTIONS = 5
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
