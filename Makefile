@@ -120,6 +120,9 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $$(call level_dir,$$*)/equiv/pass
 -include mk/checks.mk
 -include mk/sim.mk
 
+# Protocol models, outside continuous integration
+-include protocol/protocol.mk
+
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------

@@ -184,7 +184,10 @@ The slot is free when it arrives with ``valid`` low, or when its flit was
 taken off in rule 1 or was a configuration write taken off in rule 2. The
 stop may inject into a free slot in the same cycle. The candidate comes from
 an inject staging register, loaded one cycle ahead from the table entry of
-the next index, in this order of priority.
+the next index, in this order of priority. The staging register is loaded
+from the queues and credit counts as they stand after the current cycle's
+injection, so a connection that owns two entries in a row sends its next
+flit in the second only if it has one and a credit for it.
 
 1. A closing flit of a guaranteed connection (section 7), then a flit from
    that connection's injection queue, when the entry has ``own`` = 1 and
@@ -492,6 +495,12 @@ held to the new limit. Otherwise it is refused, nothing changes and the
 configuration fault is set. A live change is therefore made in order:
 disable, read back until idle, rewrite, enable. Ownership in the tables
 must be removed everywhere before it is granted elsewhere.
+
+An enable change, and every transfer that the cluster side has already
+written, reaches the other clock domain within 20 ring cycles at the slowest
+cluster clock. A host that waits 64 cycles between requests, as the
+gateway does, therefore never sees a disable and the following enable
+overlap at the cluster side.
 
 While a connection is disabled, its queue's ring side discards the flits
 that it holds, one per cycle. A pending closing flit goes out before the

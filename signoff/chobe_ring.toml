@@ -27,3 +27,21 @@ lib  = { slow = "build/ring_stop/views/ring_stop_SS.lib", typical = "build/ring_
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# ---------------------------------------------------------------
+# Port budgets the locked limits leave open
+# ---------------------------------------------------------------
+# stop_fault and the scan ports in func are timed as the host ports are,
+# since no budget is given for them.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "stop_fault*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# In shift every port is held at 40% of the scan period, as the scan ports are.
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
