@@ -127,7 +127,7 @@ module cluster_output #(
     end
     else begin
       m_tvalid <= valid_next;
-      closing  <= ~ring_rst_n | (closing & (valid_next | any_open));
+      closing  <= ~ring_rst_n | (closing & (valid_next | any_open | (take & ~m_tlast)));
 
       for (int s = 0; s < 8; s++)
         if (take && m_tid == 3'(s))

@@ -128,6 +128,7 @@ module ring_lane #(
   logic       answer;
   logic       inject;
   logic       staged_valid;
+  logic       staged_revoked;
 
   assign slot_type     = slot_flit[143:142];
   assign slot_for_stop = slot_flit[141:139] == stop_id;
@@ -143,7 +144,7 @@ module ring_lane #(
   assign free   = ~slot_valid | eject_valid | (request_valid & request_write);
   assign pass   = slot_valid & ~taken;
   assign answer = request_valid & ~request_write;
-  assign inject = staged_valid & free;
+  assign inject = staged_valid & free & ~staged_revoked;
 
   assign schedule_fault = slot_owned & pass;
 
@@ -271,6 +272,12 @@ module ring_lane #(
       next_data[c]       = queue_next_data[c];
     end
   end
+
+  // A staged data flit whose connection or destination must close is
+  // dropped with the rest of its queue, so no flit follows the close.
+  assign staged_revoked = ~staged_closing
+                        & (staged_best_effort ? best_effort_close_pending[staged_destination]
+                                              : close_pending[staged_connection]);
 
   // owning connection
   logic         staged_owner;
