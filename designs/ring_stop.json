@@ -59,6 +59,8 @@
       "rtl/top/host_gateway.sv",
       "rtl/top/chobe_ring.sv",
       "tb/bench_pkg.sv",
+      "tb/scoreboard.sv",
+      "tb/configuration_model.sv",
       "tb/chobe_ring_tb.sv"
     ],
     "inc": [],

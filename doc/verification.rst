@@ -1,0 +1,325 @@
+.. ---------------------------------------------------------------
+.. verification.rst  Testbench runs and what they check
+.. ---------------------------------------------------------------
+
+============================
+chobe-ring verification plan
+============================
+
+The top-level testbench ``chobe_ring_tb`` is written from the chobe-ring
+interface datasheet alone. It instantiates the design once, as ``dut``, with
+its default parameters, and sees only the top's ports. Eight cluster agents
+drive and take the AXI4-Stream ports of the eight clusters, a host agent drives
+``host_s`` and takes ``host_m``, and a scoreboard checks every transfer that
+leaves an output stream. Schedules come from the compiled cases in
+``tests/cases``, which the bench reads with ``$readmemh`` and plays through the
+host gateway. The bench writes no file, uses no DPI and has no hierarchical
+reference into the design.
+
+1. Testbench
+============
+
+1.1 Traffic and records
+-----------------------
+
+Every input transfer carries its own identity. Payload bits [26:0] hold the
+source stop, the TDEST value and the index of the transfer in that stream, and
+bits [127:32] are a hash of them, so the payload toggles like random data and a
+delivered flit names the record it came from. The scoreboard keeps one record
+per accepted transfer with its payload, TLAST, TUSER, first-of-packet flag,
+destination and acceptance cycle. A record is marked as one that must never
+arrive (a transfer to a blocked TDEST value, or the rest of a packet whose
+earlier part was dropped), or as one that an event may still lose (queued or
+in flight when a reset or disable acts). Every other record must arrive.
+
+A cluster agent presents a transfer to a queue only while that queue's
+``s_tspace`` bit is set, picks among its streams round-robin, and draws packet
+lengths and TUSER from a seeded generator. Streams can be paced to a rate in
+ring cycles, paused, held open without TLAST, or told to finish their packet.
+The output side drives ``m_tready`` always high, at random with a set share, or
+low.
+
+1.2 Clocks and resets
+---------------------
+
+The ring clock takes its period from ``+period_ns``. Cluster clocks run in one
+of two ways. A locked cluster clock has the ring period and rises with each
+falling edge of the ring clock, and a free cluster clock has its own period and
+phase. Shared edges simulate about three times faster, so every table load and
+the rate and power runs use locked clocks, and the runs that test clock
+crossings and resets switch to free clocks once the tables are loaded.
+
+Every run starts with both resets asserted from time zero for at least the
+minimum length, so no output is judged before reset has acted. Every input is
+driven, with ``scan_en``, ``test_mode``, ``scan_clk`` and ``scan_in`` held at 0.
+Resets inside a run last exactly the minimum of the datasheet, 24 cycles of the
+slowest clock that the reset clears, except one longer cluster reset in
+``cluster_reset`` that must outlast several configuration requests.
+
+2. Checks in every run
+======================
+
+The checks below run continuously in every run. Each failure prints a line
+starting with ``ERROR`` and the run ends with ``BENCH FAIL``. The run stops
+after 20 errors, and a watchdog ends it when it overruns its time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Check
+     - Rule
+     - Datasheet section
+   * - every flit arrives exactly once, in order, at the stop its connection
+       or TDEST names
+     - payload, TLAST, TID, TDEST class and TUSER equal the record, and no
+       record that must arrive is passed over
+     - 6, 10.3
+   * - no merged or headless packet
+     - per destination, source and class, a flit that opens a packet arrives
+       only when none is open, the next flit of an open packet is the next
+       record, and a closing flit (TLAST, TUSER[3], zero payload and user)
+       arrives only while a packet is open
+     - 7.1 to 7.3
+   * - every packet is closed at the end
+     - no destination, source and class is left open once traffic stops
+     - 7.1
+   * - output transfers hold until taken
+     - ``m_tvalid`` and the output fields do not change while ``m_tready``
+       is low, ring reset included
+     - 7.4, 10.3
+   * - no flit reaches a cluster in reset
+     - ``m_tvalid``, ``s_tready`` and ``s_tspace`` are low during the
+       cluster's own reset, after the synchronizers have acted
+     - 7.4
+   * - input streams closed during ring reset
+     - ``s_tready`` and ``s_tspace`` low, ``host_s_tready`` and
+       ``host_m_tvalid`` low
+     - 7.4
+   * - no stall behind another queue
+     - a transfer presented while its ``s_tspace`` bit was set is accepted
+       within 8 cluster cycles
+     - 10.1
+   * - no unexpected fault
+     - ``stop_fault`` stays low where the run expects no fault, and FAULT of
+       every stop is read back at the end against the run's expected bits
+     - 9
+   * - read answers
+     - each answer comes from the stop and address of the oldest read, in
+       order, and holds until taken
+     - 8.1, 11
+
+The grace allowed after a reset asserts before its outputs must be low is 12
+ring cycles and 4 cycles of the cluster clock, which covers the synchronizer
+and the two registers behind it on each side.
+
+3. Runs
+=======
+
+The runs are selected with ``+test=NAME``. Each loads its schedule over
+``host_s`` (one request per 64 ring cycles, 74 to 128 requests), which is
+counted in its run time. The table below gives each run's schedule, what it
+does and what it checks beyond section 2, with the datasheet sections and the
+design review findings that it covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 10 45 14 10
+
+   * - Run
+     - Schedule
+     - Stimulus and checks
+     - Datasheet
+     - Review
+   * - ``workload``
+     - ``full``
+     - Every guaranteed queue kept full, random payload, every cluster ready.
+       Guaranteed flits per stop over 64 whole periods of 64 cycles equal the
+       compiled prediction within one flit. Prints
+       ``stop_flits_per_kcycle`` and the power window.
+     - 5.3, 14.2
+     - R2, R3
+   * - ``idle``
+     - ``idle``
+     - Tables loaded, no traffic. No flit may arrive. Prints the power window.
+     - 14.2
+     - R2, R10
+   * - ``quarter``
+     - ``quarter``
+     - Each connection paced to a quarter of its owned slots. Guaranteed
+       flits per stop over 32 periods within 10 of the prediction. Prints
+       the power window.
+     - 14.2
+     - R2
+   * - ``burst``
+     - ``burst``
+     - Connections from both rings into one stop, queues full. Rates equal
+       the prediction, and the credit loop is measured (section 4.2).
+     - 5.3, 6
+     - R3, R9
+   * - ``besteffort``
+     - ``besteffort``
+     - Best-effort flits that end at owned slots beside full guaranteed
+       traffic, with the guaranteed rate equal to the prediction and no
+       schedule fault. Table blocks read back while every best-effort queue
+       is backlogged. A best-effort destination is disabled with a packet
+       open behind a stopped cluster: its queued head is discarded with the
+       TDEST fault, the packet is closed at the destination, credits come
+       home, the rest of the packet is dropped, and new packets arrive whole
+       after it is enabled again.
+     - 4.2, 5.2, 7.3, 8.2
+     - R1, R4, R11, C5
+   * - ``reconfig``
+     - ``reconfig``
+     - A read answer is held with ``host_m_tready`` low while a write passes
+       and takes effect. A connection with a packet open is disabled while
+       its destination is stopped, a retarget with credits out is refused
+       with the configuration fault and reads back unchanged, the register
+       is read until idle, rewritten to a nearer stop and enabled. The old
+       destination gets the packet closed, the rest of the input packet is
+       dropped, and the new destination sees only whole packets.
+     - 7.3, 8.1, 8.2, 12
+     - R6, R7, C2
+   * - ``ring_reset``
+     - ``full``
+     - Ring reset alone in mid-traffic and mid-packet, with packets of one
+       or two flits and every output stream holding a transfer. The held
+       transfers complete, open packets are closed, nothing from before the reset arrives after it, a
+       transfer presented in the first cluster cycle after it is accepted and
+       dropped with the TDEST fault, and after the tables are loaded again
+       the cut input packets drop their rest and all traffic arrives.
+     - 7.3, 7.4
+     - R8, C4
+   * - ``cluster_reset``
+     - ``full``
+     - Each cluster reset alone, twice, in mid-traffic with short packets,
+       each followed by traffic in its first cycle. One longer cluster reset
+       with a write and two reads to its stop, served before it ends, while
+       the sources into it keep sending.
+     - 7.3, 7.4
+     - R8, R13
+   * - ``resets``
+     - ``full``
+     - Random traffic and backpressure from ``+seed``, then ring and cluster
+       resets together, then overlapping, then after a reload eight cluster
+       resets whose release sweeps eight phases of the cluster clock, each
+       with a transfer in the first cycle after it that must arrive.
+     - 7.4
+     - R8, R12, C1
+   * - ``clocks``
+     - ``full``
+     - Even clusters at 4.0 ns, odd ones at 1.0 ns, traffic flowing with
+       backpressure from the slow clusters. Cluster resets at the minimum of
+       each clock, then a ring reset of 24 cycles of the 4.0 ns clock, after
+       which transfers are accepted and dropped and registers read zero.
+     - 1, 7.4
+     - R12, C1
+   * - ``faults``
+     - ``faults``
+     - The owned-slot conflict of the schedule sets the schedule fault where
+       the tables predict it, and only there. TDEST faults in mid-traffic
+       (connection value C, a disabled connection, best-effort to the stop
+       itself and to a destination enabled with a zero limit) are accepted,
+       dropped and
+       flagged while the other streams keep moving. A write to an unknown
+       address and a limit of 9 set the configuration fault and change
+       nothing. One stopped destination fills its sources' queues without
+       stalling their other queues. ``stop_fault`` and FAULT read back, clear
+       and stay clear. ID of every stop reads its number and C.
+     - 4.2, 8.2, 9, 10.1, 10.2
+     - R5, C3
+
+The twelfth run is kept free.
+
+4. Figures
+==========
+
+4.1 Throughput and power window
+-------------------------------
+
+``FIGURE stop_flits_per_kcycle`` is the lowest count of guaranteed flits
+delivered to a stop over 64 whole periods of 64 ring cycles, after 768 cycles
+of warm-up, scaled to 1000 cycles. Deliveries are counted at the cluster
+ports, so a flit near either end of the window can fall on either side of it.
+That moves a count by at most one, which is 0.24 per 1000 cycles over this
+window. Best-effort flits are reported beside it and not counted.
+
+``FIGURE power_from_ns`` and ``FIGURE power_to_ns`` bound the steady-state
+window of ``workload``, ``idle`` and ``quarter``. All three runs use locked
+cluster clocks at the ring period, so their power compares like with like.
+
+4.2 Credit loop
+---------------
+
+``FIGURE credit_loop_max_cycles`` is read from the ports. Among the
+connections of the burst schedule with a credit limit of 1, the one that owns
+the most slots is watched (58 of 64 in the compiled schedule). With one credit
+it sends a flit, waits for that flit's credit, and sends the next in the first
+owned slot after the credit is counted. The interval between two of its
+deliveries is therefore the interval between two of its flits entering the
+source's output register, which is the loop of the datasheet's section 5.3,
+provided the delay from that register to the cluster port is constant. To make
+it constant, the destination cluster runs at the ring period with its own fixed
+phase (0.37 of a period after the ring clock), so the output queue's crossing
+always takes the same number of cycles. Intervals are rounded to whole ring
+cycles, and the figure is the longest seen over 16 periods.
+
+The error is one-sided. A credit that arrives just before one of the slots the
+connection does not own waits for the next owned slot, so an interval can
+exceed the loop by up to the longest run of unowned slots, which is 3 cycles in
+the compiled burst schedule. The figure is therefore an upper bound on the
+loop, and exact whenever the credit returns into an owned slot.
+
+5. Running the bench
+====================
+
+The bench is built with Verilator from the repository root. The file list
+``tb/files.f`` holds the bench alone, and ``tb/models.f`` holds a behavioural
+model of the kit clock gate for runs outside the sign-off, which supplies kit
+cells itself.
+
+::
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+     --x-initial unique --x-assign unique \
+     -f rtl/lib.f -f rtl/stop.f -f rtl/top.f -f tb/models.f -f tb/files.f \
+     --top-module chobe_ring_tb --Mdir BUILD -o bench
+   BUILD/bench +test=workload +period_ns=0.943
+
+``+seed=N`` changes the traffic and, in ``resets``, the start state and clock
+phases. ``+trace=K`` prints every transfer into and out of stop K and the
+output stream of cluster K, for debugging. The processor time of each run,
+built with the sign-off's optimization (``-O1``) and measured one run at a
+time, is listed below.
+
+============== ========= ==============
+Run            Seconds   Ring cycles
+============== ========= ==============
+workload       1.0       11,963
+idle           0.9       9,083
+quarter        0.7       9,723
+burst          0.8       7,419
+besteffort     1.4       12,755
+reconfig       0.6       8,147
+ring_reset     2.1       15,458
+cluster_reset  2.0       9,723
+resets         2.0       15,811
+clocks         0.8       10,347
+faults         0.9       9,019
+total          13.2
+============== ========= ==============
+
+Times vary by about a third from one machine load to another.
+
+6. Not covered
+==============
+
+The bench leaves out the items below.
+
+* Scan shift, which has its own simulation through every chain.
+* The credit fault, which no legal schedule reaches. No run grants more than
+  8 credits into a stop to provoke it.
+* A read of an unknown address. The datasheet sets the configuration fault but
+  does not say whether an answer returns, so the bench writes only.
+* The sync fault, which needs a broken slot-sync path. Every run checks that
+  it stays clear.

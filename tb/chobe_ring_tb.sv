@@ -1,0 +1,2078 @@
+// ---------------------------------------------------------------
+// chobe_ring_tb.sv  Self-checking top-level testbench of chobe-ring
+// ---------------------------------------------------------------
+`timescale 1ns/1ps
+
+module chobe_ring_tb;
+  import bench_pkg::*;
+  import scoreboard_pkg::*;
+  import configuration_model_pkg::*;
+
+  localparam int C = CONNECTIONS;
+
+  // ===============================================================
+  // Design ports
+  // ===============================================================
+  logic           ring_clk;
+  logic           ring_rst_n;
+  logic           scan_clk;
+  logic           scan_en;
+  logic           test_mode;
+  logic [131:0]   scan_in;
+  logic [131:0]   scan_out;
+  logic [7:0]     stop_fault;
+
+  logic           host_s_tvalid;
+  logic           host_s_tready;
+  logic [127:0]   host_s_tdata;
+  logic [2:0]     host_s_tdest;
+  logic           host_m_tvalid;
+  logic           host_m_tready;
+  logic [127:0]   host_m_tdata;
+  logic [2:0]     host_m_tid;
+
+  logic           clu_clk   [STOPS];
+  logic           clu_rst_n [STOPS];
+  logic           s_tvalid  [STOPS];
+  logic           s_tready  [STOPS];
+  logic [127:0]   s_tdata   [STOPS];
+  logic           s_tlast   [STOPS];
+  logic [3:0]     s_tdest   [STOPS];
+  logic [2:0]     s_tuser   [STOPS];
+  logic [C:0]     s_tspace  [STOPS];
+  logic           m_tvalid  [STOPS];
+  logic           m_tready  [STOPS];
+  logic [127:0]   m_tdata   [STOPS];
+  logic           m_tlast   [STOPS];
+  logic [2:0]     m_tid     [STOPS];
+  logic [3:0]     m_tdest   [STOPS];
+  logic [3:0]     m_tuser   [STOPS];
+
+  // ===============================================================
+  // Design
+  // ===============================================================
+  chobe_ring dut (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .stop_fault    (stop_fault),
+    .host_s_tvalid (host_s_tvalid),
+    .host_s_tready (host_s_tready),
+    .host_s_tdata  (host_s_tdata),
+    .host_s_tdest  (host_s_tdest),
+    .host_m_tvalid (host_m_tvalid),
+    .host_m_tready (host_m_tready),
+    .host_m_tdata  (host_m_tdata),
+    .host_m_tid    (host_m_tid),
+
+    .c0_clk        (clu_clk[0]),
+    .c0_rst_n      (clu_rst_n[0]),
+    .c0_s_tvalid   (s_tvalid[0]),
+    .c0_s_tready   (s_tready[0]),
+    .c0_s_tdata    (s_tdata[0]),
+    .c0_s_tlast    (s_tlast[0]),
+    .c0_s_tdest    (s_tdest[0]),
+    .c0_s_tuser    (s_tuser[0]),
+    .c0_s_tspace   (s_tspace[0]),
+    .c0_m_tvalid   (m_tvalid[0]),
+    .c0_m_tready   (m_tready[0]),
+    .c0_m_tdata    (m_tdata[0]),
+    .c0_m_tlast    (m_tlast[0]),
+    .c0_m_tid      (m_tid[0]),
+    .c0_m_tdest    (m_tdest[0]),
+    .c0_m_tuser    (m_tuser[0]),
+
+    .c1_clk        (clu_clk[1]),
+    .c1_rst_n      (clu_rst_n[1]),
+    .c1_s_tvalid   (s_tvalid[1]),
+    .c1_s_tready   (s_tready[1]),
+    .c1_s_tdata    (s_tdata[1]),
+    .c1_s_tlast    (s_tlast[1]),
+    .c1_s_tdest    (s_tdest[1]),
+    .c1_s_tuser    (s_tuser[1]),
+    .c1_s_tspace   (s_tspace[1]),
+    .c1_m_tvalid   (m_tvalid[1]),
+    .c1_m_tready   (m_tready[1]),
+    .c1_m_tdata    (m_tdata[1]),
+    .c1_m_tlast    (m_tlast[1]),
+    .c1_m_tid      (m_tid[1]),
+    .c1_m_tdest    (m_tdest[1]),
+    .c1_m_tuser    (m_tuser[1]),
+
+    .c2_clk        (clu_clk[2]),
+    .c2_rst_n      (clu_rst_n[2]),
+    .c2_s_tvalid   (s_tvalid[2]),
+    .c2_s_tready   (s_tready[2]),
+    .c2_s_tdata    (s_tdata[2]),
+    .c2_s_tlast    (s_tlast[2]),
+    .c2_s_tdest    (s_tdest[2]),
+    .c2_s_tuser    (s_tuser[2]),
+    .c2_s_tspace   (s_tspace[2]),
+    .c2_m_tvalid   (m_tvalid[2]),
+    .c2_m_tready   (m_tready[2]),
+    .c2_m_tdata    (m_tdata[2]),
+    .c2_m_tlast    (m_tlast[2]),
+    .c2_m_tid      (m_tid[2]),
+    .c2_m_tdest    (m_tdest[2]),
+    .c2_m_tuser    (m_tuser[2]),
+
+    .c3_clk        (clu_clk[3]),
+    .c3_rst_n      (clu_rst_n[3]),
+    .c3_s_tvalid   (s_tvalid[3]),
+    .c3_s_tready   (s_tready[3]),
+    .c3_s_tdata    (s_tdata[3]),
+    .c3_s_tlast    (s_tlast[3]),
+    .c3_s_tdest    (s_tdest[3]),
+    .c3_s_tuser    (s_tuser[3]),
+    .c3_s_tspace   (s_tspace[3]),
+    .c3_m_tvalid   (m_tvalid[3]),
+    .c3_m_tready   (m_tready[3]),
+    .c3_m_tdata    (m_tdata[3]),
+    .c3_m_tlast    (m_tlast[3]),
+    .c3_m_tid      (m_tid[3]),
+    .c3_m_tdest    (m_tdest[3]),
+    .c3_m_tuser    (m_tuser[3]),
+
+    .c4_clk        (clu_clk[4]),
+    .c4_rst_n      (clu_rst_n[4]),
+    .c4_s_tvalid   (s_tvalid[4]),
+    .c4_s_tready   (s_tready[4]),
+    .c4_s_tdata    (s_tdata[4]),
+    .c4_s_tlast    (s_tlast[4]),
+    .c4_s_tdest    (s_tdest[4]),
+    .c4_s_tuser    (s_tuser[4]),
+    .c4_s_tspace   (s_tspace[4]),
+    .c4_m_tvalid   (m_tvalid[4]),
+    .c4_m_tready   (m_tready[4]),
+    .c4_m_tdata    (m_tdata[4]),
+    .c4_m_tlast    (m_tlast[4]),
+    .c4_m_tid      (m_tid[4]),
+    .c4_m_tdest    (m_tdest[4]),
+    .c4_m_tuser    (m_tuser[4]),
+
+    .c5_clk        (clu_clk[5]),
+    .c5_rst_n      (clu_rst_n[5]),
+    .c5_s_tvalid   (s_tvalid[5]),
+    .c5_s_tready   (s_tready[5]),
+    .c5_s_tdata    (s_tdata[5]),
+    .c5_s_tlast    (s_tlast[5]),
+    .c5_s_tdest    (s_tdest[5]),
+    .c5_s_tuser    (s_tuser[5]),
+    .c5_s_tspace   (s_tspace[5]),
+    .c5_m_tvalid   (m_tvalid[5]),
+    .c5_m_tready   (m_tready[5]),
+    .c5_m_tdata    (m_tdata[5]),
+    .c5_m_tlast    (m_tlast[5]),
+    .c5_m_tid      (m_tid[5]),
+    .c5_m_tdest    (m_tdest[5]),
+    .c5_m_tuser    (m_tuser[5]),
+
+    .c6_clk        (clu_clk[6]),
+    .c6_rst_n      (clu_rst_n[6]),
+    .c6_s_tvalid   (s_tvalid[6]),
+    .c6_s_tready   (s_tready[6]),
+    .c6_s_tdata    (s_tdata[6]),
+    .c6_s_tlast    (s_tlast[6]),
+    .c6_s_tdest    (s_tdest[6]),
+    .c6_s_tuser    (s_tuser[6]),
+    .c6_s_tspace   (s_tspace[6]),
+    .c6_m_tvalid   (m_tvalid[6]),
+    .c6_m_tready   (m_tready[6]),
+    .c6_m_tdata    (m_tdata[6]),
+    .c6_m_tlast    (m_tlast[6]),
+    .c6_m_tid      (m_tid[6]),
+    .c6_m_tdest    (m_tdest[6]),
+    .c6_m_tuser    (m_tuser[6]),
+
+    .c7_clk        (clu_clk[7]),
+    .c7_rst_n      (clu_rst_n[7]),
+    .c7_s_tvalid   (s_tvalid[7]),
+    .c7_s_tready   (s_tready[7]),
+    .c7_s_tdata    (s_tdata[7]),
+    .c7_s_tlast    (s_tlast[7]),
+    .c7_s_tdest    (s_tdest[7]),
+    .c7_s_tuser    (s_tuser[7]),
+    .c7_s_tspace   (s_tspace[7]),
+    .c7_m_tvalid   (m_tvalid[7]),
+    .c7_m_tready   (m_tready[7]),
+    .c7_m_tdata    (m_tdata[7]),
+    .c7_m_tlast    (m_tlast[7]),
+    .c7_m_tid      (m_tid[7]),
+    .c7_m_tdest    (m_tdest[7]),
+    .c7_m_tuser    (m_tuser[7])
+  );
+
+  // ===============================================================
+  // Run settings
+  // ===============================================================
+  string        test_name;
+  int           seed;
+  real          ring_period;
+  real          cluster_period [STOPS];
+  real          cluster_phase  [STOPS];
+  bit           cluster_locked [STOPS];
+  bit           clocks_running = 1'b0;
+  bit           run_selected   = 1'b0;
+  bit           run_done       = 1'b0;
+  real          watchdog_ns;
+  longint       ring_cycle;
+  bit           checks_on;
+  logic [31:0]  random_state;
+  int           trace_stop;
+
+  // ===============================================================
+  // Traffic control
+  // ===============================================================
+  bit           stream_on        [STOPS][STREAMS];
+  int           stream_dest      [STOPS][STREAMS];
+  bit           stream_drop      [STOPS][STREAMS];
+  bit           stream_lossy     [STOPS][STREAMS];
+  bit           stream_pause     [STOPS][STREAMS];
+  bit           stream_hold_last [STOPS][STREAMS];
+  bit           stream_finish    [STOPS][STREAMS];
+  real          stream_interval  [STOPS][STREAMS];
+  real          stream_next      [STOPS][STREAMS];
+  int           stream_owned     [STOPS][STREAMS];
+  bit           driver_pause     [STOPS];
+  bit           driver_finish    [STOPS];
+  bit           use_space        [STOPS];
+  int           max_packet       [STOPS];
+  int           ready_percent    [STOPS];
+  int           force_tdest      [STOPS];
+  int           force_count      [STOPS];
+  real          force_accepted   [STOPS];
+  bit           all_blocked;
+
+  // ===============================================================
+  // Input driver state
+  // ===============================================================
+  bit           presenting       [STOPS];
+  int           present_tdest    [STOPS];
+  int           present_wait     [STOPS];
+  bit           present_spaced   [STOPS];
+  int           last_tdest       [STOPS];
+  int           packet_remaining [STOPS][STREAMS];
+  bit           packet_first     [STOPS][STREAMS];
+  bit           packet_cut       [STOPS][STREAMS];
+  bit           packet_lossy     [STOPS][STREAMS];
+  int           accepted_count   [STOPS][STREAMS];
+  real          hol_exempt_until [STOPS];
+
+  // ===============================================================
+  // Scoreboard
+  // ===============================================================
+  scoreboard    board;
+  bit           dest_lossy [STOPS];
+
+  // ===============================================================
+  // Output monitor state
+  // ===============================================================
+  bit           m_held       [STOPS];
+  logic [127:0] m_held_data  [STOPS];
+  logic [11:0]  m_held_side  [STOPS];
+  longint       m_present_start [STOPS];
+
+  // ===============================================================
+  // Reset state
+  // ===============================================================
+  bit           ring_reset_on;
+  real          ring_reset_at;
+  longint       ring_reset_cycle;
+  bit           cluster_reset_on [STOPS];
+  real          cluster_reset_at [STOPS];
+
+  // ===============================================================
+  // Host agent state
+  // ===============================================================
+  typedef struct {
+    int           stop;
+    logic [127:0] data;
+  } host_request;
+
+  typedef struct {
+    int           stop;
+    logic [7:0]   address;
+    int           ticket;
+  } host_expect;
+
+  host_request  host_queue [$];
+  host_expect   read_queue [$];
+  logic [111:0] answer_value [int];
+  bit           host_presenting;
+  bit           host_hold_answers;
+  int           tickets_issued;
+  int           answers_received;
+  bit           host_m_held;
+  logic [130:0] host_m_held_word;
+
+  // ===============================================================
+  // Register and table model
+  // ===============================================================
+  configuration_model model;
+  logic [4:0]    fault_allowed [STOPS];
+
+  // ===============================================================
+  // Case files
+  // ===============================================================
+  logic [131:0] case_writes [0:1023];
+  logic [15:0]  case_connections [0:255];
+  logic [15:0]  case_expected [0:15];
+  int           case_write_count;
+  int           case_connection_count;
+  int           expected_per_period [STOPS];
+  string        case_name;
+
+  // ===============================================================
+  // Messages
+  // ===============================================================
+  function automatic void fail(string text);
+    board.fail(text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE  %0t ns: %s", $realtime, text);
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int bound);
+    if (bound <= 1) return 0;
+    return int'(random_word() % bound);
+  endfunction
+
+  // ===============================================================
+  // Clocks
+  // ===============================================================
+  function automatic real high_time(real period);
+    return $floor(period * 500.0) / 1000.0;
+  endfunction
+
+  initial begin : ring_clock
+    ring_clk = 1'b0;
+    wait (clocks_running);
+    forever begin
+      #(high_time(ring_period));
+      ring_clk = 1'b1;
+      #(ring_period - high_time(ring_period));
+      ring_clk = 1'b0;
+    end
+  end
+
+  always @(posedge ring_clk) ring_cycle++;
+
+  // A locked cluster clock rises with each falling edge of the ring
+  // clock. Shared edges simulate several times faster than free ones,
+  // so table loads and rate measurements run locked.
+  for (genvar k = 0; k < STOPS; k++) begin : cluster_clock
+    initial begin
+      clu_clk[k] = 1'b0;
+      wait (clocks_running);
+      #(cluster_phase[k]);
+      forever begin
+        if (cluster_locked[k]) begin
+          @(negedge ring_clk);
+          clu_clk[k] = 1'b1;
+          #(high_time(ring_period));
+          clu_clk[k] = 1'b0;
+        end else begin
+          #(cluster_period[k] - high_time(cluster_period[k]));
+          clu_clk[k] = 1'b1;
+          #(high_time(cluster_period[k]));
+          clu_clk[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ===============================================================
+  // Watchdog
+  // ===============================================================
+  initial begin : watchdog
+    wait (clocks_running);
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        $display("ERROR %0t ns: watchdog, run %s did not finish in %0.0f ns", $realtime, test_name, watchdog_ns);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // ===============================================================
+  // Stream tasks
+  // ===============================================================
+  function automatic int space_index(int tdest);
+    if (tdest < C) return tdest;
+    if (tdest >= 8) return C;
+    return -1;
+  endfunction
+
+  function automatic real grace_ns(int k);
+    return 12.0 * ring_period + 4.0 * cluster_period[k];
+  endfunction
+
+  function automatic bit in_any_reset(int k);
+    return ring_reset_on || cluster_reset_on[k];
+  endfunction
+
+  function automatic bit stream_eligible(int k, int t, logic [C:0] space);
+    int q;
+    if (!stream_on[k][t] || stream_pause[k][t] || driver_pause[k]) return 0;
+    if ((driver_finish[k] || stream_finish[k][t]) && packet_remaining[k][t] == 0) return 0;
+    if (real'(ring_cycle) < stream_next[k][t]) return 0;
+    q = space_index(t);
+    if (q >= 0 && use_space[k] && !stream_drop[k][t] && space[q] !== 1'b1) return 0;
+    return 1;
+  endfunction
+
+  function automatic void present(int k, int t, bit spaced, bit single = 1'b0);
+    int  index;
+    bit  last;
+    if (packet_remaining[k][t] == 0) begin
+      packet_remaining[k][t] = single ? 1 : 1 + random_below(max_packet[k]);
+      packet_first[k][t]     = 1'b1;
+    end
+    index = board.next_index(k, t);
+    last  = packet_remaining[k][t] == 1 && !stream_hold_last[k][t];
+    presenting[k]     = 1'b1;
+    present_tdest[k]  = t;
+    present_wait[k]   = 0;
+    present_spaced[k] = spaced;
+    s_tvalid[k] = 1'b1;
+    s_tdata[k]  = payload(k, t, index);
+    s_tlast[k]  = last;
+    s_tdest[k]  = 4'(t);
+    s_tuser[k]  = 3'(random_word());
+  endfunction
+
+  function automatic void accept(int k);
+    int         t;
+    sent_record record;
+    t = present_tdest[k];
+    record.data      = s_tdata[k];
+    record.last      = s_tlast[k];
+    record.user      = s_tuser[k];
+    record.head      = packet_first[k][t];
+    record.dest      = stream_dest[k][t];
+    record.drop      = stream_drop[k][t] || packet_cut[k][t] || all_blocked || stream_dest[k][t] < 0;
+    record.may_lose  = stream_lossy[k][t] || packet_lossy[k][t] || (record.dest >= 0 && dest_lossy[record.dest]);
+    record.delivered = 1'b0;
+    record.lost      = 1'b0;
+    record.accepted  = ring_cycle;
+    board.add(k, t, record);
+    if (trace_stop >= 0 && (trace_stop == k || trace_stop == record.dest))
+      note($sformatf("accepted at stop %0d TDEST %0d index %0d last %b for stop %0d%s%s", k, t, board.next_index(k, t) - 1,
+                     record.last, record.dest, record.drop ? " drop" : "", record.may_lose ? " may lose" : ""));
+    accepted_count[k][t]++;
+    packet_first[k][t] = 1'b0;
+    if (record.may_lose) packet_lossy[k][t] = 1'b1;
+    if (record.drop) packet_cut[k][t] = 1'b1;
+    if (!stream_hold_last[k][t]) packet_remaining[k][t]--;
+    if (record.last) begin
+      packet_remaining[k][t] = 0;
+      packet_cut[k][t]       = 1'b0;
+      packet_lossy[k][t]     = 1'b0;
+    end
+    if (stream_next[k][t] < real'(ring_cycle) - stream_interval[k][t]) stream_next[k][t] = real'(ring_cycle);
+    stream_next[k][t] += stream_interval[k][t];
+    if (force_count[k] > 0 && force_tdest[k] == t) begin
+      force_count[k]--;
+      force_accepted[k] = $realtime;
+    end
+    presenting[k] = 1'b0;
+  endfunction
+
+  // Records already accepted that an event may still lose
+  function automatic void mark_lossy(int source, int t, int dest);
+    board.mark_lossy(source, t, dest);
+    if (packet_remaining[source][t] > 0 && (dest < 0 || stream_dest[source][t] == dest)) packet_lossy[source][t] = 1'b1;
+  endfunction
+
+  function automatic void mark_dest_lossy(int dest);
+    board.mark_dest_lossy(dest);
+    for (int s = 0; s < STOPS; s++)
+      for (int t = 0; t < STREAMS; t++)
+        if (packet_remaining[s][t] > 0 && stream_dest[s][t] == dest) packet_lossy[s][t] = 1'b1;
+  endfunction
+
+  // ===============================================================
+  // Input driver
+  // ===============================================================
+  function automatic void input_step(int k);
+    logic       ready;
+    logic [C:0] space;
+    ready = s_tready[k];
+    space = s_tspace[k];
+    if (!clu_rst_n[k]) begin
+      s_tvalid[k]   = 1'b0;
+      presenting[k] = 1'b0;
+      if (checks_on && $realtime - cluster_reset_at[k] > grace_ns(k) && (ready !== 1'b0 || space !== '0))
+        fail($sformatf("cluster %0d: s_tready or s_tspace not low during its own reset", k));
+      return;
+    end
+    if (!checks_on) return;
+
+    if (ring_reset_on && $realtime - ring_reset_at > grace_ns(k) && (ready !== 1'b0 || space !== '0))
+      fail($sformatf("cluster %0d: s_tready or s_tspace not low during ring reset", k));
+
+    if (presenting[k]) begin
+      present_wait[k]++;
+      if (present_spaced[k] && present_wait[k] > 8 && !in_any_reset(k) && $realtime > hol_exempt_until[k])
+        fail($sformatf("cluster %0d: TDEST %0d stalled %0d cycles although its s_tspace bit was set",
+                       k, present_tdest[k], present_wait[k]));
+      if (present_wait[k] > 4000 && !in_any_reset(k))
+        fail($sformatf("cluster %0d: TDEST %0d never accepted", k, present_tdest[k]));
+    end else if (force_count[k] > 0) begin
+      present(k, force_tdest[k], 1'b0, 1'b1);
+    end else begin
+      s_tvalid[k] = 1'b0;
+      for (int step = 1; step <= STREAMS; step++) begin
+        int t;
+        t = (last_tdest[k] + step) % STREAMS;
+        if (stream_eligible(k, t, space)) begin
+          present(k, t, space_index(t) >= 0 && !stream_drop[k][t] && use_space[k]);
+          last_tdest[k] = t;
+          break;
+        end
+      end
+    end
+
+    if (presenting[k] && ready === 1'b1) accept(k);
+  endfunction
+
+  // ===============================================================
+  // Output monitor and scoreboard
+  // ===============================================================
+  function automatic void output_step(int d);
+    logic valid;
+    bit   ready;
+    valid = m_tvalid[d];
+    if (!clu_rst_n[d]) begin
+      m_tready[d] = 1'b0;
+      m_held[d]   = 1'b0;
+      if (checks_on && $realtime - cluster_reset_at[d] > grace_ns(d) && valid !== 1'b0)
+        fail($sformatf("cluster %0d: m_tvalid high during its own reset", d));
+      return;
+    end
+    if (!checks_on) begin
+      m_tready[d] = 1'b0;
+      return;
+    end
+
+    if (trace_stop == d && (valid !== 1'b0 || m_held[d]))
+      note($sformatf("cluster %0d output: valid %b from %0d class %h index %0d last %b user %h held %b", d, valid, m_tid[d],
+                     m_tdest[d], payload_index(m_tdata[d]), m_tlast[d], m_tuser[d], m_held[d]));
+
+    // Stable until taken
+    if (m_held[d]) begin
+      if (valid !== 1'b1 || m_tdata[d] !== m_held_data[d]
+          || {m_tlast[d], m_tid[d], m_tdest[d], m_tuser[d]} !== m_held_side[d])
+        fail($sformatf("cluster %0d: output transfer changed before it was taken", d));
+    end else if (valid === 1'b1) begin
+      m_present_start[d] = ring_cycle;
+    end else if (valid !== 1'b0) begin
+      fail($sformatf("cluster %0d: m_tvalid unknown", d));
+    end
+
+    ready = random_below(100) < ready_percent[d];
+    m_tready[d] = ready;
+    m_held[d]   = valid === 1'b1 && !ready;
+    m_held_data[d] = m_tdata[d];
+    m_held_side[d] = {m_tlast[d], m_tid[d], m_tdest[d], m_tuser[d]};
+    if (valid === 1'b1 && ready && (trace_stop == d || trace_stop == int'(m_tid[d])))
+      note($sformatf("delivered at cluster %0d from stop %0d TDEST %h index %0d last %b user %h", d, m_tid[d], m_tdest[d],
+                     payload_index(m_tdata[d]), m_tlast[d], m_tuser[d]));
+    if (valid === 1'b1 && ready)
+      board.deliver(d, m_tdata[d], m_tlast[d], m_tid[d], m_tdest[d], m_tuser[d], ring_reset_cycle, m_present_start[d],
+                    ring_reset_cycle + longint'(grace_ns(d) / ring_period), ring_period);
+  endfunction
+
+  for (genvar k = 0; k < STOPS; k++) begin : cluster_agent
+    initial begin
+      wait (clocks_running);
+      forever begin
+        @(negedge clu_clk[k]);
+        input_step(k);
+        output_step(k);
+      end
+    end
+  end
+
+  // ===============================================================
+  // Host agent
+  // ===============================================================
+  function automatic void host_answer();
+    host_expect   expected;
+    logic [127:0] data;
+    data = host_m_tdata;
+    if (read_queue.size() == 0) begin
+      fail($sformatf("host: answer from stop %0d with no read outstanding", host_m_tid));
+      return;
+    end
+    expected = read_queue.pop_front();
+    if (int'(host_m_tid) != expected.stop || data[127:120] !== 8'd0 || data[119:112] !== expected.address)
+      fail($sformatf("host: answer from stop %0d address %h, expected stop %0d address %h",
+                     host_m_tid, data[119:112], expected.stop, expected.address));
+    answer_value[expected.ticket] = data[111:0];
+    answers_received++;
+  endfunction
+
+  initial begin : host_agent
+    wait (clocks_running);
+    forever begin
+      logic ready;
+      @(negedge ring_clk);
+      ready = host_s_tready;
+      if (!ring_rst_n) begin
+        host_s_tvalid   = 1'b0;
+        host_presenting = 1'b0;
+        host_m_tready   = 1'b0;
+        host_m_held     = 1'b0;
+        if (checks_on && $realtime - ring_reset_at > 12.0 * ring_period && (ready !== 1'b0 || host_m_tvalid !== 1'b0))
+          fail("host: host_s_tready or host_m_tvalid high during ring reset");
+        continue;
+      end
+      if (!checks_on) continue;
+
+      // Requests
+      if (!host_presenting && host_queue.size() > 0) begin
+        host_presenting = 1'b1;
+        host_s_tvalid   = 1'b1;
+        host_s_tdata    = host_queue[0].data;
+        host_s_tdest    = 3'(host_queue[0].stop);
+      end else if (!host_presenting) begin
+        host_s_tvalid = 1'b0;
+      end
+      if (host_presenting && ready === 1'b1) begin
+        void'(host_queue.pop_front());
+        host_presenting = 1'b0;
+      end
+
+      // Answers
+      if (host_m_held && (host_m_tvalid !== 1'b1 || {host_m_tid, host_m_tdata} !== host_m_held_word))
+        fail("host: answer changed before it was taken");
+      if (!host_m_held && host_m_tvalid !== 1'b0 && host_m_tvalid !== 1'b1)
+        fail("host: host_m_tvalid unknown");
+      host_m_tready    = !host_hold_answers;
+      host_m_held      = host_m_tvalid === 1'b1 && host_hold_answers;
+      host_m_held_word = {host_m_tid, host_m_tdata};
+      if (host_m_tvalid === 1'b1 && !host_hold_answers) host_answer();
+    end
+  end
+
+  task automatic show_fault(int k);
+    fork
+      begin
+        logic [111:0] value;
+        host_read(k, ADDRESS_FAULT, value);
+        note($sformatf("stop %0d: FAULT reads %b", k, value[4:0]));
+      end
+    join_none
+  endtask
+
+  // ===============================================================
+  // Fault flag monitor
+  // ===============================================================
+  initial begin : fault_monitor
+    wait (clocks_running);
+    forever begin
+      @(negedge ring_clk);
+      if (!checks_on || ring_reset_on) continue;
+      for (int k = 0; k < STOPS; k++)
+        if (stop_fault[k] !== 1'b0 && fault_allowed[k] == '0) begin
+          fail($sformatf("stop %0d: stop_fault set where no fault may occur", k));
+          fault_allowed[k] = '1;
+          show_fault(k);
+        end
+    end
+  end
+
+  // ===============================================================
+  // Host requests
+  // ===============================================================
+  function automatic void host_send(int stop, logic [127:0] data);
+    host_request request;
+    request.stop = stop;
+    request.data = data;
+    host_queue.push_back(request);
+  endfunction
+
+  task automatic host_write(int stop, logic [7:0] address, logic [111:0] value, bit accepted = 1'b1);
+    host_send(stop, write_request(address, value));
+    if (accepted) model.write(stop, address, value);
+  endtask
+
+  function automatic int host_read_start(int stop, logic [7:0] address);
+    host_expect expected;
+    expected.stop    = stop;
+    expected.address = address;
+    expected.ticket  = tickets_issued;
+    tickets_issued++;
+    read_queue.push_back(expected);
+    host_send(stop, read_request(address));
+    return expected.ticket;
+  endfunction
+
+  task automatic host_read_wait(int ticket, output logic [111:0] value);
+    real limit;
+    limit = $realtime + (300.0 + 80.0 * host_queue.size()) * ring_period;
+    while (!answer_value.exists(ticket)) begin
+      @(posedge ring_clk);
+      if ($realtime > limit && !host_hold_answers) begin
+        fail($sformatf("host: no answer to read %0d", ticket));
+        value = 'x;
+        return;
+      end
+    end
+    value = answer_value[ticket];
+    answer_value.delete(ticket);
+  endtask
+
+  task automatic host_read(int stop, logic [7:0] address, output logic [111:0] value);
+    int ticket;
+    ticket = host_read_start(stop, address);
+    host_read_wait(ticket, value);
+  endtask
+
+  task automatic host_drain();
+    real limit;
+    limit = $realtime + (200.0 + 80.0 * host_queue.size()) * ring_period;
+    while (host_queue.size() > 0 || host_presenting) begin
+      @(posedge ring_clk);
+      if ($realtime > limit) begin
+        fail("host: requests not accepted");
+        return;
+      end
+    end
+  endtask
+
+  // A read is served after every earlier write
+  task automatic fence();
+    logic [111:0] value;
+    host_read(7, ADDRESS_ID, value);
+    if (value[2:0] !== 3'd7 || value[10:8] !== 3'(C))
+      fail($sformatf("stop 7: ID reads %h", value[15:0]));
+    wait_slowest(24);
+  endtask
+
+  // ===============================================================
+  // Waits
+  // ===============================================================
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  function automatic real slowest_period();
+    real slowest;
+    slowest = ring_period;
+    for (int k = 0; k < STOPS; k++) if (cluster_period[k] > slowest) slowest = cluster_period[k];
+    return slowest;
+  endfunction
+
+  function automatic void clocks_locked();
+    for (int k = 0; k < STOPS; k++) begin
+      cluster_locked[k] = 1'b1;
+      cluster_period[k] = ring_period;
+    end
+  endfunction
+
+  // Free-running cluster clocks, each on its own period
+  function automatic void clocks_free(real base, real spread);
+    for (int k = 0; k < STOPS; k++) begin
+      cluster_locked[k] = 1'b0;
+      cluster_period[k] = base + spread * k;
+    end
+  endfunction
+
+  task automatic wait_slowest(int cycles);
+    #(cycles * slowest_period());
+  endtask
+
+  // ===============================================================
+  // Case files
+  // ===============================================================
+  task automatic load_case(string name);
+    string folder;
+    case_name = name;
+    folder    = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 1024; i++) case_writes[i] = '1;
+    for (int i = 0; i < 256; i++) case_connections[i] = '1;
+    for (int i = 0; i < 16; i++) case_expected[i] = '1;
+    $readmemh({folder, "host_writes.hex"}, case_writes);
+    $readmemh({folder, "connections.hex"}, case_connections);
+    $readmemh({folder, "expected.hex"}, case_expected);
+    case_write_count = 0;
+    while (case_write_count < 1024 && case_writes[case_write_count][131:128] !== 4'hF) case_write_count++;
+    case_connection_count = 0;
+    while (case_connection_count < 256 && case_connections[case_connection_count] !== 16'hFFFF) case_connection_count++;
+    if (case_write_count == 0) fail({"schedule ", name, ": no host writes"});
+    if (case_connection_count == 0) fail({"schedule ", name, ": no connections"});
+    for (int k = 0; k < STOPS; k++) begin
+      if (case_expected[k] === 16'hFFFF || $isunknown(case_expected[k])) begin
+        fail({"schedule ", name, ": expected.hex is short"});
+        expected_per_period[k] = 0;
+      end else begin
+        expected_per_period[k] = int'(case_expected[k]);
+      end
+    end
+    note($sformatf("schedule %s: %0d host writes, %0d connections", name, case_write_count, case_connection_count));
+  endtask
+
+  task automatic play_case();
+    for (int i = 0; i < case_write_count; i++)
+      host_write(int'(case_writes[i][130:128]), case_writes[i][119:112], case_writes[i][111:0]);
+    host_drain();
+    fence();
+  endtask
+
+  // Streams follow the register model, owned slots follow the case
+  function automatic void streams_from_model();
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) begin
+        stream_on[k][t]       = 1'b0;
+        stream_dest[k][t]     = -1;
+        stream_drop[k][t]     = 1'b0;
+        stream_owned[k][t]    = 0;
+        stream_interval[k][t] = 0.0;
+        stream_next[k][t]     = 0.0;
+      end
+    for (int k = 0; k < STOPS; k++) begin
+      for (int c = 0; c < C; c++)
+        if (model.conn[k][c].enable && model.conn[k][c].limit > 0) begin
+          stream_on[k][c]   = 1'b1;
+          stream_dest[k][c] = int'(model.conn[k][c].dest);
+        end
+      for (int t = 0; t < STOPS; t++)
+        if (model.be[k][t].enable && model.be[k][t].limit > 0 && t != k) begin
+          stream_on[k][8 + t]   = 1'b1;
+          stream_dest[k][8 + t] = t;
+        end
+    end
+    for (int i = 0; i < case_connection_count; i++) begin
+      int source;
+      int connection;
+      int dest;
+      int t;
+      source     = int'(case_connections[i][15:13]);
+      connection = int'(case_connections[i][12:10]);
+      dest       = int'(case_connections[i][9:7]);
+      t          = connection == BEST_EFFORT ? 8 + dest : connection;
+      if (!stream_on[source][t] || stream_dest[source][t] != dest)
+        fail($sformatf("schedule %s: connection %0d of stop %0d to stop %0d is not enabled by its writes",
+                       case_name, connection, source, dest));
+      stream_owned[source][t] = int'(case_connections[i][5:0]);
+    end
+  endfunction
+
+  // ===============================================================
+  // Traffic phases
+  // ===============================================================
+  function automatic void traffic_defaults();
+    for (int k = 0; k < STOPS; k++) begin
+      driver_pause[k]  = 1'b0;
+      driver_finish[k] = 1'b0;
+      use_space[k]     = 1'b1;
+      max_packet[k]    = 4;
+      ready_percent[k] = 100;
+    end
+  endfunction
+
+  task automatic finish_traffic(int limit_cycles = 3000);
+    bit  busy;
+    real limit;
+    for (int k = 0; k < STOPS; k++) driver_finish[k] = 1'b1;
+    limit = $realtime + limit_cycles * ring_period;
+    do begin
+      wait_ring(16);
+      busy = 1'b0;
+      for (int k = 0; k < STOPS; k++) begin
+        if (presenting[k]) busy = 1'b1;
+        for (int t = 0; t < STREAMS; t++)
+          if (packet_remaining[k][t] > 0 && stream_on[k][t] && !stream_pause[k][t] && !driver_pause[k]) busy = 1'b1;
+      end
+    end while (busy && $realtime < limit);
+    if (busy) fail("sources did not finish their packets");
+  endtask
+
+  task automatic drain(int limit_cycles = 4000);
+    real limit;
+    limit = $realtime + limit_cycles * ring_period;
+    while (board.outstanding > 0 && $realtime < limit) wait_ring(16);
+    wait_ring(200);
+    if (board.outstanding > 0) begin
+      fail($sformatf("%0d flits never delivered", board.outstanding));
+      board.report_missing(8);
+    end
+  endtask
+
+  // FAULT of every stop against must and may masks, cleared where set
+  task automatic check_faults(logic [4:0] must [STOPS], logic [4:0] may [STOPS], bit clear = 1'b1);
+    int           ticket [STOPS];
+    logic [111:0] value;
+    for (int k = 0; k < STOPS; k++) ticket[k] = host_read_start(k, ADDRESS_FAULT);
+    for (int k = 0; k < STOPS; k++) begin
+      host_read_wait(ticket[k], value);
+      if (value[111:5] !== '0 || (value[4:0] & ~(must[k] | may[k])) != '0 || (must[k] & ~value[4:0]) != '0)
+        fail($sformatf("stop %0d: FAULT reads %b, expected %b (may also %b)", k, value[4:0], must[k], may[k]));
+      else if (value[4:0] != '0)
+        note($sformatf("stop %0d: FAULT reads %b as expected", k, value[4:0]));
+      if (clear && value[4:0] != '0) host_write(k, ADDRESS_FAULT, {107'd0, value[4:0]}, 1'b0);
+    end
+    if (clear) fence();
+  endtask
+
+  task automatic check_no_faults();
+    logic [4:0] none [STOPS];
+    for (int k = 0; k < STOPS; k++) none[k] = '0;
+    check_faults(none, none, 1'b0);
+  endtask
+
+  // Guaranteed deliveries per stop over whole 64-cycle periods
+  task automatic count_window(int periods);
+    @(posedge ring_clk);
+    for (int k = 0; k < STOPS; k++) board.window_count[k] = 0;
+    board.counting = 1'b1;
+    wait_ring(periods * SLOTS);
+    board.counting = 1'b0;
+  endtask
+
+  function automatic void check_window(int periods, int tolerance);
+    for (int k = 0; k < STOPS; k++) begin
+      int expected;
+      expected = expected_per_period[k] * periods;
+      if (board.window_count[k] < expected - tolerance || board.window_count[k] > expected + tolerance)
+        fail($sformatf("stop %0d: %0d guaranteed flits in %0d periods, the schedule gives %0d",
+                       k, board.window_count[k], periods, expected));
+    end
+  endfunction
+
+  // ===============================================================
+  // Resets
+  // ===============================================================
+  function automatic real ring_reset_length();
+    return 24.0 * slowest_period();
+  endfunction
+
+  function automatic real cluster_reset_length(int k);
+    return 24.0 * (cluster_period[k] > ring_period ? cluster_period[k] : ring_period);
+  endfunction
+
+  function automatic void ring_reset_begin();
+    ring_reset_on    = 1'b1;
+    ring_reset_at    = $realtime;
+    ring_reset_cycle = ring_cycle;
+    ring_rst_n       = 1'b0;
+    all_blocked      = 1'b1;
+    for (int k = 0; k < STOPS; k++) begin
+      driver_pause[k] = 1'b1;
+      for (int t = 0; t < STREAMS; t++) begin
+        if (packet_remaining[k][t] > 0 || (presenting[k] && present_tdest[k] == t)) packet_cut[k][t] = 1'b1;
+        if (packet_remaining[k][t] > 0) packet_lossy[k][t] = 1'b1;
+      end
+    end
+    board.mark_all_lossy();
+    host_queue.delete();
+    read_queue.delete();
+    host_presenting = 1'b0;
+    model.clear();
+  endfunction
+
+  function automatic void ring_reset_end();
+    ring_rst_n      = 1'b1;
+    ring_reset_on   = 1'b0;
+    for (int k = 0; k < STOPS; k++) hol_exempt_until[k] = $realtime + 400.0 * ring_period;
+  endfunction
+
+  function automatic void cluster_reset_begin(int k);
+    if (trace_stop >= 0) note($sformatf("cluster %0d reset", k));
+    cluster_reset_on[k] = 1'b1;
+    cluster_reset_at[k] = $realtime;
+    clu_rst_n[k]        = 1'b0;
+    s_tvalid[k]         = 1'b0;
+    m_tready[k]         = 1'b0;
+    presenting[k]       = 1'b0;
+    m_held[k]           = 1'b0;
+    for (int t = 0; t < STREAMS; t++) begin
+      packet_remaining[k][t] = 0;
+      packet_cut[k][t]       = 1'b0;
+      packet_lossy[k][t]     = 1'b0;
+      board.mark_lossy(k, t, -1);
+    end
+    mark_dest_lossy(k);
+    dest_lossy[k] = 1'b1;
+    board.reset_receiver(k);
+  endfunction
+
+  task automatic cluster_reset_end(int k);
+    if (trace_stop >= 0) note($sformatf("cluster %0d reset ends", k));
+    clu_rst_n[k]          = 1'b1;
+    cluster_reset_on[k]   = 1'b0;
+    hol_exempt_until[k]   = $realtime + 400.0 * ring_period;
+    fork
+      begin
+        wait_ring(40);
+        if (!cluster_reset_on[k]) dest_lossy[k] = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic cluster_reset_pulse(int k, real length);
+    cluster_reset_begin(k);
+    #(length);
+    cluster_reset_end(k);
+  endtask
+
+  // Power-on reset from any start state
+  task automatic power_on_reset();
+    ring_rst_n = 1'b0;
+    ring_reset_on = 1'b1;
+    ring_reset_at = $realtime;
+    for (int k = 0; k < STOPS; k++) begin
+      clu_rst_n[k]        = 1'b0;
+      cluster_reset_on[k] = 1'b1;
+      cluster_reset_at[k] = $realtime;
+    end
+    #(ring_reset_length() + 2.0 * slowest_period());
+    for (int k = 0; k < STOPS; k++) begin
+      clu_rst_n[k]        = 1'b1;
+      cluster_reset_on[k] = 1'b0;
+    end
+    #(3.0 * ring_period);
+    ring_rst_n      = 1'b1;
+    ring_reset_on   = 1'b0;
+    wait_slowest(8);
+    checks_on = 1'b1;
+  endtask
+
+  // ===============================================================
+  // Start of run
+  // ===============================================================
+  task automatic init_bench();
+    board           = new();
+    model           = new();
+    checks_on       = 1'b0;
+    ring_cycle      = 0;
+    all_blocked     = 1'b0;
+    tickets_issued  = 0;
+    answers_received  = 0;
+    host_presenting   = 1'b0;
+    host_hold_answers = 1'b0;
+    host_m_held       = 1'b0;
+    ring_reset_on     = 1'b0;
+    ring_reset_at     = 0.0;
+    ring_reset_cycle  = -1;
+    random_state      = 32'h1234_5678 ^ 32'(seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+
+    ring_rst_n    = 1'b0;
+    scan_clk      = 1'b0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+    host_s_tvalid = 1'b0;
+    host_s_tdata  = '0;
+    host_s_tdest  = '0;
+    host_m_tready = 1'b0;
+
+    for (int k = 0; k < STOPS; k++) begin
+      clu_rst_n[k]   = 1'b0;
+      s_tvalid[k]    = 1'b0;
+      s_tdata[k]     = '0;
+      s_tlast[k]     = 1'b0;
+      s_tdest[k]     = '0;
+      s_tuser[k]     = '0;
+      m_tready[k]    = 1'b0;
+      cluster_period[k] = ring_period;
+      cluster_phase[k]  = 0.137 * k;
+      cluster_locked[k] = 1'b1;
+      cluster_reset_on[k]   = 1'b0;
+      cluster_reset_at[k]   = 0.0;
+      presenting[k]     = 1'b0;
+      present_tdest[k]  = 0;
+      present_wait[k]   = 0;
+      present_spaced[k] = 1'b0;
+      last_tdest[k]     = 0;
+      force_tdest[k]    = 0;
+      force_count[k]    = 0;
+      force_accepted[k] = 0.0;
+      hol_exempt_until[k] = 0.0;
+      m_held[k]          = 1'b0;
+      m_held_data[k]     = '0;
+      m_held_side[k]     = '0;
+      m_present_start[k] = 0;
+      dest_lossy[k]      = 1'b0;
+      fault_allowed[k]   = '0;
+      expected_per_period[k] = 0;
+      for (int t = 0; t < STREAMS; t++) begin
+        stream_on[k][t]        = 1'b0;
+        stream_dest[k][t]      = -1;
+        stream_drop[k][t]      = 1'b0;
+        stream_lossy[k][t]     = 1'b0;
+        stream_pause[k][t]     = 1'b0;
+        stream_hold_last[k][t] = 1'b0;
+        stream_finish[k][t]    = 1'b0;
+        stream_interval[k][t]  = 0.0;
+        stream_next[k][t]      = 0.0;
+        stream_owned[k][t]     = 0;
+        packet_remaining[k][t] = 0;
+        packet_first[k][t]     = 1'b0;
+        packet_cut[k][t]       = 1'b0;
+        packet_lossy[k][t]     = 1'b0;
+        accepted_count[k][t]   = 0;
+      end
+    end
+    model.clear();
+    traffic_defaults();
+  endtask
+
+  // ===============================================================
+  // Run: workload
+  // ===============================================================
+  task automatic run_workload();
+    int  periods;
+    int  lowest;
+    real per_kcycle;
+    periods = 64;
+    watchdog_ns = 60000.0;
+    load_case("full");
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    for (int k = 0; k < STOPS; k++) max_packet[k] = 8;
+    wait_ring(768);
+
+    $display("FIGURE power_from_ns %0d", longint'($realtime));
+    count_window(periods);
+    $display("FIGURE power_to_ns %0d", longint'($realtime));
+
+    finish_traffic();
+    drain();
+    board.check_closed();
+    check_window(periods, 1);
+    lowest = board.window_count[0];
+    for (int k = 0; k < STOPS; k++) begin
+      note($sformatf("stop %0d: %0d guaranteed flits in %0d periods, %0d best-effort in the run",
+                     k, board.window_count[k], periods, board.delivered_best_effort[k]));
+      if (board.window_count[k] < lowest) lowest = board.window_count[k];
+    end
+    per_kcycle = 1000.0 * lowest / (periods * SLOTS);
+    $display("FIGURE stop_flits_per_kcycle %0.1f", per_kcycle);
+    check_no_faults();
+  endtask
+
+  // ===============================================================
+  // Run: idle
+  // ===============================================================
+  task automatic run_idle();
+    watchdog_ns = 40000.0;
+    load_case("idle");
+    power_on_reset();
+    play_case();
+    wait_ring(256);
+    $display("FIGURE power_from_ns %0d", longint'($realtime));
+    wait_ring(2048);
+    $display("FIGURE power_to_ns %0d", longint'($realtime));
+    for (int k = 0; k < STOPS; k++)
+      if (board.delivered_guaranteed[k] + board.delivered_best_effort[k] + board.delivered_closing[k] > 0)
+        fail($sformatf("cluster %0d: flits delivered with no traffic", k));
+    check_no_faults();
+  endtask
+
+  // ===============================================================
+  // Run: quarter
+  // ===============================================================
+  task automatic run_quarter();
+    int periods;
+    periods = 32;
+    watchdog_ns = 50000.0;
+    load_case("quarter");
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) begin
+        if (!stream_on[k][t]) continue;
+        if (t < C && stream_owned[k][t] > 0) stream_interval[k][t] = 4.0 * SLOTS / stream_owned[k][t];
+        else stream_interval[k][t] = 32.0;
+        stream_next[k][t] = real'(ring_cycle) + random_below(int'(stream_interval[k][t]));
+      end
+    wait_ring(512);
+
+    $display("FIGURE power_from_ns %0d", longint'($realtime));
+    count_window(periods);
+    $display("FIGURE power_to_ns %0d", longint'($realtime));
+
+    finish_traffic();
+    drain();
+    board.check_closed();
+    check_window(periods, periods / 4 + 2);
+    for (int k = 0; k < STOPS; k++)
+      note($sformatf("stop %0d: %0d guaranteed flits in %0d periods", k, board.window_count[k], periods));
+    check_no_faults();
+  endtask
+
+  // ===============================================================
+  // Run: burst
+  // ===============================================================
+  task automatic run_burst();
+    int periods;
+    int watched;
+    int watch_source;
+    int watch_connection;
+    int sink;
+    periods          = 16;
+    watched          = 0;
+    watch_source     = 0;
+    watch_connection = 0;
+    sink             = -1;
+    watchdog_ns = 40000.0;
+    load_case("burst");
+
+    // Credit-limit-1 connection owning the most slots, and its destination
+    for (int i = 0; i < case_write_count; i++)
+      model.write(int'(case_writes[i][130:128]), case_writes[i][119:112], case_writes[i][111:0]);
+    for (int i = 0; i < case_connection_count; i++) begin
+      int source;
+      int connection;
+      int owned;
+      source     = int'(case_connections[i][15:13]);
+      connection = int'(case_connections[i][12:10]);
+      owned      = int'(case_connections[i][5:0]);
+      if (connection < C && model.conn[source][connection].enable && model.conn[source][connection].limit == 1
+          && owned > watched) begin
+        watched          = owned;
+        watch_source     = source;
+        watch_connection = connection;
+        sink             = int'(model.conn[source][connection].dest);
+      end
+    end
+    if (watched > 0) begin
+      board.loop_watch[watch_source][watch_connection] = 1'b1;
+      note($sformatf("credit loop read from connection %0d of stop %0d to stop %0d, %0d owned slots",
+                     watch_connection, watch_source, sink, watched));
+    end
+    model.clear();
+    if (watched == 0) fail("schedule burst: no connection with credit limit 1");
+    if (sink >= 0) begin
+      cluster_locked[sink] = 1'b0;
+      cluster_period[sink] = ring_period;
+      cluster_phase[sink]  = 0.37 * ring_period;
+    end
+
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    for (int k = 0; k < STOPS; k++) max_packet[k] = 8;
+    wait_ring(512);
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) board.loop_last_ns[k][t] = 0.0;
+    board.loop_max_cycles = 0;
+    board.loop_samples    = 0;
+    count_window(periods);
+    finish_traffic();
+    drain();
+    board.check_closed();
+    check_window(periods, 1);
+    if (board.loop_samples < 4) fail($sformatf("credit loop: only %0d intervals seen", board.loop_samples));
+    note($sformatf("credit loop: %0d intervals, longest %0d cycles", board.loop_samples, board.loop_max_cycles));
+    $display("FIGURE credit_loop_max_cycles %0d", board.loop_max_cycles);
+    check_no_faults();
+  endtask
+
+  // ===============================================================
+  // Run: besteffort
+  // ===============================================================
+  task automatic run_besteffort();
+    int           periods;
+    int           source;
+    int           sink;
+    int           t;
+    logic [111:0] value;
+    logic [4:0]   must [STOPS];
+    logic [4:0]   may  [STOPS];
+    register_model be_value;
+    periods = 16;
+    watchdog_ns = 60000.0;
+    load_case("besteffort");
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    for (int k = 0; k < STOPS; k++) max_packet[k] = 6;
+    wait_ring(512);
+
+    // Full guaranteed rate beside best-effort traffic
+    count_window(periods);
+    check_window(periods, 1);
+
+    // Configuration with every best-effort queue backlogged
+    for (int k = 0; k < STOPS; k += 3) begin
+      logic [111:0] expected;
+      host_read(k, ADDRESS_CW_TABLE + 8'(k % 4), value);
+      expected = '0;
+      expected = model.table_block(k, 0, k % 4);
+      if (value !== expected) fail($sformatf("stop %0d: CW_TABLE[%0d] reads %h, written %h", k, k % 4, value, expected));
+    end
+
+    // Best-effort stream to disable
+    source = -1;
+    sink   = -1;
+    for (int k = 0; k < STOPS && source < 0; k++)
+      for (int d = 0; d < STOPS && source < 0; d++)
+        if (stream_on[k][8 + d]) begin
+          source = k;
+          sink   = d;
+        end
+    if (source < 0) begin
+      fail("schedule besteffort: no best-effort stream");
+      return;
+    end
+    t = 8 + sink;
+    note($sformatf("best-effort destination %0d disabled at stop %0d with a packet open", sink, source));
+    fault_allowed[source][FAULT_TDEST] = 1'b1;
+
+    // Open packet, backlog behind a stopped destination
+    stream_hold_last[source][t] = 1'b1;
+    wait_ring(200);
+    ready_percent[sink] = 0;
+    wait_ring(300);
+    stream_pause[source][t] = 1'b1;
+    wait_ring(20);
+    mark_lossy(source, t, -1);
+    stream_lossy[source][t] = 1'b1;
+    be_value = model.be[source][sink];
+    be_value.enable = 1'b0;
+    host_write(source, ADDRESS_BE + 8'(sink), register_word(be_value));
+    host_drain();
+    wait_ring(150);
+    ready_percent[sink] = 100;
+
+    // Closing flit sent and credits home. The shared queue still holds
+    // other destinations' flits, so the idle bit stays low here.
+    for (int i = 0; i < 12; i++) begin
+      host_read(source, ADDRESS_BE + 8'(sink), value);
+      if (value[21:20] === 2'b00 && value[19:16] === model.be[source][sink].limit) break;
+    end
+    if (value[21:20] !== 2'b00 || value[19:16] !== model.be[source][sink].limit || value[0] !== 1'b0)
+      fail($sformatf("stop %0d: BE[%0d] reads %h after disable", source, sink, value[23:0]));
+    wait_ring(100);
+    if (board.is_open(sink, source, t))
+      fail($sformatf("cluster %0d: packet from stop %0d not closed after disable", sink, source));
+
+    // Rest of the packet is dropped while disabled
+    stream_hold_last[source][t] = 1'b0;
+    packet_remaining[source][t] = 2;
+    stream_drop[source][t]      = 1'b1;
+    stream_lossy[source][t]     = 1'b0;
+    stream_finish[source][t]    = 1'b1;
+    stream_pause[source][t]     = 1'b0;
+    wait_ring(150);
+    if (packet_remaining[source][t] != 0)
+      fail($sformatf("stop %0d: rest of the packet to a disabled destination not accepted", source));
+    stream_pause[source][t]  = 1'b1;
+    stream_finish[source][t] = 1'b0;
+
+    // Enabled again, new packets arrive whole
+    be_value.enable = 1'b1;
+    host_write(source, ADDRESS_BE + 8'(sink), register_word(be_value));
+    fence();
+    stream_drop[source][t]  = 1'b0;
+    stream_pause[source][t] = 1'b0;
+    wait_ring(400);
+
+    finish_traffic();
+    drain();
+    board.check_closed();
+    if (accepted_count[source][t] < 4) fail("best-effort stream carried too little traffic");
+    for (int k = 0; k < STOPS; k++) begin
+      must[k] = '0;
+      may[k]  = '0;
+    end
+    must[source][FAULT_TDEST] = 1'b1;
+    check_faults(must, may);
+  endtask
+
+  // ===============================================================
+  // Run: reconfig
+  // ===============================================================
+  task automatic run_reconfig();
+    int            source;
+    int            connection;
+    int            old_dest;
+    int            new_dest;
+    int            new_limit;
+    int            spare_stop;
+    int            spare_connection;
+    int            ticket;
+    register_model old_value;
+    register_model new_value;
+    logic [111:0]  value;
+    logic [4:0]    must [STOPS];
+    logic [4:0]    may  [STOPS];
+    watchdog_ns = 60000.0;
+    load_case("reconfig");
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    for (int k = 0; k < STOPS; k++) max_packet[k] = 4;
+    wait_ring(300);
+
+    // Connection to retarget, nearer on its own direction
+    source     = -1;
+    connection = -1;
+    new_dest   = -1;
+    new_limit  = 0;
+    for (int k = 0; k < STOPS && source < 0; k++)
+      for (int c = 0; c < C && source < 0; c++) begin
+        register_model here;
+        here = model.conn[k][c];
+        if (!here.enable || here.limit == 0) continue;
+        for (int h = 1; h < configuration_model::hops(k, int'(here.dest), here.direction) && source < 0; h++) begin
+          int candidate;
+          int room;
+          candidate = here.direction == 0 ? (k + h) % STOPS : (k - h + STOPS) % STOPS;
+          room = 8 - model.credits_into(candidate);
+          if (room > 0) begin
+            source     = k;
+            connection = c;
+            new_dest   = candidate;
+            new_limit  = room < int'(here.limit) ? room : int'(here.limit);
+          end
+        end
+      end
+    if (source < 0) begin
+      fail("schedule reconfig: no connection can be retargeted to a nearer stop");
+      return;
+    end
+    old_value = model.conn[source][connection];
+    old_dest  = int'(old_value.dest);
+    note($sformatf("connection %0d of stop %0d moves from stop %0d to stop %0d, limit %0d",
+                   connection, source, old_dest, new_dest, new_limit));
+
+    // Answers held, writes still pass
+    spare_stop = -1;
+    spare_connection = -1;
+    for (int k = 0; k < STOPS && spare_stop < 0; k++)
+      for (int c = 0; c < C && spare_stop < 0; c++)
+        if (!model.conn[k][c].enable && k != source) begin
+          spare_stop = k;
+          spare_connection = c;
+        end
+    if (spare_stop >= 0) begin
+      host_hold_answers = 1'b1;
+      ticket = host_read_start(old_dest, ADDRESS_ID);
+      wait_ring(200);
+      host_write(spare_stop, ADDRESS_CONN + 8'(spare_connection),
+                 register_word(register_model'{enable: 1'b0, direction: 1'b1, dest: 3'(spare_stop ^ 1), limit: 4'd2}));
+      host_drain();
+      if (answers_received != ticket) fail("host: answer taken while host_m_tready was low");
+      host_hold_answers = 1'b0;
+      host_read_wait(ticket, value);
+      if (value[2:0] !== 3'(old_dest)) fail($sformatf("stop %0d: ID reads %h", old_dest, value[15:0]));
+      host_read(spare_stop, ADDRESS_CONN + 8'(spare_connection), value);
+      if (value[4:0] !== {3'(spare_stop ^ 1), 2'b10} || value[11:8] !== 4'd2 || value[19:16] !== 4'd2 || value[22] !== 1'b1)
+        fail($sformatf("stop %0d: CONN[%0d] reads %h after a write behind a held answer",
+                       spare_stop, spare_connection, value[23:0]));
+      host_write(spare_stop, ADDRESS_CONN + 8'(spare_connection), '0);
+    end else begin
+      note("no disabled connection, held-answer case not run");
+    end
+
+    // Open packet, destination stopped
+    stream_hold_last[source][connection] = 1'b1;
+    wait_ring(150);
+    ready_percent[old_dest] = 0;
+    wait_ring(250);
+    stream_pause[source][connection] = 1'b1;
+    wait_ring(20);
+
+    // Disable, then a retarget that must be refused
+    fault_allowed[source][FAULT_CONFIG] = 1'b1;
+    mark_lossy(source, connection, -1);
+    stream_lossy[source][connection] = 1'b1;
+    new_value = old_value;
+    new_value.enable = 1'b0;
+    host_write(source, ADDRESS_CONN + 8'(connection), register_word(new_value));
+    new_value.dest  = 3'(new_dest);
+    new_value.limit = 4'(new_limit);
+    host_write(source, ADDRESS_CONN + 8'(connection), register_word(new_value), 1'b0);
+    host_read(source, ADDRESS_CONN + 8'(connection), value);
+    if (value[0] !== 1'b0 || int'(value[4:2]) != old_dest || value[11:8] !== old_value.limit || value[22] !== 1'b0)
+      fail($sformatf("stop %0d: CONN[%0d] reads %h after a refused retarget", source, connection, value[23:0]));
+
+    // Destination drains, connection goes idle
+    ready_percent[old_dest] = 100;
+    for (int i = 0; i < 12; i++) begin
+      host_read(source, ADDRESS_CONN + 8'(connection), value);
+      if (value[22] === 1'b1) break;
+    end
+    if (value[22] !== 1'b1 || value[19:16] !== old_value.limit || value[21:20] !== 2'b00)
+      fail($sformatf("stop %0d: CONN[%0d] not idle after disable (%h)", source, connection, value[23:0]));
+    wait_ring(100);
+    if (board.is_open(old_dest, source, connection))
+      fail($sformatf("cluster %0d: packet from stop %0d not closed after disable", old_dest, source));
+
+    // Rewrite, read back, enable
+    host_write(source, ADDRESS_CONN + 8'(connection), register_word(new_value));
+    host_read(source, ADDRESS_CONN + 8'(connection), value);
+    if (value[0] !== 1'b0 || int'(value[4:2]) != new_dest || int'(value[11:8]) != new_limit
+        || int'(value[19:16]) != new_limit || value[22] !== 1'b1)
+      fail($sformatf("stop %0d: CONN[%0d] reads %h after retarget", source, connection, value[23:0]));
+    new_value.enable = 1'b1;
+    host_write(source, ADDRESS_CONN + 8'(connection), register_word(new_value));
+    fence();
+
+    // Rest of the cut packet is dropped, new packets go to the new stop
+    stream_dest[source][connection]      = new_dest;
+    stream_lossy[source][connection]     = 1'b0;
+    stream_hold_last[source][connection] = 1'b0;
+    packet_remaining[source][connection] = 2;
+    packet_cut[source][connection]       = 1'b1;
+    stream_pause[source][connection]     = 1'b0;
+    wait_ring(600);
+
+    finish_traffic();
+    drain();
+    board.check_closed();
+    if (accepted_count[source][connection] < 8) fail("retargeted connection carried too little traffic");
+    for (int k = 0; k < STOPS; k++) begin
+      must[k] = '0;
+      may[k]  = '0;
+    end
+    must[source][FAULT_CONFIG] = 1'b1;
+    check_faults(must, may);
+  endtask
+
+  // ===============================================================
+  // Run: ring_reset
+  // ===============================================================
+  task automatic run_ring_reset();
+    int           probe;
+    int           held;
+    logic [4:0]   must [STOPS];
+    logic [4:0]   may  [STOPS];
+    real          release_time;
+    watchdog_ns = 60000.0;
+    probe = 5;
+    load_case("full");
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    clocks_free(1.0, 0.001);
+    for (int k = 0; k < STOPS; k++) max_packet[k] = 2;
+    wait_ring(500);
+
+    // Probe cluster idle, every output stream holding a transfer
+    driver_finish[probe] = 1'b1;
+    for (int k = 0; k < STOPS; k++) ready_percent[k] = 0;
+    wait_ring(100);
+    held = 0;
+    for (int k = 0; k < STOPS; k++) if (m_tvalid[k] === 1'b1) held++;
+    note($sformatf("%0d output streams hold a transfer at the ring reset", held));
+
+    // Minimum-length ring reset
+    for (int k = 0; k < STOPS; k++) fault_allowed[k] = '1;
+    ring_reset_begin();
+    #(ring_reset_length());
+    force_tdest[probe] = 0;
+    while (!stream_on[probe][force_tdest[probe]] && force_tdest[probe] < C - 1) force_tdest[probe]++;
+    force_count[probe] = 1;
+    ring_reset_end();
+    release_time = $realtime;
+    wait_ring(30);
+    for (int k = 0; k < STOPS; k++) ready_percent[k] = 100;
+    wait_ring(300);
+    if (force_count[probe] != 0 || force_accepted[probe] - release_time > 200.0)
+      fail($sformatf("cluster %0d: transfer after the ring reset not accepted in time", probe));
+    board.check_closed();
+
+    // Tables back, faults from blocked transfers cleared
+    clocks_locked();
+    play_case();
+    all_blocked = 1'b0;
+    for (int k = 0; k < STOPS; k++) begin
+      must[k] = '0;
+      may[k]  = 5'b01000;
+    end
+    must[probe][FAULT_TDEST] = 1'b1;
+    check_faults(must, may);
+    wait_ring(20);
+    for (int k = 0; k < STOPS; k++) fault_allowed[k] = '0;
+
+    // Traffic again, cut input packets drop their rest
+    clocks_free(1.0, 0.001);
+    for (int k = 0; k < STOPS; k++) begin
+      driver_pause[k]  = 1'b0;
+      driver_finish[k] = 1'b0;
+    end
+    wait_ring(500);
+    finish_traffic();
+    drain();
+    board.check_closed();
+    check_no_faults();
+  endtask
+
+  // ===============================================================
+  // Run: cluster_reset
+  // ===============================================================
+  task automatic run_cluster_reset();
+    int           target;
+    int           accepted_before [STOPS][STREAMS];
+    logic [111:0] value;
+    watchdog_ns = 60000.0;
+    load_case("full");
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    clocks_free(1.0, 0.001);
+    for (int k = 0; k < STOPS; k++) max_packet[k] = 2;
+    wait_ring(300);
+
+    // Each cluster alone at the minimum length. Short packets leave a
+    // packet open at most resets.
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < STOPS; k++) begin
+        cluster_reset_pulse(k, cluster_reset_length(k));
+        wait_ring(70 + 23 * round);
+      end
+    for (int k = 0; k < STOPS; k++) max_packet[k] = 4;
+
+    // Long reset with configuration served and credits returned
+    target = 3;
+    cluster_reset_begin(target);
+    for (int s = 0; s < STOPS; s++)
+      for (int t = 0; t < STREAMS; t++) accepted_before[s][t] = accepted_count[s][t];
+    host_write(target, ADDRESS_BE + 8'(target),
+               register_word(register_model'{enable: 1'b0, direction: 1'b1, dest: 3'd0, limit: 4'd3}));
+    host_read(target, ADDRESS_BE + 8'(target), value);
+    if (value[1] !== 1'b1 || value[11:8] !== 4'd3)
+      fail($sformatf("stop %0d: BE[%0d] reads %h, written during cluster reset", target, target, value[23:0]));
+    host_write(target, ADDRESS_BE + 8'(target), '0);
+    host_read(target, ADDRESS_ID, value);
+    if (value[2:0] !== 3'(target)) fail($sformatf("stop %0d: ID reads %h during cluster reset", target, value[15:0]));
+    wait_ring(64);
+    for (int s = 0; s < STOPS; s++)
+      for (int t = 0; t < STREAMS; t++)
+        if (stream_on[s][t] && stream_dest[s][t] == target && accepted_count[s][t] - accepted_before[s][t] < 3)
+          fail($sformatf("stop %0d TDEST %0d: stalled while stop %0d was in cluster reset", s, t, target));
+    cluster_reset_end(target);
+    wait_ring(300);
+
+    finish_traffic();
+    drain();
+    board.check_closed();
+    check_no_faults();
+  endtask
+
+  // ===============================================================
+  // Run: resets
+  // ===============================================================
+  task automatic run_resets();
+    logic [4:0] must [STOPS];
+    logic [4:0] may  [STOPS];
+    watchdog_ns = 80000.0;
+    for (int k = 0; k < STOPS; k++) cluster_phase[k] = 0.001 * random_below(1000);
+    load_case("full");
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    for (int k = 0; k < STOPS; k++) begin
+      cluster_locked[k] = 1'b0;
+      cluster_period[k] = 1.0 + 0.001 * random_below(8);
+    end
+
+    // Random state
+    for (int k = 0; k < STOPS; k++) begin
+      max_packet[k]    = 1 + random_below(8);
+      ready_percent[k] = 40 + random_below(61);
+    end
+    wait_ring(200 + random_below(500));
+    for (int k = 0; k < STOPS; k++) fault_allowed[k] = '1;
+
+    // Both resets together
+    ring_reset_begin();
+    for (int k = 0; k < STOPS; k++) cluster_reset_begin(k);
+    #(ring_reset_length());
+    for (int k = 0; k < STOPS; k++) cluster_reset_end(k);
+    ring_reset_end();
+    wait_ring(100);
+    board.check_closed();
+
+    // Overlapping resets
+    cluster_reset_begin(1);
+    #(10.0 + 0.1 * random_below(20));
+    ring_reset_begin();
+    #(cluster_reset_length(1));
+    cluster_reset_end(1);
+    cluster_reset_begin(6);
+    #(ring_reset_length() - cluster_reset_length(1) + 1.0);
+    ring_reset_end();
+    #(cluster_reset_length(6));
+    cluster_reset_end(6);
+    wait_ring(100);
+    board.check_closed();
+
+    // Tables back
+    clocks_locked();
+    play_case();
+    all_blocked = 1'b0;
+    for (int k = 0; k < STOPS; k++) begin
+      must[k] = '0;
+      may[k]  = 5'b01000;
+    end
+    check_faults(must, may);
+    wait_ring(20);
+    for (int k = 0; k < STOPS; k++) begin
+      fault_allowed[k] = '0;
+      driver_pause[k]  = 1'b0;
+    end
+    wait_ring(200);
+
+    // Cluster reset release swept across the cluster clock
+    clocks_free(1.0, 0.001);
+    for (int i = 0; i < 8; i++) begin
+      int k;
+      k = (i * 3) % STOPS;
+      cluster_reset_begin(k);
+      #(cluster_reset_length(k));
+      @(posedge clu_clk[k]);
+      #(cluster_period[k] * i / 8.0);
+      for (int c = 0; c < C; c++)
+        if (stream_on[k][c]) begin
+          force_tdest[k] = c;
+          force_count[k] = 1;
+          break;
+        end
+      cluster_reset_end(k);
+      wait_ring(120);
+      if (force_count[k] != 0) fail($sformatf("cluster %0d: transfer after its reset not accepted", k));
+      force_count[k] = 0;
+    end
+
+    finish_traffic();
+    drain();
+    board.check_closed();
+    check_no_faults();
+  endtask
+
+  // ===============================================================
+  // Run: clocks
+  // ===============================================================
+  task automatic run_clocks();
+    logic [111:0] value;
+    logic [4:0]   must [STOPS];
+    logic [4:0]   may  [STOPS];
+    watchdog_ns = 80000.0;
+    load_case("full");
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    for (int k = 0; k < STOPS; k++) begin
+      cluster_locked[k] = 1'b0;
+      cluster_period[k] = (k % 2 == 0) ? 4.0 : 1.0;
+    end
+    for (int k = 0; k < STOPS; k++) max_packet[k] = 4;
+    wait_ring(1200);
+
+    // Cluster resets at the minimum length of each clock
+    cluster_reset_pulse(0, cluster_reset_length(0));
+    wait_ring(100);
+    cluster_reset_pulse(1, cluster_reset_length(1));
+    wait_ring(400);
+    finish_traffic(6000);
+    drain(6000);
+    board.check_closed();
+    check_no_faults();
+
+    // Ring reset counted in the slow cluster clock
+    for (int k = 0; k < STOPS; k++) begin
+      driver_finish[k] = k < 2;
+      fault_allowed[k] = '1;
+    end
+    wait_ring(300);
+    ring_reset_begin();
+    #(ring_reset_length());
+    force_tdest[0] = 0;
+    force_count[0] = 1;
+    force_tdest[1] = 0;
+    force_count[1] = 1;
+    ring_reset_end();
+    wait_ring(400);
+    if (force_count[0] != 0 || force_count[1] != 0) fail("transfer after the ring reset not accepted");
+    board.check_closed();
+    host_read(0, ADDRESS_CONN, value);
+    if (value !== 112'h40_0000) fail($sformatf("stop 0: CONN[0] reads %h after ring reset", value[23:0]));
+    for (int k = 0; k < STOPS; k++) begin
+      must[k] = '0;
+      may[k]  = 5'b01000;
+    end
+    must[0][FAULT_TDEST] = 1'b1;
+    must[1][FAULT_TDEST] = 1'b1;
+    check_faults(must, may, 1'b0);
+  endtask
+
+  // ===============================================================
+  // Run: faults
+  // ===============================================================
+  task automatic run_faults();
+    int           conflicts [STOPS];
+    logic [111:0] value;
+    logic [4:0]   must [STOPS];
+    logic [4:0]   may  [STOPS];
+    int           blocked_tdest;
+    int           zero_limit;
+    int           accepted_before [STOPS][STREAMS];
+    int           sink;
+    register_model be_value;
+    watchdog_ns = 80000.0;
+    load_case("faults");
+    power_on_reset();
+    play_case();
+    streams_from_model();
+    for (int k = 0; k < STOPS; k++) begin
+      max_packet[k] = 4;
+      must[k] = '0;
+      may[k]  = '0;
+      conflicts[k] = 0;
+    end
+
+    // Owned slots that meet a passing guaranteed flit
+    for (int k = 0; k < STOPS; k++) conflicts[k] = model.conflicts(k);
+    for (int k = 0; k < STOPS; k++)
+      if (conflicts[k] > 0) begin
+        must[k][FAULT_SCHEDULE] = 1'b1;
+        fault_allowed[k][FAULT_SCHEDULE] = 1'b1;
+        note($sformatf("stop %0d: %0d owned slots meet passing flits", k, conflicts[k]));
+      end
+    wait_ring(300);
+
+    // Identity of every stop
+    for (int k = 0; k < STOPS; k++) begin
+      host_read(k, ADDRESS_ID, value);
+      if (value[2:0] !== 3'(k) || value[10:8] !== 3'(C) || value[111:11] !== '0 || value[7:3] !== '0)
+        fail($sformatf("stop %0d: ID reads %h", k, value[15:0]));
+    end
+
+    // Best-effort destination enabled with a zero limit
+    zero_limit = -1;
+    for (int d = 0; d < STOPS; d++)
+      if (d != 4 && model.be[4][d].limit == 0) zero_limit = d;
+    if (zero_limit >= 0) begin
+      be_value = model.be[4][zero_limit];
+      be_value.enable = 1'b1;
+      host_write(4, ADDRESS_BE + 8'(zero_limit), register_word(be_value));
+      fence();
+    end
+
+    // TDEST faults in mid-traffic, the stream keeps moving
+    for (int s = 0; s < STOPS; s++)
+      for (int t = 0; t < STREAMS; t++) accepted_before[s][t] = accepted_count[s][t];
+    blocked_tdest = C;
+    must[1][FAULT_TDEST] = 1'b1;
+    must[2][FAULT_TDEST] = 1'b1;
+    if (zero_limit >= 0) must[4][FAULT_TDEST] = 1'b1;
+    must[6][FAULT_TDEST] = 1'b1;
+    for (int k = 0; k < STOPS; k++) fault_allowed[k] |= must[k];
+    stream_on[1][blocked_tdest]   = 1'b1;
+    stream_drop[1][blocked_tdest] = 1'b1;
+    stream_interval[1][blocked_tdest] = 40.0;
+    stream_on[2][8 + 2]   = 1'b1;
+    stream_drop[2][8 + 2] = 1'b1;
+    stream_interval[2][8 + 2] = 40.0;
+    if (zero_limit >= 0) begin
+      stream_on[4][8 + zero_limit]   = 1'b1;
+      stream_drop[4][8 + zero_limit] = 1'b1;
+      stream_interval[4][8 + zero_limit] = 40.0;
+    end
+    for (int c = 0; c < C; c++)
+      if (!model.conn[6][c].enable) begin
+        stream_on[6][c]   = 1'b1;
+        stream_drop[6][c] = 1'b1;
+        stream_interval[6][c] = 40.0;
+        break;
+      end
+    wait_ring(500);
+    for (int s = 0; s < STOPS; s++)
+      for (int t = 0; t < STREAMS; t++) begin
+        if (!stream_on[s][t]) continue;
+        if (accepted_count[s][t] - accepted_before[s][t] < 3)
+          fail($sformatf("stop %0d TDEST %0d: too few transfers beside TDEST faults", s, t));
+      end
+    for (int s = 0; s < STOPS; s++)
+      for (int t = 0; t < STREAMS; t++)
+        if (stream_drop[s][t]) stream_on[s][t] = 1'b0;
+
+    // Configuration faults: unknown address, limit 9
+    must[3][FAULT_CONFIG] = 1'b1;
+    must[5][FAULT_CONFIG] = 1'b1;
+    fault_allowed[3][FAULT_CONFIG] = 1'b1;
+    fault_allowed[5][FAULT_CONFIG] = 1'b1;
+    host_write(3, 8'h08, 112'h1);
+    host_write(5, ADDRESS_BE + 8'd5, 112'h900, 1'b0);
+    host_read(5, ADDRESS_BE + 8'd5, value);
+    if (value[11:8] !== 4'd0) fail($sformatf("stop 5: BE[5] took limit %0d", value[11:8]));
+
+    // One stopped destination does not block other queues
+    sink = 0;
+    for (int k = STOPS - 1; k >= 0; k--)
+      for (int c = 0; c < C; c++)
+        if (model.conn[k][c].enable) sink = int'(model.conn[k][c].dest);
+    ready_percent[sink] = 0;
+    wait_ring(500);
+    ready_percent[sink] = 100;
+    wait_ring(200);
+
+    // Flags read back, cleared, and gone
+    for (int k = 0; k < STOPS; k++)
+      if (must[k] != '0 && stop_fault[k] !== 1'b1) fail($sformatf("stop %0d: stop_fault low with a fault set", k));
+    check_faults(must, may);
+    for (int k = 0; k < STOPS; k++) begin
+      may[k]  = must[k] & 5'b00001;
+      must[k] = '0;
+      fault_allowed[k] = may[k];
+    end
+    wait_ring(8);
+    for (int k = 0; k < STOPS; k++)
+      if (conflicts[k] == 0 && stop_fault[k] !== 1'b0) fail($sformatf("stop %0d: stop_fault still high after clear", k));
+    finish_traffic();
+    drain();
+    board.check_closed();
+    check_faults(must, may, 1'b0);
+  endtask
+
+  // ===============================================================
+  // Run processes
+  // ===============================================================
+  // Each run has a process of its own, which keeps every process short
+  // enough to compile quickly.
+  initial begin
+    wait (run_selected);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "idle") begin
+      run_idle();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "quarter") begin
+      run_quarter();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "burst") begin
+      run_burst();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "besteffort") begin
+      run_besteffort();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "reconfig") begin
+      run_reconfig();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "ring_reset") begin
+      run_ring_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "cluster_reset") begin
+      run_cluster_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets") begin
+      run_resets();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "clocks") begin
+      run_clocks();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "faults") begin
+      run_faults();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (!(test_name inside {"workload", "idle", "quarter", "burst", "besteffort", "reconfig", "ring_reset", "cluster_reset", "resets", "clocks", "faults"})) begin
+      fail({"no run named ", test_name});
+      run_done = 1'b1;
+    end
+  end
+
+  // ===============================================================
+  // Main
+  // ===============================================================
+  initial begin : main
+    real period_ns;
+    $timeformat(-9, 1, "", 10);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace=%d", trace_stop)) trace_stop = -1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    ring_period = period_ns;
+    watchdog_ns = 100000.0;
+    init_bench();
+    clocks_running = 1'b1;
+    note($sformatf("run %s, seed %0d, ring period %0.3f ns", test_name, seed, ring_period));
+
+    run_selected = 1'b1;
+    wait (run_done);
+
+    note($sformatf("%0d ring cycles, %0d flits delivered", ring_cycle, board.total_delivered()));
+    if (board.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", board.errors);
+    $finish;
+  end
+
+endmodule

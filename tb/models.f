@@ -1,0 +1,1 @@
+tb/models/ICGx1_ASAP7_75t_R.sv

@@ -1,0 +1,263 @@
+// ---------------------------------------------------------------
+// scoreboard.sv  Flit records, packet rules and delivery counts
+// ---------------------------------------------------------------
+`timescale 1ns/1ps
+
+package scoreboard_pkg;
+  import bench_pkg::*;
+
+  class scoreboard;
+
+    // ===============================================================
+    // State
+    // ===============================================================
+    sent_record sent    [STOPS][STREAMS][$];
+    bit         rx_open [STOPS][STOPS][STREAMS];
+    int         rx_last [STOPS][STOPS][STREAMS];
+    int         rx_next [STOPS][STOPS][STREAMS];
+    int         settled [STOPS][STREAMS];
+    int         outstanding;
+    int         errors;
+
+    int         delivered_guaranteed  [STOPS];
+    int         delivered_best_effort [STOPS];
+    int         delivered_closing     [STOPS];
+    bit         counting;
+    int         window_count [STOPS];
+
+    bit         loop_watch   [STOPS][STREAMS];
+    real        loop_last_ns [STOPS][STREAMS];
+    int         loop_max_cycles;
+    int         loop_samples;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      outstanding     = 0;
+      errors          = 0;
+      counting        = 1'b0;
+      loop_max_cycles = 0;
+      loop_samples    = 0;
+      for (int d = 0; d < STOPS; d++) begin
+        delivered_guaranteed[d]  = 0;
+        delivered_best_effort[d] = 0;
+        delivered_closing[d]     = 0;
+        window_count[d]          = 0;
+        for (int t = 0; t < STREAMS; t++) begin
+          sent[d][t].delete();
+          settled[d][t]      = 0;
+          loop_watch[d][t]   = 1'b0;
+          loop_last_ns[d][t] = 0.0;
+        end
+        for (int s = 0; s < STOPS; s++)
+          for (int t = 0; t < STREAMS; t++) begin
+            rx_open[d][s][t] = 1'b0;
+            rx_last[d][s][t] = -1;
+            rx_next[d][s][t] = 0;
+          end
+      end
+    endfunction
+
+    // ===============================================================
+    // Messages
+    // ===============================================================
+    function void fail(string text);
+      errors++;
+      $display("ERROR %0t ns: %s", $realtime, text);
+      if (errors >= 20) begin
+        $display("BENCH FAIL after %0d errors", errors);
+        $finish;
+      end
+    endfunction
+
+    function void note(string text);
+      $display("NOTE  %0t ns: %s", $realtime, text);
+    endfunction
+
+    // ===============================================================
+    // Sent side
+    // ===============================================================
+    function int next_index(int source, int t);
+      return sent[source][t].size();
+    endfunction
+
+    function void add(int source, int t, sent_record record);
+      sent[source][t].push_back(record);
+      if (!record.drop && !record.may_lose) outstanding++;
+    endfunction
+
+    function bit settled_record(int source, int t, int i);
+      sent_record record;
+      record = sent[source][t][i];
+      return record.delivered || record.drop || record.lost || record.may_lose;
+    endfunction
+
+    // Accepted records that an event may still lose (dest < 0: all)
+    function void mark_lossy(int source, int t, int dest);
+      for (int i = settled[source][t]; i < sent[source][t].size(); i++) begin
+        if (sent[source][t][i].delivered || sent[source][t][i].drop || sent[source][t][i].lost) continue;
+        if (dest >= 0 && sent[source][t][i].dest != dest) continue;
+        if (!sent[source][t][i].may_lose) begin
+          sent[source][t][i].may_lose = 1'b1;
+          outstanding--;
+        end
+      end
+      while (settled[source][t] < sent[source][t].size() && settled_record(source, t, settled[source][t]))
+        settled[source][t]++;
+    endfunction
+
+    function void mark_all_lossy();
+      for (int s = 0; s < STOPS; s++)
+        for (int t = 0; t < STREAMS; t++) mark_lossy(s, t, -1);
+    endfunction
+
+    function void mark_dest_lossy(int dest);
+      for (int s = 0; s < STOPS; s++)
+        for (int t = 0; t < STREAMS; t++) mark_lossy(s, t, dest);
+    endfunction
+
+    // ===============================================================
+    // Receive side
+    // ===============================================================
+    function void reset_receiver(int d);
+      for (int s = 0; s < STOPS; s++)
+        for (int t = 0; t < STREAMS; t++) rx_open[d][s][t] = 1'b0;
+    endfunction
+
+    function bit is_open(int d, int s, int t);
+      return rx_open[d][s][t];
+    endfunction
+
+    // One output transfer at cluster d. old_limit is the ring cycle
+    // after which no flit accepted before reset_cycle may be presented.
+    function void deliver(int d, logic [127:0] data, logic last, logic [2:0] tid, logic [3:0] tdest,
+                          logic [3:0] user, longint reset_cycle, longint present_start, longint old_limit,
+                          real ring_period);
+      int         s;
+      int         t;
+      int         index;
+      sent_record record;
+      s = int'(tid);
+
+      if (tdest === 4'b1000) t = 8 + d;
+      else if (tdest[3] === 1'b0 && int'(tdest) < CONNECTIONS) t = int'(tdest);
+      else begin
+        fail($sformatf("cluster %0d: output TDEST %h is no class", d, tdest));
+        return;
+      end
+
+      // Closing flit
+      if (user[3] === 1'b1) begin
+        if (last !== 1'b1 || data !== '0 || user[2:0] !== 3'd0)
+          fail($sformatf("cluster %0d: closing flit from stop %0d without TLAST or with payload", d, s));
+        if (!rx_open[d][s][t])
+          fail($sformatf("cluster %0d: closing flit from stop %0d TDEST %0d with no packet open", d, s, t));
+        rx_open[d][s][t] = 1'b0;
+        delivered_closing[d]++;
+        return;
+      end
+
+      // Record named by the payload
+      if (payload_source(data) != s || payload_tdest(data) != t) begin
+        fail($sformatf("cluster %0d: flit with TID %0d class %0d carries payload of stop %0d TDEST %0d",
+                       d, s, t, payload_source(data), payload_tdest(data)));
+        return;
+      end
+      index = payload_index(data);
+      if (index >= sent[s][t].size()) begin
+        fail($sformatf("cluster %0d: flit from stop %0d TDEST %0d index %0d was never sent", d, s, t, index));
+        return;
+      end
+      record = sent[s][t][index];
+
+      if (record.data !== data || record.last !== last || record.user !== user[2:0])
+        fail($sformatf("cluster %0d: flit from stop %0d TDEST %0d index %0d differs (last %b/%b user %0d/%0d)",
+                       d, s, t, index, last, record.last, user[2:0], record.user));
+      if (record.dest != d)
+        fail($sformatf("cluster %0d: flit from stop %0d TDEST %0d index %0d belongs at stop %0d",
+                       d, s, t, index, record.dest));
+      if (record.drop)
+        fail($sformatf("cluster %0d: flit from stop %0d TDEST %0d index %0d should have been dropped", d, s, t, index));
+      if (record.delivered)
+        fail($sformatf("cluster %0d: flit from stop %0d TDEST %0d index %0d delivered twice", d, s, t, index));
+      if (index < rx_next[d][s][t])
+        fail($sformatf("cluster %0d: flit from stop %0d TDEST %0d index %0d out of order", d, s, t, index));
+      if (reset_cycle >= 0 && record.accepted < reset_cycle && present_start > old_limit)
+        fail($sformatf("cluster %0d: flit from stop %0d TDEST %0d index %0d from before the ring reset", d, s, t, index));
+
+      // Records passed over
+      for (int i = rx_next[d][s][t]; i < index; i++) begin
+        if (sent[s][t][i].dest != d || sent[s][t][i].drop || sent[s][t][i].delivered || sent[s][t][i].lost) continue;
+        if (!sent[s][t][i].may_lose)
+          fail($sformatf("cluster %0d: flit from stop %0d TDEST %0d index %0d lost", d, s, t, i));
+        sent[s][t][i].lost = 1'b1;
+      end
+
+      // Packet rule
+      if (rx_open[d][s][t]) begin
+        if (record.head || index != rx_last[d][s][t] + 1)
+          fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d merged or broken at index %0d", d, s, t, index));
+      end else if (!record.head) begin
+        fail($sformatf("cluster %0d: headless packet from stop %0d TDEST %0d at index %0d", d, s, t, index));
+      end
+      rx_open[d][s][t] = !record.last;
+      rx_last[d][s][t] = index;
+      if (index + 1 > rx_next[d][s][t]) rx_next[d][s][t] = index + 1;
+
+      if (!record.drop && !record.may_lose && !record.delivered) outstanding--;
+      sent[s][t][index].delivered = 1'b1;
+
+      // Counts and credit-loop intervals
+      if (t < CONNECTIONS) begin
+        delivered_guaranteed[d]++;
+        if (counting) window_count[d]++;
+      end else begin
+        delivered_best_effort[d]++;
+      end
+      if (loop_watch[s][t]) begin
+        if (loop_last_ns[s][t] > 0.0) begin
+          int cycles;
+          cycles = int'(($realtime - loop_last_ns[s][t]) / ring_period + 0.5);
+          loop_samples++;
+          if (cycles > loop_max_cycles) loop_max_cycles = cycles;
+        end
+        loop_last_ns[s][t] = $realtime;
+      end
+    endfunction
+
+    // ===============================================================
+    // End of run
+    // ===============================================================
+    function void check_closed();
+      for (int d = 0; d < STOPS; d++)
+        for (int s = 0; s < STOPS; s++)
+          for (int t = 0; t < STREAMS; t++)
+            if (rx_open[d][s][t])
+              fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d left open", d, s, t));
+    endfunction
+
+    function void report_missing(int limit);
+      int shown;
+      shown = 0;
+      for (int s = 0; s < STOPS; s++)
+        for (int t = 0; t < STREAMS; t++)
+          for (int i = settled[s][t]; i < sent[s][t].size() && shown < limit; i++)
+            if (!settled_record(s, t, i)) begin
+              note($sformatf("missing: stop %0d TDEST %0d index %0d to stop %0d, accepted in cycle %0d",
+                             s, t, i, sent[s][t][i].dest, sent[s][t][i].accepted));
+              shown++;
+            end
+    endfunction
+
+    function int total_delivered();
+      int total;
+      total = 0;
+      for (int d = 0; d < STOPS; d++) total += delivered_guaranteed[d] + delivered_best_effort[d];
+      return total;
+    endfunction
+
+  endclass
+
+endpackage
