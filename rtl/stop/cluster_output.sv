@@ -74,13 +74,21 @@ module cluster_output #(
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load_queue | load_close),
+    .enable      (load_queue | load_close | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
 
+  // The sideband fields are reset so that no framing output is unknown
+  // after reset. The payload is not.
   always_ff @(posedge data_clock) begin
-    if (load_close) begin
+    if (!rst_n) begin
+      m_tlast <= 1'b0;
+      m_tid   <= 3'd0;
+      m_tdest <= 4'd0;
+      m_tuser <= 4'd0;
+    end
+    else if (load_close) begin
       m_tdata <= 128'd0;
       m_tlast <= 1'b1;
       m_tid   <= close_source;

@@ -107,14 +107,21 @@ module host_gateway (
   // answer register
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (answer_arrives),
+    .enable      (answer_arrives | !rst_n_q),
     .test_enable (scan_en),
     .gated_clk   (answer_clock)
   );
 
+  // The answering stop is reset so that host_m_tid is never unknown. The
+  // answer payload is not.
   always_ff @(posedge answer_clock) begin
-    host_m_tdata <= ring_in_flit[127:0];
-    host_m_tid   <= ring_in_flit[138:136];
+    if (!rst_n_q) begin
+      host_m_tid <= 3'd0;
+    end
+    else begin
+      host_m_tdata <= ring_in_flit[127:0];
+      host_m_tid   <= ring_in_flit[138:136];
+    end
   end
 
   always_ff @(posedge clk) begin
