@@ -1,0 +1,304 @@
+# ---------------------------------------------------------------
+# checks.mk  Project checks beside sign-off
+# ---------------------------------------------------------------
+
+include tools/sim.mk
+
+CHECKS_DIR      := build/checks
+CHECK_THREADS   := 4
+CHECK_TIMEOUT   := 1800
+CHECK_LEVELS    := ring_stop chobe_ring
+TILE_INSTANCES  := 0 1 2 3 4 5 6 7
+
+# Limits of the specification
+SLVT_MAX_PCT    := 25
+SKEW_MAX_PS     := 100
+IDLE_MAX_PCT    := 15
+QUARTER_MAX_PCT := 40
+
+# Check runs take at most four threads.
+$(CHECKS_DIR)/%: THREADS := $(CHECK_THREADS)
+check-skew check-flat-timing check-power checks-fail: THREADS := $(CHECK_THREADS)
+
+# A check prints FIGURE and PASS or FAIL lines into its log. It fails
+# on a FAIL line, on a missing PASS line, on a non-zero exit and on a
+# time-out alike.
+define judge_log
+	@grep -h '^FIGURE \|^PASS \|^FAIL ' $(1) || true
+	@! grep -q '^FAIL ' $(1)
+	@for log in $(1); do grep -q '^PASS ' $$log || { echo "FAIL $(2): no verdict in $$log"; exit 1; }; done
+endef
+
+with_timeout = timeout --kill-after=30 $(CHECK_TIMEOUT)
+
+# ---------------------------------------------------------------
+# Netlists and parasitics of each level
+# ---------------------------------------------------------------
+# The routed netlist and SPEF are used where the flow has written them,
+# else the placed DEF gives a netlist and estimated parasitics. Layout
+# files are never prerequisites, so that a check cannot start the flow.
+tile_lef       = $(firstword $(wildcard build/ring_stop/views/ring_stop.lef) build/ring_stop/ring_stop.lef)
+level_macros   = $(if $(filter chobe_ring,$(1)),$(tile_lef))
+level_netlist  = $(if $(wildcard build/$(1)/final.v),build/$(1)/final.v,$(CHECKS_DIR)/$(1)/placed.v)
+level_spef     = $(if $(wildcard build/$(1)/final.spef),build/$(1)/final.spef,$(CHECKS_DIR)/$(1)/estimated.spef)
+level_routed   = $(if $(wildcard build/$(1)/final.v),$(if $(wildcard build/$(1)/final.spef),1,0),0)
+flat_routed    = $(if $(filter 0,$(call level_routed,chobe_ring) $(call level_routed,ring_stop)),0,1)
+flat_netlists  = $(call level_netlist,chobe_ring) $(call level_netlist,ring_stop)
+flat_spefs     = $(call level_spef,chobe_ring) $(call level_spef,ring_stop)
+
+# $(1) files, $(2) check
+define require
+	@for file in $(1); do test -s $$file || { echo "FAIL $(2): $$file is missing"; exit 1; }; done
+endef
+
+# $(1) script, $(2) output, $(3) level, $(4) environment
+define from_placement
+	$(call require,build/$(3)/4_place.def $(call level_macros,$(3)),$(2))
+	@mkdir -p $(dir $(2))
+	@if [ ! $(2) -nt build/$(3)/4_place.def ] || [ ! $(2) -nt $(1) ]; then \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/$(3)/4_place.def MACRO_LEFS="$(call level_macros,$(3))" $(4) \
+	    $(with_timeout) $(call lay_out,$(1)) > $(2).log 2>&1 || { tail -20 $(2).log; rm -f $(2); exit 1; }; \
+	fi
+endef
+
+$(CHECKS_DIR)/%/placed.v: FORCE
+	$(call from_placement,checks/netlist.tcl,$@,$*,NETLIST_FILE=$@)
+
+$(CHECKS_DIR)/%/estimated.spef: FORCE
+	$(call from_placement,checks/estimate.tcl,$@,$*,SPEF_FILE=$@)
+
+# ---------------------------------------------------------------
+# Cell models
+# ---------------------------------------------------------------
+# The kit gives Verilog for RVT alone, so each file is copied with the
+# cell names of every flavour.
+KIT_VERILOG   := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS    := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 \
+                 SEQ_RVT_TT_220101 empty
+CELL_FLAVOURS := R L SL
+CELL_MODELS   := $(foreach file,$(KIT_MODELS),$(foreach flavour,$(CELL_FLAVOURS),$(CHECKS_DIR)/cells/$(file)_$(flavour).v))
+
+$(CHECKS_DIR)/cells/%.v:
+	@mkdir -p $(@D)
+	@file=$*; flavour=$${file##*_}; base=$${file%_*}; \
+	  if [ $$base = empty ]; then source=$(KIT_VERILOG)/empty.v; else source=$(KIT_VERILOG)/asap7sc7p5t_$$base.v; fi; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$source > $@
+
+# $(1) file list, $(2) sources, $(3) netlists
+define netlist_files
+	@mkdir -p $(dir $(1))
+	@{ for file in $(2) $(3); do echo $$file; done; for file in $(CELL_MODELS); do echo "-v $$file"; done; } > $(1)
+endef
+
+# ---------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------
+# The tile's ring domain shifts on ring_clk, which the top's clock mux
+# gives scan_clk in test mode. The top runs flat, and tile k shifts
+# scan_in[16k+15:16k].
+SHIFT_CLOCKS_ring_stop   := scan_clk,ring_clk
+SHIFT_CLOCKS_chobe_ring  := scan_clk
+SCAN_NETLISTS_ring_stop   = $(call level_netlist,ring_stop)
+SCAN_NETLISTS_chobe_ring  = $(flat_netlists)
+SCAN_CHAINS_ring_stop    := build/ring_stop/scan_chains.tsv
+TILE_CHAIN_BASES         := 0 16 32 48 64 80 96 112
+SCAN_CHAINS_chobe_ring   := build/chobe_ring/scan_chains.tsv \
+                            $(join $(addprefix build/ring_stop/scan_chains.tsv@u_stop,$(TILE_INSTANCES)),$(addprefix :,$(TILE_CHAIN_BASES)))
+
+# $(1) folder, $(2) top, $(3) netlists, $(4) chain lists, $(5) shift clocks, $(6) name
+define scan_shift
+	@mkdir -p $(1)
+	@python3 checks/scan_bench.py --top $(2) --level $(6) --shift-clocks $(5) --out $(1)/scan_tb.sv \
+	    $(addprefix --netlist ,$(3)) $(addprefix --chains ,$(4)) > $(1)/scan.log 2>&1 || { cat $(1)/scan.log; exit 1; }
+	$(call netlist_files,$(1)/scan.f,$(1)/scan_tb.sv,$(3))
+	@$(with_timeout) $(call simulate_netlist,$(1)/scan.f,scan_shift_tb,1) >> $(1)/scan.log 2>&1 || true
+	$(call judge_log,$(1)/scan.log,check-scan-$(6))
+endef
+
+chain_files = $(sort $(foreach chains,$(1),$(firstword $(subst @, ,$(chains)))))
+own_files   = $(filter $(CHECKS_DIR)/%,$(1))
+
+.PHONY: $(addprefix check-scan-,$(CHECK_LEVELS))
+$(addprefix check-scan-,$(CHECK_LEVELS)): THREADS := 2
+$(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $$(call own_files,$$(SCAN_NETLISTS_$$*)) $(CELL_MODELS)
+	$(call require,$(SCAN_NETLISTS_$*) $(call chain_files,$(SCAN_CHAINS_$*)),check-scan-$*)
+	$(call scan_shift,$(CHECKS_DIR)/$*,$*,$(SCAN_NETLISTS_$*),$(SCAN_CHAINS_$*),$(SHIFT_CLOCKS_$*),$*)
+
+# ---------------------------------------------------------------
+# Four-state reset simulation of the RTL top
+# ---------------------------------------------------------------
+# The kit's own flop and clock gate models keep their unknown states.
+XPROP_DIR := $(CHECKS_DIR)/xprop
+
+# $(1) file list of the RTL, $(2) folder
+define xprop_run
+	@mkdir -p $(2)
+	@{ echo "-v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v"; cat $(1); echo checks/xprop_tb.sv; } > $(2)/files.f
+	@$(with_timeout) $(call simulate,$(2)/files.f,xprop_tb,1) > $(2)/xprop.log 2>&1 || true
+	@grep -h '^unknown: ' $(2)/xprop.log | head -40 || true
+endef
+
+.PHONY: check-xprop
+check-xprop: THREADS := 2
+check-xprop:
+	$(call xprop_run,$(RTL_LIST),$(XPROP_DIR))
+	$(call judge_log,$(XPROP_DIR)/xprop.log,check-xprop)
+
+# ---------------------------------------------------------------
+# SLVT share
+# ---------------------------------------------------------------
+SLVT_NETLISTS_ring_stop  = $(call level_netlist,ring_stop)
+SLVT_NETLISTS_chobe_ring = $(flat_netlists)
+
+.PHONY: $(addprefix check-slvt-,$(CHECK_LEVELS))
+$(addprefix check-slvt-,$(CHECK_LEVELS)): check-slvt-%: $$(call own_files,$$(SLVT_NETLISTS_$$*))
+	$(call require,$(SLVT_NETLISTS_$*),check-slvt-$*)
+	@mkdir -p $(CHECKS_DIR)/$*
+	@python3 checks/slvt_share.py --top $* --max-pct $(SLVT_MAX_PCT) $(SLVT_NETLISTS_$*) > $(CHECKS_DIR)/$*/slvt.log 2>&1 || true
+	$(call judge_log,$(CHECKS_DIR)/$*/slvt.log,check-slvt-$*)
+
+# ---------------------------------------------------------------
+# Flat timing and ring-domain skew
+# ---------------------------------------------------------------
+# Both levels' netlists are linked under the top, with each tile's
+# parasitics read under its instance, one corner a session.
+FLAT_DIR     := $(CHECKS_DIR)/flat
+CORNER_LIBS   = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(1)_nldm_2*.lib*))
+FLAT_LIBS_SS  = $(foreach vt,RVT LVT SLVT,$(call CORNER_LIBS,$(vt)_SS))
+FLAT_LIBS_FF  = $(foreach vt,RVT LVT SLVT,$(call CORNER_LIBS,$(vt)_FF))
+FLAT_SPEFS    = $(call level_spef,chobe_ring) \
+                $(foreach k,$(TILE_INSTANCES),u_stop$(k)=$(call level_spef,ring_stop))
+
+# $(1) corner, $(2) what to report, $(3) log, $(4) netlists, $(5) SPEF list,
+# $(6) top, $(7) SDC
+define flat_session
+	@mkdir -p $(dir $(3))
+	@env CORNER=$(1) REPORT=$(2) TOP=$(6) SDC_FILE=$(7) CLOCK_TREE_BUILT=$(flat_routed) \
+	    LIBS="$(FLAT_LIBS_$(1))" NETLISTS="$(4)" SPEFS="$(5)" SKEW_MAX_PS=$(SKEW_MAX_PS) \
+	    $(with_timeout) $(call lay_out,checks/flat_timing.tcl) > $(3) 2>&1 || echo "FAIL $(2) $(1): the timer ended with an error" >> $(3)
+endef
+
+.PHONY: check-skew check-flat-timing
+check-skew: $(call own_files,$(flat_netlists) $(flat_spefs))
+	$(call require,$(flat_netlists) $(flat_spefs),check-skew)
+	$(call flat_session,SS,skew,$(FLAT_DIR)/skew_SS.log,$(flat_netlists),$(FLAT_SPEFS),chobe_ring,constraints/chobe_ring_func.sdc)
+	$(call flat_session,FF,skew,$(FLAT_DIR)/skew_FF.log,$(flat_netlists),$(FLAT_SPEFS),chobe_ring,constraints/chobe_ring_func.sdc)
+	$(call judge_log,$(FLAT_DIR)/skew_SS.log $(FLAT_DIR)/skew_FF.log,check-skew)
+
+check-flat-timing: $(call own_files,$(flat_netlists) $(flat_spefs))
+	$(call require,$(flat_netlists) $(flat_spefs),check-flat-timing)
+	$(call flat_session,SS,setup,$(FLAT_DIR)/setup_SS.log,$(flat_netlists),$(FLAT_SPEFS),chobe_ring,constraints/chobe_ring_func.sdc)
+	$(call flat_session,FF,hold,$(FLAT_DIR)/hold_FF.log,$(flat_netlists),$(FLAT_SPEFS),chobe_ring,constraints/chobe_ring_func.sdc)
+	$(call judge_log,$(FLAT_DIR)/setup_SS.log $(FLAT_DIR)/hold_FF.log,check-flat-timing)
+
+# ---------------------------------------------------------------
+# Power at idle, quarter and full load
+# ---------------------------------------------------------------
+# The bench runs on both levels' netlists with the kit's cells. Each load
+# runs twice, first whole for its verdict and its window, then dumped
+# over that window alone, which keeps the dump small.
+POWER_DIR       := $(CHECKS_DIR)/power
+POWER_PERIOD_NS := 0.943
+POWER_LIBS       = $(foreach vt,RVT LVT SLVT,$(call CORNER_LIBS,$(vt)_TT))
+BENCH_SOURCES    = $(if $(wildcard tb/files.f),$(shell cat tb/files.f))
+
+.PHONY: check-power
+check-power: THREADS := 2
+check-power: $(call own_files,$(flat_netlists) $(flat_spefs)) $(CELL_MODELS)
+	$(call require,tb/files.f $(BENCH_SOURCES) $(flat_netlists) $(flat_spefs),check-power)
+	$(call netlist_files,$(POWER_DIR)/bench.f,$(BENCH_SOURCES) checks/power_top.sv,$(flat_netlists))
+	@env SIMULATE="$(call simulate_netlist,$(POWER_DIR)/bench.f,power_top,1)" FOLDER=$(POWER_DIR) \
+	    PERIOD_NS=$(POWER_PERIOD_NS) RUN_TIMEOUT=$(CHECK_TIMEOUT) \
+	    TIMER="$(call lay_out,checks/power.tcl)" TOP=chobe_ring SCOPE=power_top/bench/dut \
+	    LIBS="$(POWER_LIBS)" NETLISTS="$(flat_netlists)" SPEFS="$(FLAT_SPEFS)" \
+	    SDC_FILE=constraints/chobe_ring_func.sdc CLOCK_TREE_BUILT=$(flat_routed) \
+	    bash checks/power_runs.sh > $(POWER_DIR)/power.log 2>&1 || true
+	@python3 checks/power_ratio.py --idle-max-pct $(IDLE_MAX_PCT) --quarter-max-pct $(QUARTER_MAX_PCT) \
+	    $(foreach load,idle quarter workload,--report $(load)=$(POWER_DIR)/$(load).instances.txt) \
+	    >> $(POWER_DIR)/power.log 2>&1 || true
+	@grep -h '^bench run ' $(POWER_DIR)/power.log || true
+	$(call judge_log,$(POWER_DIR)/power.log,check-power)
+
+# ---------------------------------------------------------------
+# Each check on a bad input
+# ---------------------------------------------------------------
+# Every case must fail, and fail for its own reason.
+CASES_DIR := tests/cases/checks
+FAIL_DIR  := $(CHECKS_DIR)/fail
+
+.PHONY: case-scan case-xprop case-slvt case-skew case-flat-timing case-power
+case-%: THREADS := $(CHECK_THREADS)
+
+# A chain whose last flop skips the one before it
+case-scan: $(CELL_MODELS)
+	$(call scan_shift,$(FAIL_DIR)/scan,scan_case,$(CASES_DIR)/scan_broken/netlist.v,$(CASES_DIR)/scan_broken/scan_chains.tsv,scan_clk,scan_case)
+
+# Fault flags whose stop_fault register has no reset
+case-xprop: THREADS := 2
+case-xprop:
+	@mkdir -p $(FAIL_DIR)/xprop
+	@sed 's|^rtl/stop/fault_flags.sv$$|$(CASES_DIR)/xprop_unreset/fault_flags.sv|' $(RTL_LIST) > $(FAIL_DIR)/xprop/rtl.f
+	@grep -q xprop_unreset $(FAIL_DIR)/xprop/rtl.f
+	$(call xprop_run,$(FAIL_DIR)/xprop/rtl.f,$(FAIL_DIR)/xprop)
+	$(call judge_log,$(FAIL_DIR)/xprop/xprop.log,check-xprop)
+
+# Two SLVT cells in five
+case-slvt:
+	@mkdir -p $(FAIL_DIR)
+	@python3 checks/slvt_share.py --top slvt_case --max-pct $(SLVT_MAX_PCT) $(CASES_DIR)/slvt_over.v > $(FAIL_DIR)/slvt.log 2>&1 || true
+	$(call judge_log,$(FAIL_DIR)/slvt.log,check-slvt-slvt_case)
+
+# Clocks ten and thirty buffers late, and sixty inverters between registers
+TIMING_CASE = $(CASES_DIR)/timing_case
+case-skew:
+	$(call flat_session,SS,skew,$(FAIL_DIR)/skew_SS.log,$(TIMING_CASE)/netlist.v,,timing_case,$(TIMING_CASE)/timing_case.sdc)
+	$(call judge_log,$(FAIL_DIR)/skew_SS.log,check-skew)
+
+case-flat-timing:
+	$(call flat_session,SS,setup,$(FAIL_DIR)/setup_SS.log,$(TIMING_CASE)/netlist.v,,timing_case,$(TIMING_CASE)/timing_case.sdc)
+	$(call flat_session,FF,hold,$(FAIL_DIR)/hold_FF.log,$(TIMING_CASE)/netlist.v,,timing_case,$(TIMING_CASE)/timing_case.sdc)
+	$(call judge_log,$(FAIL_DIR)/setup_SS.log $(FAIL_DIR)/hold_FF.log,check-flat-timing)
+
+# Reports in which idle power is 30% of full load
+case-power:
+	@mkdir -p $(FAIL_DIR)
+	@python3 checks/power_ratio.py --idle-max-pct $(IDLE_MAX_PCT) --quarter-max-pct $(QUARTER_MAX_PCT) \
+	    $(foreach load,idle quarter workload,--report $(load)=$(CASES_DIR)/power_idle_high/$(load).txt) \
+	    > $(FAIL_DIR)/power.log 2>&1 || true
+	$(call judge_log,$(FAIL_DIR)/power.log,check-power)
+
+# Case and the FAIL line that it must print
+FAIL_CASES := case-scan:'^FAIL check-scan-scan_case: [0-9]* of' \
+              case-xprop:'^unknown: stop_fault' \
+              case-slvt:'^FAIL check-slvt-slvt_case' \
+              case-skew:'^FAIL check-skew SS' \
+              case-flat-timing:'^FAIL check-flat-timing setup SS' \
+              case-flat-timing:'^FAIL check-flat-timing hold FF' \
+              case-power:'^FAIL check-power: ring_stop idle'
+
+.PHONY: checks-fail
+checks-fail:
+	@mkdir -p $(FAIL_DIR)
+	@failed=0; previous=; \
+	for entry in $(FAIL_CASES); do \
+	  target=$${entry%%:*}; expected=$${entry#*:}; log=$(FAIL_DIR)/$$target.make.log; \
+	  if [ ! -s $$log ] || [ $$target != "$$previous" ]; then \
+	    if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
+	      echo "FAIL $$target: the check passed its bad input"; failed=1; previous=$$target; continue; \
+	    fi; \
+	  fi; \
+	  previous=$$target; \
+	  if grep -q "$$expected" $$log; then \
+	    echo "PASS $$target: failed as expected ($$(grep -m1 "$$expected" $$log))"; \
+	  else \
+	    echo "FAIL $$target: failed without $$expected"; tail -5 $$log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------
+# All checks
+# ---------------------------------------------------------------
+.PHONY: checks
+checks: $(addprefix check-scan-,$(CHECK_LEVELS)) check-xprop $(addprefix check-slvt-,$(CHECK_LEVELS)) \
+        check-skew check-flat-timing check-power
