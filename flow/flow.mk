@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# flow.mk  Floorplan, power grid and placement stages
+# flow.mk  Layout stages from floorplan to hand-off views
 # ---------------------------------------------------------------
 
 -include tools/pnr.mk
@@ -24,10 +24,14 @@ endef
 
 # Run one stage script; a failed run leaves no output behind.
 # $(1) script, $(2) log, $(3) outputs, $(4) extra environment
+# CPUS (a taskset list such as 0-7) pins a run to its own cores.
+CPUS ?=
+pinned = $(if $(CPUS),taskset -c $(CPUS))
+
 define run_stage
 	@rm -f $(3)
 	@echo "layout: $(1)"
-	@env BUILD_DIR=$(@D) $(4) $(call lay_out,$(1)) > $(2) 2>&1 || { tail -40 $(2); rm -f $(3); exit 1; }
+	@env BUILD_DIR=$(@D) $(4) $(pinned) $(call lay_out,$(1)) > $(2) 2>&1 || { tail -40 $(2); rm -f $(3); exit 1; }
 endef
 
 .PHONY: FORCE
@@ -81,10 +85,102 @@ check-floorplan-$(1): $(BUILD)/$(1)/4_place.odb
 
 endef
 
-TILE_LEF = $(BUILD)/ring_stop/ring_stop.lef
+# The top is built on the routed tile's views, so that its layout and
+# sign-off read the same abstract and timing.
+TILE_DIR   = $(BUILD)/ring_stop
+TILE_LEF   = $(TILE_DIR)/views/ring_stop.lef
+TILE_LIBS  = $(foreach corner,SS TT FF,$(TILE_DIR)/views/ring_stop_$(corner).lib)
+TILE_VIEWS = $(TILE_LEF) $(TILE_LIBS)
+TOP_ENV    = MACRO_LEFS=$(TILE_LEF) TILE_DIR=$(TILE_DIR)
 
-$(eval $(call level_rules,ring_stop,,,,$(TILE_LEF)))
-$(eval $(call level_rules,chobe_ring,$(TILE_LEF),MACRO_LEFS=$(TILE_LEF),$(BUILD)/chobe_ring/bumps.tsv))
+$(eval $(call level_rules,ring_stop,,,,$(TILE_DIR)/ring_stop.lef))
+$(eval $(call level_rules,chobe_ring,$(TILE_VIEWS),$(TOP_ENV),$(BUILD)/chobe_ring/bumps.tsv))
+
+# ---------------------------------------------------------------
+# Clock tree, routing and final views of one level
+# ---------------------------------------------------------------
+# $(1) level, $(2) extra inputs, $(3) extra environment,
+# $(4) extra final outputs, $(5) block layouts for the GDS
+KLAYOUT    ?= klayout
+CELL_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS    = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STAGE_TCL   = flow/modes.tcl flow/summary.tcl
+
+define late_rules
+
+# A grouped target may hold a file below the level's folder, so the
+# folder is named here and not taken from the target.
+LATE_ENV_$(1) = $$(ENV_$(1)) BUILD_DIR=$(BUILD)/$(1) SHIFT_SDC_FILE=$$(SHIFT_SDC_$(1))
+SHIFT_SDC_$(1) ?= constraints/$(1)_shift.sdc
+
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/4_place.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/cts.tcl $(STAGE_TCL) $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/cts.key
+	$$(call run_stage,flow/$(1)/cts.tcl,$(BUILD)/$(1)/5_cts.log,$$@ $(BUILD)/$(1)/5_cts.summary,$$(LATE_ENV_$(1)))
+
+$(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_cts.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/route.tcl $(STAGE_TCL) FORCE
+	$$(stamp)
+
+ROUTE_OUT_$(1) = $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.summary
+
+$$(ROUTE_OUT_$(1)) &: $(BUILD)/$(1)/route.key
+	$$(call run_stage,flow/$(1)/route.tcl,$(BUILD)/$(1)/6_route.log,$$(ROUTE_OUT_$(1)),$$(LATE_ENV_$(1)))
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/final.tcl flow/abstract.tcl $(STAGE_TCL) FORCE
+	$$(stamp)
+
+FINAL_OUT_$(1) = $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(4)
+
+$$(FINAL_OUT_$(1)) &: $(BUILD)/$(1)/final.key
+	$$(call run_stage,flow/$(1)/final.tcl,$(BUILD)/$(1)/7_final.log,$$(FINAL_OUT_$(1)),$$(LATE_ENV_$(1)))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream.py $(5)
+	@echo "stream: $$@"
+	@rm -f $$@
+	@$(KLAYOUT) -zz -r flow/stream.py -rd design=$(1) -rd def_file=$$< -rd out_file=$$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(CELL_LEFS) $(filter %.lef,$(2))" -rd gds_files="$(CELL_GDS) $(5)" \
+	  > $(BUILD)/$(1)/final.gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/final.gds.log; rm -f $$@; exit 1; }
+
+$(BUILD)/$(1)/route.png: $(BUILD)/$(1)/final.def flow/picture.tcl flow/$(1)/settings.tcl
+	@echo "picture: $$@"
+	@env QT_QPA_PLATFORM=offscreen SETTINGS=flow/$(1)/settings.tcl DEF_FILE=$$< IMAGE_FILE=$$@ $(3) \
+	  RESOLUTION_SETTING=route_resolution $$(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/route.png.log 2>&1 || { tail -20 $(BUILD)/$(1)/route.png.log; exit 1; }
+
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1): $(BUILD)/$(1)/5_cts.odb
+route-$(1): $$(ROUTE_OUT_$(1))
+final-$(1): $$(FINAL_OUT_$(1))
+gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/route.png
+
+endef
+
+$(eval $(call late_rules,ring_stop,,,$(TILE_LEF)))
+$(eval $(call late_rules,chobe_ring,$(TILE_VIEWS),$(TOP_ENV),,$(TILE_DIR)/final.gds))
+
+# ---------------------------------------------------------------
+# Tile timing views
+# ---------------------------------------------------------------
+# Each corner's view is written in a session of its own, from a copy of
+# the functional SDC without its driving cells.
+TILE_VIEW_SDC = $(TILE_DIR)/views/ring_stop_views.sdc
+
+$(TILE_VIEW_SDC): $(SDC_ring_stop)
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+
+$(TILE_DIR)/views/ring_stop_%.lib: $(TILE_DIR)/7_final.odb $(TILE_DIR)/final.spef $(TILE_VIEW_SDC) flow/ring_stop/views.tcl
+	@rm -f $@
+	@echo "layout: flow/ring_stop/views.tcl, $*"
+	@env BUILD_DIR=$(TILE_DIR) CORNER=$* VIEW_SDC=$(TILE_VIEW_SDC) $(pinned) $(call lay_out,flow/ring_stop/views.tcl) \
+	  > $(TILE_DIR)/views/ring_stop_$*.log 2>&1 || { tail -40 $(TILE_DIR)/views/ring_stop_$*.log; rm -f $@; exit 1; }
+
+.PHONY: views-ring_stop layout
+views-ring_stop: $(TILE_VIEWS) $(TILE_DIR)/final.spef $(TILE_DIR)/final.v
+
+layout: gds-ring_stop views-ring_stop gds-chobe_ring
 
 # ---------------------------------------------------------------
 # Floorplan check against a bad input

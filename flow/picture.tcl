@@ -11,7 +11,14 @@ foreach lef [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}] {
 }
 read_def $::env(DEF_FILE)
 
-save_image -resolution $image_resolution \
+# A picture may name a resolution setting of its own, where the level
+# has one.
+set resolution $image_resolution
+if {[info exists ::env(RESOLUTION_SETTING)] && [info exists $::env(RESOLUTION_SETTING)]} {
+  set resolution [set $::env(RESOLUTION_SETTING)]
+}
+
+save_image -resolution $resolution \
   -display_option {Instances/Physical/* false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

@@ -7,7 +7,7 @@
 # ---------------------------------------------------------------
 CI_STEPS := ci-lock-bench-top ci-lock-bench-tile ci-model ci-cases \
             ci-place-tile ci-floorplan ci-floorplan-bad ci-equiv-tile \
-            ci-early-tile ci-early-top
+            ci-early-tile ci-early-top ci-xprop
 
 CI_JOBS ?= 8
 
@@ -33,7 +33,7 @@ ci:
 # ---------------------------------------------------------------
 # Sign-off groups that need only the sources
 # ---------------------------------------------------------------
-CI_BENCH_CHECKS ?= lock,design,bench
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
 
 ci-lock-bench-top:
 	signoff run signoff/chobe_ring.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS) --out build/signoff/ci-chobe_ring
@@ -60,6 +60,8 @@ ci-floorplan: check-floorplan-ring_stop
 ci-floorplan-bad: check-floorplan-fails
 
 ci-equiv-tile: equiv-ring_stop
+
+ci-xprop: check-xprop
 
 # ---------------------------------------------------------------
 # Early sign-off of both levels

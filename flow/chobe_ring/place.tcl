@@ -9,6 +9,7 @@ set build $::env(BUILD_DIR)
 
 read_db $build/3_pdn.odb
 foreach lib $slow_libs { read_liberty $lib }
+read_liberty $tile_slow_lib
 read_sdc $::env(SDC_FILE)
 source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

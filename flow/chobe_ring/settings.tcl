@@ -12,6 +12,11 @@ set platform_dir       $::env(PLATFORM_DIR)
 set tech_lef           $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs          [glob $platform_dir/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
 set slow_libs          [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*.lib*]
+
+# The fast corner has a second SIMPLE library (250407) with the same
+# cells, so the other corners take the dates of the slow one.
+set fast_libs          [string map {_SS_ _FF_} $slow_libs]
+set typical_libs       [string map {_SS_ _TT_} $slow_libs]
 set rc_script          $platform_dir/setRC.tcl
 set track_script       $platform_dir/openRoad/make_tracks.tcl
 set site               asap7sc7p5t
@@ -19,6 +24,13 @@ set row_height         0.270
 set site_width         0.054
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       50.0
+
+# ---------------------------------------------------------------
+# Tile views
+# ---------------------------------------------------------------
+set tile_dir           $::env(TILE_DIR)
+set tile_slow_lib      $tile_dir/views/ring_stop_SS.lib
+set tile_fast_lib      $tile_dir/views/ring_stop_FF.lib
 
 # ---------------------------------------------------------------
 # Floorplan
@@ -100,6 +112,39 @@ set enable_buffer      BUFx4_ASAP7_75t_R
 set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+# Clock pins may see 60 ps at the typical corner, and the flow holds
+# clock paths to that slew at the slow corner. The ring clock tree is
+# balanced to the tiles' own insertion delay from their Liberty views.
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_slew         60
+set clock_wire_layer   M5
+set port_buffer        BUFx2_ASAP7_75t_R
+set unbuffered_ports   {ring_clk scan_clk c*_clk test_mode scan_en}
+
+set hold_margin        5
+set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ---------------------------------------------------------------
+# Route and fill
+# ---------------------------------------------------------------
+set route_adjustment   0.25
+
+# Detailed routing starts only from a global route within this much of
+# meeting setup between registers and tile pins. The tile's extracted
+# setup came out about 20 ps better than its global route estimate.
+set route_slack_floor  -40
+set tile_route_layers  {M2 M3 M4 M5 M6}
+set tile_edge_band     2.0
+
+# Each flavour's gaps take fill of its own implant.
+set fill_cells         {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+set rcx_rules          $platform_dir/rcx_patterns.rules
+
+# ---------------------------------------------------------------
 # Picture
 # ---------------------------------------------------------------
 set image_resolution   0.25
+set route_resolution     0.6

@@ -12,6 +12,11 @@ set platform_dir       $::env(PLATFORM_DIR)
 set tech_lef           $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs          [glob $platform_dir/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
 set slow_libs          [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*.lib*]
+
+# The fast corner has a second SIMPLE library (250407) with the same
+# cells, so the other corners take the dates of the slow one.
+set fast_libs          [string map {_SS_ _FF_} $slow_libs]
+set typical_libs       [string map {_SS_ _TT_} $slow_libs]
 set rc_script          $platform_dir/setRC.tcl
 set track_script       $platform_dir/openRoad/make_tracks.tcl
 set site               asap7sc7p5t
@@ -104,6 +109,44 @@ set placement_regions {
 }
 
 # ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+# Clock pins may see 60 ps at the typical corner. The flow holds clock
+# paths to that slew at the slow corner, which leaves the typical one
+# about a fifth in hand.
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_slew         60
+set clock_wire_layer   M5
+set port_buffer        BUFx2_ASAP7_75t_R
+set scan_clock_buffer  BUFx4_ASAP7_75t_R
+
+# Inputs carry a min delay of 0 from the mean clock arrival, so every
+# input register needs about 45 ps of hold padding at the fast corner.
+# The kit's delay cells give it in one or two cells where buffers take
+# four to six, so they are freed for hold repair alone.
+set hold_margin        5
+set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ---------------------------------------------------------------
+# Route, fill and abstract
+# ---------------------------------------------------------------
+set route_adjustment   0.25
+
+# Detailed routing starts only from a global route within this much of
+# meeting setup.
+set route_slack_floor  -20
+
+# Each flavour's gaps take fill of its own implant.
+set fill_cells         {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+set rcx_rules          $platform_dir/rcx_patterns.rules
+set abstract_bloat     1
+
+# M5's end-of-line keep-out reaches 0.031 um past a wire's end.
+set pin_clearance      0.05
+
+# ---------------------------------------------------------------
 # Picture
 # ---------------------------------------------------------------
 set image_resolution   0.2
+set route_resolution     0.25

@@ -1,0 +1,120 @@
+# ---------------------------------------------------------------
+# cts.tcl  Ring top clock trees and timing repair
+# ---------------------------------------------------------------
+
+source flow/chobe_ring/settings.tcl
+source flow/modes.tcl
+source flow/summary.tcl
+set_thread_count $threads
+set build $::env(BUILD_DIR)
+set start [clock seconds]
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_liberty -corner slow $tile_slow_lib
+read_liberty -corner fast $tile_fast_lib
+read_db $build/4_place.odb
+set_mode func
+read_sdc $::env(SDC_FILE)
+set_max_transition -clock_path $clock_slew [all_clocks]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# A port that reaches the top's own logic gets a buffer beside its pin.
+# Ports wired straight to a tile are left alone, since the tile buffers
+# its own pins and the strip at the die edge has no rows.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+
+  set skipped 0
+  foreach pattern $unbuffered_ports {
+    if {[string match $pattern $name]} { set skipped 1 }
+  }
+  set masters  [lmap iterm [$net getITerms] { [$iterm getInst] getMaster }]
+  set to_tile  [expr {[lsearch [lmap master $masters { $master isBlock }] 1] >= 0}]
+  set buffered [expr {[llength $masters] == 1 && [string match BUF* [[lindex $masters 0] getName]]}]
+  if {$skipped || $masters eq "" || $to_tile || $buffered} { continue }
+
+  set box [$bterm getBBox]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name port_buffer_ -net_name port_net_ \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+# ---------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------
+# The ring clock tree runs from the clock mux at the root to the top's
+# registers and the eight tiles' ring_clk pins, whose insertion delay
+# the Liberty views give. Each cluster clock reaches only its tile.
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# ---------------------------------------------------------------
+# Port budgets against the built tree
+# ---------------------------------------------------------------
+set ::clock_tree_built 1
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) [concat $slow_libs $tile_slow_lib] [concat $fast_libs $tile_fast_lib] $clock_slew
+
+# ---------------------------------------------------------------
+# Scan clock
+# ---------------------------------------------------------------
+# In shift, scan_clk feeds the ring clock mux at the root and each
+# tile's own cluster clock mux. The functional SDC holds it at 0, so
+# its net gets a tree of its own in shift, and the functional trees
+# stay as they are.
+set scan_clock_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
+set_mode shift
+clock_tree_synthesis -clk_nets [list [$scan_clock_net getName]] -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_mode func
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------
+# Cluster streams run from the die edge straight into their tile. The
+# top has no register on a cluster clock, so their budgets count from
+# the clock's source while the tile captures after its own insertion
+# delay. Their nets are kept out of repair, which would otherwise pad
+# them with about 240 ps of hold delay that flat timing does not need.
+set_dont_touch [get_nets -of_objects [get_ports {c*_s_t* c*_m_t*}]]
+
+# Setup is judged at the slow corner and hold at the fast one, in both
+# modes. Every scene is loaded, so each repair sees the others' checks.
+repair_design
+repair_timing -setup
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_skew
+report_design_area
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes {shift_slow shift_fast} -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/5_cts.odb
+
+write_summary $build/5_cts.summary [concat \
+  [timing_figures] internal_setup_ps [internal_slack slow max] internal_hold_ps [internal_slack fast min] \
+  [cell_figures] \
+  run_time_s [expr {[clock seconds] - $start}]]

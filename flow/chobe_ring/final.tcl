@@ -1,0 +1,57 @@
+# ---------------------------------------------------------------
+# final.tcl  Ring top final database, netlist and parasitics
+# ---------------------------------------------------------------
+
+source flow/chobe_ring/settings.tcl
+source flow/modes.tcl
+source flow/summary.tcl
+set_thread_count $threads
+set build $::env(BUILD_DIR)
+set start [clock seconds]
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_liberty -corner slow $tile_slow_lib
+read_liberty -corner fast $tile_fast_lib
+read_db $build/6_route.odb
+
+# ---------------------------------------------------------------
+# Layout views
+# ---------------------------------------------------------------
+# Extraction drops the router's patches from the database, so the
+# database and the DEF are written first.
+write_db      $build/7_final.odb
+write_def     $build/final.def
+write_verilog $build/final.v
+
+drt::check_drc -output_file $build/7_final_drc.rpt
+set report [open $build/7_final_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+
+# ---------------------------------------------------------------
+# Parasitics and timing
+# ---------------------------------------------------------------
+# The kit has one set of extraction rules, so every scene reads the
+# same SPEF. The modes are read once more behind it, so that their
+# port budgets count from the extracted clock arrival.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+
+set ::clock_tree_built 1
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) [concat $slow_libs $tile_slow_lib] [concat $fast_libs $tile_fast_lib] $clock_slew
+read_spef $build/final.spef
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) [concat $slow_libs $tile_slow_lib] [concat $fast_libs $tile_fast_lib] $clock_slew
+
+report_clock_skew
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes {shift_slow shift_fast} -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_summary $build/7_final.summary [concat \
+  [timing_figures] internal_setup_ps [internal_slack slow max] internal_hold_ps [internal_slack fast min] \
+  drc $violations [cell_figures] \
+  run_time_s [expr {[clock seconds] - $start}]]

@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------
+# cts.tcl  Stop tile clock trees and timing repair
+# ---------------------------------------------------------------
+
+source flow/ring_stop/settings.tcl
+source flow/modes.tcl
+source flow/summary.tcl
+set_thread_count $threads
+set build $::env(BUILD_DIR)
+set start [clock seconds]
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build/4_place.odb
+set_mode func
+read_sdc $::env(SDC_FILE)
+set_max_transition -clock_path $clock_slew [all_clocks]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# Every port that switches gets a buffer of its own, so that no port
+# meets logic directly.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# scan_clk is held by case analysis in the functional SDC, which the
+# port buffering skips. It switches in shift, so it is buffered here.
+set scan_clock_pin [[ord::get_db_block] findBTerm scan_clk]
+set scan_clock_box [$scan_clock_pin getBBox]
+insert_buffer -net [[$scan_clock_pin getNet] getName] -buffer_cell $scan_clock_buffer \
+  -buffer_name scan_clk_buffer -net_name scan_clk_buffered \
+  -location [list [ord::dbu_to_microns [$scan_clock_box xCenter]] [ord::dbu_to_microns [expr {[$scan_clock_box yCenter] - 2000}]]]
+
+# ---------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------
+# ring_clk and clu_clk get a tree each. In shift the same nets carry
+# scan_clk, through ring_clk and through the cluster clock mux.
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# ---------------------------------------------------------------
+# Port budgets against the built tree
+# ---------------------------------------------------------------
+set ::clock_tree_built 1
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $slow_libs $fast_libs $clock_slew
+
+# ---------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------
+# Setup is judged at the slow corner and hold at the fast one, in both
+# modes. Every scene is loaded, so each repair sees the others' checks.
+repair_design
+repair_timing -setup
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_skew
+report_design_area
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes {shift_slow shift_fast} -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/5_cts.odb
+
+write_summary $build/5_cts.summary [concat \
+  [timing_figures] [cell_figures] \
+  run_time_s [expr {[clock seconds] - $start}]]
