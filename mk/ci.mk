@@ -5,11 +5,11 @@
 # ---------------------------------------------------------------
 # Steps
 # ---------------------------------------------------------------
-CI_STEPS := ci-lock-bench-top ci-lock-bench-tile ci-model ci-cases \
+CI_STEPS := ci-functions ci-model ci-cases \
             ci-place-tile ci-floorplan ci-floorplan-bad ci-equiv-tile \
             ci-early-tile ci-early-top ci-xprop
 
-CI_JOBS ?= 8
+CI_JOBS ?= 7
 
 .PHONY: ci $(CI_STEPS)
 
@@ -33,13 +33,19 @@ ci:
 # ---------------------------------------------------------------
 # Sign-off groups that need only the sources
 # ---------------------------------------------------------------
+# Both levels run side by side, each on half the cores, since the
+# mutants repeat the bench many times.
 CI_BENCH_CHECKS ?= lock,design,bench,mutants
 
-ci-lock-bench-top:
-	signoff run signoff/chobe_ring.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS) --out build/signoff/ci-chobe_ring
-
-ci-lock-bench-tile:
-	signoff run signoff/ring_stop.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS) --out build/signoff/ci-ring_stop
+ci-functions:
+	@mkdir -p build/ci
+	@signoff run signoff/chobe_ring.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS) \
+	    --out build/signoff/ci-chobe_ring > build/ci/functions-chobe_ring.log 2>&1 & top=$$!; \
+	signoff run signoff/ring_stop.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS) \
+	    --out build/signoff/ci-ring_stop > build/ci/functions-ring_stop.log 2>&1 & tile=$$!; \
+	wait $$top; top_status=$$?; wait $$tile; tile_status=$$?; \
+	tail -n 12 build/ci/functions-chobe_ring.log build/ci/functions-ring_stop.log; \
+	test $$top_status -eq 0 && test $$tile_status -eq 0
 
 # ---------------------------------------------------------------
 # Reference model and compiled schedules

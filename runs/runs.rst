@@ -7,12 +7,15 @@ chobe-ring runs
 ===============
 
 Every layout run that decided something is listed below, with the stage it
-reached. Slack is at the slow corner, in ps. Area is the placed standard-cell
-area without tap cells. A record of each run is in the file named.
+reached. Setup slack (WNS, TNS) is at the slow corner and hold at the fast
+one, in ps. Area is the standard-cell area without tap cells, and at the top
+it includes the eight tiles. A record of each run is in the file named.
 
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Record
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 01  ring_stop  placement   0       0       n/a    n/a      n/a   4,722     01-sizing.rst (C=4)
 01  ring_stop  placement   0       0       n/a    n/a      n/a   5,125     01-sizing.rst (C=5)
+03  ring_stop  route       13.7    0       3.7    0        1     5,583     03-first-route.rst
+03  chobe_ring route       -322.7  n/a     -222   0        16    75,132    03-first-route.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
