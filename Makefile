@@ -127,6 +127,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $$(call level_dir,$$*)/equiv/pass
 # Continuous integration
 # ---------------------------------------------------------------
 include mk/ci.mk
+include mk/signoff.mk
 
 # ---------------------------------------------------------------
 # Housekeeping

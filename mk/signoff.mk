@@ -1,0 +1,18 @@
+# ---------------------------------------------------------------
+# signoff.mk  Full sign-off of both levels and the project checks
+# ---------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-ring_stop signoff-chobe_ring
+
+# The top's run reads the tile's own run, so the tile goes first, and
+# one whole run is made at a time.
+signoff: signoff-chobe_ring
+	$(MAKE) --no-print-directory checks
+
+signoff-ring_stop: layout
+	signoff run signoff/ring_stop.toml -j $(SIGNOFF_JOBS)
+
+signoff-chobe_ring: signoff-ring_stop
+	signoff run signoff/chobe_ring.toml -j $(SIGNOFF_JOBS)
