@@ -1,0 +1,5 @@
+// ---------------------------------------------------------------
+// sensor_site.v  Black-box stub of the sensor and monitor site
+// ---------------------------------------------------------------
+module sensor_site ();
+endmodule
