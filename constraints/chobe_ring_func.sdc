@@ -54,19 +54,6 @@ set_output_delay {*}$ring -max 380 $host_outputs
 set_output_delay {*}$ring -min 0   $host_outputs
 
 # ---------------------------------------------------------------
-# Ring clock: scan ports
-# ---------------------------------------------------------------
-# The scan ports carry nothing in functional mode. They are timed as the
-# host ports are, so that no port is left without a budget.
-set scan_ports_in  [get_ports scan_in*]
-set scan_ports_out [get_ports scan_out*]
-
-set_input_delay  {*}$ring -max 380 $scan_ports_in
-set_input_delay  {*}$ring -min 0   $scan_ports_in
-set_output_delay {*}$ring -max 380 $scan_ports_out
-set_output_delay {*}$ring -min 0   $scan_ports_out
-
-# ---------------------------------------------------------------
 # Cluster clocks: streams of each cluster
 # ---------------------------------------------------------------
 foreach k $clusters {
@@ -90,6 +77,18 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports {ring_rst_n c*_rst_n}]
 set_false_path -hold -from [get_ports {ring_rst_n c*_rst_n}]
 
 # ---------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------
+# Functional mode holds scan_en at 0, so scan_in reaches only deselected
+# scan inputs and scan_out only follows a functional register. Neither
+# carries data in this mode, so each is bounded to one ring period and
+# has no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 943 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
+# ---------------------------------------------------------------
 # Crossings between ring_clk and the cluster clocks
 # ---------------------------------------------------------------
 # These paths lie inside the tiles, so they exist only where the tiles are
@@ -102,7 +101,16 @@ foreach k $clusters {
     # that a synchronized pointer qualifies, so it is bounded to one ring
     # period and has no hold check.
     set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks c${k}_clk]
-    set_max_delay 943 -ignore_clock_latency -from [get_clocks c${k}_clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks c${k}_clk]
+
+    # A tile's timing view has no arc from clu_clk to a ring_clk pin, since
+    # its scan outputs are static in func, so the way back exists only where
+    # the tiles are netlists.
+    set inner [lmap cell [all_registers -clock c${k}_clk] {
+        if {[get_property $cell is_macro]} { continue }
+        set cell
+    }]
+    if {![llength $inner]} continue
+    set_max_delay 943 -ignore_clock_latency -from [get_clocks c${k}_clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks c${k}_clk] -to [get_clocks ring_clk]
 }

@@ -68,36 +68,25 @@ set_output_delay {*}$ring -max 600 [get_ports stop_fault]
 set_output_delay {*}$ring -min 0   [get_ports stop_fault]
 
 # ---------------------------------------------------------------
-# Ring clock: scan ports on the north edge
-# ---------------------------------------------------------------
-# The scan ports carry nothing in functional mode. They are timed as the
-# links are, so that no port is left without a budget.
-set scan_ports_in  [get_ports scan_in*]
-set scan_ports_out [get_ports scan_out*]
-
-set_input_delay  {*}$ring -max 500 $scan_ports_in
-set_input_delay  {*}$ring -min 0   $scan_ports_in
-set_output_delay {*}$ring -max 500 $scan_ports_out
-set_output_delay {*}$ring -min 0   $scan_ports_out
-
-# ---------------------------------------------------------------
 # Cluster clock: streams on the south edge
 # ---------------------------------------------------------------
-# The top passes the streams straight from its die-edge ports.
-#   inputs:  500 ps for the 450 ps port budget and top wire, 470 ps inside
-#   outputs: 500 ps for the top wire and the 450 ps port budget, 470 ps inside
-set cluster [at_mean_arrival clu_clk]
-
+# The top passes the streams straight from its die-edge ports and has no
+# register on the cluster clock, so it times them from its clock port.
+# These budgets therefore count from the tile's clu_clk pin and not from
+# the registers. The tile pads its own input hold, and its clock-to-output
+# includes its insertion delay.
+#   inputs:  470 ps for the 450 ps port budget and top wire, 500 ps inside
+#   outputs: 470 ps for the top wire and the 450 ps port budget, 500 ps inside
 set cluster_inputs  [get_ports {clu_s_tvalid clu_s_tdata* clu_s_tlast clu_s_tdest* clu_s_tuser* clu_m_tready}]
 set cluster_outputs [get_ports {clu_s_tready clu_s_tspace* clu_m_tvalid clu_m_tdata* clu_m_tlast clu_m_tid* clu_m_tdest* clu_m_tuser*}]
 
-set_input_delay  {*}$cluster -max 500 $cluster_inputs
-set_input_delay  {*}$cluster -min 0   $cluster_inputs
-set_output_delay {*}$cluster -max 500 $cluster_outputs
-set_output_delay {*}$cluster -min 0   $cluster_outputs
+set_input_delay  -clock clu_clk -max 470 $cluster_inputs
+set_input_delay  -clock clu_clk -min 0   $cluster_inputs
+set_output_delay -clock clu_clk -max 470 $cluster_outputs
+set_output_delay -clock clu_clk -min 0   $cluster_outputs
 
 # ---------------------------------------------------------------
-# Asynchronous and static inputs
+# Asynchronous and static ports
 # ---------------------------------------------------------------
 # clu_rst_n is asynchronous and enters only reset synchronizers, so it is
 # bounded to one ring period and has no hold check.
@@ -108,6 +97,15 @@ set_false_path -hold -from [get_ports clu_rst_n]
 # ring period and has no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports stop_id*]
 set_false_path -hold -from [get_ports stop_id*]
+
+# Functional mode holds scan_en at 0, so scan_in reaches only deselected
+# scan inputs and scan_out only follows a functional register. Neither
+# carries data in this mode, so each is bounded to one ring period and
+# has no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 943 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # ---------------------------------------------------------------
 # Crossings between ring_clk and clu_clk

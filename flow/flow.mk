@@ -61,7 +61,7 @@ PDN_OUT_$(1) = $(BUILD)/$(1)/3_pdn.odb $(4)
 $$(PDN_OUT_$(1)) &: $(BUILD)/$(1)/pdn.key
 	$$(call run_stage,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/3_pdn.log,$$(PDN_OUT_$(1)),$$(ENV_$(1)))
 
-$(BUILD)/$(1)/place.key: $(BUILD)/$(1)/3_pdn.odb $$(SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/place.tcl flow/scan.tcl FORCE
+$(BUILD)/$(1)/place.key: $(BUILD)/$(1)/3_pdn.odb $$(SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/place.tcl flow/scan.tcl tools/pnr.mk FORCE
 	$$(stamp)
 
 PLACE_OUT_$(1) = $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.def $(BUILD)/$(1)/scan_chains.tsv $(5)
@@ -128,13 +128,23 @@ ROUTE_OUT_$(1) = $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.summary
 $$(ROUTE_OUT_$(1)) &: $(BUILD)/$(1)/route.key
 	$$(call run_stage,flow/$(1)/route.tcl,$(BUILD)/$(1)/6_route.log,$$(ROUTE_OUT_$(1)),$$(LATE_ENV_$(1)))
 
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/final.tcl flow/abstract.tcl $(STAGE_TCL) FORCE
+# The ECO pads the hold that extraction shows on the routed database and
+# routes the nets that it touched. The final views are written behind it.
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/eco.tcl flow/eco.tcl $(STAGE_TCL) FORCE
 	$$(stamp)
 
-FINAL_OUT_$(1) = $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(4)
+ECO_OUT_$(1) = $(BUILD)/$(1)/7_eco.odb $(BUILD)/$(1)/7_eco.summary
+
+$$(ECO_OUT_$(1)) &: $(BUILD)/$(1)/eco.key
+	$$(call run_stage,flow/$(1)/eco.tcl,$(BUILD)/$(1)/7_eco.log,$$(ECO_OUT_$(1)),$$(LATE_ENV_$(1)))
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/7_eco.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/final.tcl flow/abstract.tcl $(STAGE_TCL) FORCE
+	$$(stamp)
+
+FINAL_OUT_$(1) = $(BUILD)/$(1)/8_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(4)
 
 $$(FINAL_OUT_$(1)) &: $(BUILD)/$(1)/final.key
-	$$(call run_stage,flow/$(1)/final.tcl,$(BUILD)/$(1)/7_final.log,$$(FINAL_OUT_$(1)),$$(LATE_ENV_$(1)))
+	$$(call run_stage,flow/$(1)/final.tcl,$(BUILD)/$(1)/8_final.log,$$(FINAL_OUT_$(1)),$$(LATE_ENV_$(1)))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream.py $(5)
 	@echo "stream: $$@"
@@ -149,9 +159,10 @@ $(BUILD)/$(1)/route.png: $(BUILD)/$(1)/final.def flow/picture.tcl flow/$(1)/sett
 	@env QT_QPA_PLATFORM=offscreen SETTINGS=flow/$(1)/settings.tcl DEF_FILE=$$< IMAGE_FILE=$$@ $(3) \
 	  RESOLUTION_SETTING=route_resolution $$(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/route.png.log 2>&1 || { tail -20 $(BUILD)/$(1)/route.png.log; exit 1; }
 
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
 route-$(1): $$(ROUTE_OUT_$(1))
+eco-$(1): $$(ECO_OUT_$(1))
 final-$(1): $$(FINAL_OUT_$(1))
 gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/route.png
 
@@ -171,7 +182,7 @@ $(TILE_VIEW_SDC): $(SDC_ring_stop)
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
 
-$(TILE_DIR)/views/ring_stop_%.lib: $(TILE_DIR)/7_final.odb $(TILE_DIR)/final.spef $(TILE_VIEW_SDC) flow/ring_stop/views.tcl
+$(TILE_DIR)/views/ring_stop_%.lib: $(TILE_DIR)/8_final.odb $(TILE_DIR)/final.spef $(TILE_VIEW_SDC) flow/ring_stop/views.tcl
 	@rm -f $@
 	@echo "layout: flow/ring_stop/views.tcl, $*"
 	@env BUILD_DIR=$(TILE_DIR) CORNER=$* VIEW_SDC=$(TILE_VIEW_SDC) $(pinned) $(call lay_out,flow/ring_stop/views.tcl) \

@@ -192,14 +192,53 @@ proc crossing_input {inst domain_of} {
   return 0
 }
 
-# Order one group of flops as a loop down the west half of its
-# column and back up the east half, so that both ends lie north.
-proc column_order {flops} {
-  set by_x [lsort -real -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set down [lsort -real -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set up   [lsort -real -index 2 [lrange $by_x $half end]]
-  return [concat $down $up]
+# Keys of {key x y} entries in the order of a walk that always takes the
+# nearest one left, from the point given. Returns the walk and its end.
+proc nearest_walk {entries start} {
+  lassign $start here_x here_y
+  set walk {}
+  while {[llength $entries]} {
+    set best 0
+    set best_distance Inf
+    set i 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 1] - $here_x) + abs([lindex $entry 2] - $here_y)}]
+      if {$distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+      incr i
+    }
+    lassign [lindex $entries $best] key here_x here_y
+    lappend walk $key
+    set entries [lreplace $entries $best $best]
+  }
+  return [list $walk [list $here_x $here_y]]
+}
+
+# Flops of one domain in chain order. Flops behind one clock net stay
+# together, so that a hop's two flops share their clock path down to its
+# last buffers. The groups are taken nearest first from the start point,
+# and so are the flops within each group.
+proc local_order {flops start} {
+  set groups [dict create]
+  foreach entry $flops {
+    lassign $entry inst x y
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $entry
+  }
+  set centres {}
+  dict for {name members} $groups {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    lappend centres [list $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set order {}
+  set here $start
+  foreach name [lindex [nearest_walk $centres $start] 0] {
+    lassign [nearest_walk [dict get $groups $name] $here] walk here
+    lappend order {*}$walk
+  }
+  return $order
 }
 
 # Returns a list of chains, each {domain {inst ...}}.
@@ -236,17 +275,20 @@ proc scan_stitch {chain_count chain_limit domains sync_modules sync_instances {c
   set spare [expr {$chain_count - [tcl::mathop::+ {*}[dict values $counts]]}]
   dict incr counts $biggest $spare
 
+  # Each domain's walk starts at the first scan input and is cut into
+  # its chains.
+  set start [[$block findBTerm "scan_in\[$chain_base\]"] getBBox]
+  set start [list [$start xCenter] [$start yCenter]]
   set chains {}
   foreach domain $used {
-    set flops [lsort -real -index 1 [dict get $members $domain]]
+    set flops [local_order [dict get $members $domain] $start]
     set count [dict get $counts $domain]
     set size  [expr {int(ceil(double([llength $flops]) / $count))}]
     if {$size >= $chain_limit} {
       error "scan: $domain chains would hold $size flops, limit $chain_limit"
     }
     for {set c 0} {$c < $count} {incr c} {
-      set group [lrange $flops [expr {$c * $size}] [expr {($c + 1) * $size - 1}]]
-      set order [lmap entry [column_order $group] {lindex $entry 0}]
+      set order [lrange $flops [expr {$c * $size}] [expr {($c + 1) * $size - 1}]]
 
       # The last flop drives scan_out, so it must be neither a
       # synchronizer stage nor a flop that already drives a port.

@@ -31,12 +31,11 @@ to_ns    = "power_to_ns"
 # ---------------------------------------------------------------
 # Port budgets the locked limits leave open
 # ---------------------------------------------------------------
-# stop_fault and the scan ports in func are timed as the host ports are,
-# since no budget is given for them.
+# stop_fault is timed as the host ports are, since no budget is given
+# for it. The scan ports carry nothing in func and have none.
 [[timing.port]]
-name      = ["scan_in*", "scan_out*", "stop_fault*"]
+name      = "stop_fault*"
 modes     = ["func"]
-input_ns  = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 
 # In shift every port is held at 40% of the scan period, as the scan ports are.

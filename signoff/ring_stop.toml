@@ -25,9 +25,10 @@ to_ns    = "power_to_ns"
 # ---------------------------------------------------------------
 # Port budgets of the tile, shares of the top's cycle
 # ---------------------------------------------------------------
-# Link ports leave 500 ps to the top's wire and link register, cluster
-# ports 500 ps to the top's 450 ps budget and edge wire, as the tile's
-# functional constraints derive them.
+# Link ports leave 500 ps to the top's wire and link register, as the
+# tile's functional constraints derive them. Cluster ports leave 470 ps
+# to the top's 450 ps budget and edge wire, counted from the tile's
+# clu_clk pin, since the top has no register on the cluster clock.
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
@@ -42,8 +43,9 @@ output_ns = [0.0, 0.500]
 [[timing.port]]
 name      = ["clu_s_t*", "clu_m_t*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+against   = "pin"
 
 [[timing.port]]
 name     = ["slot_sync", "ring_rst_n"]
@@ -54,13 +56,6 @@ input_ns = [0.0, 0.400]
 name      = "stop_fault"
 modes     = ["func"]
 output_ns = [0.0, 0.600]
-
-# Scan ports carry nothing in func and are timed as the links are.
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
 
 # In shift every port has 45% of the scan period outside the tile, so the
 # top's 40% at its own pins leaves 5% for the top's wires.

@@ -57,6 +57,31 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer
 
+# A cluster clock drives its tile's clu_clk pin alone, and the tile's
+# own tree begins at that pin. The buffer that the tree builder gives it
+# can stand only in a channel, since the strip at the die edge has no
+# rows, and that detour of about 120 um added some 80 ps to every
+# cluster port path. It is taken out, so that the port drives the pin
+# straight across the strip.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {![string match c*_clk [$bterm getName]]} { continue }
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$buffer getMaster] isBlock]} { continue }
+    set buffered_net [[$buffer findITerm Y] getNet]
+    foreach load [$buffered_net getITerms] {
+      if {[$load getInst] eq $buffer} { continue }
+      $load disconnect
+      $load connect $port_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered_net
+    puts "cts: [$bterm getName] drives its tile without a buffer"
+  }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
@@ -83,11 +108,11 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------
-# Cluster streams run from the die edge straight into their tile. The
-# top has no register on a cluster clock, so their budgets count from
-# the clock's source while the tile captures after its own insertion
-# delay. Their nets are kept out of repair, which would otherwise pad
-# them with about 240 ps of hold delay that flat timing does not need.
+# Cluster streams run from the die edge straight into their tile, which
+# pads their hold itself. Their nets are kept out of repair, because the
+# strip at the die edge has no rows: a buffer there lands in a channel,
+# and the detours of hundreds of such nets along the edge overflowed
+# global routing.
 set_dont_touch [get_nets -of_objects [get_ports {c*_s_t* c*_m_t*}]]
 
 # Setup is judged at the slow corner and hold at the fast one, in both

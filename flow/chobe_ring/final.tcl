@@ -14,19 +14,19 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_liberty -corner slow $tile_slow_lib
 read_liberty -corner fast $tile_fast_lib
-read_db $build/6_route.odb
+read_db $build/7_eco.odb
 
 # ---------------------------------------------------------------
 # Layout views
 # ---------------------------------------------------------------
 # Extraction drops the router's patches from the database, so the
 # database and the DEF are written first.
-write_db      $build/7_final.odb
+write_db      $build/8_final.odb
 write_def     $build/final.def
 write_verilog $build/final.v
 
-drt::check_drc -output_file $build/7_final_drc.rpt
-set report [open $build/7_final_drc.rpt]
+drt::check_drc -output_file $build/8_final_drc.rpt
+set report [open $build/8_final_drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report
 
@@ -51,7 +51,7 @@ report_checks -path_delay min -scenes {shift_slow shift_fast} -format full_clock
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_summary $build/7_final.summary [concat \
+write_summary $build/8_final.summary [concat \
   [timing_figures] internal_setup_ps [internal_slack slow max] internal_hold_ps [internal_slack fast min] \
   drc $violations [cell_figures] \
   run_time_s [expr {[clock seconds] - $start}]]

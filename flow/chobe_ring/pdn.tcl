@@ -22,6 +22,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------
+# The core grid's M5 and M6 straps stop short of every tile and its
+# halo, where the tile's own grid lies. pdngen cuts straps at routing
+# blockages, so each tile gets blockages on those layers while the grid
+# is built, which are taken out again after it.
+set tech [ord::get_db_tech]
+set halo [ord::microns_to_dbu $tile_halo]
+set strap_covers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} { continue }
+  set box [$inst getBBox]
+  foreach layer_name $tile_strap_layers {
+    lappend strap_covers [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+      [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -49,6 +65,7 @@ define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE \
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
 
 pdngen
+foreach cover $strap_covers { odb::dbObstruction_destroy $cover }
 
 # ---------------------------------------------------------------
 # Bumps

@@ -8,6 +8,9 @@ set_thread_count $threads
 set build $::env(BUILD_DIR)
 
 read_db $build/3_pdn.odb
+
+# Settings of the tool layer, kept in the database for later stages
+if {[info exists ::env(ROUTER_SETTINGS)]} { eval $::env(ROUTER_SETTINGS) }
 foreach lib $slow_libs { read_liberty $lib }
 read_liberty $tile_slow_lib
 read_sdc $::env(SDC_FILE)

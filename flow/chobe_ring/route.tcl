@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
 global_route -guide_file $build/6_route.guide -congestion_report_file $build/6_congestion.rpt
 
 estimate_parasitics -global_routing
+
+# The modes are read again on the global routes. A port budget counts
+# from a register near the mean clock arrival, which moves with the
+# parasitics, so a budget read on the placement is stale here.
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) [concat $slow_libs $tile_slow_lib] [concat $fast_libs $tile_fast_lib] $clock_slew
 report_worst_slack -max
 report_worst_slack -min
 

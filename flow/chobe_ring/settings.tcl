@@ -45,6 +45,7 @@ set channel_limit      12.0
 set column_width       24.0
 set centre_height      36.0
 set tile_halo          0.54
+set tile_strap_layers  {M5 M6}
 
 # The tile's own keep-out (north-east corner of its frame) gets the
 # layer above the tile's routing blocked as well.
@@ -142,6 +143,17 @@ set tile_edge_band     2.0
 # Each flavour's gaps take fill of its own implant.
 set fill_cells         {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set rcx_rules          $platform_dir/rcx_patterns.rules
+
+# ---------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------
+# Delay cells go only where setup keeps this much after them. Paths
+# from ports in shift get a wider margin, because their reference
+# register can move between sessions.
+set eco_delay_cell     HB2xp67_ASAP7_75t_R
+set eco_setup_reserve  150
+set eco_port_margin    40
+set eco_rounds         8
 
 # ---------------------------------------------------------------
 # Picture

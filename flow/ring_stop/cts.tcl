@@ -58,7 +58,9 @@ read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $slow_libs $fast_libs $clock_
 # Setup is judged at the slow corner and hold at the fast one, in both
 # modes. Every scene is loaded, so each repair sees the others' checks.
 repair_design
+unset_dont_use $resizable_flops
 repair_timing -setup
+set_dont_use $resizable_flops
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -13,14 +13,14 @@ set start [clock seconds]
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build/6_route.odb
+read_db $build/7_eco.odb
 
 # ---------------------------------------------------------------
 # Layout views
 # ---------------------------------------------------------------
 # Extraction drops the router's patches from the database, so the
 # database and the DEF are written first.
-write_db      $build/7_final.odb
+write_db      $build/8_final.odb
 write_def     $build/final.def
 write_verilog $build/final.v
 
@@ -31,8 +31,8 @@ file mkdir $build/views
 write_abstract_lef -bloat_factor $abstract_bloat $build/views/$design.lef
 puts "final: [trim_pin_obstructions $build/views/$design.lef $pin_clearance] obstructions cut back at pins"
 
-drt::check_drc -output_file $build/7_final_drc.rpt
-set report [open $build/7_final_drc.rpt]
+drt::check_drc -output_file $build/8_final_drc.rpt
+set report [open $build/8_final_drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report
 
@@ -57,6 +57,6 @@ report_checks -path_delay min -scenes {shift_slow shift_fast} -format full_clock
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_summary $build/7_final.summary [concat \
+write_summary $build/8_final.summary [concat \
   [timing_figures] drc $violations [cell_figures] \
   run_time_s [expr {[clock seconds] - $start}]]

@@ -57,8 +57,13 @@ set keepout_x [expr {$core_margin + floor(($die_width - $keepout_size - $core_ma
 set keepout_y [expr {$core_margin + floor(($die_height - $keepout_size - $core_margin) / $row_height) * $row_height}]
 lassign [lmap value [list $keepout_x $keepout_y $die_width $die_height] {ord::microns_to_dbu $value}] kx1 ky1 kx2 ky2
 odb::dbBlockage_create $block $kx1 $ky1 $kx2 $ky2
+
+# Routing blockages start a little above the row edge. Flush with it,
+# they cut the supply rail on that edge, whose end then breaks M2's
+# end-of-line keep-out against the blockage's corner.
+set routing_y1 [expr {$ky1 + [ord::microns_to_dbu $keepout_rail_gap]}]
 foreach layer_name $keepout_layers {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $kx1 $ky1 $kx2 $ky2
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $kx1 $routing_y1 $kx2 $ky2
 }
 
 foreach row [$block getRows] {

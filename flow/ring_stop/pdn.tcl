@@ -131,24 +131,33 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-# Supply pins follow their straps.
+# Supply pins follow their straps. pdngen gives each net one pin with a
+# shape on every strap, so each shape is carried over, trimmed where its
+# strap was, and becomes a pin of its own.
+set supply_pins 0
 foreach net_name {VDD VSS} {
   foreach bterm [[$block findNet $net_name] getBTerms] {
+    set shapes {}
     foreach pin [$bterm getBPins] {
-      set box [lindex [$pin getBoxes] 0]
-      set key "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-      if {![dict exists $trims $key]} { continue }
-      set layer [$box getTechLayer]
-      lassign [dict get $trims $key] k1 k2 k3 k4
-      odb::dbBPin_destroy $pin
-      if {$k3 > $k1 && $k4 > $k2} {
-        set new_pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $new_pin $layer $k1 $k2 $k3 $k4
-        $new_pin setPlacementStatus FIRM
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set key "[$layer getName] $rect"
+        if {[dict exists $trims $key]} { set rect [dict get $trims $key] }
+        lappend shapes [list $layer {*}$rect]
       }
+      odb::dbBPin_destroy $pin
+    }
+    foreach shape $shapes {
+      lassign $shape layer k1 k2 k3 k4
+      if {$k3 <= $k1 || $k4 <= $k2} { continue }
+      set new_pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $new_pin $layer $k1 $k2 $k3 $k4
+      $new_pin setPlacementStatus FIRM
+      incr supply_pins
     }
   }
 }
-puts "pdn: $trimmed dense straps cut back to the north-east quarter"
+puts "pdn: $trimmed dense straps cut back to the north-east quarter, $supply_pins supply pins"
 
 write_db $build/3_pdn.odb

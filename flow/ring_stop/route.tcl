@@ -31,11 +31,19 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 global_route -guide_file $build/6_route.guide -congestion_report_file $build/6_congestion.rpt
 
 estimate_parasitics -global_routing
+
+# The modes are read again on the global routes. A shift port budget
+# counts from a register near the mean clock arrival, which moves with
+# the parasitics, and the ring and cluster trees differ by about 140 ps
+# at the slow corner, so a budget read on the placement is stale here.
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $slow_libs $fast_libs $clock_slew
 report_worst_slack -max
 report_worst_slack -min
 
 repair_design
+unset_dont_use $resizable_flops
 repair_timing -setup
+set_dont_use $resizable_flops
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -53,8 +61,9 @@ set global_figures [concat [timing_figures] overflow 0 [cell_figures]]
 write_summary $build/6_groute.summary [concat $global_figures run_time_s [expr {[clock seconds] - $start}]]
 write_db $build/6_groute.odb
 
-# Detailed routing goes on only from a route whose setup is nearly met.
-set setup_slack [ps [sta::worst_slack_scene [sta::find_scene slow] max]]
+# Detailed routing goes on only from a route whose setup between
+# registers is nearly met.
+set setup_slack [internal_slack slow max]
 if {$setup_slack < $route_slack_floor} {
   error "route: setup slack of $setup_slack ps at global route is under $route_slack_floor ps"
 }

@@ -34,6 +34,7 @@ set aspect_band        0.05
 set core_margin        1.08
 set keepout_size       10.0
 set keepout_layers     {M1 M2 M3 M4 M5 M6}
+set keepout_rail_gap   0.036
 
 # Each cell must lie within 30 um of a tap, so taps 50 um apart in a
 # row leave 5 um in hand.
@@ -121,12 +122,17 @@ set clock_wire_layer   M5
 set port_buffer        BUFx2_ASAP7_75t_R
 set scan_clock_buffer  BUFx4_ASAP7_75t_R
 
-# Inputs carry a min delay of 0 from the mean clock arrival, so every
-# input register needs about 45 ps of hold padding at the fast corner.
-# The kit's delay cells give it in one or two cells where buffers take
-# four to six, so they are freed for hold repair alone.
+# Cluster inputs count from the clu_clk pin with a min delay of 0, so
+# each needs about 200 ps of hold padding at the fast corner, and every
+# other input about 45 ps. The kit's delay cells give it in a few cells
+# where buffers take many more, so they are freed for hold repair alone.
 set hold_margin        5
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The cluster stream outputs leave the tile after the whole cluster
+# tree, so setup repair may size the scan flops that drive them. Scan
+# flops stay barred everywhere else, so that no repair adds one.
+set resizable_flops    {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}
 
 # ---------------------------------------------------------------
 # Route, fill and abstract
@@ -134,7 +140,8 @@ set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 set route_adjustment   0.25
 
 # Detailed routing starts only from a global route within this much of
-# meeting setup.
+# meeting setup between registers. Port paths are left to sign-off,
+# since the cluster outputs count from the clu_clk pin.
 set route_slack_floor  -20
 
 # Each flavour's gaps take fill of its own implant.
@@ -144,6 +151,17 @@ set abstract_bloat     1
 
 # M5's end-of-line keep-out reaches 0.031 um past a wire's end.
 set pin_clearance      0.05
+
+# ---------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------
+# Delay cells go only where setup keeps this much after them. Paths
+# from ports in shift get a wider margin, because their reference
+# register can move by tens of ps between sessions.
+set eco_delay_cell     HB2xp67_ASAP7_75t_R
+set eco_setup_reserve  150
+set eco_port_margin    40
+set eco_rounds         8
 
 # ---------------------------------------------------------------
 # Picture

@@ -11,7 +11,7 @@ set corner $::env(CORNER)
 # the slow corner's clock-to-output and hide hold at the top.
 set libs [dict get [list SS $slow_libs TT $typical_libs FF $fast_libs] $corner]
 foreach lib $libs { read_liberty $lib }
-read_db $build/7_final.odb
+read_db $build/8_final.odb
 read_spef $build/final.spef
 
 # The SDC is a copy without its driving cells, which the model would

@@ -1,0 +1,106 @@
+# ---------------------------------------------------------------
+# eco.tcl  Ring top hold ECO on the routed database
+# ---------------------------------------------------------------
+
+source flow/chobe_ring/settings.tcl
+source flow/modes.tcl
+source flow/summary.tcl
+source flow/eco.tcl
+set_thread_count $threads
+set build $::env(BUILD_DIR)
+set start [clock seconds]
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_liberty -corner slow $tile_slow_lib
+read_liberty -corner fast $tile_fast_lib
+read_db $build/6_route.odb
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+
+set libs_slow [concat $slow_libs $tile_slow_lib]
+set libs_fast [concat $fast_libs $tile_fast_lib]
+
+# ---------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/7_eco_before.spef
+set ::clock_tree_built 1
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_slew
+read_spef $build/7_eco_before.spef
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_slew
+puts "eco: before [join [timing_figures] { }]"
+
+# ---------------------------------------------------------------
+# Hold delay cells
+# ---------------------------------------------------------------
+remove_fillers
+set masters [instance_masters]
+
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+set added [pad_hold {slow fast shift_slow shift_fast} 0 $eco_delay_cell $eco_setup_reserve $eco_rounds]
+incr added [pad_hold {shift_slow shift_fast} $eco_port_margin $eco_delay_cell $eco_setup_reserve $eco_rounds [all_inputs]]
+puts "eco: $added delay cells beyond the hold repair"
+
+legalize_new_cells $masters
+set touched [touched_nets $masters]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $touched] nets routed again"
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+# The tiles are covered on their own layers while the top is routed, as
+# in the first route, and routed wires are kept.
+set tech  [ord::get_db_tech]
+set block [ord::get_db_block]
+set band  [ord::microns_to_dbu $tile_edge_band]
+set tile_covers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} { continue }
+  set box [$inst getBBox]
+  foreach layer $tile_route_layers {
+    lappend tile_covers [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]]
+  }
+}
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -guide_file $build/7_eco.guide
+detailed_route \
+  -output_drc $build/7_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+foreach cover $tile_covers { odb::dbObstruction_destroy $cover }
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build/7_eco.odb
+
+# ---------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/7_eco.spef
+read_spef $build/7_eco.spef
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_slew
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes {shift_slow shift_fast} -format full_clock_expanded -digits 1
+write_summary $build/7_eco.summary [concat \
+  [timing_figures] internal_setup_ps [internal_slack slow max] internal_hold_ps [internal_slack fast min] \
+  drc $violations [cell_figures] \
+  run_time_s [expr {[clock seconds] - $start}]]

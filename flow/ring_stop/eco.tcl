@@ -1,0 +1,88 @@
+# ---------------------------------------------------------------
+# eco.tcl  Stop tile hold ECO on the routed database
+# ---------------------------------------------------------------
+
+source flow/ring_stop/settings.tcl
+source flow/modes.tcl
+source flow/summary.tcl
+source flow/eco.tcl
+set_thread_count $threads
+set build $::env(BUILD_DIR)
+set start [clock seconds]
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build/6_route.odb
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# ---------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------
+# The modes are read again behind the parasitics, as at sign-off, so
+# that shift port budgets count from the extracted mean clock arrival.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/7_eco_before.spef
+set ::clock_tree_built 1
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $slow_libs $fast_libs $clock_slew
+read_spef $build/7_eco_before.spef
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $slow_libs $fast_libs $clock_slew
+set before [timing_figures]
+puts "eco: before [join $before { }]"
+
+# ---------------------------------------------------------------
+# Hold delay cells
+# ---------------------------------------------------------------
+remove_fillers
+set masters [instance_masters]
+
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+set added [pad_hold {slow fast shift_slow shift_fast} 0 $eco_delay_cell $eco_setup_reserve $eco_rounds]
+incr added [pad_hold {shift_slow shift_fast} $eco_port_margin $eco_delay_cell $eco_setup_reserve $eco_rounds [all_inputs]]
+puts "eco: $added delay cells beyond the hold repair"
+
+legalize_new_cells $masters
+set touched [touched_nets $masters]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $touched] nets routed again"
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+# Routed wires are kept, and only the nets without wires are routed.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -guide_file $build/7_eco.guide
+detailed_route \
+  -output_drc $build/7_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build/7_eco.odb
+
+# ---------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/7_eco.spef
+read_spef $build/7_eco.spef
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $slow_libs $fast_libs $clock_slew
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes {shift_slow shift_fast} -format full_clock_expanded -digits 1
+write_summary $build/7_eco.summary [concat \
+  [timing_figures] drc $violations [cell_figures] \
+  run_time_s [expr {[clock seconds] - $start}]]
