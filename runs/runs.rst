@@ -18,4 +18,6 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 01  ring_stop  placement   0       0       n/a    n/a      n/a   5,125     01-sizing.rst (C=5)
 03  ring_stop  route       13.7    0       3.7    0        1     5,583     03-first-route.rst
 03  chobe_ring route       -322.7  n/a     -222   0        16    75,132    03-first-route.rst
+05  ring_stop  route+eco   -84.0   -4,835  13.6   0        0     5,671     05-ports-eco.rst
+05  chobe_ring route+eco   -63.3   -3,289  14.1   0        0     74,225    05-ports-eco.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
