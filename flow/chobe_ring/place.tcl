@@ -18,6 +18,26 @@ source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
 
+# Tile clock latency
+# An ideal clock reaches a tile's clock pin one insertion delay ahead of
+# the tile's registers, as its view gives it. That holds for ring_clk,
+# whose tree is balanced to that insertion, but a cluster clock drives
+# its clu_clk pin straight from its port and reaches it after the wire
+# alone. Each clu_clk pin is given its tile's insertion, read from the
+# pin's ideal arrival, as latency, so that the cluster stream ports are
+# timed as after the tree. It is removed before the database is written.
+set cluster_pins [lmap tile [concat $north_row $south_row] { get_pins $tile/clu_clk }]
+foreach pin $cluster_pins {
+  with_output_to_variable arrival [list report_arrival -digits 3 $pin]
+  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $arrival -> early late]} {
+    error "place: no ideal clock arrival at [get_full_name $pin]"
+  }
+  set_clock_latency -min [expr {-$early}] $pin
+  set_clock_latency -max [expr {-$late}] $pin
+  puts "place: [get_full_name $pin] latency [expr {-$early}] [expr {-$late}]"
+}
+report_arrival [lindex $cluster_pins 0]
+
 # ---------------------------------------------------------------
 # First placement and scan chains
 # ---------------------------------------------------------------
@@ -54,6 +74,8 @@ report_design_area
 report_wns
 report_tns
 report_checks -path_delay max -format full_clock_expanded -digits 1
+
+foreach pin $cluster_pins { unset_clock_latency $pin }
 
 write_db  $build/4_place.odb
 write_def $build/4_place.def
