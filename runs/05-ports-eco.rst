@@ -76,3 +76,17 @@ in the RTL and the tree: register every cluster input before any logic or
 clock-gate enable, and clock the port registers from a short branch of the
 cluster tree, listed as registers clocked apart for pin timing. The top's
 port buffers need rows in the die-edge strip.
+
+Top placement latency (run 06)
+==============================
+
+The top's placement first read -399 ps (TNS -326 ns) at SS. The worst paths
+were the cluster stream ports: with ideal clocks the timer put each tile's
+``clu_clk`` pin 317 to 371 ps ahead of the tile's registers, from the
+clock-tree arcs of the views, while after the tree each cluster clock port
+drives the pin straight. During placement each pin now takes its tile's
+insertion as clock latency, read by query, and placement reads -124.2 ps
+(TNS -4.9 ns), worst on ``u_stop7`` ``clu_clk`` to ``scan_out[125]``, with
+the stream ports at -81.9 ps. The routed figures stay at -63.3 ps setup
+and +14.1 ps hold. A latency on ``ring_clk`` during placement was tried and
+changed no slack, since the host ports' delays move with it.

@@ -20,4 +20,6 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 03  chobe_ring route       -322.7  n/a     -222   0        16    75,132    03-first-route.rst
 05  ring_stop  route+eco   -84.0   -4,835  13.6   0        0     5,671     05-ports-eco.rst
 05  chobe_ring route+eco   -63.3   -3,289  14.1   0        0     74,225    05-ports-eco.rst
+06  chobe_ring placement   -124.2  -4,860  n/a    n/a      n/a   n/a       05-ports-eco.rst
+06  chobe_ring route+eco   -63.3   -3,301  14.1   0        0     n/a       05-ports-eco.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
