@@ -64,3 +64,53 @@ name       = "*"
 modes      = ["shift"]
 input_pct  = [0.0, 45.0]
 output_pct = [0.0, 45.0]
+
+# ---------------------------------------------------------------
+# Scan, inserted after the floorplan
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, so the synthesized netlist has no chains"
+
+# ---------------------------------------------------------------
+# Crossings between the ring and cluster clocks
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_injection[*].u_injection_queue.read_gray", "g_injection[*].u_injection_queue.write_gray",
+          "u_best_effort_queue.read_gray", "u_best_effort_queue.write_gray",
+          "u_ejection_output_queue.read_gray", "u_ejection_output_queue.write_gray",
+          "u_cluster_input.tdest_toggle", "u_credit_registers.cluster_view"]
+reason = "Gray-coded queue pointers, the TDEST fault toggle and the registers' cluster view, each bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_cluster_sync.stage1", "u_ring_reset_cluster_sync.stage2"]
+reason = "the ring reset enters the cluster domain only through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["clu_rst_n"]
+to     = ["u_cluster_reset_ring_sync.stage1", "u_cluster_reset_ring_sync.stage2",
+          "u_cluster_reset_sync.stage1", "u_cluster_reset_sync.stage2"]
+reason = "the cluster reset is asynchronous and enters both domains only through reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ejection_output_queue.g_entry[*].value"]
+reason = "output queue words, read on the cluster clock only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_injection[*].u_injection_queue.g_entry[*].value", "u_best_effort_queue.g_entry[*].value"]
+reason = "injection and best-effort queue words, read on the ring clock only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "static"
+from   = ["stop_id"]
+reason = "tied to the stop's number at the top and never changed"
