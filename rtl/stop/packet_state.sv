@@ -134,7 +134,9 @@ module packet_state #(
 
   // Each bit is updated from its own value, which is what the read port
   // looked up for the flit that leaves. A flit that leaves in drop state
-  // is closed or discarded, and ends the drop with its last.
+  // is closed or discarded, and ends the drop with its last. A cluster
+  // reset drops the rest of every packet that had begun, since the reset
+  // cluster must not see it headless.
   for (genvar s = 0; s < 8; s++) begin : g_source
     for (genvar k = 0; k < CLASSES; k++) begin : g_class
       logic at_read;
@@ -160,6 +162,8 @@ module packet_state #(
           dest_drop[s][k] <= 1'b1;
         else if (at_read)
           dest_drop[s][k] <= (cluster_in_reset | dest_drop[s][k]) & ~read_last;
+        else if (cluster_in_reset & dest_open[s][k])
+          dest_drop[s][k] <= 1'b1;
       end
     end
   end
