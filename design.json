@@ -149,7 +149,8 @@
       "+test=cluster_reset",
       "+test=resets +seed=3",
       "+test=clocks",
-      "+test=faults"
+      "+test=faults",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

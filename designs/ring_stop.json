@@ -79,7 +79,8 @@
       "+test=cluster_reset",
       "+test=resets +seed=3",
       "+test=clocks",
-      "+test=faults"
+      "+test=faults",
+      "+test=sweep"
     ],
     "instance": "dut.u_stop0"
   },

@@ -11,7 +11,7 @@ from dataclasses import dataclass, field, replace
 STOPS         = 8
 SLOTS         = 64
 HOP_CYCLES    = 3
-CONNECTIONS   = 4
+CONNECTIONS   = 5
 MAX_CREDITS   = 8
 MAX_REACH     = 7
 LANE_PERIOD   = 8

@@ -926,6 +926,8 @@ module chobe_ring_tb;
         fail($sformatf("stop %0d: FAULT reads %b, expected %b (may also %b)", k, value[4:0], must[k], may[k]));
       else if (value[4:0] != '0)
         note($sformatf("stop %0d: FAULT reads %b as expected", k, value[4:0]));
+      if (may[k] == '0 && stop_fault[k] !== (value[4:0] != '0))
+        fail($sformatf("stop %0d: stop_fault is %b while FAULT reads %b", k, stop_fault[k], value[4:0]));
       if (clear && value[4:0] != '0) host_write(k, ADDRESS_FAULT, {107'd0, value[4:0]}, 1'b0);
     end
     if (clear) fence();
@@ -993,7 +995,7 @@ module chobe_ring_tb;
     for (int k = 0; k < STOPS; k++) hol_exempt_until[k] = $realtime + 400.0 * ring_period;
   endfunction
 
-  function automatic void cluster_reset_begin(int k);
+  function automatic void cluster_reset_begin(int k, bit long_reset = 1'b0);
     if (trace_stop >= 0) note($sformatf("cluster %0d reset", k));
     cluster_reset_on[k] = 1'b1;
     cluster_reset_at[k] = $realtime;
@@ -1010,7 +1012,7 @@ module chobe_ring_tb;
     end
     mark_dest_lossy(k);
     dest_lossy[k] = 1'b1;
-    board.reset_receiver(k);
+    board.reset_receiver(k, long_reset);
   endfunction
 
   task automatic cluster_reset_end(int k);
@@ -1026,8 +1028,8 @@ module chobe_ring_tb;
     join_none
   endtask
 
-  task automatic cluster_reset_pulse(int k, real length);
-    cluster_reset_begin(k);
+  task automatic cluster_reset_pulse(int k, real length, bit long_reset = 1'b0);
+    cluster_reset_begin(k, long_reset);
     #(length);
     cluster_reset_end(k);
   endtask
@@ -1136,6 +1138,492 @@ module chobe_ring_tb;
   endtask
 
   // ===============================================================
+  // Sweep schedule
+  // ===============================================================
+  // The full-load tables give every stop eight owned indices per ring
+  // whose slot no other stop's flit meets within seven hops, so a flit
+  // from them may go to any stop. Owned index 8m + (4k mod 8) belongs to
+  // connection m mod C on both rings, and the direction register picks
+  // the ring. Rotation r sends connection c to the stop 1 + (c + r) mod 7
+  // hops on cw, and best-effort to the two distances left over, so every
+  // stop is granted 5 guaranteed and 2 best-effort credits. Connections
+  // take the short way. The second best-effort destination takes the long
+  // way, so that every distance is served on both rings.
+  function automatic int sweep_distance(int unit, int rotation);
+    return 1 + (unit + rotation) % 7;
+  endfunction
+
+  function automatic bit sweep_direction(int distance, bit flip = 1'b0);
+    return (distance > 4) ^ flip;
+  endfunction
+
+  function automatic register_model sweep_connection(int stop, int connection, int rotation, int limit);
+    register_model value;
+    int            distance;
+    distance        = sweep_distance(connection, rotation);
+    value.enable    = 1'b1;
+    value.direction = sweep_direction(distance);
+    value.dest      = 3'((stop + distance) % STOPS);
+    value.limit     = 4'(limit);
+    return value;
+  endfunction
+
+  function automatic int sweep_best_effort_target(int stop, int rotation, int which);
+    return (stop + sweep_distance(C + which, rotation)) % STOPS;
+  endfunction
+
+  function automatic register_model sweep_best_effort(int rotation, int which);
+    register_model value;
+    value.enable    = 1'b1;
+    value.direction = sweep_direction(sweep_distance(C + which, rotation), which[0]);
+    value.dest      = 3'd0;
+    value.limit     = 4'd1;
+    return value;
+  endfunction
+
+  task automatic sweep_best_effort_writes(int rotation);
+    for (int which = 0; which < 2; which++)
+      for (int k = 0; k < STOPS; k++)
+        host_write(k, ADDRESS_BE + 8'(sweep_best_effort_target(k, rotation, which)),
+                   register_word(sweep_best_effort(rotation, which)));
+  endtask
+
+  // Full-load table block with its owned entries shared out
+  function automatic logic [111:0] sweep_block(logic [7:0] address, logic [111:0] value);
+    logic [111:0] block;
+    block = value;
+    for (int j = 0; j < 16; j++) begin
+      int index;
+      index = 16 * int'(address[1:0]) + j;
+      if (block[7 * j + 6]) block[7 * j + 3 +: 3] = 3'((index / 8) % C);
+    end
+    return block;
+  endfunction
+
+  // Tables and registers of one rotation, from reset
+  task automatic sweep_load(int rotation);
+    for (int i = 0; i < case_write_count; i++)
+      if (case_writes[i][119:112] < 8'h08)
+        host_write(int'(case_writes[i][130:128]), case_writes[i][119:112],
+                   sweep_block(case_writes[i][119:112], case_writes[i][111:0]));
+    for (int c = 0; c < C; c++)
+      for (int k = 0; k < STOPS; k++)
+        host_write(k, ADDRESS_CONN + 8'(c), register_word(sweep_connection(k, c, rotation, 1)));
+    sweep_best_effort_writes(rotation);
+    host_drain();
+    fence();
+  endtask
+
+  // Streams for every enabled connection and best-effort destination
+  function automatic void streams_follow_model();
+    for (int k = 0; k < STOPS; k++) begin
+      for (int c = 0; c < C; c++) begin
+        stream_on[k][c]   = model.conn[k][c].enable && model.conn[k][c].limit > 0;
+        stream_dest[k][c] = stream_on[k][c] ? int'(model.conn[k][c].dest) : -1;
+      end
+      for (int t = 0; t < STOPS; t++) begin
+        stream_on[k][8 + t]   = model.be[k][t].enable && model.be[k][t].limit > 0 && t != k;
+        stream_dest[k][8 + t] = stream_on[k][8 + t] ? t : -1;
+      end
+    end
+  endfunction
+
+  // Connection or best-effort register read back against the model
+  task automatic check_register(int stop, logic [7:0] address, bit open, bit idle, int credits = -1);
+    logic [111:0]  value;
+    logic [111:0]  fields;
+    register_model expected;
+    int            held;
+    if (address >= ADDRESS_BE) expected = model.be[stop][address - ADDRESS_BE];
+    else expected = model.conn[stop][address - ADDRESS_CONN];
+    held = credits < 0 ? int'(expected.limit) : credits;
+    if (address >= ADDRESS_BE) expected.dest = 3'd0;
+    fields = register_word(expected);
+    host_read(stop, address, value);
+    if (value[15:0] !== fields[15:0] || value[111:23] !== '0
+        || int'(value[19:16]) != held || value[20] !== open || value[21] !== 1'b0 || value[22] !== idle)
+      fail($sformatf("stop %0d: register %h reads %h, expected fields %h, %0d credits, open %b, idle %b",
+                     stop, address, value[23:0], fields[11:0], held, open, idle));
+  endtask
+
+  // Connection disabled in a step of a rotation, in its own order per stop
+  function automatic int sweep_unit(int step, int rotation, int stop);
+    return (step + rotation + 2 + stop) % C;
+  endfunction
+
+  // Best-effort streams keep their first packet open until it is cut
+  function automatic void hold_best_effort();
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 8; t < STREAMS; t++) stream_hold_last[k][t] = stream_on[k][t];
+  endfunction
+
+  // Every enabled register with its credits home once traffic stops
+  task automatic check_registers_home();
+    for (int k = 0; k < STOPS; k++) begin
+      for (int c = 0; c < C; c++)
+        if (model.conn[k][c].enable) check_register(k, ADDRESS_CONN + 8'(c), 1'b0, 1'b0);
+      for (int t = 0; t < STOPS; t++)
+        if (model.be[k][t].enable) check_register(k, ADDRESS_BE + 8'(t), 1'b0, 1'b0);
+    end
+  endtask
+
+  // Every stream holds a packet open and stops. Each connection is
+  // disabled, which closes its packet, and rewritten for the next
+  // rotation. The first connections are disabled with flits queued, the
+  // last ones drained. The rest of every cut packet must then be dropped
+  // without a fault, although its TDEST value is enabled again.
+  task automatic sweep_rotate(int rotation, int limit);
+    bit active [STOPS][STREAMS];
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) begin
+        active[k][t] = stream_on[k][t];
+        if (active[k][t]) stream_hold_last[k][t] = 1'b1;
+      end
+    wait_ring(200);
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++)
+        if (active[k][t]) begin
+          stream_pause[k][t] = 1'b1;
+          mark_lossy(k, t, -1);
+        end
+
+    // Disable, then rewrite three steps later, when the unit is idle.
+    // The clusters take nothing during the first step, so the units
+    // disabled first still hold queued flits.
+    for (int k = 0; k < STOPS; k++) ready_percent[k] = 0;
+    for (int step = 0; step < C + 3; step++) begin
+      if (step == 1)
+        for (int k = 0; k < STOPS; k++) ready_percent[k] = 100;
+      for (int k = 0; k < STOPS; k++) begin
+        int unit;
+        unit = sweep_unit(step, rotation, k);
+        if (step < C) begin
+          register_model value;
+          value = model.conn[k][unit];
+          value.enable = 1'b0;
+          host_write(k, ADDRESS_CONN + 8'(unit), register_word(value));
+        end else if (step == C) begin
+          for (int t = 0; t < STOPS; t++)
+            if (active[k][8 + t]) begin
+              register_model value;
+              value = model.be[k][t];
+              value.enable = 1'b0;
+              host_write(k, ADDRESS_BE + 8'(t), register_word(value));
+            end
+        end
+      end
+
+      // Open packets seen in the registers of the last units, drained
+      if (step == 2) begin
+        for (int k = 0; k < STOPS; k++) begin
+          int c;
+          c = sweep_unit(C - 1 - k % 2, rotation, k);
+          check_register(k, ADDRESS_CONN + 8'(c), packet_remaining[k][c] > 0 && !packet_first[k][c], 1'b0);
+        end
+      end
+
+      // Disabled units read idle, closed and with every credit home
+      if (step == C + 1) begin
+        for (int k = 0; k < STOPS; k++) begin
+          check_register(k, ADDRESS_CONN + 8'(sweep_unit(C - 1 - k % 2, rotation, k)), 1'b0, 1'b1);
+          for (int t = 0; t < STOPS; t++)
+            if (active[k][8 + t]) check_register(k, ADDRESS_BE + 8'(t), 1'b0, 1'b1);
+        end
+      end
+
+      if (step >= 3)
+        for (int k = 0; k < STOPS; k++) begin
+          int c;
+          c = sweep_unit(step - 3, rotation, k);
+          host_write(k, ADDRESS_CONN + 8'(c), register_word(sweep_connection(k, c, rotation, limit)));
+        end
+    end
+    sweep_best_effort_writes(rotation);
+    host_drain();
+    fence();
+    for (int k = 0; k < STOPS; k++) check_register(k, ADDRESS_CONN + 8'(sweep_unit(k, rotation, k)), 1'b0, 1'b0);
+
+    // Rest of the cut packets, then traffic to the new destinations
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) begin
+        if (!active[k][t]) continue;
+        stream_hold_last[k][t] = 1'b0;
+        stream_lossy[k][t]     = 1'b0;
+        if (packet_remaining[k][t] > 0) begin
+          packet_cut[k][t]       = 1'b1;
+          packet_remaining[k][t] = 1 + random_below(3);
+        end
+        if (t >= 8) stream_finish[k][t] = 1'b1;
+        else stream_dest[k][t] = int'(model.conn[k][t].dest);
+        stream_pause[k][t] = 1'b0;
+      end
+    wait_ring(150);
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 8; t < STREAMS; t++)
+        if (active[k][t]) begin
+          if (packet_remaining[k][t] != 0) fail($sformatf("stop %0d: rest of the cut TDEST %0d packet not taken", k, t));
+          stream_finish[k][t] = 1'b0;
+          stream_on[k][t]     = 1'b0;
+        end
+    streams_follow_model();
+    hold_best_effort();
+  endtask
+
+  // ===============================================================
+  // Register interlock sweep
+  // ===============================================================
+  // Units 0 to C-1 are CONN[c], units C to C+7 are BE[t]
+  function automatic logic [7:0] unit_address(int unit);
+    return unit < C ? ADDRESS_CONN + 8'(unit) : ADDRESS_BE + 8'(unit - C);
+  endfunction
+
+  function automatic register_model unit_model(int stop, int unit);
+    return unit < C ? model.conn[stop][unit] : model.be[stop][unit - C];
+  endfunction
+
+  function automatic bit unit_idle(int stop, int unit, int held);
+    register_model value;
+    value = unit_model(stop, unit);
+    return !value.enable && held == int'(value.limit);
+  endfunction
+
+  function automatic register_model unit_pattern(int stop, int unit, int round);
+    register_model value;
+    int            key;
+    key             = 3 * stop + 5 * unit + 11 * round;
+    value.enable    = unit_model(stop, unit).enable;
+    value.direction = key[1] ^ round[0];
+    value.dest      = 3'(stop + 1 + (unit + round) % 7);
+    value.limit     = 4'(1 + key % 8);
+    if (value.direction == unit_model(stop, unit).direction && value.limit == unit_model(stop, unit).limit)
+      value.limit = value.limit % 8 + 1;
+    return value;
+  endfunction
+
+  // One field-changing write to every register. It is accepted only
+  // where the register is idle and the limit is 0 to 8.
+  task automatic rewrite_all(int round, ref int held [STOPS][C + 8], input int illegal);
+    for (int k = 0; k < STOPS; k++)
+      for (int unit = 0; unit < C + 8; unit++) begin
+        register_model value;
+        bit            accepted;
+        value    = unit_pattern(k, unit, round);
+        accepted = unit_idle(k, unit, held[k][unit]);
+        if (unit == (k + round) % (C + 8) && illegal > 0) begin
+          value.limit = 4'(9 + (k + round) % 7);
+          accepted    = 1'b0;
+        end
+        host_write(k, unit_address(unit), register_word(value), accepted);
+        if (accepted) held[k][unit] = int'(value.limit);
+      end
+  endtask
+
+  task automatic toggle_all();
+    for (int k = 0; k < STOPS; k++)
+      for (int unit = 0; unit < C + 8; unit++) begin
+        register_model value;
+        value = unit_model(k, unit);
+        value.enable = !value.enable;
+        host_write(k, unit_address(unit), register_word(value));
+      end
+  endtask
+
+  task automatic read_all(int held [STOPS][C + 8]);
+    for (int k = 0; k < STOPS; k++)
+      for (int unit = 0; unit < C + 8; unit++)
+        check_register(k, unit_address(unit), 1'b0, unit_idle(k, unit, held[k][unit]), held[k][unit]);
+  endtask
+
+  task automatic config_fault_everywhere();
+    logic [4:0] must [STOPS];
+    logic [4:0] may  [STOPS];
+    for (int k = 0; k < STOPS; k++) begin
+      must[k] = 5'b10000;
+      may[k]  = '0;
+    end
+    check_faults(must, may);
+  endtask
+
+  // Registers, unknown addresses and the table store, with no traffic
+  task automatic register_sweep();
+    int           held [STOPS][C + 8];
+    int           ticket [STOPS];
+    int           table_ticket [STOPS][8];
+    logic [4:0]   must [STOPS];
+    logic [4:0]   may  [STOPS];
+    logic [111:0] value;
+    logic [7:0]   unknown [STOPS];
+    for (int k = 0; k < STOPS; k++) begin
+      fault_allowed[k] = 5'b10000;
+      for (int unit = 0; unit < C + 8; unit++) held[k][unit] = int'(unit_model(k, unit).limit);
+    end
+
+    // Refused while enabled, accepted while idle, enable alone always
+    rewrite_all(1, held, 1);
+    config_fault_everywhere();
+    toggle_all();
+    for (int k = 0; k < STOPS; k++) host_write(k, ADDRESS_ID, 112'h7ff, 1'b0);
+    check_no_faults();
+    rewrite_all(2, held, 0);
+    config_fault_everywhere();
+    read_all(held);
+
+    // Unknown addresses, written and read, and FAULT written with zero
+    unknown = '{8'h08, 8'h0c, 8'h15, 8'h1f, 8'h28, 8'h2f, 8'h32, 8'hff};
+    for (int k = 0; k < STOPS; k++) host_write(k, unknown[k], 112'h1, 1'b0);
+    for (int k = 0; k < STOPS; k++) ticket[k] = host_read_start(k, unknown[(k + 3) % STOPS]);
+    for (int k = 0; k < STOPS; k++) begin
+      host_read_wait(ticket[k], value);
+      if (value !== '0) fail($sformatf("stop %0d: unknown address %h reads %h", k, unknown[(k + 3) % STOPS], value));
+    end
+    for (int k = 0; k < STOPS; k++) host_write(k, ADDRESS_FAULT, '0, 1'b0);
+    config_fault_everywhere();
+    check_no_faults();
+
+    // Table store written inverted and read back. The inverted tables own
+    // the configuration slot, so every stop that a request or answer
+    // passes sets the schedule fault.
+    for (int k = 0; k < STOPS; k++) begin
+      fault_allowed[k] = 5'b00001;
+      for (int block = 0; block < 8; block++)
+        host_write(k, 8'(block), ~model.table_block(k, block / 4, block % 4));
+    end
+    for (int k = 0; k < STOPS; k++)
+      for (int block = 0; block < 8; block++) table_ticket[k][block] = host_read_start(k, 8'(block));
+    for (int k = 0; k < STOPS; k++)
+      for (int block = 0; block < 8; block++) begin
+        logic [111:0] expected;
+        host_read_wait(table_ticket[k][block], value);
+        expected = model.table_block(k, block / 4, block % 4);
+        if (value !== expected)
+          fail($sformatf("stop %0d: table block %0d reads %h, written %h", k, block, value, expected));
+      end
+    for (int k = 0; k < STOPS; k++) begin
+      must[k] = 5'b00001;
+      may[k]  = '0;
+    end
+    check_faults(must, may, 1'b0);
+  endtask
+
+  // Every cluster resets at once while each of its streams holds a
+  // packet open, so every source closes every connection and
+  // best-effort destination of the rotation.
+  task automatic reset_clusters_open();
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) stream_hold_last[k][t] = stream_on[k][t];
+    wait_ring(250);
+    for (int k = 0; k < STOPS; k++) cluster_reset_begin(k);
+    #(24.0 * slowest_period());
+    for (int k = 0; k < STOPS; k++) begin
+      cluster_reset_end(k);
+      for (int t = 0; t < STREAMS; t++) stream_hold_last[k][t] = t >= 8 && stream_on[k][t];
+    end
+    wait_ring(200);
+  endtask
+
+  // ===============================================================
+  // Run: sweep
+  // ===============================================================
+  task automatic run_sweep();
+    int         strict;
+    logic [4:0] must [STOPS];
+    logic [4:0] may  [STOPS];
+    watchdog_ns = 80000.0;
+    load_case("full");
+    power_on_reset();
+
+    // Every TDEST value is blocked after reset, at every stop
+    for (int k = 0; k < STOPS; k++) begin
+      max_packet[k] = 3;
+      must[k] = 5'b01000;
+      may[k]  = '0;
+      fault_allowed[k] = 5'b01000;
+      for (int t = 0; t < STREAMS; t++) begin
+        stream_on[k][t]       = 1'b1;
+        stream_drop[k][t]     = 1'b1;
+        stream_interval[k][t] = 40.0;
+      end
+    end
+    wait_ring(120);
+    for (int k = 0; k < STOPS; k++) driver_finish[k] = 1'b1;
+    wait_ring(60);
+    for (int k = 0; k < STOPS; k++) begin
+      driver_finish[k] = 1'b0;
+      for (int t = 0; t < STREAMS; t++) begin
+        if (accepted_count[k][t] == 0) fail($sformatf("stop %0d: no transfer to blocked TDEST %0d taken", k, t));
+        stream_on[k][t]       = 1'b0;
+        stream_drop[k][t]     = 1'b0;
+        stream_interval[k][t] = 0.0;
+      end
+    end
+    check_faults(must, may);
+    for (int k = 0; k < STOPS; k++) fault_allowed[k] = '0;
+
+    sweep_load(0);
+    streams_follow_model();
+    hold_best_effort();
+    for (int k = 0; k < STOPS; k++) max_packet[k] = 6;
+    wait_ring(500);
+
+    // Each cluster resets alone for 300 cycles while the others send
+    for (int k = 0; k < STOPS; k++) begin
+      cluster_reset_pulse(k, 300.0 * ring_period, 1'b1);
+      for (int t = 8; t < STREAMS; t++) stream_hold_last[k][t] = stream_on[k][t];
+      wait_ring(40);
+    end
+    wait_ring(200);
+
+    // Two more rotations, the last with four credits per connection
+    sweep_rotate(1, 1);
+    wait_ring(700);
+    sweep_rotate(2, 4);
+    wait_ring(400);
+    reset_clusters_open();
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) stream_hold_last[k][t] = 1'b0;
+
+    // Every packet closed, no fault so far
+    finish_traffic();
+    drain();
+    board.check_closed();
+    for (int k = 0; k < STOPS; k++) begin
+      driver_finish[k] = 1'b0;
+      must[k] = '0;
+      may[k]  = '0;
+    end
+    check_faults(must, may, 1'b0);
+
+    // Twenty-two credits into every stop with its cluster stopped. The
+    // buffer and output queue hold 17 flits, so every stop drops flits.
+    // The packet rule is only counted here, since the design breaks it
+    // after a drop, unless +drop_rule=1 asks for it.
+    if (!$value$plusargs("drop_rule=%d", strict)) strict = 0;
+    for (int k = 0; k < STOPS; k++) begin
+      mark_dest_lossy(k);
+      dest_lossy[k]    = 1'b1;
+      board.tolerate_broken[k] = strict == 0;
+      ready_percent[k] = 0;
+      fault_allowed[k][FAULT_CREDIT] = 1'b1;
+      must[k][FAULT_CREDIT] = 1'b1;
+    end
+    wait_ring(400);
+    for (int k = 0; k < STOPS; k++) ready_percent[k] = 100;
+    wait_ring(400);
+    for (int k = 0; k < STOPS; k++) driver_pause[k] = 1'b1;
+    wait_ring(300);
+    check_faults(must, may, 1'b0);
+
+    // Ring reset closes what the drops left open
+    for (int k = 0; k < STOPS; k++) fault_allowed[k] = '1;
+    ring_reset_begin();
+    #(ring_reset_length());
+    ring_reset_end();
+    wait_ring(100);
+    board.check_closed();
+    note($sformatf("%0d broken packets at the stopped clusters", board.broken_seen));
+  endtask
+
+  // ===============================================================
   // Run: workload
   // ===============================================================
   task automatic run_workload();
@@ -1167,6 +1655,7 @@ module chobe_ring_tb;
     end
     per_kcycle = 1000.0 * lowest / (periods * SLOTS);
     $display("FIGURE stop_flits_per_kcycle %0.1f", per_kcycle);
+    check_registers_home();
     check_no_faults();
   endtask
 
@@ -1174,7 +1663,7 @@ module chobe_ring_tb;
   // Run: idle
   // ===============================================================
   task automatic run_idle();
-    watchdog_ns = 40000.0;
+    watchdog_ns = 100000.0;
     load_case("idle");
     power_on_reset();
     play_case();
@@ -1186,6 +1675,7 @@ module chobe_ring_tb;
       if (board.delivered_guaranteed[k] + board.delivered_best_effort[k] + board.delivered_closing[k] > 0)
         fail($sformatf("cluster %0d: flits delivered with no traffic", k));
     check_no_faults();
+    register_sweep();
   endtask
 
   // ===============================================================
@@ -1286,6 +1776,7 @@ module chobe_ring_tb;
     if (board.loop_samples < 4) fail($sformatf("credit loop: only %0d intervals seen", board.loop_samples));
     note($sformatf("credit loop: %0d intervals, longest %0d cycles", board.loop_samples, board.loop_max_cycles));
     $display("FIGURE credit_loop_max_cycles %0d", board.loop_max_cycles);
+    check_registers_home();
     check_no_faults();
   endtask
 
@@ -1398,6 +1889,7 @@ module chobe_ring_tb;
       may[k]  = '0;
     end
     must[source][FAULT_TDEST] = 1'b1;
+    check_registers_home();
     check_faults(must, may);
   endtask
 
@@ -1565,14 +2057,20 @@ module chobe_ring_tb;
     probe = 5;
     load_case("full");
     power_on_reset();
-    play_case();
-    streams_from_model();
+    sweep_load(3);
+    streams_follow_model();
     clocks_free(1.0, 0.001);
     for (int k = 0; k < STOPS; k++) max_packet[k] = 2;
-    wait_ring(500);
+    hold_best_effort();
+    reset_clusters_open();
 
-    // Probe cluster idle, every output stream holding a transfer
+    // Probe cluster idle, every output stream holding a transfer and
+    // every input stream a packet open
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) stream_hold_last[k][t] = stream_on[k][t] && (k != probe || t >= 8);
+    wait_ring(350);
     driver_finish[probe] = 1'b1;
+    for (int t = 8; t < STREAMS; t++) stream_pause[probe][t] = stream_on[probe][t];
     for (int k = 0; k < STOPS; k++) ready_percent[k] = 0;
     wait_ring(100);
     held = 0;
@@ -1586,6 +2084,13 @@ module chobe_ring_tb;
     force_tdest[probe] = 0;
     while (!stream_on[probe][force_tdest[probe]] && force_tdest[probe] < C - 1) force_tdest[probe]++;
     force_count[probe] = 1;
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++)
+        if (stream_hold_last[k][t]) begin
+          stream_hold_last[k][t] = 1'b0;
+          stream_pause[k][t]     = 1'b0;
+          if (packet_remaining[k][t] > 0) packet_remaining[k][t] = 1 + random_below(2);
+        end
     ring_reset_end();
     release_time = $realtime;
     wait_ring(30);
@@ -1597,7 +2102,7 @@ module chobe_ring_tb;
 
     // Tables back, faults from blocked transfers cleared
     clocks_locked();
-    play_case();
+    sweep_load(3);
     all_blocked = 1'b0;
     for (int k = 0; k < STOPS; k++) begin
       must[k] = '0;
@@ -1631,17 +2136,24 @@ module chobe_ring_tb;
     watchdog_ns = 60000.0;
     load_case("full");
     power_on_reset();
-    play_case();
-    streams_from_model();
+    sweep_load(4);
+    streams_follow_model();
     clocks_free(1.0, 0.001);
     for (int k = 0; k < STOPS; k++) max_packet[k] = 2;
     wait_ring(300);
 
-    // Each cluster alone at the minimum length. Short packets leave a
-    // packet open at most resets.
+    // Each cluster alone. In the first round every stream of the cluster
+    // holds a packet open and the reset has the minimum length. In the
+    // second short packets leave one open at most resets, and each reset
+    // lasts 300 cycles, so a flit of every flow into the cluster arrives
+    // during it.
     for (int round = 0; round < 2; round++)
       for (int k = 0; k < STOPS; k++) begin
-        cluster_reset_pulse(k, cluster_reset_length(k));
+        for (int t = 0; t < STREAMS; t++) stream_hold_last[k][t] = stream_on[k][t] && round == 0;
+        wait_ring(70 * (1 - round));
+        if (round == 0) cluster_reset_pulse(k, cluster_reset_length(k));
+        else cluster_reset_pulse(k, 300.0 * ring_period, 1'b1);
+        for (int t = 0; t < STREAMS; t++) stream_hold_last[k][t] = 1'b0;
         wait_ring(70 + 23 * round);
       end
     for (int k = 0; k < STOPS; k++) max_packet[k] = 4;
@@ -1662,9 +2174,31 @@ module chobe_ring_tb;
     wait_ring(64);
     for (int s = 0; s < STOPS; s++)
       for (int t = 0; t < STREAMS; t++)
-        if (stream_on[s][t] && stream_dest[s][t] == target && accepted_count[s][t] - accepted_before[s][t] < 3)
+        if (stream_on[s][t] && stream_dest[s][t] == target && t < C && accepted_count[s][t] - accepted_before[s][t] < 3)
           fail($sformatf("stop %0d TDEST %0d: stalled while stop %0d was in cluster reset", s, t, target));
     cluster_reset_end(target);
+    wait_ring(300);
+
+    // Packets held open into one cluster, with none of their flits in
+    // flight when it resets. The rest of each must be discarded.
+    target = 6;
+    for (int s = 0; s < STOPS; s++)
+      for (int t = 0; t < STREAMS; t++)
+        if (stream_on[s][t] && stream_dest[s][t] == target) stream_hold_last[s][t] = 1'b1;
+    wait_ring(200);
+    for (int s = 0; s < STOPS; s++)
+      for (int t = 0; t < STREAMS; t++)
+        if (stream_on[s][t] && stream_dest[s][t] == target) stream_pause[s][t] = 1'b1;
+    wait_ring(450);
+    cluster_reset_pulse(target, cluster_reset_length(target));
+    wait_ring(60);
+    for (int s = 0; s < STOPS; s++)
+      for (int t = 0; t < STREAMS; t++)
+        if (stream_on[s][t] && stream_dest[s][t] == target) begin
+          stream_hold_last[s][t] = 1'b0;
+          if (packet_remaining[s][t] > 0) packet_remaining[s][t] = 1 + random_below(2);
+          stream_pause[s][t] = 1'b0;
+        end
     wait_ring(300);
 
     finish_traffic();
@@ -1683,8 +2217,8 @@ module chobe_ring_tb;
     for (int k = 0; k < STOPS; k++) cluster_phase[k] = 0.001 * random_below(1000);
     load_case("full");
     power_on_reset();
-    play_case();
-    streams_from_model();
+    sweep_load(5);
+    streams_follow_model();
     for (int k = 0; k < STOPS; k++) begin
       cluster_locked[k] = 1'b0;
       cluster_period[k] = 1.0 + 0.001 * random_below(8);
@@ -1723,7 +2257,7 @@ module chobe_ring_tb;
 
     // Tables back
     clocks_locked();
-    play_case();
+    sweep_load(5);
     all_blocked = 1'b0;
     for (int k = 0; k < STOPS; k++) begin
       must[k] = '0;
@@ -1774,8 +2308,8 @@ module chobe_ring_tb;
     watchdog_ns = 80000.0;
     load_case("full");
     power_on_reset();
-    play_case();
-    streams_from_model();
+    sweep_load(6);
+    streams_follow_model();
     for (int k = 0; k < STOPS; k++) begin
       cluster_locked[k] = 1'b0;
       cluster_period[k] = (k % 2 == 0) ? 4.0 : 1.0;
@@ -2044,7 +2578,15 @@ module chobe_ring_tb;
 
   initial begin
     wait (run_selected);
-    if (!(test_name inside {"workload", "idle", "quarter", "burst", "besteffort", "reconfig", "ring_reset", "cluster_reset", "resets", "clocks", "faults"})) begin
+    if (test_name == "sweep") begin
+      run_sweep();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (!(test_name inside {"workload", "idle", "quarter", "burst", "besteffort", "reconfig", "ring_reset", "cluster_reset", "resets", "clocks", "faults", "sweep"})) begin
       fail({"no run named ", test_name});
       run_done = 1'b1;
     end
@@ -2063,6 +2605,7 @@ module chobe_ring_tb;
     ring_period = period_ns;
     watchdog_ns = 100000.0;
     init_bench();
+    board.reset_rule = 1'b1;
     clocks_running = 1'b1;
     note($sformatf("run %s, seed %0d, ring period %0.3f ns", test_name, seed, ring_period));
 

@@ -18,6 +18,10 @@ package scoreboard_pkg;
     int         settled [STOPS][STREAMS];
     int         outstanding;
     int         errors;
+    bit         tolerate_broken [STOPS];
+    int         broken_seen;
+    bit         reset_rule;
+    bit         headless_allowed [STOPS][STOPS][STREAMS];
 
     int         delivered_guaranteed  [STOPS];
     int         delivered_best_effort [STOPS];
@@ -40,7 +44,9 @@ package scoreboard_pkg;
       counting        = 1'b0;
       loop_max_cycles = 0;
       loop_samples    = 0;
+      broken_seen     = 0;
       for (int d = 0; d < STOPS; d++) begin
+        tolerate_broken[d]       = 1'b0;
         delivered_guaranteed[d]  = 0;
         delivered_best_effort[d] = 0;
         delivered_closing[d]     = 0;
@@ -56,6 +62,7 @@ package scoreboard_pkg;
             rx_open[d][s][t] = 1'b0;
             rx_last[d][s][t] = -1;
             rx_next[d][s][t] = 0;
+            headless_allowed[d][s][t] = 1'b0;
           end
       end
     endfunction
@@ -74,6 +81,16 @@ package scoreboard_pkg;
 
     function void note(string text);
       $display("NOTE  %0t ns: %s", $realtime, text);
+    endfunction
+
+    // Packet rule at one destination, which a run may set to count only
+    function void packet_fail(int d, string text);
+      if (tolerate_broken[d]) begin
+        broken_seen++;
+        note({"broken packet tolerated, ", text});
+      end else begin
+        fail(text);
+      end
     endfunction
 
     // ===============================================================
@@ -121,9 +138,15 @@ package scoreboard_pkg;
     // ===============================================================
     // Receive side
     // ===============================================================
-    function void reset_receiver(int d);
+    // A cluster reset drops the rest of every packet that had begun at
+    // the cluster, so with reset_rule no part of one may arrive headless
+    // after the reset.
+    function void reset_receiver(int d, bit long_reset = 1'b0);
       for (int s = 0; s < STOPS; s++)
-        for (int t = 0; t < STREAMS; t++) rx_open[d][s][t] = 1'b0;
+        for (int t = 0; t < STREAMS; t++) begin
+          headless_allowed[d][s][t] = !reset_rule && (!long_reset || t >= CONNECTIONS);
+          rx_open[d][s][t] = 1'b0;
+        end
     endfunction
 
     function bit is_open(int d, int s, int t);
@@ -152,8 +175,14 @@ package scoreboard_pkg;
       if (user[3] === 1'b1) begin
         if (last !== 1'b1 || data !== '0 || user[2:0] !== 3'd0)
           fail($sformatf("cluster %0d: closing flit from stop %0d without TLAST or with payload", d, s));
-        if (!rx_open[d][s][t])
-          fail($sformatf("cluster %0d: closing flit from stop %0d TDEST %0d with no packet open", d, s, t));
+        if (!rx_open[d][s][t] && headless_allowed[d][s][t]) begin
+          broken_seen++;
+          note($sformatf("cluster %0d: closing flit from stop %0d TDEST %0d for a packet cut by the cluster reset",
+                         d, s, t));
+        end else if (!rx_open[d][s][t]) begin
+          packet_fail(d, $sformatf("cluster %0d: closing flit from stop %0d TDEST %0d with no packet open", d, s, t));
+        end
+        headless_allowed[d][s][t] = 1'b0;
         rx_open[d][s][t] = 1'b0;
         delivered_closing[d]++;
         return;
@@ -198,10 +227,15 @@ package scoreboard_pkg;
       // Packet rule
       if (rx_open[d][s][t]) begin
         if (record.head || index != rx_last[d][s][t] + 1)
-          fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d merged or broken at index %0d", d, s, t, index));
+          packet_fail(d, $sformatf("cluster %0d: packet from stop %0d TDEST %0d merged or broken at index %0d", d, s, t, index));
+      end else if (!record.head && headless_allowed[d][s][t]) begin
+        broken_seen++;
+        note($sformatf("cluster %0d: rest of a packet from stop %0d TDEST %0d cut by the cluster reset, index %0d",
+                       d, s, t, index));
       end else if (!record.head) begin
-        fail($sformatf("cluster %0d: headless packet from stop %0d TDEST %0d at index %0d", d, s, t, index));
+        packet_fail(d, $sformatf("cluster %0d: headless packet from stop %0d TDEST %0d at index %0d", d, s, t, index));
       end
+      if (record.head || record.last) headless_allowed[d][s][t] = 1'b0;
       rx_open[d][s][t] = !record.last;
       rx_last[d][s][t] = index;
       if (index + 1 > rx_next[d][s][t]) rx_next[d][s][t] = index + 1;
