@@ -12,7 +12,7 @@ for load in idle quarter workload; do
   vcd=$FOLDER/$load.vcd
 
   # Whole run, for its verdict and its window
-  timeout --kill-after=30 "$RUN_TIMEOUT" $SIMULATE +test=$load +period_ns=$PERIOD_NS > "$run_log" 2>&1
+  timeout --kill-after=30 "$RUN_TIMEOUT" $SIMULATE +test=$load +cluster_period_ns=1.0 +period_ns=$PERIOD_NS > "$run_log" 2>&1
   from=$(sed -n 's/^FIGURE power_from_ns \([0-9.]*\).*/\1/p' "$run_log" | tail -1)
   to=$(sed -n 's/^FIGURE power_to_ns \([0-9.]*\).*/\1/p' "$run_log" | tail -1)
   if grep -q '^BENCH PASS' "$run_log" && ! grep -q 'BENCH FAIL' "$run_log"; then
@@ -31,7 +31,7 @@ for load in idle quarter workload; do
 
   # Second run, dumped over the window alone
   rm -f "$vcd"
-  timeout --kill-after=30 "$RUN_TIMEOUT" $SIMULATE +test=$load +period_ns=$PERIOD_NS \
+  timeout --kill-after=30 "$RUN_TIMEOUT" $SIMULATE +test=$load +cluster_period_ns=1.0 +period_ns=$PERIOD_NS \
     +dump_from_ns=$from +dump_to_ns=$to +dump_file=$vcd > "$dump_log" 2>&1
   if ! grep -q '^POWER WINDOW' "$dump_log" || [ ! -s "$vcd" ]; then
     echo "FAIL check-power: the dumped run test=$load did not reach the end of its window"

@@ -24,7 +24,7 @@ gds  = "build/ring_stop/final.gds"
 lib  = { slow = "build/ring_stop/views/ring_stop_SS.lib", typical = "build/ring_stop/views/ring_stop_TT.lib", fast = "build/ring_stop/views/ring_stop_FF.lib" }
 
 [power]
-workload = "test=workload"
+workload = "test=workload +cluster_period_ns=1.0"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 

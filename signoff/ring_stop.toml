@@ -18,7 +18,7 @@ name = "shift"
 sdc  = ["constraints/ring_stop_shift.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload +cluster_period_ns=1.0"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 

@@ -213,6 +213,7 @@ module chobe_ring_tb;
   int           seed;
   real          ring_period;
   real          cluster_period [STOPS];
+  real          power_cluster_period;
   real          cluster_phase  [STOPS];
   bit           cluster_locked [STOPS];
   bit           clocks_running = 1'b0;
@@ -793,6 +794,15 @@ module chobe_ring_tb;
       cluster_period[k] = base + spread * k;
     end
   endfunction
+
+  // The power runs may set the cluster clocks to the period that sign-off
+  // times them at, once the tables are loaded.
+  task automatic power_clocks();
+    if (power_cluster_period > 0.0) begin
+      clocks_free(power_cluster_period, 0.0);
+      wait_ring(64);
+    end
+  endtask
 
   task automatic wait_slowest(int cycles);
     #(cycles * slowest_period());
@@ -1635,6 +1645,7 @@ module chobe_ring_tb;
     load_case("full");
     power_on_reset();
     play_case();
+    power_clocks();
     streams_from_model();
     for (int k = 0; k < STOPS; k++) max_packet[k] = 8;
     wait_ring(768);
@@ -1667,6 +1678,7 @@ module chobe_ring_tb;
     load_case("idle");
     power_on_reset();
     play_case();
+    power_clocks();
     wait_ring(256);
     $display("FIGURE power_from_ns %0d", longint'($realtime));
     wait_ring(2048);
@@ -1688,6 +1700,7 @@ module chobe_ring_tb;
     load_case("quarter");
     power_on_reset();
     play_case();
+    power_clocks();
     streams_from_model();
     for (int k = 0; k < STOPS; k++)
       for (int t = 0; t < STREAMS; t++) begin
@@ -2602,6 +2615,7 @@ module chobe_ring_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace=%d", trace_stop)) trace_stop = -1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    if (!$value$plusargs("cluster_period_ns=%f", power_cluster_period)) power_cluster_period = 0.0;
     ring_period = period_ns;
     watchdog_ns = 100000.0;
     init_bench();
