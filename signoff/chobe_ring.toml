@@ -44,3 +44,22 @@ name       = "*"
 modes      = ["shift"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# ---------------------------------------------------------------
+# Scan, inserted after the floorplan
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, so the synthesized netlist has no chains"
+
+# ---------------------------------------------------------------
+# Crossings of the top's own logic
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "the asynchronous ring reset enters the ring domain only through the top's reset synchronizer"

@@ -780,10 +780,12 @@ module chobe_ring_tb;
     return slowest;
   endfunction
 
+  // A power run sets the cluster clocks free at the period that sign-off
+  // times them at (+cluster_period_ns), for the whole run.
   function automatic void clocks_locked();
     for (int k = 0; k < STOPS; k++) begin
-      cluster_locked[k] = 1'b1;
-      cluster_period[k] = ring_period;
+      cluster_locked[k] = power_cluster_period == 0.0;
+      cluster_period[k] = (power_cluster_period > 0.0) ? power_cluster_period : ring_period;
     end
   endfunction
 
@@ -794,15 +796,6 @@ module chobe_ring_tb;
       cluster_period[k] = base + spread * k;
     end
   endfunction
-
-  // The power runs may set the cluster clocks to the period that sign-off
-  // times them at, once the tables are loaded.
-  task automatic power_clocks();
-    if (power_cluster_period > 0.0) begin
-      clocks_free(power_cluster_period, 0.0);
-      wait_ring(64);
-    end
-  endtask
 
   task automatic wait_slowest(int cycles);
     #(cycles * slowest_period());
@@ -1104,9 +1097,9 @@ module chobe_ring_tb;
       s_tdest[k]     = '0;
       s_tuser[k]     = '0;
       m_tready[k]    = 1'b0;
-      cluster_period[k] = ring_period;
+      cluster_period[k] = (power_cluster_period > 0.0) ? power_cluster_period : ring_period;
       cluster_phase[k]  = 0.137 * k;
-      cluster_locked[k] = 1'b1;
+      cluster_locked[k] = power_cluster_period == 0.0;
       cluster_reset_on[k]   = 1'b0;
       cluster_reset_at[k]   = 0.0;
       presenting[k]     = 1'b0;
@@ -1645,7 +1638,6 @@ module chobe_ring_tb;
     load_case("full");
     power_on_reset();
     play_case();
-    power_clocks();
     streams_from_model();
     for (int k = 0; k < STOPS; k++) max_packet[k] = 8;
     wait_ring(768);
@@ -1678,7 +1670,6 @@ module chobe_ring_tb;
     load_case("idle");
     power_on_reset();
     play_case();
-    power_clocks();
     wait_ring(256);
     $display("FIGURE power_from_ns %0d", longint'($realtime));
     wait_ring(2048);
@@ -1700,7 +1691,6 @@ module chobe_ring_tb;
     load_case("quarter");
     power_on_reset();
     play_case();
-    power_clocks();
     streams_from_model();
     for (int k = 0; k < STOPS; k++)
       for (int t = 0; t < STREAMS; t++) begin
