@@ -54,3 +54,18 @@ of 20.
 
 The setup misses are the cluster stream ports of run 05. They are not
 fixed yet.
+
+Second run
+==========
+
+A second whole run, after those fixes, passed equiv (5 of 5), crossings
+(8 of 8), bench, coverage, clocks, sdc, constrained, exceptions, routing,
+LVS and DRC, and kept the two setup misses in ``signoff/pending`` (slack
+OPEN). It was stopped during the mutant step, because rtl (48 registers,
+all ``dest_drop``) and gatesim (``ring_reset``, ``cluster_reset``,
+``resets`` and ``clocks`` on the synthesized netlist) showed that the
+layout was older than the RTL fix of commit ee3e01e, and because the
+power check measured the cluster clock over the whole run (0.972 ns), the
+clocks having been freed only after the table load. The bench now runs the
+cluster clocks at 1 ns from reset in the power runs, and the layout is
+rebuilt from the current RTL.
