@@ -22,4 +22,8 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 05  chobe_ring route+eco   -63.3   -3,289  14.1   0        0     74,225    05-ports-eco.rst
 06  chobe_ring placement   -124.2  -4,860  n/a    n/a      n/a   n/a       05-ports-eco.rst
 06  chobe_ring route+eco   -63.3   -3,301  14.1   0        0     n/a       05-ports-eco.rst
+08  ring_stop  placement   0       0       n/a    n/a      n/a   n/a       08-rebuild.rst
+08  ring_stop  route+eco   -56.9   -2,555  13.1   0        0     5,605     08-rebuild.rst
+08  chobe_ring placement   -63.4   -8,639  n/a    n/a      n/a   n/a       08-rebuild.rst
+08  chobe_ring route+eco   -34.7   -1,005  10.7   0        0     73,986    08-rebuild.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
