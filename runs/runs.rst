@@ -26,4 +26,5 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 08  ring_stop  route+eco   -56.9   -2,555  13.1   0        0     5,605     08-rebuild.rst
 08  chobe_ring placement   -63.4   -8,639  n/a    n/a      n/a   n/a       08-rebuild.rst
 08  chobe_ring route+eco   -34.7   -1,005  10.7   0        0     73,986    08-rebuild.rst
+09  ring_stop  sign-off    -55.4   n/a     13.0   0        0     5,605     09-tile-signoff.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
