@@ -1,7 +1,9 @@
 // ---------------------------------------------------------------
 // ejection_buffer.sv  Shared ejection buffer, read stage, credit return
 // ---------------------------------------------------------------
-module ejection_buffer (
+module ejection_buffer #(
+  parameter int CONNECTIONS = 5
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -34,8 +36,9 @@ module ejection_buffer (
   output logic         return_direction
 );
 
-  // Entry layout: [140] arrival direction, [139] best-effort, [138:136] source,
-  // [135:133] connection, [132] last, [131] abort, [130:128] user, [127:0] payload.
+  // Entry layout: [141] behind a drop, [140] arrival direction, [139] best-effort,
+  // [138:136] source, [135:133] connection, [132] last, [131] abort, [130:128] user,
+  // [127:0] payload.
 
   // ===============================================================
   // Write ports
@@ -44,7 +47,7 @@ module ejection_buffer (
   logic [3:0]   count;
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;
-  logic [140:0] entry [8];
+  logic [141:0] entry [8];
 
   logic         stage_valid;
   logic [3:0]   held;
@@ -61,6 +64,74 @@ module ejection_buffer (
   assign cw_dropped  = cw_write & ~cw_accept;
   assign ccw_dropped = ccw_write & ~ccw_accept;
   assign ccw_pointer = write_pointer + {2'b00, cw_accept};
+
+  // ===============================================================
+  // Drop marks
+  // ===============================================================
+
+  // A dropped flit marks its source and class, and their flits are written
+  // marked from then on, up to and including the next one with last. The
+  // read port treats a marked flit as in drop state, so the flits of that
+  // source and class that were buffered before the drop still leave first.
+  localparam int CLASSES = CONNECTIONS + 1;
+
+  function automatic logic [CLASSES-1:0] class_select(input logic best_effort, input logic [2:0] connection);
+    class_select = '0;
+    if (best_effort)
+      class_select[CLASSES-1] = 1'b1;
+    else
+      for (int c = 0; c < CONNECTIONS; c++)
+        class_select[c] = connection == 3'(c);
+  endfunction
+
+  logic [7:0][CLASSES-1:0] dropping;
+  logic [CLASSES-1:0]      cw_class;
+  logic [CLASSES-1:0]      ccw_class;
+  logic                    cw_marked;
+  logic                    ccw_marked;
+  logic                    cw_last_written;
+  logic                    ccw_last_written;
+
+  assign cw_class  = class_select(cw_data[139], cw_data[135:133]);
+  assign ccw_class = class_select(ccw_data[139], ccw_data[135:133]);
+
+  // One source and class never arrives on both rings in one cycle, since a
+  // direction is changed only while its connection is idle.
+  assign cw_marked        = |(dropping[cw_data[138:136]] & cw_class);
+  assign ccw_marked       = |(dropping[ccw_data[138:136]] & ccw_class);
+  assign cw_last_written  = cw_accept & cw_data[132];
+  assign ccw_last_written = ccw_accept & ccw_data[132];
+
+  // Each mark is updated from its own key decode, and the enable from any
+  // mark, not through the lookup, to keep the path from the lane short.
+  logic drop_clock;
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (cw_dropped | ccw_dropped | ((cw_last_written | ccw_last_written) & (|dropping)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clock)
+  );
+
+  // a drop wins over a last on the other ring, which was ahead of it
+  for (genvar s = 0; s < 8; s++) begin : g_source
+    for (genvar k = 0; k < CLASSES; k++) begin : g_class
+      logic cw_hit;
+      logic ccw_hit;
+
+      assign cw_hit  = (cw_data[138:136] == 3'(s)) & cw_class[k];
+      assign ccw_hit = (ccw_data[138:136] == 3'(s)) & ccw_class[k];
+
+      always_ff @(posedge drop_clock) begin
+        if (!rst_n)
+          dropping[s][k] <= 1'b0;
+        else if ((cw_dropped & cw_hit) | (ccw_dropped & ccw_hit))
+          dropping[s][k] <= 1'b1;
+        else if ((cw_last_written & cw_hit) | (ccw_last_written & ccw_hit))
+          dropping[s][k] <= 1'b0;
+      end
+    end
+  end
 
   // entry clock gates
   logic       entries_clock;
@@ -86,13 +157,13 @@ module ejection_buffer (
       .gated_clk   (entry_clock[e])
     );
 
-    logic [140:0] value;
+    logic [141:0] value;
 
     always_ff @(posedge entry_clock[e]) begin
       if (entry_from_cw[e])
-        value <= {1'b0, cw_data};
+        value <= {cw_marked, 1'b0, cw_data};
       else
-        value <= {1'b1, ccw_data};
+        value <= {ccw_marked, 1'b1, ccw_data};
     end
 
     assign entry[e] = value;
@@ -102,20 +173,25 @@ module ejection_buffer (
   // Read stage
   // ===============================================================
 
-  logic [140:0] stage;
+  logic [141:0] stage;
   logic         stage_load;
+  logic         in_drop;
   logic         discard;
   logic         close;
 
   assign read_source      = stage[138:136];
   assign read_best_effort = stage[139];
   assign read_connection  = stage[135:133];
-  assign read_last        = stage[132];
   assign read_direction   = stage[140];
 
+  // A marked flit also ends the open packet and the drop state of the
+  // packet state, because the marks carry the drop on to the packet's last.
+  assign read_last        = stage[132] | stage[141];
+
   // discard, close or move
-  assign discard = discard_all | (key_drop & ~key_open);
-  assign close   = ~discard_all & key_drop & key_open;
+  assign in_drop = key_drop | stage[141];
+  assign discard = discard_all | (in_drop & ~key_open);
+  assign close   = ~discard_all & in_drop & key_open;
 
   // The stage waits for output space even for a flit that it discards,
   // which keeps the drop-state lookup off the occupancy path.

@@ -113,12 +113,8 @@ module packet_state #(
   endfunction
 
   logic [CLASSES-1:0] read_class;
-  logic [CLASSES-1:0] cw_drop_class;
-  logic [CLASSES-1:0] ccw_drop_class;
 
-  assign read_class     = class_select(read_best_effort, read_connection);
-  assign cw_drop_class  = class_select(cw_drop_best_effort, cw_drop_connection);
-  assign ccw_drop_class = class_select(ccw_drop_best_effort, ccw_drop_connection);
+  assign read_class = class_select(read_best_effort, read_connection);
 
   assign key_drop = |(dest_drop[read_source] & read_class);
   assign key_open = |(dest_open[read_source] & read_class);
@@ -127,7 +123,7 @@ module packet_state #(
 
   clock_gate u_dest_gate (
     .clk         (clk),
-    .enable      (read_taken | cw_dropped | ccw_dropped | cluster_in_reset | ~rst_n),
+    .enable      (read_taken | cluster_in_reset | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (dest_clock)
   );
@@ -136,15 +132,14 @@ module packet_state #(
   // looked up for the flit that leaves. A flit that leaves in drop state
   // is closed or discarded, and ends the drop with its last. A cluster
   // reset drops the rest of every packet that had begun, since the reset
-  // cluster must not see it headless.
+  // cluster must not see it headless. A full-buffer drop reaches this state
+  // only through the flits that the ejection buffer marks behind it, with
+  // read_last set, so the drop ports are left unused.
   for (genvar s = 0; s < 8; s++) begin : g_source
     for (genvar k = 0; k < CLASSES; k++) begin : g_class
       logic at_read;
-      logic at_drop;
 
       assign at_read = read_taken & (read_source == 3'(s)) & read_class[k];
-      assign at_drop = (cw_dropped & (cw_drop_source == 3'(s)) & cw_drop_class[k])
-                     | (ccw_dropped & (ccw_drop_source == 3'(s)) & ccw_drop_class[k]);
 
       // open packet
       always_ff @(posedge dest_clock) begin
@@ -154,12 +149,10 @@ module packet_state #(
           dest_open[s][k] <= ~dest_drop[s][k] & ~read_last;
       end
 
-      // drop through the next last, a full-buffer drop wins
+      // drop through the next last
       always_ff @(posedge dest_clock) begin
         if (!rst_n)
           dest_drop[s][k] <= 1'b0;
-        else if (at_drop)
-          dest_drop[s][k] <= 1'b1;
         else if (at_read)
           dest_drop[s][k] <= (cluster_in_reset | dest_drop[s][k]) & ~read_last;
         else if (cluster_in_reset & dest_open[s][k])
