@@ -1597,10 +1597,10 @@ module chobe_ring_tb;
     check_faults(must, may, 1'b0);
 
     // Twenty-two credits into every stop with its cluster stopped. The
-    // buffer and output queue hold 17 flits, so every stop drops flits.
-    // The packet rule is only counted here, since the design breaks it
-    // after a drop, unless +drop_rule=1 asks for it.
-    if (!$value$plusargs("drop_rule=%d", strict)) strict = 0;
+    // buffer and output queue hold 17 flits, so every stop drops flits,
+    // and the packet rule holds through the drops. +drop_rule=0 only
+    // counts broken packets.
+    if (!$value$plusargs("drop_rule=%d", strict)) strict = 1;
     for (int k = 0; k < STOPS; k++) begin
       mark_dest_lossy(k);
       dest_lossy[k]    = 1'b1;

@@ -166,8 +166,7 @@ module cluster_input #(
 
   // An entry is written on every accepted transfer, so its clock enable
   // needs no TDEST lookup. A dropped transfer leaves the pointer as it is.
-  logic       entries_clock;
-  logic [1:0] entry_clock;
+  logic entries_clock;
 
   clock_gate u_entries_gate (
     .clk         (clk),
@@ -176,21 +175,51 @@ module cluster_input #(
     .gated_clk   (entries_clock)
   );
 
+  // Each entry is gated in four payload slices of 32 bits and a sideband
+  // slice. The payload slices lie along the south edge beside their pins,
+  // so that each gate drives a short local tree and the port registers'
+  // clock stays early.
+  logic [135:0] port_word;
+
+  assign port_word = {s_tdest, s_tlast, s_tuser, s_tdata};
+
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    clock_gate u_entry_gate (
+    logic [135:0] value;
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      logic        slice_clock;
+      logic [31:0] part;
+
+      clock_gate u_entry_gate (
+        .clk         (entries_clock),
+        .enable      (accept & (write_pointer == 1'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (slice_clock)
+      );
+
+      always_ff @(posedge slice_clock) begin
+        part <= port_word[32*slice +: 32];
+      end
+
+      assign value[32*slice +: 32] = part;
+    end
+
+    logic       sideband_clock;
+    logic [7:0] sideband;
+
+    clock_gate u_sideband_gate (
       .clk         (entries_clock),
       .enable      (accept & (write_pointer == 1'(e))),
       .test_enable (scan_en),
-      .gated_clk   (entry_clock[e])
+      .gated_clk   (sideband_clock)
     );
 
-    logic [135:0] value;
-
-    always_ff @(posedge entry_clock[e]) begin
-      value <= {s_tdest, s_tlast, s_tuser, s_tdata};
+    always_ff @(posedge sideband_clock) begin
+      sideband <= port_word[135:128];
     end
 
-    assign entry[e] = value;
+    assign value[135:128] = sideband;
+    assign entry[e]       = value;
   end
 
   // pointers

@@ -70,18 +70,43 @@ module cluster_output #(
   assign valid_next = load_queue | load_close | (m_tvalid & ~take);
   assign queue_pop  = load_queue;
 
-  logic data_clock;
+  // The payload is gated in four slices of 32 bits along the south edge,
+  // so that each gate drives a short local tree and the clock-to-output
+  // stays within the port budget.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_data
+    logic slice_clock;
 
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (load_queue | load_close | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (data_clock)
-  );
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (rst_n & (load_queue | load_close)),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clock)
+    );
+
+    logic [31:0] part;
+
+    always_ff @(posedge slice_clock) begin
+      if (load_close)
+        part <= 32'd0;
+      else
+        part <= queue_data[32*slice +: 32];
+    end
+
+    assign m_tdata[32*slice +: 32] = part;
+  end
 
   // The sideband fields are reset so that no framing output is unknown
   // after reset. The payload is not.
-  always_ff @(posedge data_clock) begin
+  logic sideband_clock;
+
+  clock_gate u_sideband_gate (
+    .clk         (clk),
+    .enable      (load_queue | load_close | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sideband_clock)
+  );
+
+  always_ff @(posedge sideband_clock) begin
     if (!rst_n) begin
       m_tlast <= 1'b0;
       m_tid   <= 3'd0;
@@ -89,14 +114,12 @@ module cluster_output #(
       m_tuser <= 4'd0;
     end
     else if (load_close) begin
-      m_tdata <= 128'd0;
       m_tlast <= 1'b1;
       m_tid   <= close_source;
       m_tdest <= close_class;
       m_tuser <= 4'b1000;
     end
     else begin
-      m_tdata <= queue_data[127:0];
       m_tlast <= queue_data[128];
       m_tid   <= queue_data[131:129];
       m_tdest <= queue_data[135:132];

@@ -29,16 +29,7 @@ module packet_state #(
   input  logic                   read_last,
   input  logic                   read_taken,
   output logic                   key_drop,
-  output logic                   key_open,
-
-  input  logic                   cw_dropped,
-  input  logic [2:0]             cw_drop_source,
-  input  logic                   cw_drop_best_effort,
-  input  logic [2:0]             cw_drop_connection,
-  input  logic                   ccw_dropped,
-  input  logic [2:0]             ccw_drop_source,
-  input  logic                   ccw_drop_best_effort,
-  input  logic [2:0]             ccw_drop_connection
+  output logic                   key_open
 );
 
   localparam int UNITS   = CONNECTIONS + 8;
@@ -133,8 +124,7 @@ module packet_state #(
   // is closed or discarded, and ends the drop with its last. A cluster
   // reset drops the rest of every packet that had begun, since the reset
   // cluster must not see it headless. A full-buffer drop reaches this state
-  // only through the flits that the ejection buffer marks behind it, with
-  // read_last set, so the drop ports are left unused.
+  // only through the flits that the ejection buffer marks behind it.
   for (genvar s = 0; s < 8; s++) begin : g_source
     for (genvar k = 0; k < CLASSES; k++) begin : g_class
       logic at_read;

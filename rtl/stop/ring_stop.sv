@@ -65,13 +65,25 @@ module ring_stop #(
   // Clocks and resets
   // ===============================================================
 
-  logic cluster_clock;
+  (* dont_touch *) logic cluster_clock;
 
   clock_mux u_cluster_clock_mux (
     .clk0    (clu_clk),
     .clk1    (scan_clk),
     .select  (test_mode),
     .clk_out (cluster_clock)
+  );
+
+  // The cluster port registers take a mux and a tree of their own. Their
+  // budgets count from the clu_clk pin, so a short branch keeps the input
+  // hold padding and the clock-to-output within the port budgets.
+  (* dont_touch *) logic port_clock;
+
+  clock_mux u_port_clock_mux (
+    .clk0    (clu_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (port_clock)
   );
 
   // One register on each, as the top's equal-depth fan-out counts it.
@@ -568,15 +580,7 @@ module ring_stop #(
     .read_last                 (read_last),
     .read_taken                (read_taken),
     .key_drop                  (key_drop),
-    .key_open                  (key_open),
-    .cw_dropped                (cw_dropped),
-    .cw_drop_source            (cw_eject_data[138:136]),
-    .cw_drop_best_effort       (cw_eject_data[139]),
-    .cw_drop_connection        (cw_eject_data[135:133]),
-    .ccw_dropped               (ccw_dropped),
-    .ccw_drop_source           (ccw_eject_data[138:136]),
-    .ccw_drop_best_effort      (ccw_eject_data[139]),
-    .ccw_drop_connection       (ccw_eject_data[135:133])
+    .key_open                  (key_open)
   );
 
   // ===============================================================
@@ -637,7 +641,9 @@ module ring_stop #(
   // Ejection
   // ===============================================================
 
-  ejection_buffer u_ejection_buffer (
+  ejection_buffer #(
+    .CONNECTIONS (C)
+  ) u_ejection_buffer (
     .clk                (ring_clk),
     .rst_n              (ring_reset_n),
     .scan_en            (scan_en),
@@ -686,7 +692,7 @@ module ring_stop #(
   cluster_input #(
     .CONNECTIONS (C)
   ) u_cluster_input (
-    .clk               (cluster_clock),
+    .clk               (port_clock),
     .rst_n             (cluster_reset_n),
     .ring_rst_n        (ring_reset_cluster_n),
     .scan_en           (scan_en),
@@ -709,7 +715,7 @@ module ring_stop #(
   cluster_output #(
     .CONNECTIONS (C)
   ) u_cluster_output (
-    .clk         (cluster_clock),
+    .clk         (port_clock),
     .rst_n       (cluster_reset_n),
     .ring_rst_n  (ring_reset_cluster_n),
     .scan_en     (scan_en),
