@@ -47,6 +47,14 @@ input_ns  = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 against   = "pin"
 
+# The cluster port registers have a clock mux and a short tree of their
+# own, so that the pin-timed budgets above keep their hold padding and
+# clock-to-output small. They are clocked ahead of the queues' gated trees
+# on purpose.
+[[timing.offset]]
+name   = ["u_cluster_input.*", "u_cluster_output.*"]
+reason = "cluster port registers on their own short branch of clu_clk, because the cluster port budgets count from the clu_clk pin"
+
 [[timing.port]]
 name     = ["slot_sync", "ring_rst_n"]
 modes    = ["func"]

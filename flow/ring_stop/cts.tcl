@@ -36,11 +36,68 @@ insert_buffer -net [[$scan_clock_pin getNet] getName] -buffer_cell $scan_clock_b
 # ---------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------
+# The cluster port registers have a clock mux of their own. It is taken
+# off clu_clk while the main trees are built, so that its branch is not
+# delayed to match the queues' gated trees.
+set block        [ord::get_db_block]
+set port_mux     [[[$block findNet port_clock] getFirstOutput] getInst]
+set port_inputs  {}
+foreach iterm [$port_mux getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getName] eq "clu_clk"} {
+    lappend port_inputs [$iterm getMTerm]
+    $iterm disconnect
+  }
+}
+if {[llength $port_inputs] == 0} {
+  error "cts: [$port_mux getName] has no input on clu_clk"
+}
+
+# The kit has a single size of this cell, so the fastest flavour drives
+# the branch.
+replace_cell [$port_mux getName] [string map {_R _SL} [[$port_mux getMaster] getName]]
+
 # ring_clk and clu_clk get a tree each. In shift the same nets carry
 # scan_clk, through ring_clk and through the cluster clock mux.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer
+
+# The port mux then hangs from the root buffer of clu_clk. Its branch is
+# kept as short as its loads allow and not balanced to the deepest gate,
+# because the port budgets count from the clu_clk pin.
+set root_buffer [lindex [lmap iterm [[$block findNet clu_clk] getITerms] {
+  expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}] 0]
+set root_net [[lindex [lmap iterm [$root_buffer getITerms] {
+  expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+}] 0] getNet]
+foreach mterm $port_inputs {
+  [$port_mux getITerm $mterm] connect $root_net
+}
+set root_box [$root_buffer getBBox]
+$port_mux setLocation [$root_box xMax] [$root_box yMin]
+$port_mux setPlacementStatus PLACED
+
+proc clock_nets_below {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend nets {*}[clock_nets_below $gated] }
+  }
+  return $nets
+}
+
+set port_nets [clock_nets_below [$block findNet port_clock]]
+clock_tree_synthesis \
+  -clk_nets [lmap net $port_nets {$net getName}] \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -no_insertion_delay
+puts "cts: port branch of [llength $port_nets] nets from [$root_net getName]"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -62,7 +119,7 @@ unset_dont_use $resizable_flops
 repair_timing -setup
 set_dont_use $resizable_flops
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 set_dont_use $hold_cells
 
 detailed_placement

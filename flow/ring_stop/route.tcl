@@ -45,7 +45,7 @@ unset_dont_use $resizable_flops
 repair_timing -setup
 set_dont_use $resizable_flops
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
 
 global_route -start_incremental

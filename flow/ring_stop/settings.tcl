@@ -104,9 +104,15 @@ set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The placer keeps other cells out of these shares, and wider guidance
 # (staging, queues) cost 30 to 60 ps at placement, so only the edge
 # registers are held.
+#
+# The cluster port registers sit in strips along the south edge beneath
+# their pins, so that their gates drive short local trees and the input
+# and output wires stay short against the pin-timed budgets.
 set placement_regions {
   west_lanes     {0.00 0.00 0.05 0.86}  {u_cw_lane.slot_* u_ccw_lane.out_*}
   east_lanes     {0.95 0.00 1.00 0.86}  {u_ccw_lane.slot_* u_cw_lane.out_*}
+  cluster_input  {0.05 0.00 0.49 0.06}  {u_cluster_input.g_entry* u_cluster_input.s_t*}
+  cluster_output {0.51 0.00 0.95 0.05}  {u_cluster_output.g_data* u_cluster_output.m_t* u_cluster_output.u_sideband_gate*}
 }
 
 # ---------------------------------------------------------------
@@ -126,12 +132,20 @@ set scan_clock_buffer  BUFx4_ASAP7_75t_R
 # each needs about 200 ps of hold padding at the fast corner, and every
 # other input about 45 ps. The kit's delay cells give it in a few cells
 # where buffers take many more, so they are freed for hold repair alone.
+#
+# Each padding cell costs about three times its fast delay at the slow
+# corner, and the wires of a routed tile add 20 to 40 ps to a padded
+# input at the fast corner. The repairs before detailed routing
+# therefore stop short of the margin, and the routed hold repair gives
+# the last picoseconds.
 set hold_margin        5
+set cts_hold_margin    -25
+set route_hold_margin  -10
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# The cluster stream outputs leave the tile after the whole cluster
-# tree, so setup repair may size the scan flops that drive them. Scan
-# flops stay barred everywhere else, so that no repair adds one.
+# Setup repair may size the scan flops that drive the cluster stream
+# outputs, which have the least slack in hand. Scan flops stay barred
+# everywhere else, so that no repair adds one.
 set resizable_flops    {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}
 
 # ---------------------------------------------------------------
