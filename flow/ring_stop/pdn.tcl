@@ -65,7 +65,7 @@ pdngen
 # ---------------------------------------------------------------
 # A strap is one of the extra set when a strap of its own net lies
 # exactly one shift before it. Its part outside the quarter is removed
-# with every via and pad inside that part's footprint.
+# with the vias and pads of its own net that land on it there.
 set centres [dict create]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -82,6 +82,9 @@ set quarter [list \
   [expr {[$core xMin] + round($dense_x1 * [$core dx])}] [expr {[$core yMin] + round($dense_y1 * [$core dy])}] \
   [expr {[$core xMin] + round($dense_x2 * [$core dx])}] [expr {[$core yMin] + round($dense_y2 * [$core dy])}]]
 lassign $quarter qx1 qy1 qx2 qy2
+# Layers that a cut strap takes with it, by the bottom layer of a via
+# or the layer of a pad
+set own_layers {M5 {M2 M3 M4 M5}  M6 {M5}}
 set cut_away {}
 set trims [dict create]
 set trimmed 0
@@ -100,11 +103,12 @@ foreach net_name {VDD VSS} {
       set margin [ord::microns_to_dbu 0.1]
       if {$vertical} {
         set keep [list $x1 [expr {max($y1, $qy1)}] $x2 [expr {min($y2, $qy2)}]]
-        lappend cut_away [list [expr {$x1 - $margin}] $y1 [expr {$x2 + $margin}] [expr {min($y2, $qy1)}]]
+        set area [list [expr {$x1 - $margin}] $y1 [expr {$x2 + $margin}] [expr {min($y2, $qy1)}]]
       } else {
         set keep [list [expr {max($x1, $qx1)}] $y1 [expr {min($x2, $qx2)}] $y2]
-        lappend cut_away [list $x1 [expr {$y1 - $margin}] [expr {min($x2, $qx1)}] [expr {$y2 + $margin}]]
+        set area [list $x1 [expr {$y1 - $margin}] [expr {min($x2, $qx1)}] [expr {$y2 + $margin}]]
       }
+      lappend cut_away [list $net_name [dict get $own_layers $layer_name] {*}$area]
       set shape [$box getWireShapeType]
       dict set trims "$layer_name $x1 $y1 $x2 $y2" $keep
       odb::dbSBox_destroy $box
@@ -117,20 +121,35 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Under a cut M6 strap lie the rail stacks of the regular M5 straps,
+# which must stay, so an M6 strap takes only its own V5 cuts. An M5
+# strap takes its whole stack down to the M2 rails with the M3 and M4
+# pads, but never the M1 to M2 arrays that run the length of a row.
+set removed_vias 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] ni {M3 M4}} { continue }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set bottom [[$via getBottomLayer] getName]
+      } else {
+        set bottom [[$box getTechLayer] getName]
+        if {$bottom ni {M3 M4}} { continue }
+      }
       foreach area $cut_away {
-        lassign $area x1 y1 x2 y2
+        lassign $area area_net own x1 y1 x2 y2
+        if {$area_net ne $net_name || $bottom ni $own} { continue }
         if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
           odb::dbSBox_destroy $box
+          incr removed_vias
           break
         }
       }
     }
   }
 }
+
 # Supply pins follow their straps. pdngen gives each net one pin with a
 # shape on every strap, so each shape is carried over, trimmed where its
 # strap was, and becomes a pin of its own.
@@ -158,6 +177,6 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "pdn: $trimmed dense straps cut back to the north-east quarter, $supply_pins supply pins"
+puts "pdn: $trimmed dense straps cut back to the north-east quarter with $removed_vias vias and pads, $supply_pins supply pins"
 
 write_db $build/3_pdn.odb
