@@ -346,11 +346,20 @@ goes out in the connection's next owned slot with a credit (best-effort: the
 next slot that may carry it), and clears both bits.
 
 The destination drops the rest of a broken packet. A flit that is discarded
-at the read port without ``last``, or dropped on a full buffer, sets
-``dest_drop`` of its source and class. While ``dest_drop`` is set, the next
-flit of that source and class is turned into a closing flit if
-``dest_open`` is set, and otherwise discarded. ``dest_drop`` is cleared by a
-flit with ``last``.
+at the read port without ``last`` sets ``dest_drop`` of its source and class.
+While ``dest_drop`` is set, the next flit of that source and class is turned
+into a closing flit if ``dest_open`` is set, and otherwise discarded.
+``dest_drop`` is cleared by a flit with ``last``.
+
+A flit dropped on a full buffer takes effect in its own place in arrival
+order. Flits of its source and class written before the drop leave the
+buffer as if no drop had happened. Every later flit of that source and class,
+up to and including the next one with ``last``, is written marked, and a
+marked flit leaves the read port in drop state. The first of them therefore
+closes the packet if ``dest_open`` is set, and the rest are discarded. A
+dropped flit that carries ``last`` still marks its source and class, so the
+next packet is discarded whole and its first flit closes the cut packet if
+one is open.
 
 The cluster side drops the rest of an input packet that was broken. A
 transfer on a TDEST value is dropped while that value is blocked (section
@@ -621,6 +630,9 @@ two targets pending on one ``be_credit`` lane slot   round-robin over targets
 a transfer in the cycle its connection is disabled   order free: queued and discarded, or
                                                      dropped, with the packet rule kept
 a host read while the answer register is full        held in the gateway
+a flit dropped on a full buffer behind buffered      the buffered flits are delivered, and
+flits of its source and class                        the next flit closes the packet or is
+                                                     discarded
 ==================================================== ======================================
 
 13. Top ports

@@ -139,7 +139,20 @@ scan clock        ``scan_clk``, die east edge  input 1 of each mux above        
 
 Each mux selects the scan clock when ``test_mode`` is 1. In shift mode the
 tile's ``ring_clk`` pin therefore carries the scan clock, and the tile's
-``scan_clk`` pin feeds only its cluster clock mux. The two trees of a tile are
+``scan_clk`` pin feeds only its cluster clock muxes.
+
+Inside the tile the cluster clock passes two muxes of the same form.
+``u_cluster_clock_mux`` clocks the cluster sides of the queues and the reset
+synchronizers. ``u_port_clock_mux`` clocks only the cluster port registers
+(the input and output stream units). The cluster port budgets count from the
+``clu_clk`` pin, because the top has no register on the cluster clock, so
+every picosecond of insertion delay at a port register costs the output
+budget directly and the inputs about twice over, through hold padding that
+is three times slower at SS than at FF. The port branch is therefore built
+apart from the rest of the cluster tree, is not balanced to the queues' gated
+trees, and its registers sit in strips along the south edge beneath their
+pins. The input entries and the output payload are gated in 32-bit slices,
+so that each gate drives a short local tree. The two trees of a tile are
 separate under the scan clock too, and no chain spans both (section 9), so the
 skew between them does not meet a shift path.
 
@@ -183,7 +196,10 @@ registers later by the tile's insertion delay, which the tile's timing view
 gives. The ``ring_clk`` pins of all tiles face the centre channel, and the
 trunk runs along that channel from the root at the die centre. Each cluster
 clock has its own tree inside its tile and no skew target against the ring
-clock.
+clock. Its port branch reaches the input entries about 320 ps after the
+``clu_clk`` pin at SS, against about 430 ps for the queues, and the port
+registers are listed under the sign-off configuration's registers clocked
+apart.
 
 4. Resets
 =========

@@ -411,22 +411,18 @@ The bench leaves out the items below.
 * The timing of a disable against flits still queued. A queued flit that is
   sent in the cycles after a disable is accepted as lost or delivered.
 
-7. Known deviation
-==================
+7. Deviations found by the runs
+===============================
 
-One behaviour of the design breaks the packet rule of the datasheet's
-section 7.1. The bench reports it as a note and counts it, so that the
-listed runs pass, and ``+drop_rule=1`` turns it back into an error.
+The runs found two behaviours that broke the packet rule of the datasheet's
+section 7.1, and both are fixed in the design.
 
-A second deviation, after a cluster reset, was found by the same runs and is
-fixed in the design: a cluster reset now sets ``dest_drop`` for every source
-and class whose ``dest_open`` is set, as the datasheet's section 7.4 says,
-and ``cluster_reset``, ``resets`` and ``clocks`` hold every flow to the rule.
+After a cluster reset, ``dest_drop`` is now set for every source and class
+whose ``dest_open`` is set, as the datasheet's section 7.4 says, and
+``cluster_reset``, ``resets`` and ``clocks`` hold every flow to the rule.
 
-The remaining deviation follows a credit fault. A flit dropped on a full buffer sets
-``dest_drop`` while earlier flits of the same source and class still wait in
-the buffer. The next of those to leave is then closed or discarded, and if
-it carries ``last`` it also ends the drop, so the flits after the dropped one
-reach the cluster without a head. With ``+drop_rule=1``, ``sweep`` fails on
-it. The datasheet's section 7.3 can be read either way, but its section 7.1
-cannot.
+After a credit fault, the drop state now starts behind the flits of the same
+source and class that were already buffered, as the datasheet's section 7.3
+says. Those flits are delivered and the packet is then closed. ``sweep``
+holds the stopped clusters to the rule and passes, and ``+drop_rule=0`` only
+counts broken packets there.
