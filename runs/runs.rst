@@ -27,4 +27,11 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 08  chobe_ring placement   -63.4   -8,639  n/a    n/a      n/a   n/a       08-rebuild.rst
 08  chobe_ring route+eco   -34.7   -1,005  10.7   0        0     73,986    08-rebuild.rst
 09  ring_stop  sign-off    -55.4   n/a     13.0   0        0     5,605     09-tile-signoff.rst
+10  ring_stop  tree        -103.9  -10,554 n/a    n/a      n/a   n/a       10-port-branch.rst
+10  ring_stop  route+eco   -18.8   -1,609  12.4   0        0     n/a       10-port-branch.rst
+10  ring_stop  tree        +1.4    0       8.5    n/a      n/a   5,516     10-port-branch.rst
+10  ring_stop  route+eco   -9.1    -86     11.2   0        0     5,661     10-port-branch.rst
+10  ring_stop  route+eco   +7.6    0       4.3    0        0     5,642     10-port-branch.rst
+11  ring_stop  route+eco   +5.4    0       3.5    0        0     5,629     11-tile-signoff.rst
+11  ring_stop  sign-off    +16.9   0       4.1    0        0     5,629     11-tile-signoff.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
