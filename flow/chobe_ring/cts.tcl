@@ -23,9 +23,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
 
-# A port that reaches the top's own logic gets a buffer beside its pin.
-# Ports wired straight to a tile are left alone, since the tile buffers
-# its own pins and the strip at the die edge has no rows.
+# Every other port that switches gets a buffer beside its pin, in the
+# centre channel where the host, status and scan ports enter. The
+# cluster ports have theirs in the strips already.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -37,9 +37,8 @@ foreach bterm [$block getBTerms] {
     if {[string match $pattern $name]} { set skipped 1 }
   }
   set masters  [lmap iterm [$net getITerms] { [$iterm getInst] getMaster }]
-  set to_tile  [expr {[lsearch [lmap master $masters { $master isBlock }] 1] >= 0}]
   set buffered [expr {[llength $masters] == 1 && [string match BUF* [[lindex $masters 0] getName]]}]
-  if {$skipped || $masters eq "" || $to_tile || $buffered} { continue }
+  if {$skipped || $masters eq "" || $buffered} { continue }
 
   set box [$bterm getBBox]
   insert_buffer -net [$net getName] -buffer_cell $port_buffer \
@@ -59,10 +58,9 @@ clock_tree_synthesis \
 
 # A cluster clock drives its tile's clu_clk pin alone, and the tile's
 # own tree begins at that pin. The buffer that the tree builder gives it
-# can stand only in a channel, since the strip at the die edge has no
-# rows, and that detour of about 120 um added some 80 ps to every
-# cluster port path. It is taken out, so that the port drives the pin
-# straight across the strip.
+# went to a channel, and that detour of about 120 um added some 80 ps to
+# every cluster port path. It is taken out, so that the port drives the
+# pin straight across the strip.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {![string match c*_clk [$bterm getName]]} { continue }
@@ -108,13 +106,6 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------
-# Cluster streams run from the die edge straight into their tile, which
-# pads their hold itself. Their nets are kept out of repair, because the
-# strip at the die edge has no rows: a buffer there lands in a channel,
-# and the detours of hundreds of such nets along the edge overflowed
-# global routing.
-set_dont_touch [get_nets -of_objects [get_ports {c*_s_t* c*_m_t*}]]
-
 # Setup is judged at the slow corner and hold at the fast one, in both
 # modes. Every scene is loaded, so each repair sees the others' checks.
 repair_design

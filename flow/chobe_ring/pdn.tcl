@@ -22,20 +22,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------
-# The core grid's M5 and M6 straps stop short of every tile and its
-# halo, where the tile's own grid lies. pdngen cuts straps at routing
-# blockages, so each tile gets blockages on those layers while the grid
-# is built, which are taken out again after it.
-set tech [ord::get_db_tech]
-set halo [ord::microns_to_dbu $tile_halo]
+# The core grid's M5 and M6 straps stop short of every tile, where the
+# tile's own grid lies. pdngen cuts straps at routing blockages, so each
+# tile gets blockages on those layers while the grid is built, which are
+# taken out again after it. Above and below a tile they reach past the
+# outer rail of the rows there, which ends a row halo from the tile, so
+# that this rail gets its vias too.
+set tech   [ord::get_db_tech]
+set halo   [ord::microns_to_dbu $tile_halo]
+set halo_y [ord::microns_to_dbu $tile_strap_halo_y]
 set strap_covers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} { continue }
   set box [$inst getBBox]
   foreach layer_name $tile_strap_layers {
     lappend strap_covers [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-      [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo_y}]]
   }
+}
+
+# pdngen can end an M7 strap beside a keep-out, closer to it than the
+# layer's spacing. The keep-outs are widened on M7 while the grid is
+# built, so that every strap end stays clear of them.
+set gap [ord::microns_to_dbu $keepout_strap_gap]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ni $tile_keepout_layers} { continue }
+  lappend strap_covers [odb::dbObstruction_create $block [$box getTechLayer] \
+    [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
 }
 
 define_pdn_grid -name core -voltage_domains CORE
@@ -61,7 +75,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $cut_pitch M8]
 # The mesh's M7 straps cross each tile's M6 supply pins and drop onto
 # them, so the tile is fed from M9 down a via stack.
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE \
-  -halo [list $tile_halo $tile_halo $tile_halo $tile_halo]
+  -halo [list $tile_halo $tile_strap_halo_y $tile_halo $tile_strap_halo_y]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
 
 pdngen

@@ -45,7 +45,21 @@ set channel_limit      12.0
 set column_width       24.0
 set centre_height      36.0
 set tile_halo          0.54
+
+# Each strip is a block of rows beside its tile row, for the cluster
+# port buffers. Two rows would hold them, one right across from each pin
+# (0.34 to 0.38 um apart), but row cutting keeps no block beside a tile
+# under four rows, so the strip has four.
+set strip_rows         4
+set strip_search       3.0
+
+# An input buffer drives only its short wire and the tile pin. An output
+# buffer drives the 5 fF board load, where BUFx6f is about 5 ps faster
+# than BUFx3 for 0.6 fF more on the tile's pin.
+set strip_buffers      {INPUT BUFx3_ASAP7_75t_L  OUTPUT BUFx6f_ASAP7_75t_L}
+
 set tile_strap_layers  {M5 M6}
+set tile_strap_halo_y  0.27
 
 # The tile's own keep-out (north-east corner of its frame) gets the
 # layer above the tile's routing blocked as well.
@@ -59,6 +73,7 @@ set side_pin_layer     M4
 set edge_pin_layer     M5
 set pin_length         0.240
 set pin_edge_gap       1.0
+set unbuffered_ports   {ring_clk scan_clk c*_clk test_mode scan_en}
 set pin_sides {
   west   {host_* ring_clk ring_rst_n stop_fault*}
   east   {scan_* test_mode}
@@ -74,6 +89,8 @@ set strap_width        {M5 0.120  M6 0.288  M7 0.544  M8 1.600  M9 1.600}
 set strap_spacing      {M5 0.072  M6 0.096  M7 0.544  M8 1.600  M9 1.600}
 set strap_pitch        {M5 5.400  M6 5.400  M7 10.80  M8 12.00  M9 12.00}
 set strap_offset       {M5 0.300  M6 0.513  M7 2.000  M8 3.000  M9 3.000}
+
+set keepout_strap_gap  1.0
 
 # The deck's via spacing above M6 is wider than pdngen's default arrays.
 set cut_pitch          {M6 0.078  M8 0.114}
@@ -123,7 +140,6 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_R
 set clock_slew         60
 set clock_wire_layer   M5
 set port_buffer        BUFx2_ASAP7_75t_R
-set unbuffered_ports   {ring_clk scan_clk c*_clk test_mode scan_en}
 
 set hold_margin        5
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
