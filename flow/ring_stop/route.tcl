@@ -44,9 +44,10 @@ repair_design
 unset_dont_use $resizable_flops
 repair_timing -setup
 set_dont_use $resizable_flops
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin
-set_dont_use $hold_cells
+# Hold is left to the routed repair. The global routes' parasitics read
+# the padded cluster inputs up to 50 ps short of hold at FF where the
+# routed tile has it, and each padding cell there costs three times its
+# delay in setup at SS.
 
 global_route -start_incremental
 detailed_placement

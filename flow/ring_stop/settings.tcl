@@ -134,13 +134,11 @@ set scan_clock_buffer  BUFx4_ASAP7_75t_R
 # where buffers take many more, so they are freed for hold repair alone.
 #
 # Each padding cell costs about three times its fast delay at the slow
-# corner, and the wires of a routed tile add 20 to 40 ps to a padded
-# input at the fast corner. The repairs before detailed routing
-# therefore stop short of the margin, and the routed hold repair gives
-# the last picoseconds.
+# corner, and the placement's parasitics put the port branch's gates
+# about 15 ps late at FF. Hold repair after the tree therefore stops
+# short of the margin, and the routed repair gives the rest.
 set hold_margin        5
 set cts_hold_margin    -25
-set route_hold_margin  -10
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Setup repair may size the scan flops that drive the cluster stream
