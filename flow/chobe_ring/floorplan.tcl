@@ -133,8 +133,23 @@ foreach name [concat $north_row $south_row] {
   }
 }
 
+# Each status bit leaves at the die edge beside its tile, in the middle
+# of the channel or column west of it. On the west edge with the host
+# ports, the bits of the east tiles ran up to 250 ps of wire.
+set status_pins 0
+foreach name [concat $north_row $south_row] {
+  set box [[$block findInst $name] getBBox]
+  set k [string range $name end end]
+  set west_gap [expr {[lsearch [list [lindex $north_row 0] [lindex $south_row 0]] $name] >= 0 ? $column : $tile_step - $tile_width}]
+  set x [expr {[ord::dbu_to_microns [$box xMin]] - $west_gap / 2.0}]
+  set y [expr {$name in $north_row ? $die_height - $pin_length / 2 : $pin_length / 2}]
+  place_pin -pin_name "stop_fault\[$k\]" -layer $edge_pin_layer -location [list $x $y] \
+    -pin_size [list $edge_width $pin_length] -force_to_die_boundary
+  incr status_pins
+}
+
 set west [concat \
-  [bus_bits ring_clk] [bus_bits ring_rst_n] [bus_bits stop_fault*] \
+  [bus_bits ring_clk] [bus_bits ring_rst_n] \
   [bus_bits host_s_tvalid] [bus_bits host_s_tready] [bus_bits host_s_tdest*] [bus_bits host_s_tdata*] \
   [bus_bits host_m_tvalid] [bus_bits host_m_tready] [bus_bits host_m_tid*] [bus_bits host_m_tdata*]]
 set east [concat \
@@ -146,7 +161,7 @@ set centre_high [expr {$core_margin + $strip + $row_step + $centre - $pin_edge_g
 place_edge_pins $west west $side_pin_layer $centre_low $centre_high
 place_edge_pins $east east $side_pin_layer $centre_low $centre_high
 
-set placed [expr {$cluster_pins + [llength $west] + [llength $east]}]
+set placed [expr {$cluster_pins + $status_pins + [llength $west] + [llength $east]}]
 set ports  [llength [$block getBTerms]]
 if {$placed != $ports} {
   error "floorplan: $placed of $ports ports placed"

@@ -75,10 +75,10 @@ set pin_length         0.240
 set pin_edge_gap       1.0
 set unbuffered_ports   {ring_clk scan_clk c*_clk test_mode scan_en}
 set pin_sides {
-  west   {host_* ring_clk ring_rst_n stop_fault*}
+  west   {host_* ring_clk ring_rst_n}
   east   {scan_* test_mode}
-  north  {c0_* c1_* c2_* c3_*}
-  south  {c4_* c5_* c6_* c7_*}
+  north  {c0_* c1_* c2_* c3_* {stop_fault\[[0-3]\]}}
+  south  {c4_* c5_* c6_* c7_* {stop_fault\[[4-7]\]}}
 }
 
 # ---------------------------------------------------------------
