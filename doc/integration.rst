@@ -57,12 +57,13 @@ M4 and the north and south edges on M5.
 Edge   Ports
 ====== ========================================================================================
 north  the ports of clusters 0 to 3 (``c<k>_*``), each group opposite the cluster pins of its
-       tile
+       tile, and ``stop_fault[k]`` of tiles 0 to 3 in the channel or column west of tile k
 south  the ports of clusters 4 to 7, each group opposite its tile, tiles 7 to 4 from west to
-       east
-west   ``host_s_*`` and ``host_m_*``, centred on the centre channel
-east   ``ring_clk``, ``ring_rst_n``, ``stop_fault[7:0]``, ``scan_clk``, ``scan_en``,
-       ``test_mode``, ``scan_in[131:0]`` and ``scan_out[131:0]``, centred on the centre channel
+       east, and ``stop_fault[k]`` of tiles 4 to 7 in the channel or column west of tile k
+west   ``ring_clk``, ``ring_rst_n``, ``host_s_*`` and ``host_m_*``, centred on the centre
+       channel
+east   ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[131:0]`` and ``scan_out[131:0]``,
+       centred on the centre channel
 ====== ========================================================================================
 
 Each cluster's group keeps the order of its tile's south edge (section 2.2).

@@ -428,9 +428,13 @@ gates and buffers) in about 930 um2, so it is mostly wiring. In an end column
 the two tiles' pins face the same way, so bit i of one tile meets bit i of the
 other without crossing. Those wires are 72 to 178 um long, and the link
 register is placed at mid height. Cluster k's ports lie on the die edge
-opposite tile k's cluster pins. The host ports are on the west edge at the
-centre channel, and ``ring_clk``, ``ring_rst_n``, ``stop_fault``, the scan
-ports and the test controls are on the east edge at the centre channel.
+opposite tile k's cluster pins, and each of those ports has its own buffer
+in a strip of four rows between the die edge and the tile row, right across
+from its pin. Bit k of ``stop_fault`` leaves at the die edge in the channel
+or column west of tile k, about 100 um of wire from the tile's pin across the
+tile. The host ports, ``ring_clk`` and ``ring_rst_n`` are on the west edge
+at the centre channel, and the scan ports and the test controls are on the
+east edge at the centre channel.
 
 5.5 Die size
 ------------

@@ -260,6 +260,10 @@ case-flat-timing:
 	$(call judge_log,$(FAIL_DIR)/setup_SS.log $(FAIL_DIR)/hold_FF.log,check-flat-timing)
 
 # Reports in which idle power is 30% of full load
+# Feed points that the sign-off file does not hold
+case-bumps:
+	@python3 flow/bump_sources.py --bumps $(CASES_DIR)/bumps_moved.tsv --check
+
 case-power:
 	@mkdir -p $(FAIL_DIR)
 	@python3 checks/power_ratio.py --idle-max-pct $(IDLE_MAX_PCT) --quarter-max-pct $(QUARTER_MAX_PCT) \
@@ -274,7 +278,8 @@ FAIL_CASES := case-scan:'^FAIL check-scan-scan_case: [0-9]* of' \
               case-skew:'^FAIL check-skew SS' \
               case-flat-timing:'^FAIL check-flat-timing setup SS' \
               case-flat-timing:'^FAIL check-flat-timing hold FF' \
-              case-power:'^FAIL check-power: ring_stop idle'
+              case-power:'^FAIL check-power: ring_stop idle' \
+              case-bumps:'differs from'
 
 .PHONY: checks-fail
 checks-fail:

@@ -14,5 +14,11 @@ signoff: signoff-chobe_ring
 signoff-ring_stop: layout
 	signoff run signoff/ring_stop.toml -j $(SIGNOFF_JOBS)
 
+# The top's feed points follow its bump sites, which its grid stage lists.
 signoff-chobe_ring: signoff-ring_stop
+	python3 flow/bump_sources.py --check
 	signoff run signoff/chobe_ring.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: bump-sources
+bump-sources: build/chobe_ring/3_pdn.odb
+	python3 flow/bump_sources.py

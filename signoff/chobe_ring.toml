@@ -27,6 +27,80 @@ lib  = { slow = "build/ring_stop/views/ring_stop_SS.lib", typical = "build/ring_
 workload = "test=workload +cluster_period_ns=1.0"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+# The top is fed only at its bump sites, two points on the M9 straps
+# under each pad; the sites over the tiles' keep-outs have no bump.
+# Bump feed points, written by flow/bump_sources.py from the grid stage
+sources.VDD = [
+  ["M9", 31.280, 24.000],
+  ["M9", 19.280, 24.000],
+  ["M9", 31.280, 120.000],
+  ["M9", 19.280, 120.000],
+  ["M9", 79.280, 72.000],
+  ["M9", 67.280, 72.000],
+  ["M9", 79.280, 168.000],
+  ["M9", 67.280, 168.000],
+  ["M9", 127.280, 24.000],
+  ["M9", 115.280, 24.000],
+  ["M9", 175.280, 168.000],
+  ["M9", 163.280, 168.000],
+  ["M9", 223.280, 24.000],
+  ["M9", 211.280, 24.000],
+  ["M9", 223.280, 120.000],
+  ["M9", 211.280, 120.000],
+  ["M9", 271.280, 168.000],
+  ["M9", 259.280, 168.000],
+  ["M9", 319.280, 24.000],
+  ["M9", 307.280, 24.000],
+  ["M9", 319.280, 120.000],
+  ["M9", 307.280, 120.000],
+  ["M9", 367.280, 72.000],
+  ["M9", 355.280, 72.000],
+  ["M9", 367.280, 168.000],
+  ["M9", 355.280, 168.000],
+  ["M9", 415.280, 24.000],
+  ["M9", 403.280, 24.000],
+  ["M9", 415.280, 120.000],
+  ["M9", 403.280, 120.000],
+  ["M9", 463.280, 72.000],
+  ["M9", 451.280, 72.000],
+  ["M9", 463.280, 168.000],
+  ["M9", 451.280, 168.000],
+]
+sources.VSS = [
+  ["M9", 28.080, 168.000],
+  ["M9", 16.080, 168.000],
+  ["M9", 76.080, 24.000],
+  ["M9", 64.080, 24.000],
+  ["M9", 76.080, 120.000],
+  ["M9", 64.080, 120.000],
+  ["M9", 124.080, 72.000],
+  ["M9", 112.080, 72.000],
+  ["M9", 124.080, 168.000],
+  ["M9", 112.080, 168.000],
+  ["M9", 172.080, 24.000],
+  ["M9", 160.080, 24.000],
+  ["M9", 172.080, 120.000],
+  ["M9", 160.080, 120.000],
+  ["M9", 220.080, 72.000],
+  ["M9", 208.080, 72.000],
+  ["M9", 220.080, 168.000],
+  ["M9", 208.080, 168.000],
+  ["M9", 268.080, 24.000],
+  ["M9", 256.080, 24.000],
+  ["M9", 316.080, 72.000],
+  ["M9", 304.080, 72.000],
+  ["M9", 316.080, 168.000],
+  ["M9", 304.080, 168.000],
+  ["M9", 364.080, 24.000],
+  ["M9", 352.080, 24.000],
+  ["M9", 412.080, 168.000],
+  ["M9", 400.080, 168.000],
+  ["M9", 460.080, 24.000],
+  ["M9", 448.080, 24.000],
+  ["M9", 460.080, 120.000],
+  ["M9", 448.080, 120.000],
+]
+# End of bump feed points
 
 # ---------------------------------------------------------------
 # Port budgets the locked limits leave open
