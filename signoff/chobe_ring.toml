@@ -4,6 +4,10 @@
 include = "signoff/chobe_ring.limits.toml"
 design  = "design.json"
 
+# The router's rule check over the whole die ran past its 30 minutes on
+# four jobs, so every tool gets twice its time.
+patience = 2
+
 [files]
 synth = "build/chobe_ring/synth.v"
 def   = "build/chobe_ring/final.def"
