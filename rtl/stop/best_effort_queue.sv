@@ -188,13 +188,28 @@ module best_effort_queue (
   // Checks
   // ===============================================================
 
+  // A simulation may start from any state, so each side's checks begin
+  // with its first reset.
+  logic write_checking = 1'b0;
+  logic read_checking  = 1'b0;
+
   always_ff @(posedge write_clk) begin
-    if (write_rst_n)
+    if (!write_rst_n)
+      write_checking <= 1'b1;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n)
+      read_checking <= 1'b1;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_rst_n && write_checking)
       assert (!(write_valid && write_full));
   end
 
   always_ff @(posedge read_clk) begin
-    if (read_rst_n)
+    if (read_rst_n && read_checking)
       assert (!(read_pop && read_empty));
   end
 

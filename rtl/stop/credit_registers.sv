@@ -86,6 +86,19 @@ module credit_registers #(
   );
 
   // ===============================================================
+  // Checks
+  // ===============================================================
+
+  // A simulation may start from any state, so the credit checks below
+  // begin with the first reset.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  // ===============================================================
   // Guaranteed connections
   // ===============================================================
 
@@ -169,7 +182,7 @@ module credit_registers #(
                                      connection_enable[c]};
 
     always_ff @(posedge clk) begin
-      if (rst_n)
+      if (rst_n && checking)
         assert (connection_credits[c] <= 4'd8);
     end
   end
@@ -262,7 +275,7 @@ module credit_registers #(
                                  & (stop_id != 3'(t));
 
     always_ff @(posedge clk) begin
-      if (rst_n)
+      if (rst_n && checking)
         assert (best_effort_credits[t] <= 4'd8);
     end
   end

@@ -292,8 +292,17 @@ module ejection_buffer #(
   // Checks
   // ===============================================================
 
+  // A simulation may start from any state, so the checks begin with the
+  // first reset.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking)
       assert (held <= 4'd8);
   end
 

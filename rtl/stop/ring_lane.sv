@@ -508,8 +508,17 @@ module ring_lane #(
   // Checks
   // ===============================================================
 
+  // A simulation may start from any state, so the checks begin with the
+  // first reset.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(pass && answer));
       assert (!(inject && (pass || answer)));
     end
