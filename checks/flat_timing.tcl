@@ -32,6 +32,25 @@ set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The top times each cluster's streams from the mean arrival of its
+# clock, which at the top is the tile's clu_clk pin, the only register
+# that the timing views show. Flat, that mean would land deep in the
+# tile's cluster tree, so the streams are timed from the clock port
+# again, which drives that pin straight across the strip.
+foreach clock [get_clocks -quiet c*_clk] {
+  set k [string index [get_name $clock] 1]
+  set stream_inputs  [get_ports -quiet -filter "direction == input"  "c${k}_s_t* c${k}_m_t*"]
+  set stream_outputs [get_ports -quiet -filter "direction == output" "c${k}_s_t* c${k}_m_t*"]
+  if {[llength $stream_inputs] == 0 || [llength $stream_outputs] == 0} {
+    puts "FAIL check-flat-timing: no stream ports of c${k}_clk"
+    exit 1
+  }
+  set_input_delay  -clock $clock -max 450 $stream_inputs
+  set_input_delay  -clock $clock -min 0   $stream_inputs
+  set_output_delay -clock $clock -max 450 $stream_outputs
+  set_output_delay -clock $clock -min 0   $stream_outputs
+}
+
 # ---------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------

@@ -101,11 +101,13 @@ set_false_path -hold -from [get_ports stop_id*]
 # Functional mode holds scan_en at 0, so scan_in reaches only deselected
 # scan inputs and scan_out only follows a functional register. Neither
 # carries data in this mode, so each is bounded and has no hold check.
-# scan_in gets one ring period. scan_out gets 300 ps, because the top
-# bounds it to one ring period too, and there the tile's timing view
-# counts the tile's clock insertion (up to about 430 ps at SS) into the
-# arc, and the wire to the die edge adds up to about 200 ps.
-set_max_delay 943 -ignore_clock_latency -from [get_ports scan_in*]
+# The top bounds both to one ring period from its own pins. scan_in gets
+# 500 ps here, since the top's wire from the east edge to the farthest
+# tile takes up to about 350 ps. scan_out gets 300 ps, because there the
+# tile's timing view counts the tile's clock insertion (up to about
+# 430 ps at SS) into the arc, and the wire to the die edge adds up to
+# about 200 ps.
+set_max_delay 500 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 300 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
