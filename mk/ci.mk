@@ -34,8 +34,8 @@ ci:
 # Sign-off groups that need only the sources
 # ---------------------------------------------------------------
 # Both levels run side by side, each on half the cores, since the
-# mutants repeat the bench many times.
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+# mutants repeat the bench many times. Coverage is held from RTL freeze on.
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-functions:
 	@mkdir -p build/ci

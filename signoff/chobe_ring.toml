@@ -141,3 +141,39 @@ modes  = ["func"]
 from   = ["ring_rst_n"]
 to     = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
 reason = "the asynchronous ring reset enters the ring domain only through the top's reset synchronizer"
+
+# The top's reset synchronizer drives its fan-out through the test bypass
+# mux, which the functional mode holds on the synchronized side.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_reset_fanout.root_rst_n"]
+reason = "test_mode = 0 holds the reset synchronizer's bypass mux on its last register, so the raw ring reset reaches the fan-out root only in test mode"
+
+# ---------------------------------------------------------------
+# Crossings into the tiles
+# ---------------------------------------------------------------
+# Each tile checks its own synchronizers in its own sign-off run. At this
+# level a tile is its timing view, and its pins belong to both of its
+# clocks.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["c*_rst_n"]
+to     = ["u_stop*.clu_rst_n"]
+reason = "the asynchronous cluster reset enters tile k only at clu_rst_n, where the tile's reset synchronizers take it into both of its clock domains"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["u_reset_fanout.stop_rst_n"]
+to     = ["u_stop*.ring_rst_n"]
+reason = "the registered ring reset enters each tile at ring_rst_n, where a ring-domain register and the tile's cluster-domain reset synchronizer take it"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["scan_in"]
+to     = ["u_stop*.scan_in"]
+reason = "the functional mode holds scan_en at 0, so scan_in reaches only the tiles' deselected scan inputs"
