@@ -64,14 +64,16 @@ puts "eco: [llength $touched] nets routed again"
 # in the first route, and routed wires are kept.
 set tech  [ord::get_db_tech]
 set block [ord::get_db_block]
-set band  [ord::microns_to_dbu $tile_edge_band]
+set reach [ord::microns_to_dbu $tile_pin_reach]
 set tile_covers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} { continue }
   set box [$inst getBBox]
   foreach layer $tile_route_layers {
+    set side [expr {$layer eq $side_pin_layer ? $reach : 0}]
+    set edge [expr {$layer eq $edge_pin_layer ? $reach : 0}]
     lappend tile_covers [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]]
+      [expr {[$box xMin] + $side}] [expr {[$box yMin] + $edge}] [expr {[$box xMax] - $side}] [expr {[$box yMax] - $edge}]]
   }
 }
 

@@ -34,18 +34,20 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 # Tiles hold their own wires on M1 to M6, and the top's extraction does
 # not see them, so the top crosses a tile on M7 alone. Each tile is
 # covered by routing obstructions on the lower layers while the top is
-# routed, short of a band along its edge for the wires into its pins.
+# routed, short of the pins' reach on the layer of the pins along each edge.
 # They are taken out again before the database is written.
 set tech  [ord::get_db_tech]
 set block [ord::get_db_block]
-set band  [ord::microns_to_dbu $tile_edge_band]
+set reach [ord::microns_to_dbu $tile_pin_reach]
 set tile_covers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} { continue }
   set box [$inst getBBox]
   foreach layer $tile_route_layers {
+    set side [expr {$layer eq $side_pin_layer ? $reach : 0}]
+    set edge [expr {$layer eq $edge_pin_layer ? $reach : 0}]
     lappend tile_covers [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]]
+      [expr {[$box xMin] + $side}] [expr {[$box yMin] + $edge}] [expr {[$box xMax] - $side}] [expr {[$box yMax] - $edge}]]
   }
 }
 

@@ -154,7 +154,12 @@ set route_adjustment   0.25
 # setup came out about 20 ps better than its global route estimate.
 set route_slack_floor  -40
 set tile_route_layers  {M2 M3 M4 M5 M6}
-set tile_edge_band     2.0
+
+# The top reaches into a tile only on the layer of the pins along each
+# edge, and only as far as the pins reach. A wider band let the router
+# drop V4 vias on the pins' inner ends, beside the tile's own vias there,
+# which broke V4 spacing in the top's sign-off.
+set tile_pin_reach     0.30
 
 # Each flavour's gaps take fill of its own implant.
 set fill_cells         {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
