@@ -74,6 +74,15 @@ foreach inst [$block getInsts] {
     set edge [expr {$layer eq $edge_pin_layer ? $reach : 0}]
     lappend tile_covers [odb::dbObstruction_create $block [$tech findLayer $layer] \
       [expr {[$box xMin] + $side}] [expr {[$box yMin] + $edge}] [expr {[$box xMax] - $side}] [expr {[$box yMax] - $edge}]]
+
+    # The corners, where no pin lies, stay closed on both pin layers.
+    if {$side == 0 && $edge == 0} { continue }
+    foreach x [list [$box xMin] [expr {[$box xMax] - $reach}]] {
+      foreach y [list [$box yMin] [expr {[$box yMax] - $reach}]] {
+        lappend tile_covers [odb::dbObstruction_create $block [$tech findLayer $layer] \
+          $x $y [expr {$x + $reach}] [expr {$y + $reach}]]
+      }
+    }
   }
 }
 
