@@ -84,12 +84,22 @@ are used as listed below.
 Rotation  Run
 ========= ==============================================================
 0, 1      ``sweep``
-2         ``sweep``, with credit limit 4 per connection
+2         ``sweep``, with credit limit 4 per connection and 2 per
+          best-effort destination
 3         ``ring_reset``
-4         ``cluster_reset``
-5         ``resets``
+4         ``cluster_reset``, with connection 1 of stop 0 sent the whole
+          way round to its own cluster (a loopback)
+5         ``resets``, first loaded with the limits of rotation 2
 6         ``clocks``
 ========= ==============================================================
+
+With limits of 4 and 2 every stop is granted 24 credits, 7 more than its
+buffer and output queue hold (8 + 8 flits, and one in the output register).
+The bench overflows them by exactly one flit per unit. With every queue
+empty and every credit home, each cluster stops taking flits, every unit
+sends one flit fewer than its limit, which fills its destination, and then
+one more, which is dropped. Every unit of the rotation therefore drops one
+flit at its destination, and keeps all its credits but that one.
 
 2. Checks in every run
 ======================
@@ -223,7 +233,18 @@ design review findings that it covers.
        TDEST fault, the packet is closed at the destination, credits come
        home, the rest of the packet is dropped, and new packets arrive whole
        after it is enabled again. Every enabled register reads its credits
-       home at the end.
+       home. Then every connection but those of stop 0 is disabled, and
+       stop 0 is given owned slots right behind other owned slots (entries
+       7 mod 8 written to connection 0). On ``cw`` connection 0 sends two
+       flits back to back, which must arrive once each and in order. On
+       ``ccw`` connection 0, with 5 credits for one hop, fills the slot
+       before every owned slot of connection 1, which is disabled with a
+       packet open and must still send its closing flit and read idle.
+       Last, every stop sends best-effort to the three nearest stops on
+       each ring, with 2 credits to the nearest on ``ccw``, so flits to it
+       leave back to back. Each cluster then resets alone with its six
+       packets open and its credits home, and every packet must be closed
+       at its own destination within 100 cycles.
      - 4.2, 5.2, 7.3, 8.2
      - R1, R4, R11, C5
    * - ``reconfig``
@@ -260,16 +281,21 @@ design review findings that it covers.
        flit of every guaranteed flow into the cluster arrives during it. One
        longer cluster reset with a write and two reads to its stop, served
        before it ends, while the sources into it keep sending. Then packets
-       into cluster 6 are held open with none of their flits in flight when
-       it resets, and the rest of each is sent after the reset.
+       into clusters 6, 2 and 0 in turn are held open with none of their
+       flits in flight when the cluster resets, and the rest of each is sent
+       after the reset. The loopback of stop 0 ends its packet first and
+       sends again before the others resume, and those packets must arrive
+       whole, since drop state belongs to each source and class.
      - 7.3, 7.4
      - R8, R13
    * - ``resets``
      - sweep 5
-     - Random traffic and backpressure from ``+seed``, then ring and cluster
-       resets together, then overlapping, then after a reload eight cluster
-       resets whose release sweeps eight phases of the cluster clock, each
-       with a transfer in the first cycle after it that must arrive.
+     - Random traffic and backpressure from ``+seed``, and every buffer
+       overflowed by one flit per unit with the packet rule held through
+       the drops. Then ring and cluster resets together, then overlapping,
+       then after a reload eight cluster resets whose release sweeps eight
+       phases of the cluster clock, each with a transfer in the first cycle
+       after it that must arrive.
      - 7.4
      - R8, R12, C1
    * - ``clocks``
@@ -311,11 +337,14 @@ design review findings that it covers.
        the disable (idle, closed, every credit home) and after the rewrite.
        In rotation 2 every cluster resets at once with every packet open.
        All traffic must then arrive, every packet be closed and FAULT read
-       zero everywhere. Rotation 2 grants 4 credits per connection, 22 into
-       every stop, and every cluster stops taking flits for 400 cycles, so
-       every stop drops flits and must show the credit fault exactly.
-       Payload, order and duplicates are still checked through the drops. A
-       ring reset ends the run and closes every packet.
+       zero everywhere. Rotation 2 then overflows every buffer by one flit
+       per unit (section 1.3), and every stop must show the credit fault
+       exactly. Payload, order, duplicates and the packet rule are still
+       checked through the drops. Every unit must then read exactly one
+       credit fewer than its limit, and deliver every packet that it began
+       after the buffers had drained, the first aside, which may be
+       discarded behind a dropped ``last``. A ring reset ends the run and
+       closes every packet.
      - 4.2, 5, 6, 7.3, 8.2, 9, 10.2, 12
      - R6, R7
 
@@ -383,22 +412,23 @@ time, is listed below.
 ============== ========= ==============
 Run            Seconds   Ring cycles
 ============== ========= ==============
-workload       1.2       12,987
-idle           3.3       50,747
-quarter        0.7       9,723
-burst          0.9       7,803
-besteffort     1.2       14,803
-reconfig       1.0       8,147
-ring_reset     2.4       19,047
-cluster_reset  2.6       15,355
-resets         1.9       19,575
-clocks         0.9       12,139
-faults         0.7       9,019
-sweep          3.0       37,110
-total          19.8
+workload       1.6       12,987
+idle           5.6       50,747
+quarter        1.2       9,723
+burst          1.4       7,803
+besteffort     2.5       23,547
+reconfig       0.8       8,147
+ring_reset     2.7       19,047
+cluster_reset  7.1       18,043
+resets         3.6       20,903
+clocks         1.4       12,139
+faults         1.3       9,019
+sweep          4.2       41,654
+total          33.5
 ============== ========= ==============
 
-Times vary by about a third from one machine load to another.
+Times vary by about a third from one machine load to another, and these
+were taken on a machine busy with other work.
 
 6. Not covered
 ==============
@@ -410,6 +440,11 @@ The bench leaves out the items below.
   it stays clear.
 * The timing of a disable against flits still queued. A queued flit that is
   sent in the cycles after a disable is accepted as lost or delivered.
+* The exact slot in which a closing flit leaves. The runs check only that it
+  leaves while the stop has nothing else to send, so a closing flit that
+  waits one slot longer than the datasheet allows goes unnoticed.
+* Credit loops shorter than the datasheet's 29 cycles. Only the longest
+  loop is measured.
 
 7. Deviations found by the runs
 ===============================

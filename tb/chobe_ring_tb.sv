@@ -238,6 +238,7 @@ module chobe_ring_tb;
   real          stream_interval  [STOPS][STREAMS];
   real          stream_next      [STOPS][STREAMS];
   int           stream_owned     [STOPS][STREAMS];
+  int           stream_quota     [STOPS][STREAMS];
   bit           driver_pause     [STOPS];
   bit           driver_finish    [STOPS];
   bit           use_space        [STOPS];
@@ -247,6 +248,8 @@ module chobe_ring_tb;
   int           force_count      [STOPS];
   real          force_accepted   [STOPS];
   bit           all_blocked;
+  int           loopback_stop;
+  int           loopback_connection;
 
   // ===============================================================
   // Input driver state
@@ -431,6 +434,7 @@ module chobe_ring_tb;
     if (!stream_on[k][t] || stream_pause[k][t] || driver_pause[k]) return 0;
     if ((driver_finish[k] || stream_finish[k][t]) && packet_remaining[k][t] == 0) return 0;
     if (real'(ring_cycle) < stream_next[k][t]) return 0;
+    if (stream_quota[k][t] == 0) return 0;
     q = space_index(t);
     if (q >= 0 && use_space[k] && !stream_drop[k][t] && space[q] !== 1'b1) return 0;
     return 1;
@@ -475,6 +479,7 @@ module chobe_ring_tb;
       note($sformatf("accepted at stop %0d TDEST %0d index %0d last %b for stop %0d%s%s", k, t, board.next_index(k, t) - 1,
                      record.last, record.dest, record.drop ? " drop" : "", record.may_lose ? " may lose" : ""));
     accepted_count[k][t]++;
+    if (stream_quota[k][t] > 0) stream_quota[k][t]--;
     packet_first[k][t] = 1'b0;
     if (record.may_lose) packet_lossy[k][t] = 1'b1;
     if (record.drop) packet_cut[k][t] = 1'b1;
@@ -1068,6 +1073,8 @@ module chobe_ring_tb;
     checks_on       = 1'b0;
     ring_cycle      = 0;
     all_blocked     = 1'b0;
+    loopback_stop       = -1;
+    loopback_connection = -1;
     tickets_issued  = 0;
     answers_received  = 0;
     host_presenting   = 1'b0;
@@ -1129,6 +1136,7 @@ module chobe_ring_tb;
         stream_interval[k][t]  = 0.0;
         stream_next[k][t]      = 0.0;
         stream_owned[k][t]     = 0;
+        stream_quota[k][t]     = -1;
         packet_remaining[k][t] = 0;
         packet_first[k][t]     = 1'b0;
         packet_cut[k][t]       = 1'b0;
@@ -1160,12 +1168,15 @@ module chobe_ring_tb;
     return (distance > 4) ^ flip;
   endfunction
 
+  // A loopback connection keeps its ring and goes the whole way round
+  // to its own cluster.
   function automatic register_model sweep_connection(int stop, int connection, int rotation, int limit);
     register_model value;
     int            distance;
     distance        = sweep_distance(connection, rotation);
+    if (stop == loopback_stop && connection == loopback_connection) distance = STOPS;
     value.enable    = 1'b1;
-    value.direction = sweep_direction(distance);
+    value.direction = sweep_direction(sweep_distance(connection, rotation));
     value.dest      = 3'((stop + distance) % STOPS);
     value.limit     = 4'(limit);
     return value;
@@ -1175,20 +1186,20 @@ module chobe_ring_tb;
     return (stop + sweep_distance(C + which, rotation)) % STOPS;
   endfunction
 
-  function automatic register_model sweep_best_effort(int rotation, int which);
+  function automatic register_model sweep_best_effort(int rotation, int which, int limit);
     register_model value;
     value.enable    = 1'b1;
     value.direction = sweep_direction(sweep_distance(C + which, rotation), which[0]);
     value.dest      = 3'd0;
-    value.limit     = 4'd1;
+    value.limit     = 4'(limit);
     return value;
   endfunction
 
-  task automatic sweep_best_effort_writes(int rotation);
+  task automatic sweep_best_effort_writes(int rotation, int limit = 1);
     for (int which = 0; which < 2; which++)
       for (int k = 0; k < STOPS; k++)
         host_write(k, ADDRESS_BE + 8'(sweep_best_effort_target(k, rotation, which)),
-                   register_word(sweep_best_effort(rotation, which)));
+                   register_word(sweep_best_effort(rotation, which, limit)));
   endtask
 
   // Full-load table block with its owned entries shared out
@@ -1204,15 +1215,15 @@ module chobe_ring_tb;
   endfunction
 
   // Tables and registers of one rotation, from reset
-  task automatic sweep_load(int rotation);
+  task automatic sweep_load(int rotation, int limit = 1, int best_effort_limit = 1);
     for (int i = 0; i < case_write_count; i++)
       if (case_writes[i][119:112] < 8'h08)
         host_write(int'(case_writes[i][130:128]), case_writes[i][119:112],
                    sweep_block(case_writes[i][119:112], case_writes[i][111:0]));
     for (int c = 0; c < C; c++)
       for (int k = 0; k < STOPS; k++)
-        host_write(k, ADDRESS_CONN + 8'(c), register_word(sweep_connection(k, c, rotation, 1)));
-    sweep_best_effort_writes(rotation);
+        host_write(k, ADDRESS_CONN + 8'(c), register_word(sweep_connection(k, c, rotation, limit)));
+    sweep_best_effort_writes(rotation, best_effort_limit);
     host_drain();
     fence();
   endtask
@@ -1275,7 +1286,7 @@ module chobe_ring_tb;
   // rotation. The first connections are disabled with flits queued, the
   // last ones drained. The rest of every cut packet must then be dropped
   // without a fault, although its TDEST value is enabled again.
-  task automatic sweep_rotate(int rotation, int limit);
+  task automatic sweep_rotate(int rotation, int limit, int best_effort_limit = 1);
     bit active [STOPS][STREAMS];
     for (int k = 0; k < STOPS; k++)
       for (int t = 0; t < STREAMS; t++) begin
@@ -1341,7 +1352,7 @@ module chobe_ring_tb;
           host_write(k, ADDRESS_CONN + 8'(c), register_word(sweep_connection(k, c, rotation, limit)));
         end
     end
-    sweep_best_effort_writes(rotation);
+    sweep_best_effort_writes(rotation, best_effort_limit);
     host_drain();
     fence();
     for (int k = 0; k < STOPS; k++) check_register(k, ADDRESS_CONN + 8'(sweep_unit(k, rotation, k)), 1'b0, 1'b0);
@@ -1524,11 +1535,42 @@ module chobe_ring_tb;
     wait_ring(200);
   endtask
 
+  // Credit limit of a unit in the model
+  function automatic int unit_limit(int stop, int t);
+    return t < C ? int'(model.conn[stop][t].limit) : int'(model.be[stop][t - 8].limit);
+  endfunction
+
+  // With every queue empty and every credit home, each cluster stops
+  // taking flits. Every unit then sends one flit fewer than its limit,
+  // which fills the buffer and output queue of its destination (17
+  // flits, from grants that add up to 24), and then one more, which is
+  // dropped. Each unit loses exactly one credit and keeps the rest.
+  task automatic overflow_buffers();
+    for (int k = 0; k < STOPS; k++) driver_pause[k] = 1'b1;
+    wait_ring(300);
+    for (int k = 0; k < STOPS; k++) begin
+      mark_dest_lossy(k);
+      dest_lossy[k]    = 1'b1;
+      ready_percent[k] = 0;
+      driver_pause[k]  = 1'b0;
+      for (int t = 0; t < STREAMS; t++)
+        if (stream_on[k][t]) stream_quota[k][t] = unit_limit(k, t) - 1;
+    end
+    wait_ring(400);
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++)
+        if (stream_on[k][t]) stream_quota[k][t] = 1;
+    wait_ring(200);
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) stream_quota[k][t] = -1;
+  endtask
+
   // ===============================================================
   // Run: sweep
   // ===============================================================
   task automatic run_sweep();
     int         strict;
+    longint     settled_cycle;
     logic [4:0] must [STOPS];
     logic [4:0] may  [STOPS];
     watchdog_ns = 80000.0;
@@ -1579,7 +1621,7 @@ module chobe_ring_tb;
     // Two more rotations, the last with four credits per connection
     sweep_rotate(1, 1);
     wait_ring(700);
-    sweep_rotate(2, 4);
+    sweep_rotate(2, 4, 2);
     wait_ring(400);
     reset_clusters_open();
     for (int k = 0; k < STOPS; k++)
@@ -1596,25 +1638,43 @@ module chobe_ring_tb;
     end
     check_faults(must, may, 1'b0);
 
-    // Twenty-two credits into every stop with its cluster stopped. The
-    // buffer and output queue hold 17 flits, so every stop drops flits,
-    // and the packet rule holds through the drops. +drop_rule=0 only
+    // Every unit overflows the buffer of its stopped destination by one
+    // flit, and the packet rule holds through the drops. +drop_rule=0 only
     // counts broken packets.
     if (!$value$plusargs("drop_rule=%d", strict)) strict = 1;
     for (int k = 0; k < STOPS; k++) begin
-      mark_dest_lossy(k);
-      dest_lossy[k]    = 1'b1;
       board.tolerate_broken[k] = strict == 0;
-      ready_percent[k] = 0;
       fault_allowed[k][FAULT_CREDIT] = 1'b1;
       must[k][FAULT_CREDIT] = 1'b1;
     end
-    wait_ring(400);
-    for (int k = 0; k < STOPS; k++) ready_percent[k] = 100;
-    wait_ring(400);
+    overflow_buffers();
+    for (int k = 0; k < STOPS; k++) begin
+      ready_percent[k] = 100;
+      max_packet[k]    = 2;
+    end
+    wait_ring(200);
+    settled_cycle = ring_cycle;
+    wait_ring(600);
     for (int k = 0; k < STOPS; k++) driver_pause[k] = 1'b1;
     wait_ring(300);
     check_faults(must, may, 1'b0);
+
+    // Each unit lost the credit of its dropped flit and no other, and
+    // delivered every packet that it began once the buffers had drained,
+    // the first aside, which may still be discarded behind a dropped last.
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) begin
+        int           missing;
+        logic [111:0] value;
+        if (!stream_on[k][t]) continue;
+        missing = board.missing_after(k, t, settled_cycle);
+        host_read(k, t < C ? ADDRESS_CONN + 8'(t) : ADDRESS_BE + 8'(t - 8), value);
+        if (int'(value[19:16]) != unit_limit(k, t) - 1)
+          fail($sformatf("stop %0d TDEST %0d: %0d credits held after one drop, limit %0d",
+                         k, t, value[19:16], unit_limit(k, t)));
+        if (missing > 0)
+          fail($sformatf("stop %0d TDEST %0d: %0d flits begun after the drops never arrived", k, t, missing));
+      end
 
     // Ring reset closes what the drops left open
     for (int k = 0; k < STOPS; k++) fault_allowed[k] = '1;
@@ -1894,6 +1954,170 @@ module chobe_ring_tb;
     must[source][FAULT_TDEST] = 1'b1;
     check_registers_home();
     check_faults(must, may);
+
+    owned_slots_behind_injections();
+    best_effort_closings();
+    check_no_faults();
+  endtask
+
+  // ===============================================================
+  // Owned slots right behind another injection
+  // ===============================================================
+  // Ownership of the indices 7 mod 8 of one table of stop 0, as entry
+  // 7'b1_000_111 (connection 0, reach 7). No flit of another stop meets
+  // those slots while every other connection is disabled and best-effort
+  // traffic has stopped.
+  task automatic own_sevens(int direction, output logic [111:0] original [4]);
+    logic [111:0] word;
+    for (int block = 0; block < 4; block++) begin
+      original[block] = model.table_block(0, direction, block);
+      word = original[block];
+      for (int j = 7; j < 16; j += 8) word[7 * j +: 7] = 7'b1_000_111;
+      host_write(0, 8'(4 * direction + block), word);
+    end
+  endtask
+
+  // Connection 0 of stop 0 owns the cw indices 0 mod 8. Given the indices
+  // 7 mod 8 as well, it sends two flits back to back whenever it holds
+  // two credits, and the second must be the next in its queue.
+  //
+  // Connection 1 of stop 0 owns the ccw indices 0 mod 8. Connection 0 then
+  // takes the ccw indices 7 mod 8 with five credits for one hop, which
+  // covers its credit loop, so every owned slot of connection 1 follows
+  // one that was just filled.
+  task automatic owned_slots_behind_injections();
+    register_model value;
+    logic [111:0]  original [4];
+    logic [111:0]  word;
+
+    // Connection 0 alone on two slots in a row
+    for (int k = 0; k < STOPS; k++) fault_allowed[k] = '0;
+    for (int k = 0; k < STOPS; k++)
+      for (int c = 0; c < C; c++)
+        if (model.conn[k][c].enable && k != 0) begin
+          value = model.conn[k][c];
+          value.enable = 1'b0;
+          host_write(k, ADDRESS_CONN + 8'(c), register_word(value));
+        end
+    own_sevens(0, original);
+    host_drain();
+    fence();
+    for (int k = 0; k < STOPS; k++) begin
+      driver_finish[k] = 1'b0;
+      for (int t = 0; t < STREAMS; t++) stream_on[k][t] = 1'b0;
+    end
+    stream_on[0][0]   = 1'b1;
+    stream_dest[0][0] = int'(model.conn[0][0].dest);
+    wait_ring(400);
+    finish_traffic();
+    drain();
+    stream_on[0][0] = 1'b0;
+    for (int block = 0; block < 4; block++) host_write(0, ADDRESS_CW_TABLE + 8'(block), original[block]);
+
+    // Neighbour on the indices before the owned ones
+    value = model.conn[0][0];
+    value.enable = 1'b0;
+    host_write(0, ADDRESS_CONN, register_word(value));
+    host_write(0, ADDRESS_CONN, register_word(register_model'{enable: 1'b1, direction: 1'b1, dest: 3'd7, limit: 4'd5}));
+    own_sevens(1, original);
+    host_drain();
+    fence();
+
+    // Both connections busy, connection 1 with a packet open
+    for (int k = 0; k < STOPS; k++) begin
+      driver_finish[k] = 1'b0;
+      for (int t = 0; t < STREAMS; t++) stream_on[k][t] = 1'b0;
+    end
+    stream_on[0][0]        = 1'b1;
+    stream_dest[0][0]      = 7;
+    stream_on[0][1]        = 1'b1;
+    stream_dest[0][1]      = int'(model.conn[0][1].dest);
+    stream_hold_last[0][1] = 1'b1;
+    wait_ring(300);
+
+    // Disabled while its neighbour keeps sending. The closing flit must
+    // leave in the next owned slot with a credit.
+    stream_pause[0][1] = 1'b1;
+    wait_ring(100);
+    mark_lossy(0, 1, -1);
+    stream_lossy[0][1] = 1'b1;
+    value = model.conn[0][1];
+    value.enable = 1'b0;
+    host_write(0, ADDRESS_CONN + 8'd1, register_word(value));
+    for (int i = 0; i < 12; i++) begin
+      host_read(0, ADDRESS_CONN + 8'd1, word);
+      if (word[22] === 1'b1) break;
+    end
+    if (word[22] !== 1'b1 || word[21:20] !== 2'b00 || word[19:16] !== value.limit)
+      fail($sformatf("stop 0: CONN[1] reads %h, its closing flit did not leave beside connection 0", word[23:0]));
+    wait_ring(100);
+    if (board.is_open(int'(value.dest), 0, 1))
+      fail($sformatf("cluster %0d: packet from stop 0 not closed after disable", value.dest));
+
+    // Neighbour off, tables back
+    finish_traffic();
+    drain();
+    for (int t = 0; t < 2; t++) begin
+      stream_on[0][t]        = 1'b0;
+      stream_pause[0][t]     = 1'b0;
+      stream_lossy[0][t]     = 1'b0;
+      stream_hold_last[0][t] = 1'b0;
+    end
+    value = model.conn[0][0];
+    value.enable = 1'b0;
+    host_write(0, ADDRESS_CONN, register_word(value));
+    for (int block = 0; block < 4; block++) host_write(0, ADDRESS_CCW_TABLE + 8'(block), original[block]);
+    host_drain();
+    fence();
+  endtask
+
+  // Best-effort to the three nearest stops on each ring, with two credits
+  // to the nearest on ccw, so flits to it leave back to back. Then each
+  // cluster resets alone with its six packets open and every credit home,
+  // and its closing flits leave in consecutive slots.
+  task automatic best_effort_closings();
+    for (int k = 0; k < STOPS; k++)
+      for (int h = 1; h <= 3; h++) begin
+        register_model cw_value;
+        register_model ccw_value;
+        int            cw_dest;
+        int            ccw_dest;
+        cw_value  = register_model'{enable: 1'b1, direction: 1'b0, dest: 3'd0, limit: 4'd1};
+        ccw_value = register_model'{enable: 1'b1, direction: 1'b1, dest: 3'd0, limit: h == 1 ? 4'd2 : 4'd1};
+        cw_dest   = (k + h) % STOPS;
+        ccw_dest  = (k - h + STOPS) % STOPS;
+        if (register_word(model.be[k][cw_dest]) != register_word(cw_value))
+          host_write(k, ADDRESS_BE + 8'(cw_dest), register_word(cw_value));
+        if (register_word(model.be[k][ccw_dest]) != register_word(ccw_value))
+          host_write(k, ADDRESS_BE + 8'(ccw_dest), register_word(ccw_value));
+      end
+    host_drain();
+    fence();
+
+    streams_follow_model();
+    hold_best_effort();
+    for (int k = 0; k < STOPS; k++) driver_finish[k] = 1'b0;
+    wait_ring(400);
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 8; t < STREAMS; t++) stream_pause[k][t] = stream_on[k][t];
+    wait_ring(200);
+
+    for (int k = 0; k < STOPS; k++) begin
+      cluster_reset_pulse(k, cluster_reset_length(k));
+      wait_ring(100);
+      for (int d = 0; d < STOPS; d++)
+        if (stream_on[k][8 + d] && board.is_open(d, k, 8 + d))
+          fail($sformatf("cluster %0d: packet from stop %0d not closed after its cluster reset", d, k));
+    end
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 8; t < STREAMS; t++) begin
+        stream_hold_last[k][t] = 1'b0;
+        stream_pause[k][t]     = 1'b0;
+      end
+    wait_ring(200);
+    finish_traffic();
+    drain();
+    board.check_closed();
   endtask
 
   // ===============================================================
@@ -2134,11 +2358,14 @@ module chobe_ring_tb;
   // ===============================================================
   task automatic run_cluster_reset();
     int           target;
+    int           held_targets [3];
     int           accepted_before [STOPS][STREAMS];
     logic [111:0] value;
     watchdog_ns = 60000.0;
     load_case("full");
     power_on_reset();
+    loopback_stop       = 0;
+    loopback_connection = 1;
     sweep_load(4);
     streams_follow_model();
     clocks_free(1.0, 0.001);
@@ -2182,27 +2409,45 @@ module chobe_ring_tb;
     cluster_reset_end(target);
     wait_ring(300);
 
-    // Packets held open into one cluster, with none of their flits in
-    // flight when it resets. The rest of each must be discarded.
-    target = 6;
-    for (int s = 0; s < STOPS; s++)
-      for (int t = 0; t < STREAMS; t++)
-        if (stream_on[s][t] && stream_dest[s][t] == target) stream_hold_last[s][t] = 1'b1;
-    wait_ring(200);
-    for (int s = 0; s < STOPS; s++)
-      for (int t = 0; t < STREAMS; t++)
-        if (stream_on[s][t] && stream_dest[s][t] == target) stream_pause[s][t] = 1'b1;
-    wait_ring(450);
-    cluster_reset_pulse(target, cluster_reset_length(target));
-    wait_ring(60);
-    for (int s = 0; s < STOPS; s++)
-      for (int t = 0; t < STREAMS; t++)
-        if (stream_on[s][t] && stream_dest[s][t] == target) begin
-          stream_hold_last[s][t] = 1'b0;
-          if (packet_remaining[s][t] > 0) packet_remaining[s][t] = 1 + random_below(2);
-          stream_pause[s][t] = 1'b0;
-        end
-    wait_ring(300);
+    // Packets held open into one cluster at a time, with none of their
+    // flits in flight when it resets. The rest of each must be discarded.
+    // Cluster 0 also takes its own loopback connection, which ends its
+    // packet before the others open theirs and sends again before they
+    // resume. Drop state belongs to each source and class, so those
+    // packets arrive whole.
+    held_targets = '{6, 2, loopback_stop};
+    foreach (held_targets[i]) begin
+      target = held_targets[i];
+      if (target == loopback_stop) begin
+        stream_finish[target][loopback_connection] = 1'b1;
+        while (packet_remaining[target][loopback_connection] > 0 || !board.stream_settled(target, loopback_connection))
+          wait_ring(16);
+        stream_pause[target][loopback_connection]  = 1'b1;
+        stream_finish[target][loopback_connection] = 1'b0;
+      end
+      for (int s = 0; s < STOPS; s++)
+        for (int t = 0; t < STREAMS; t++)
+          if (stream_on[s][t] && stream_dest[s][t] == target && s != target) stream_hold_last[s][t] = 1'b1;
+      wait_ring(200);
+      for (int s = 0; s < STOPS; s++)
+        for (int t = 0; t < STREAMS; t++)
+          if (stream_on[s][t] && stream_dest[s][t] == target && s != target) stream_pause[s][t] = 1'b1;
+      wait_ring(450);
+      cluster_reset_pulse(target, cluster_reset_length(target));
+      wait_ring(60);
+      if (target == loopback_stop) begin
+        stream_pause[target][loopback_connection] = 1'b0;
+        wait_ring(300);
+      end
+      for (int s = 0; s < STOPS; s++)
+        for (int t = 0; t < STREAMS; t++)
+          if (stream_on[s][t] && stream_dest[s][t] == target && s != target) begin
+            stream_hold_last[s][t] = 1'b0;
+            if (packet_remaining[s][t] > 0) packet_remaining[s][t] = 1 + random_below(2);
+            stream_pause[s][t] = 1'b0;
+          end
+      wait_ring(300);
+    end
 
     finish_traffic();
     drain();
@@ -2220,7 +2465,7 @@ module chobe_ring_tb;
     for (int k = 0; k < STOPS; k++) cluster_phase[k] = 0.001 * random_below(1000);
     load_case("full");
     power_on_reset();
-    sweep_load(5);
+    sweep_load(5, 4, 2);
     streams_follow_model();
     for (int k = 0; k < STOPS; k++) begin
       cluster_locked[k] = 1'b0;
@@ -2234,6 +2479,11 @@ module chobe_ring_tb;
     end
     wait_ring(200 + random_below(500));
     for (int k = 0; k < STOPS; k++) fault_allowed[k] = '1;
+
+    // Buffers overflow, and the packet rule holds through the drops
+    overflow_buffers();
+    for (int k = 0; k < STOPS; k++) ready_percent[k] = 40 + random_below(61);
+    wait_ring(300);
 
     // Both resets together
     ring_reset_begin();

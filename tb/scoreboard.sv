@@ -153,6 +153,32 @@ package scoreboard_pkg;
       return rx_open[d][s][t];
     endfunction
 
+    // Flits never delivered from the packets that a stream began after a
+    // cycle, its first such packet aside
+    function int missing_after(int s, int t, longint cycle);
+      int count;
+      bit begun;
+      bit counted;
+      count   = 0;
+      begun   = 1'b0;
+      counted = 1'b0;
+      foreach (sent[s][t][i]) begin
+        if (sent[s][t][i].head) begin
+          counted = begun;
+          if (sent[s][t][i].accepted >= cycle) begun = 1'b1;
+        end
+        if (counted && !sent[s][t][i].delivered && !sent[s][t][i].drop) count++;
+      end
+      return count;
+    endfunction
+
+    // Every record of a stream delivered, dropped or lost
+    function bit stream_settled(int s, int t);
+      for (int i = settled[s][t]; i < sent[s][t].size(); i++)
+        if (!settled_record(s, t, i)) return 1'b0;
+      return 1'b1;
+    endfunction
+
     // One output transfer at cluster d. old_limit is the ring cycle
     // after which no flit accepted before reset_cycle may be presented.
     function void deliver(int d, logic [127:0] data, logic last, logic [2:0] tid, logic [3:0] tdest,
