@@ -3,16 +3,16 @@ ring_stop,bench_credit_loop_max_cycles,33
 ring_stop,bench_power_from_ns,6656
 ring_stop,bench_power_to_ns,10520
 ring_stop,bench_stop_flits_per_kcycle,234.4
-ring_stop,cell_area_um2,5615.71
+ring_stop,cell_area_um2,5675.25
 ring_stop,core_area_um2,8678.63
 ring_stop,die_area_um2,9089.32
 ring_stop,excepted_endpoints,10058
 ring_stop,exceptions,21
-ring_stop,hold_slack_ns,0.003964
-ring_stop,max_delays_ns,1.243
+ring_stop,hold_slack_ns,0.003923
+ring_stop,max_delays_ns,1.743
 ring_stop,period_ns,0.943
-ring_stop,power_mw,6.72321
-ring_stop,setup_slack_ns,0.004503
+ring_stop,power_mw,6.81543
+ring_stop,setup_slack_ns,0.026362
 ring_stop,synth_cells,23753
 ring_stop,timed_endpoints,36376
-ring_stop,wire_length_um,237897
+ring_stop,wire_length_um,237141
