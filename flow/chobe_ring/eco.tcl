@@ -36,10 +36,22 @@ read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_
 puts "eco: before [join [timing_figures] { }]"
 
 # ---------------------------------------------------------------
-# Hold delay cells
+# Slew and hold
 # ---------------------------------------------------------------
+# The routed wires into the tiles' pins are longer than the placement's
+# estimate, which left the long scan_en and test_mode nets a little over
+# their slew limit at SS. Both modes hold them by case analysis, under
+# which the repair sees no transition on them, so they are set free for
+# it and the modes are read again after.
 remove_fillers
 set masters [instance_masters]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+repair_design -slew_margin $eco_slew_margin
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_slew
 
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -51,13 +51,15 @@ write_chain_list $chains $build/scan_chains.tsv $scan_chain_base
 # ---------------------------------------------------------------
 global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
-# scan_en is held by case analysis in the functional SDC and enters
-# at a port, so the repair leaves it alone unless it is first given a
-# buffer of its own.
-set enable_pin [[ord::get_db_block] findBTerm scan_en]
-set enable_box [$enable_pin getBBox]
-insert_buffer -net [[$enable_pin getNet] getName] -buffer_cell $enable_buffer -buffer_name scan_en_root \
-  -location [list [ord::dbu_to_microns [expr {[$enable_box xCenter] - 2000}]] [ord::dbu_to_microns [$enable_box yCenter]]]
+# scan_en and test_mode are held by case analysis in both modes and
+# enter at ports, so the repair leaves them alone unless each is first
+# given a buffer of its own.
+foreach port {scan_en test_mode} {
+  set pin [[ord::get_db_block] findBTerm $port]
+  set box [$pin getBBox]
+  insert_buffer -net [[$pin getNet] getName] -buffer_cell $enable_buffer -buffer_name ${port}_root \
+    -location [list [ord::dbu_to_microns [expr {[$box xCenter] - 2000}]] [ord::dbu_to_microns [$box yCenter]]]
+}
 
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]

@@ -171,6 +171,9 @@ set rcx_rules          $platform_dir/rcx_patterns.rules
 # Delay cells go only where setup keeps this much after them. Paths
 # from ports in shift get a wider margin, because their reference
 # register can move between sessions.
+# Slew repair on the routed top keeps this share (%) below the limits,
+# since sign-off's extraction reads long nets a little slower.
+set eco_slew_margin    10
 set eco_delay_cell     HB2xp67_ASAP7_75t_R
 set eco_setup_reserve  150
 set eco_port_margin    40
