@@ -664,7 +664,7 @@ Every rail of the tile keeps its M2 to M5 via stacks to the regular M5
 straps, also where the second set of straps over the north-east quarter ends,
 and its supply pins run the full length of the M6 straps, where the top's M7
 straps land on them. The sign-off run of the tile measured 0.19% on VDD and
-0.18% on VSS against its 0.6% share (runs/12), and the top's run, fed only
+0.22% on VSS against its 0.6% share (runs/12), and the top's run, fed only
 at its bumps, is in the same record.
 
 8. Credit loop and output queue

@@ -34,4 +34,9 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 10  ring_stop  route+eco   +7.6    0       4.3    0        0     5,642     10-port-branch.rst
 11  ring_stop  route+eco   +5.4    0       3.5    0        0     5,629     11-tile-signoff.rst
 11  ring_stop  sign-off    +16.9   0       4.1    0        0     5,629     11-tile-signoff.rst
+12  chobe_ring route+eco   +5.1    0       13.3   0        0     74,826    12-top-signoff.rst
+12  ring_stop  route+eco   +20.2   0       4.0    0        0     5,675     12-top-signoff.rst
+12  chobe_ring route+eco   +20.9   0       12.5   0        0     74,833    12-top-signoff.rst
+12  ring_stop  sign-off    +26.4   0       3.9    0        0     5,675     12-top-signoff.rst
+12  chobe_ring sign-off    +24.7   0       12.5   0        0     74,833    12-top-signoff.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
