@@ -120,7 +120,7 @@ $(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/4_place.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1))
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/cts.key
 	$$(call run_stage,flow/$(1)/cts.tcl,$(BUILD)/$(1)/5_cts.log,$$@ $(BUILD)/$(1)/5_cts.summary,$$(LATE_ENV_$(1)))
 
-$(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_cts.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/route.tcl $(STAGE_TCL) FORCE
+$(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_cts.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/route.tcl $(STAGE_TCL) $(2) FORCE
 	$$(stamp)
 
 ROUTE_OUT_$(1) = $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.summary
@@ -169,7 +169,7 @@ gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/route.png
 endef
 
 $(eval $(call late_rules,ring_stop,,,$(TILE_LEF)))
-$(eval $(call late_rules,chobe_ring,$(TILE_VIEWS),$(TOP_ENV),,$(TILE_DIR)/final.gds))
+$(eval $(call late_rules,chobe_ring,$(TILE_VIEWS) flow/chobe_ring/scan_bound.tcl,$(TOP_ENV),,$(TILE_DIR)/final.gds))
 
 # ---------------------------------------------------------------
 # Tile timing views

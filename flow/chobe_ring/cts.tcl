@@ -5,6 +5,7 @@
 source flow/chobe_ring/settings.tcl
 source flow/modes.tcl
 source flow/summary.tcl
+source flow/chobe_ring/scan_bound.tcl
 set_thread_count $threads
 set build $::env(BUILD_DIR)
 set start [clock seconds]
@@ -95,12 +96,24 @@ read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) [concat $slow_libs $tile_slow
 # ---------------------------------------------------------------
 # In shift, scan_clk feeds the ring clock mux at the root and each
 # tile's own cluster clock mux. The functional SDC holds it at 0, so
-# its net gets a tree of its own in shift, and the functional trees
-# stay as they are.
+# its net gets a tree of its own in shift. The tree builder also sizes
+# the cells behind the mux for that tree, and so swapped most of the
+# ring tree to SLVT unevenly, which left the top's registers about
+# 100 ps before the tiles' registers (run 13). The functional trees are
+# held while the scan tree is built.
+set functional_tree {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    lappend functional_tree [$inst getName]
+  }
+}
+set_dont_touch $functional_tree
 set scan_clock_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
 set_mode shift
 clock_tree_synthesis -clk_nets [list [$scan_clock_net getName]] -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_mode func
+unset_dont_touch $functional_tree
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------
@@ -108,6 +121,7 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------
 # Setup is judged at the slow corner and hold at the fast one, in both
 # modes. Every scene is loaded, so each repair sees the others' checks.
+bound_scan_inputs $tile_slow_lib
 repair_design
 repair_timing -setup
 unset_dont_use $hold_cells

@@ -5,6 +5,7 @@
 source flow/chobe_ring/settings.tcl
 source flow/modes.tcl
 source flow/summary.tcl
+source flow/chobe_ring/scan_bound.tcl
 set_thread_count $threads
 set build $::env(BUILD_DIR)
 set start [clock seconds]
@@ -68,6 +69,7 @@ estimate_parasitics -global_routing
 # from a register near the mean clock arrival, which moves with the
 # parasitics, so a budget read on the placement is stale here.
 read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) [concat $slow_libs $tile_slow_lib] [concat $fast_libs $tile_fast_lib] $clock_slew
+bound_scan_inputs $tile_slow_lib
 report_worst_slack -max
 report_worst_slack -min
 
