@@ -24,11 +24,12 @@ write_db      $build/8_final.odb
 write_def     $build/final.def
 write_verilog $build/final.v
 
-# The abstract keeps pins and obstructions as they are routed. Shapes
-# are merged only where they nearly touch, and the tile's own wire is
-# cut off each pin so that the top's wire can end on it.
+# The abstract keeps pins and obstructions as they are routed near the
+# edges, and closes the rest. Shapes are merged only where they nearly
+# touch, and the tile's own wire is cut off each pin so that the top's
+# wire can end on it.
 file mkdir $build/views
-write_abstract_lef -bloat_factor $abstract_bloat $build/views/$design.lef
+write_abstract_lef -bloat_factor $abstract_bloat -edge_detail $abstract_edge $build/views/$design.lef
 puts "final: [trim_pin_obstructions $build/views/$design.lef $pin_clearance] obstructions cut back at pins"
 
 drt::check_drc -output_file $build/8_final_drc.rpt

@@ -159,7 +159,13 @@ set route_slack_floor  -20
 # Each flavour's gaps take fill of its own implant.
 set fill_cells         {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set rcx_rules          $platform_dir/rcx_patterns.rules
-set abstract_bloat     1
+# Inside this margin the abstract keeps the tile's own shapes, each as
+# it is, and further in each layer is one obstruction. With every routed
+# shape kept (663,000 of them) the sign-off router check spent over an
+# hour on a tenth of the top. Merged shapes left slivers of other nets'
+# metal at pin ends, which broke M4's end-of-line keep-out at the top.
+set abstract_bloat     0
+set abstract_edge      1.0
 
 # M5's end-of-line keep-out reaches 0.031 um past a wire's end.
 set pin_clearance      0.05
