@@ -4,8 +4,8 @@
 include = "signoff/chobe_ring.limits.toml"
 design  = "design.json"
 
-# The router's rule check over the whole die ran past its 30 minutes on
-# four jobs, so every tool gets twice its time.
+# The DRC deck over the top's windows takes about half an hour (run 12),
+# so every tool gets twice its time.
 patience = 2
 
 [files]
