@@ -29,7 +29,8 @@ GDS          ``ring_stop``,          none                         layout, with t
              ``chobe_ring``                                       top and the eight sensor sites left empty
 LEF          both                    none                         abstract with pins, obstructions and supply
                                                                   pins (on M6 for the tile, at the bump sites
-                                                                  for the top)
+                                                                  for the top); the tile's own shapes within
+                                                                  1 um of its edges, each layer closed inside
 Liberty      both                    SS (0.63 V, 100 C),          timing view, one corner a file, for the
                                      TT (0.7 V, 25 C),            ``func`` and ``shift`` modes
                                      FF (0.77 V, 0 C)

@@ -201,6 +201,11 @@ clock. Its port branch reaches the input entries about 320 ps after the
 registers are listed under the sign-off configuration's registers clocked
 apart.
 
+The scan clock's tree is built after the functional trees, which are held
+unchanged while it is built. Left free, the tree builder resizes the cells
+behind the ring clock mux for the scan tree as well, and in run 12 that left
+the top's registers about 100 ps ahead of the tiles' registers.
+
 4. Resets
 =========
 

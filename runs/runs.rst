@@ -39,4 +39,11 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 12  chobe_ring route+eco   +20.9   0       12.5   0        0     74,833    12-top-signoff.rst
 12  ring_stop  sign-off    +26.4   0       3.9    0        0     5,675     12-top-signoff.rst
 12  chobe_ring sign-off    +24.7   0       12.5   0        0     74,833    12-top-signoff.rst
+13  chobe_ring route+eco   +31.5   0       12.5   0        0     n/a       13-ring-skew.rst (a)
+13  chobe_ring route+eco   +33.2   0       12.5   0        0     74,817    13-ring-skew.rst
+13  chobe_ring route+eco   +33.2   0       12.5   0        0     n/a       13-ring-skew.rst (b)
+13  ring_stop  sign-off    +26.4   0       3.9    0        0     5,675     13-ring-skew.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
+
+In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
+trial of delay buffers in the ECO, neither of them kept.
