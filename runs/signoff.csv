@@ -3,19 +3,19 @@ chobe_ring,bench_credit_loop_max_cycles,33
 chobe_ring,bench_power_from_ns,6656
 chobe_ring,bench_power_to_ns,10520
 chobe_ring,bench_stop_flits_per_kcycle,234.4
-chobe_ring,cell_area_um2,2118.52
+chobe_ring,cell_area_um2,2102.1
 chobe_ring,core_area_um2,106009
 chobe_ring,die_area_um2,107568
 chobe_ring,excepted_endpoints,568
 chobe_ring,exceptions,14
-chobe_ring,hold_slack_ns,0.012465
+chobe_ring,hold_slack_ns,0.01247
 chobe_ring,max_delays_ns,0.943
 chobe_ring,period_ns,0.943
-chobe_ring,power_mw,64.6025
-chobe_ring,setup_slack_ns,0.024675
+chobe_ring,power_mw,63.717
+chobe_ring,setup_slack_ns,0.033236
 chobe_ring,synth_cells,8289
 chobe_ring,timed_endpoints,22781
-chobe_ring,wire_length_um,257123
+chobe_ring,wire_length_um,255418
 ring_stop,bench_credit_loop_max_cycles,33
 ring_stop,bench_power_from_ns,6656
 ring_stop,bench_power_to_ns,10520
