@@ -99,6 +99,35 @@ netlist, SPEF, database and timing views are unchanged, byte for byte, and
 its GDS differs only in the dates of its header (``strmcmp`` finds no
 difference), so the tile's sign-off of run 12 stands.
 
+Sign-off
+========
+
+The tile was signed off again on its unchanged layout, so that the top's
+run reads a tile run of the same files, and the top after it. Both runs
+are whole, with ``-j 8``.
+
+.. code-block:: text
+
+   ring_stop   SIGNOFF PASS ring_stop: 26 passed (setup +26.4 ps at SS, hold
+               +3.9 ps at FF, IR 0.22%, 6.82 mW, mutants 30/30 and 20/20)
+   chobe_ring  SIGNOFF PASS chobe_ring: 29 passed; not applicable: frozen,
+               antenna, rebuilt, faults, record
+   PASS  routing      6 of 6 items passed, 316 s
+   PASS  power        11 of 11 items passed, 575 s
+           note: each ring_stop counts with the 6.815 mW of its own run
+   PASS  ir           2 of 2 items passed, 794 s
+           drop/VDD 1.4479 % (at most 1.8), 10.1 mV at u_stop6
+           drop/VSS 1.3117 % (at most 1.8), 9.18 mV at clkbuf_0__06474_
+   PASS  drc          3 of 3 items passed, 1816 s
+   PASS  mutants      2 of 2 items passed, 1947 s
+           all 27 of 30 caught, control 17 of 20 caught
+
+The top's whole run took 33 minutes, against 61 in run 12, and its
+bench ran 42 s in all under the run's own load (the plan allows 40 s for
+the twelve runs; the sign-off command notes it and passes). ``make
+checks`` passed every check on the same layouts, power included: 64.5 mW
+at full load over all levels, 11.3% at idle and 37.3% at quarter load.
+
 Results
 =======
 
@@ -111,6 +140,11 @@ flat ring skew at SS            182.6 ps         90.8 ps
 flat ring skew at FF            98.9 ps          59.2 ps
 flat setup at SS                -74.7 ps         +31.0 ps
 flat hold at FF                 -8.3 ps          +6.1 ps
+top setup at SS (sign-off)      +24.7 ps         +33.2 ps
+top hold at FF (sign-off)       +12.5 ps         +12.5 ps
+top IR drop, VDD and VSS        1.51%, 1.24%     1.45%, 1.31%
+top power (sign-off workload)   64.6 mW          63.7 mW
+top sign-off verdict            FAIL (routing)   PASS
 top setup at SS (flow, final)   +20.9 ps         +33.2 ps
 top hold at FF (flow, final)    +12.5 ps         +12.5 ps
 top cells                       14,110           14,231
