@@ -669,8 +669,9 @@ Every rail of the tile keeps its M2 to M5 via stacks to the regular M5
 straps, also where the second set of straps over the north-east quarter ends,
 and its supply pins run the full length of the M6 straps, where the top's M7
 straps land on them. The sign-off run of the tile measured 0.19% on VDD and
-0.22% on VSS against its 0.6% share (runs/12), and the top's run, fed only
-at its bumps, is in the same record.
+0.22% on VSS against its 0.6% share (runs/12 and runs/13), and the top's
+run, fed only at its bumps, 1.45% on VDD and 1.31% on VSS against its 1.8%
+share (runs/13).
 
 8. Credit loop and output queue
 ===============================
