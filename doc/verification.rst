@@ -461,3 +461,35 @@ source and class that were already buffered, as the datasheet's section 7.3
 says. Those flits are delivered and the packet is then closed. ``sweep``
 holds the stopped clusters to the rule and passes, and ``+drop_rule=0`` only
 counts broken packets there.
+
+8. Surviving mutants
+====================
+
+The sign-off command's mutants check draws 30 mutants over all of the RTL
+and 20 over the control logic, and each must be caught by one of the runs.
+At the tile all are caught. At the top (run 13) three of each draw survive,
+which the check's bars allow (85% and 70%). No test has been added for them
+yet. The table below gives each survivor and what, from reading the RTL, a
+run would need in order to catch it. None of these readings has been
+confirmed by a run.
+
+====== ======= ================================================ ==============================================
+Number Draw    Mutation                                         What a run would need
+====== ======= ================================================ ==============================================
+4      all     ``clock_gate.sv``: the clock of the slot-credit  not analysed
+               gate of stop 4's ``cw`` lane inverted
+6      all     ``ejection_buffer.sv``: ``dropping`` of source   a packet of source 2, class 0 into stop 7,
+               2, class 0 at stop 7 set where a last flit       followed by more flits of that source and class
+               clears it
+17     all     ``reset_sync.sv``: stop 0's cluster reset        a check of the reset's release in ring cycles;
+               synchronizer bypassed as in test mode            the bypass releases it early, which the
+                                                                scoreboard does not see
+94     control ``ring_lane.sv``: ``enabled`` taken as 1 for     a disabled connection with flits still queued
+               the owner's data in stop 2's ``cw`` lane         and no closing flit pending, which the discard
+                                                                at the disable may leave no cycle for
+95     control ``packet_state.sv``: ``dest_open`` of source 3,  a best-effort packet from stop 3 to itself left
+               class 5 at stop 3 never set                      open across a reset of cluster 3
+103    control ``ring_lane.sv``: a best-effort closing      a best-effort destination withdrawn with a
+               flit in stop 1's ``cw`` lane is offered only     packet open at stop 1, with nothing else to
+               beside another candidate                         send in its ``cw`` lane
+====== ======= ================================================ ==============================================

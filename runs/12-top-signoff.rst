@@ -107,8 +107,8 @@ The bench gained an overflow of exactly one flit for every source and
 class, a loopback connection through cluster resets, owned slots back to
 back and best-effort closing flits after each cluster reset. All twelve
 runs pass in about 34 s of CPU. Mutants are caught 30 of 30 and 20 of 20
-at the tile, and 28 of 30 and 17 of 20 at the top, where five survivors
-are listed with their reasons in the test plan.
+at the tile, and 28 of 30 and 17 of 20 at the top. The survivors were
+listed in the sign-off report only; the test plan lists them from run 13.
 
 Final runs
 ==========
