@@ -128,6 +128,14 @@ the twelve runs; the sign-off command notes it and passes). ``make
 checks`` passed every check on the same layouts, power included: 64.5 mW
 at full load over all levels, 11.3% at idle and 37.3% at quarter load.
 
+A clean clone of commit e73de93, with an empty HOME, then ran ``make
+signoff``. It rebuilt both levels from synthesis, and their final DEF,
+netlist, SPEF and the tile's LEF came out identical, byte for byte, to
+those above. Both sign-off runs ended in ``SIGNOFF PASS`` again (26 and 29
+checks; the lock check had no locked limits to compare there and was not
+applicable), and ``make checks`` gave the same figures. The whole target
+took 78 minutes.
+
 Results
 =======
 
