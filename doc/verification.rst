@@ -141,6 +141,11 @@ after 20 errors, and a watchdog ends it when it overruns its time.
      - ``s_tready`` and ``s_tspace`` low, ``host_s_tready`` and
        ``host_m_tvalid`` low
      - 7.4
+   * - input stream held closed after its cluster reset
+     - ``s_tready`` and ``s_tspace`` still low after the third rising
+       edge of the cluster clock that follows the release of
+       ``c<k>_rst_n``
+     - 7.4, 10.1
    * - no stall behind another queue
      - a transfer presented while its ``s_tspace`` bit was set is accepted
        within 8 cluster cycles
@@ -163,7 +168,11 @@ after 20 errors, and a watchdog ends it when it overruns its time.
 
 The grace allowed after a reset asserts before its outputs must be low is 12
 ring cycles and 4 cycles of the cluster clock, which covers the synchronizer
-and the two registers behind it on each side.
+and the two registers behind it on each side. The same structure sets the
+bound after a cluster reset is released. A synchronizer of at least two
+stages and the two registers behind it hold the cluster side in reset
+through four cluster edges, and ``s_tready`` is registered behind them, so
+an input stream that opens after the third edge has lost a stage.
 
 3. Runs
 =======
@@ -219,8 +228,9 @@ design review findings that it covers.
    * - ``burst``
      - ``burst``
      - Connections from both rings into one stop, queues full. Rates equal
-       the prediction, and the credit loop is measured (section 4.2). Every
-       enabled register reads its credits home at the end.
+       the prediction, and the credit loop is measured (section 4.2). No
+       interval is shorter than the budget's 29 cycles. Every enabled
+       register reads its credits home at the end.
      - 5.3, 6
      - R3, R9
    * - ``besteffort``
@@ -240,11 +250,22 @@ design review findings that it covers.
        ``ccw`` connection 0, with 5 credits for one hop, fills the slot
        before every owned slot of connection 1, which is disabled with a
        packet open and must still send its closing flit and read idle.
-       Last, every stop sends best-effort to the three nearest stops on
-       each ring, with 2 credits to the nearest on ``ccw``, so flits to it
-       leave back to back. Each cluster then resets alone with its six
-       packets open and its credits home, and every packet must be closed
-       at its own destination within 100 cycles.
+       Next, connection 2 of stop 2 alone owns every ``cw`` index but the
+       configuration slot and has one credit for stop 3, and every interval
+       between its deliveries must be the budget's 29 cycles, or 30 where
+       the credit meets the configuration slot (section 4.2). Then
+       connection 0 of stop 2 and the other connection into stop 7 get 8
+       credits each and, with the best-effort flows into stop 7, fill its
+       17 places behind the stopped cluster. One more flit of the other
+       connection is dropped with the credit fault, and while that source
+       and class stays marked, every packet that stop 2 sends afterwards
+       must arrive whole. Last, every stop sends best-effort to the three
+       nearest stops on each ring, with 2 credits to the nearest on
+       ``ccw``, so flits to it leave back to back. Each cluster then resets
+       alone with its six packets open and its credits home, every packet
+       must be closed at its own destination within 100 cycles, and the
+       closing flits of each ring must leave the stop in consecutive slots
+       (section 4.3).
      - 4.2, 5.2, 7.3, 8.2
      - R1, R4, R11, C5
    * - ``reconfig``
@@ -385,7 +406,29 @@ The error is one-sided. A credit that arrives just before one of the slots the
 connection does not own waits for the next owned slot, so an interval can
 exceed the loop by up to the longest run of unowned slots, which is 3 cycles in
 the compiled burst schedule. The figure is therefore an upper bound on the
-loop, and exact whenever the credit returns into an owned slot.
+loop, and exact whenever the credit returns into an owned slot. For the same
+reason no interval can be shorter than the loop, so every interval must be
+at least 29 cycles.
+
+``besteffort`` measures the loop once more with nothing else moving. The
+connection owns every ``cw`` index of its stop except the configuration slot,
+so an interval exceeds the loop only where the credit meets that slot, and
+the destination's read port never waits. The budget of the datasheet's
+section 5.3 then gives exactly 29 cycles. The credit of this connection
+passes the output register of every stop from stop 3 round to stop 1, so a
+credit bit that moves early or late at any of them changes the interval.
+Intervals are rounded to the nearest whole cycle here.
+
+4.3 Closing flits
+-----------------
+
+In the last phase of ``besteffort`` each stop closes up to three best-effort
+packets per ring at once, to the stops one, two and three hops away, while
+nothing else moves. The datasheet sends each closing flit in the next slot
+that may carry it, so those of one ring leave in consecutive slots. A
+departure is taken as the arrival at the destination port less three cycles
+per hop. Every destination is idle and its cluster clock is locked to the
+ring clock, so the rest of the path takes the same time at each of them.
 
 5. Running the bench
 ====================
@@ -416,7 +459,7 @@ workload       1.6       12,987
 idle           5.6       50,747
 quarter        1.2       9,723
 burst          1.4       7,803
-besteffort     2.5       23,547
+besteffort     3.0       28,283
 reconfig       0.8       8,147
 ring_reset     2.7       19,047
 cluster_reset  7.1       18,043
@@ -424,11 +467,13 @@ resets         3.6       20,903
 clocks         1.4       12,139
 faults         1.3       9,019
 sweep          4.2       41,654
-total          33.5
+total          34.0
 ============== ========= ==============
 
 Times vary by about a third from one machine load to another, and these
-were taken on a machine busy with other work.
+were taken on a machine busy with other work. The time of ``besteffort`` is
+its earlier time scaled by its ring cycles, because it was timed again only
+beside other runs.
 
 6. Not covered
 ==============
@@ -438,13 +483,16 @@ The bench leaves out the items below.
 * Scan shift, which has its own simulation through every chain.
 * The sync fault, which needs a broken slot-sync path. Every run checks that
   it stays clear.
-* The timing of a disable against flits still queued. A queued flit that is
-  sent in the cycles after a disable is accepted as lost or delivered.
-* The exact slot in which a closing flit leaves. The runs check only that it
-  leaves while the stop has nothing else to send, so a closing flit that
-  waits one slot longer than the datasheet allows goes unnoticed.
-* Credit loops shorter than the datasheet's 29 cycles. Only the longest
-  loop is measured.
+* The timing of a disable against flits still queued. Queued flits are
+  discarded from the cycle in which the disable takes effect, apart from
+  the flit already staged, but the ports do not show that cycle or which
+  flits were queued in it. A queued flit that is sent in the cycles after a
+  disable is therefore accepted as lost or delivered.
+* The exact slot in which a closing flit leaves. Only best-effort closing
+  flits that leave together are held to consecutive slots (section 4.3).
+  Elsewhere the runs check only that a closing flit leaves while the stop
+  has nothing else to send, so a lone closing flit that waits one slot
+  longer than the datasheet allows goes unnoticed.
 
 7. Deviations found by the runs
 ===============================
@@ -467,29 +515,44 @@ counts broken packets there.
 
 The sign-off command's mutants check draws 30 mutants over all of the RTL
 and 20 over the control logic, and each must be caught by one of the runs.
-At the tile all are caught. At the top (run 13) three of each draw survive,
-which the check's bars allow (85% and 70%). No test has been added for them
-yet. The table below gives each survivor and what, from reading the RTL, a
-run would need in order to catch it. None of these readings has been
-confirmed by a run.
+At the tile all are caught. At the top (run 13) three of each draw
+survived, which the check's bars allow (85% and 70%). The checks added for
+them are given below with the run and error that now catch each one. Each
+was tried on the sign-off's mutated netlist with its mutant switched on,
+in ``besteffort`` alone, and the same run passes with no mutant.
 
 ====== ======= ================================================ ==============================================
-Number Draw    Mutation                                         What a run would need
+Number Draw    Mutation                                         Caught by
 ====== ======= ================================================ ==============================================
-4      all     ``clock_gate.sv``: the clock of the slot-credit  not analysed
-               gate of stop 4's ``cw`` lane inverted
-6      all     ``ejection_buffer.sv``: ``dropping`` of source   a packet of source 2, class 0 into stop 7,
-               2, class 0 at stop 7 set where a last flit       followed by more flits of that source and class
-               clears it
-17     all     ``reset_sync.sv``: stop 0's cluster reset        a check of the reset's release in ring cycles;
-               synchronizer bypassed as in test mode            the bypass releases it early, which the
-                                                                scoreboard does not see
-94     control ``ring_lane.sv``: ``enabled`` taken as 1 for     a disabled connection with flits still queued
-               the owner's data in stop 2's ``cw`` lane         and no closing flit pending, which the discard
-                                                                at the disable may leave no cycle for
-95     control ``packet_state.sv``: ``dest_open`` of source 3,  a best-effort packet from stop 3 to itself left
-               class 5 at stop 3 never set                      open across a reset of cluster 3
-103    control ``ring_lane.sv``: a best-effort closing      a best-effort destination withdrawn with a
-               flit in stop 1's ``cw`` lane is offered only     packet open at stop 1, with nothing else to
-               beside another candidate                         send in its ``cw`` lane
+4      all     ``clock_gate.sv``: the clock of the slot-credit  ``besteffort``, lone credit loop: every
+               gate of stop 4's ``cw`` lane inverted            interval is 28 cycles against the budget's 29
+6      all     ``ejection_buffer.sv``: the drop mark of source  ``besteffort``, drop beside other sources: a
+               2, connection 0 at stop 7 set whenever another   flit of connection 0 of stop 2 is lost after
+               mark at stop 7 changes                           the drop of connection 1 of stop 4
+17     all     ``reset_sync.sv``: the cluster reset             ``besteffort``, last phase: the input stream
+               synchronizer of stop 4 bypassed as in test mode  of cluster 4 opens one cluster edge after its
+                                                                reset ends
+94     control ``ring_lane.sv``: ``enabled`` taken as 1 for     not caught (below)
+               the owner's data in stop 2's ``cw`` lane
+95     control ``packet_state.sv``: ``dest_open`` of source 3,  not caught (below)
+               best-effort class, at stop 3 never set
+103    control ``ring_lane.sv``: a best-effort closing flit     ``besteffort``, last phase: the ``cw``
+               in stop 1's ``cw`` lane offered only beside      closing flits of stop 1 leave two cycles
+               another candidate                                apart
 ====== ======= ================================================ ==============================================
+
+Mutant 94 acts only in the outcome that follows an injection, and only for
+a disabled connection that still has a flit at the head of its queue's ring
+side. That happens only in the few cycles after a disable, while the ring
+side discards its flits one per cycle and the last transfers from the
+cluster side still arrive. The datasheet lets the staged flit leave in the
+cycle after the disable, and the ports show neither the cycle in which the
+disable takes effect nor which flits were queued at that cycle (section 6),
+so a flit that leaves a few cycles too late cannot be told from one that
+left in time. No test has been added for it.
+
+Mutant 95 can never act in legal operation. The open state of source 3 at
+stop 3 in the best-effort class is set only by a best-effort flit from stop 3
+to itself. Such a transfer is blocked at the cluster side (datasheet section
+10.2), and a best-effort flit is injected only for a destination between 1
+and ``reach`` hops away, so the flit never exists.

@@ -29,6 +29,12 @@ package bench_pkg;
   localparam int FAULT_CONFIG   = 4;
 
   // ===============================================================
+  // Timing
+  // ===============================================================
+  localparam int LOOP_SHORTEST   = 29;
+  localparam int RELEASE_EDGES   = 4;
+
+  // ===============================================================
   // Records
   // ===============================================================
   // One accepted input transfer. The index in its stream queue is

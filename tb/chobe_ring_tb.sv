@@ -276,6 +276,7 @@ module chobe_ring_tb;
   // Output monitor state
   // ===============================================================
   bit           m_held       [STOPS];
+  real          closing_ns   [STOPS][STOPS];
   logic [127:0] m_held_data  [STOPS];
   logic [11:0]  m_held_side  [STOPS];
   longint       m_present_start [STOPS];
@@ -595,6 +596,8 @@ module chobe_ring_tb;
     m_held[d]   = valid === 1'b1 && !ready;
     m_held_data[d] = m_tdata[d];
     m_held_side[d] = {m_tlast[d], m_tid[d], m_tdest[d], m_tuser[d]};
+    if (valid === 1'b1 && ready && m_tuser[d][3] === 1'b1 && m_tdest[d] === 4'h8)
+      closing_ns[d][m_tid[d]] = $realtime;
     if (valid === 1'b1 && ready && (trace_stop == d || trace_stop == int'(m_tid[d])))
       note($sformatf("delivered at cluster %0d from stop %0d TDEST %h index %0d last %b user %h", d, m_tid[d], m_tdest[d],
                      payload_index(m_tdata[d]), m_tlast[d], m_tuser[d]));
@@ -612,6 +615,28 @@ module chobe_ring_tb;
         output_step(k);
       end
     end
+  end
+
+  // ===============================================================
+  // Cluster reset release
+  // ===============================================================
+  // A reset synchronizer and the two registers behind it keep the
+  // cluster side in reset through at least four cluster edges after
+  // c<k>_rst_n rises, and s_tready and s_tspace are registered behind
+  // that, so both must still be low after the third edge.
+  for (genvar k = 0; k < STOPS; k++) begin : release_watch
+    int edges = -1;
+
+    always @(posedge clu_rst_n[k]) edges = 0;
+
+    always @(posedge clu_clk[k])
+      if (edges >= 0 && edges <= RELEASE_EDGES) edges++;
+
+    always @(negedge clu_clk[k])
+      if (checks_on && edges >= 1 && edges < RELEASE_EDGES && (s_tready[k] !== 1'b0 || s_tspace[k] !== '0)) begin
+        fail($sformatf("cluster %0d: input stream open %0d cluster edges after its reset ended", k, edges));
+        edges = RELEASE_EDGES + 1;
+      end
   end
 
   // ===============================================================
@@ -1837,8 +1862,12 @@ module chobe_ring_tb;
     board.check_closed();
     check_window(periods, 1);
     if (board.loop_samples < 4) fail($sformatf("credit loop: only %0d intervals seen", board.loop_samples));
-    note($sformatf("credit loop: %0d intervals, longest %0d cycles", board.loop_samples, board.loop_max_cycles));
+    note($sformatf("credit loop: %0d intervals, longest %0d cycles, shortest %0d", board.loop_samples,
+                   board.loop_max_cycles, board.loop_shortest));
     $display("FIGURE credit_loop_max_cycles %0d", board.loop_max_cycles);
+    if (board.loop_shortest < LOOP_SHORTEST)
+      fail($sformatf("credit loop: an interval of %0d cycles, the budget gives at least %0d",
+                     board.loop_shortest, LOOP_SHORTEST));
     check_registers_home();
     check_no_faults();
   endtask
@@ -1956,8 +1985,201 @@ module chobe_ring_tb;
     check_faults(must, may);
 
     owned_slots_behind_injections();
+    credit_loop_alone();
+    drop_beside_other_sources();
     best_effort_closings();
     check_no_faults();
+  endtask
+
+  // ===============================================================
+  // Credit loop of a lone connection
+  // ===============================================================
+  // Connection 2 of stop 2 owns every cw index but the configuration
+  // slot (index 6 there) and has one credit for the next stop. Nothing
+  // else moves, so no read port waits and each interval between its
+  // deliveries is one loop, or one cycle more where the credit meets
+  // the configuration slot.
+  task automatic credit_loop_alone();
+    logic [111:0]  original [4];
+    logic [111:0]  word;
+    register_model value;
+
+    // Tables and register
+    for (int block = 0; block < 4; block++) begin
+      original[block] = model.table_block(2, 0, block);
+      for (int j = 0; j < 16; j++)
+        word[7 * j +: 7] = 16 * block + j == 6 ? 7'b0_000_000 : 7'b1_010_000;
+      host_write(2, ADDRESS_CW_TABLE + 8'(block), word);
+    end
+    value = register_model'{enable: 1'b1, direction: 1'b0, dest: 3'd3, limit: 4'd1};
+    host_write(2, ADDRESS_CONN + 8'd2, register_word(value));
+    host_drain();
+    fence();
+
+    // Measured at the destination port
+    for (int k = 0; k < STOPS; k++) driver_finish[k] = 1'b0;
+    stream_on[2][2]        = 1'b1;
+    stream_dest[2][2]      = 3;
+    board.loop_watch[2][2] = 1'b1;
+    board.loop_last_ns[2][2] = 0.0;
+    board.loop_max_cycles  = 0;
+    board.loop_samples     = 0;
+    wait_ring(400);
+    board.loop_watch[2][2] = 1'b0;
+    note($sformatf("lone credit loop: %0d intervals, %0d to %0d cycles",
+                   board.loop_samples, board.loop_shortest, board.loop_longest));
+    if (board.loop_samples < 8)
+      fail($sformatf("lone credit loop: only %0d intervals seen", board.loop_samples));
+    else if (board.loop_shortest != LOOP_SHORTEST || board.loop_longest > LOOP_SHORTEST + 1)
+      fail($sformatf("lone credit loop: %0d to %0d cycles with no wait at the read port, the budget gives %0d",
+                     board.loop_shortest, board.loop_longest, LOOP_SHORTEST));
+
+    // Back as before
+    finish_traffic();
+    drain();
+    stream_on[2][2] = 1'b0;
+    value.enable = 1'b0;
+    host_write(2, ADDRESS_CONN + 8'd2, register_word(value));
+    for (int block = 0; block < 4; block++) host_write(2, ADDRESS_CW_TABLE + 8'(block), original[block]);
+    host_drain();
+    fence();
+  endtask
+
+  // ===============================================================
+  // Drop beside other sources
+  // ===============================================================
+  // Every connection and best-effort destination into the stop that
+  // connection 0 of stop 2 reaches fills its buffer, output register
+  // and output queue (17 flits) behind a stopped cluster, and one
+  // more flit of the other connection is dropped. Only that source and
+  // class is marked. Connection 0 sends packets of one flit, so none is
+  // open at the drop, and every flit that it sends while the mark
+  // stands must arrive.
+  task automatic drop_beside_other_sources();
+    int            sink;
+    int            other_stop;
+    int            other_connection;
+    int            fill;
+    longint        settled_cycle;
+    int            missing;
+    int            packet_length;
+    register_model value;
+    logic [4:0]    must [STOPS];
+    logic [4:0]    may  [STOPS];
+    sink             = int'(model.conn[2][0].dest);
+    other_stop       = -1;
+    other_connection = -1;
+    for (int i = 0; i < case_connection_count; i++) begin
+      int source;
+      int connection;
+      source     = int'(case_connections[i][15:13]);
+      connection = int'(case_connections[i][12:10]);
+      if (source != 2 && connection < C && int'(case_connections[i][9:7]) == sink && other_stop < 0) begin
+        other_stop       = source;
+        other_connection = connection;
+      end
+    end
+    fill = 17 - 8;
+    for (int k = 0; k < STOPS; k++)
+      if (model.be[k][sink].enable && k != sink) fill -= int'(model.be[k][sink].limit);
+    if (other_stop < 0 || fill < 1 || fill > 7) begin
+      fail($sformatf("schedule besteffort: no second connection into stop %0d, or %0d flits left for it", sink, fill));
+      return;
+    end
+    note($sformatf("stop %0d: drop from connection %0d of stop %0d beside connection 0 of stop 2",
+                   sink, other_connection, other_stop));
+
+    // Both connections with eight credits
+    value = model.conn[2][0];
+    value.enable = 1'b1;
+    value.limit  = 4'd8;
+    host_write(2, ADDRESS_CONN, register_word(value));
+    value = model.conn[other_stop][other_connection];
+    value.enable = 1'b1;
+    value.limit  = 4'd8;
+    host_write(other_stop, ADDRESS_CONN + 8'(other_connection), register_word(value));
+    host_drain();
+    fence();
+
+    // Fill behind the stopped cluster
+    for (int k = 0; k < STOPS; k++) driver_finish[k] = 1'b0;
+    packet_length = max_packet[2];
+    max_packet[2] = 1;
+    fault_allowed[sink][FAULT_CREDIT] = 1'b1;
+    ready_percent[sink] = 0;
+    mark_dest_lossy(sink);
+    dest_lossy[sink] = 1'b1;
+    stream_on[2][0]       = 1'b1;
+    stream_dest[2][0]     = sink;
+    stream_quota[2][0]    = 8;
+    stream_on[other_stop][other_connection]    = 1'b1;
+    stream_dest[other_stop][other_connection]  = sink;
+    stream_quota[other_stop][other_connection] = fill;
+    for (int k = 0; k < STOPS; k++)
+      if (model.be[k][sink].enable && k != sink) begin
+        stream_on[k][8 + sink]    = 1'b1;
+        stream_dest[k][8 + sink]  = sink;
+        stream_quota[k][8 + sink] = int'(model.be[k][sink].limit);
+      end
+    wait_ring(500);
+
+    // One flit over, which is dropped and marks its source and class
+    stream_quota[other_stop][other_connection] = 1;
+    wait_ring(200);
+    mark_lossy(other_stop, other_connection, -1);
+    stream_lossy[other_stop][other_connection] = 1'b1;
+    stream_pause[other_stop][other_connection] = 1'b1;
+    for (int k = 0; k < STOPS; k++) stream_pause[k][8 + sink] = stream_on[k][8 + sink];
+
+    // Stop 2 sends on once the buffer has drained, with the mark standing
+    stream_pause[2][0]  = 1'b1;
+    stream_quota[2][0]  = -1;
+    ready_percent[sink] = 100;
+    wait_ring(60);
+    dest_lossy[sink]   = 1'b0;
+    settled_cycle      = ring_cycle;
+    stream_pause[2][0] = 1'b0;
+    wait_ring(600);
+    stream_pause[2][0] = 1'b1;
+    wait_ring(200);
+    missing = board.missing_since(2, 0, settled_cycle);
+    if (missing > 0)
+      fail($sformatf("stop %0d: %0d flits of connection 0 of stop 2 lost behind another source's drop", sink, missing));
+
+    // A dropped last leaves its packet open until the next packet of
+    // that connection, whose first flit closes it, so every stream sends
+    // on for a while before it finishes.
+    max_packet[2]      = packet_length;
+    stream_pause[2][0] = 1'b0;
+    stream_pause[other_stop][other_connection] = 1'b0;
+    stream_quota[other_stop][other_connection] = -1;
+    for (int k = 0; k < STOPS; k++) begin
+      stream_pause[k][8 + sink] = 1'b0;
+      stream_quota[k][8 + sink] = -1;
+    end
+    wait_ring(300);
+    finish_traffic();
+    drain();
+    board.check_closed();
+    for (int k = 0; k < STOPS; k++) begin
+      must[k] = '0;
+      may[k]  = '0;
+      for (int t = 0; t < STREAMS; t++) stream_on[k][t] = 1'b0;
+    end
+    must[sink][FAULT_CREDIT] = 1'b1;
+    check_faults(must, may);
+    fault_allowed[sink] = '0;
+    stream_lossy[other_stop][other_connection] = 1'b0;
+
+    // Both connections off again
+    value = model.conn[2][0];
+    value.enable = 1'b0;
+    host_write(2, ADDRESS_CONN, register_word(value));
+    value = model.conn[other_stop][other_connection];
+    value.enable = 1'b0;
+    host_write(other_stop, ADDRESS_CONN + 8'(other_connection), register_word(value));
+    host_drain();
+    fence();
   endtask
 
   // ===============================================================
@@ -2071,6 +2293,27 @@ module chobe_ring_tb;
     fence();
   endtask
 
+  // Each ring's closing flits from stop k leave in consecutive slots.
+  // A departure is taken as the arrival at the destination port less
+  // three cycles a hop, since every destination is idle and locked to
+  // the ring clock, so the rest of its path takes the same time.
+  task automatic check_closings_together(int k);
+    for (int direction = 0; direction < 2; direction++) begin
+      int departure [$];
+      for (int h = 1; h <= 3; h++) begin
+        int d;
+        d = direction == 0 ? (k + h) % STOPS : (k - h + STOPS) % STOPS;
+        if (closing_ns[d][k] > 0.0)
+          departure.push_back(int'((closing_ns[d][k] - cluster_reset_at[k]) / ring_period) - 3 * h);
+      end
+      departure.sort();
+      for (int i = 1; i < departure.size(); i++)
+        if (departure[i] != departure[i - 1] + 1)
+          fail($sformatf("stop %0d: %s closing flits leave %0d cycles apart, not in consecutive slots",
+                         k, direction == 0 ? "cw" : "ccw", departure[i] - departure[i - 1]));
+    end
+  endtask
+
   // Best-effort to the three nearest stops on each ring, with two credits
   // to the nearest on ccw, so flits to it leave back to back. Then each
   // cluster resets alone with its six packets open and every credit home,
@@ -2103,11 +2346,13 @@ module chobe_ring_tb;
     wait_ring(200);
 
     for (int k = 0; k < STOPS; k++) begin
+      for (int d = 0; d < STOPS; d++) closing_ns[d][k] = 0.0;
       cluster_reset_pulse(k, cluster_reset_length(k));
       wait_ring(100);
       for (int d = 0; d < STOPS; d++)
         if (stream_on[k][8 + d] && board.is_open(d, k, 8 + d))
           fail($sformatf("cluster %0d: packet from stop %0d not closed after its cluster reset", d, k));
+      check_closings_together(k);
     end
     for (int k = 0; k < STOPS; k++)
       for (int t = 8; t < STREAMS; t++) begin

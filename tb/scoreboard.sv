@@ -32,6 +32,8 @@ package scoreboard_pkg;
     bit         loop_watch   [STOPS][STREAMS];
     real        loop_last_ns [STOPS][STREAMS];
     int         loop_max_cycles;
+    int         loop_shortest;
+    int         loop_longest;
     int         loop_samples;
 
     function new();
@@ -43,6 +45,8 @@ package scoreboard_pkg;
       errors          = 0;
       counting        = 1'b0;
       loop_max_cycles = 0;
+      loop_shortest   = 0;
+      loop_longest    = 0;
       loop_samples    = 0;
       broken_seen     = 0;
       for (int d = 0; d < STOPS; d++) begin
@@ -172,6 +176,16 @@ package scoreboard_pkg;
       return count;
     endfunction
 
+    // Flits accepted from a cycle on that must arrive and did not
+    function int missing_since(int s, int t, longint cycle);
+      int count;
+      count = 0;
+      foreach (sent[s][t][i])
+        if (sent[s][t][i].accepted >= cycle && !sent[s][t][i].delivered && !sent[s][t][i].drop
+            && !sent[s][t][i].may_lose) count++;
+      return count;
+    endfunction
+
     // Every record of a stream delivered, dropped or lost
     function bit stream_settled(int s, int t);
       for (int i = settled[s][t]; i < sent[s][t].size(); i++)
@@ -279,9 +293,13 @@ package scoreboard_pkg;
       if (loop_watch[s][t]) begin
         if (loop_last_ns[s][t] > 0.0) begin
           int cycles;
+          int exact;
           cycles = int'(($realtime - loop_last_ns[s][t]) / ring_period + 0.5);
           loop_samples++;
           if (cycles > loop_max_cycles) loop_max_cycles = cycles;
+          exact = int'(($realtime - loop_last_ns[s][t]) / ring_period);
+          if (loop_samples == 1 || exact < loop_shortest) loop_shortest = exact;
+          if (loop_samples == 1 || exact > loop_longest) loop_longest = exact;
         end
         loop_last_ns[s][t] = $realtime;
       end
