@@ -517,9 +517,10 @@ The sign-off command's mutants check draws 30 mutants over all of the RTL
 and 20 over the control logic, and each must be caught by one of the runs.
 At the tile all are caught. At the top (run 13) three of each draw
 survived, which the check's bars allow (85% and 70%). The checks added for
-them are given below with the run and error that now catch each one. Each
-was tried on the sign-off's mutated netlist with its mutant switched on,
-in ``besteffort`` alone, and the same run passes with no mutant.
+them are given below with the run and error that now catch each one. With
+them the mutants check at the top catches 30 of 30 in the full draw and 18
+of 20 in the control draw, and the two survivors are explained below the
+table.
 
 ====== ======= ================================================ ==============================================
 Number Draw    Mutation                                         Caught by
@@ -529,9 +530,9 @@ Number Draw    Mutation                                         Caught by
 6      all     ``ejection_buffer.sv``: the drop mark of source  ``besteffort``, drop beside other sources: a
                2, connection 0 at stop 7 set whenever another   flit of connection 0 of stop 2 is lost after
                mark at stop 7 changes                           the drop of connection 1 of stop 4
-17     all     ``reset_sync.sv``: the cluster reset             ``besteffort``, last phase: the input stream
-               synchronizer of stop 4 bypassed as in test mode  of cluster 4 opens one cluster edge after its
-                                                                reset ends
+17     all     ``reset_sync.sv``: the cluster reset             every run with a reset of cluster 4, first
+               synchronizer of stop 4 bypassed as in test mode  ``ring_reset``: the input stream of cluster 4
+                                                                opens one cluster edge after its reset ends
 94     control ``ring_lane.sv``: ``enabled`` taken as 1 for     not caught (below)
                the owner's data in stop 2's ``cw`` lane
 95     control ``packet_state.sv``: ``dest_open`` of source 3,  not caught (below)
