@@ -136,6 +136,31 @@ checks; the lock check had no locked limits to compare there and was not
 applicable), and ``make checks`` gave the same figures. The whole target
 took 78 minutes.
 
+Testbench
+=========
+
+Six mutants survived at the top in the runs above (4, 6 and 17 of the full
+draw, 94, 95 and 103 of the control draw). The bench gained checks for
+them in existing runs, with no run added and the FIGURE lines unchanged:
+a lone credit loop held to the datasheet's 29 cycles, a drop at a full
+buffer beside a second source whose later flits must all arrive, every
+cluster reset's release held to the synchronizer's edges, and best-effort
+closing flits held to consecutive slots. ``besteffort`` grew from 23,547 to
+28,283 ring cycles, and the other runs kept their cycle counts. Both levels
+were then signed off again in whole runs on the same layouts:
+
+.. code-block:: text
+
+   ring_stop   SIGNOFF PASS ring_stop: 26 passed (mutants 30 of 30 and 20 of
+               20, coverage 100% of lines and 98.99% of branches)
+   chobe_ring  SIGNOFF PASS chobe_ring: 29 passed (mutants 30 of 30 and 18 of
+               20, coverage 100% and 99.07%, 28 minutes)
+
+The tile's run noted 42 s for the twelve runs under the load of a parallel
+``make checks``. The top's run, alone, made no such note. Mutants 94 and 95
+survive, and the test plan gives the reason for each. ``make checks`` on the
+new bench gave the same figures.
+
 Results
 =======
 
@@ -153,6 +178,7 @@ top hold at FF (sign-off)       +12.5 ps         +12.5 ps
 top IR drop, VDD and VSS        1.51%, 1.24%     1.45%, 1.31%
 top power (sign-off workload)   64.6 mW          63.7 mW
 top sign-off verdict            FAIL (routing)   PASS
+top mutants (all, control)      27/30, 17/20     30/30, 18/20
 top setup at SS (flow, final)   +20.9 ps         +33.2 ps
 top hold at FF (flow, final)    +12.5 ps         +12.5 ps
 top cells                       14,110           14,231
