@@ -74,3 +74,11 @@ min    = 234
 [[goal]]
 figure = "bench_credit_loop_max_cycles"
 max    = 34
+
+# Outline: eight tiles at their 57% outline with plain channels of at
+# most 12 um, the end columns and the centre channel of the plan, which
+# gives 107,568 um2 on the netlist of the RTL freeze. The bound leaves
+# room for the tiles to reach the top of their own band.
+[[goal]]
+figure = "die_area_um2"
+max    = 111000

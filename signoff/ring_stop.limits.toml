@@ -35,3 +35,12 @@ ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
+
+# Outline at 57% utilization: the core holds the frozen netlist's cell
+# area (flops at their scan twin's size) at 57%, which with the 1.08 um
+# margin gives a die of 9,089 um2 on the netlist of the RTL freeze. The
+# bounds are the same core at 59% and at 55% utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 8780
+max    = 9420
