@@ -27,15 +27,29 @@ def congruent(residue, modulus=8):
 
 def full_load():
     connections = []
+    best = []
     for stop in range(STOPS):
         owned = congruent(4 * stop)
+        west = (stop - 1) % STOPS
+        east = (stop + 1) % STOPS
 
         # stop 0 yields cw index 0 to the configuration slot
         cw_owned = tuple(i for i in owned if not is_configuration_cell(CW, stop, i))
 
-        connections.append(Connection(stop, 0, (stop - 1) % STOPS, CW, limit=4, indices=cw_owned))
-        connections.append(Connection(stop, 1, (stop + 1) % STOPS, CCW, limit=4, indices=owned))
-    return connections, []
+        def occurrences(indices, *numbers):
+            return tuple(index for index in indices if owned.index(index) in numbers)
+
+        # cw: two connections, and best-effort traffic in the two owned
+        # indices left unassigned, which arrive empty
+        connections.append(Connection(stop, 0, west, CW, limit=2, indices=occurrences(cw_owned, 0, 2, 4, 6)))
+        connections.append(Connection(stop, 1, west, CW, limit=1, indices=occurrences(cw_owned, 3, 7)))
+        best.append(BestEffort(stop, west, CW, limit=1))
+
+        # ccw: three connections
+        connections.append(Connection(stop, 2, east, CCW, limit=2, indices=occurrences(owned, 0, 2, 4, 6)))
+        connections.append(Connection(stop, 3, east, CCW, limit=1, indices=occurrences(owned, 1, 5)))
+        connections.append(Connection(stop, 4, east, CCW, limit=1, indices=occurrences(owned, 3, 7)))
+    return connections, best
 
 
 def arriving(source, destination, direction, arrivals):
@@ -163,9 +177,10 @@ def connections_text(schedule):
     return "".join(lines)
 
 
+# guaranteed flits per 64 cycles at each stop, then best-effort flits
 def expected_text(results):
     lines = [HEADER]
-    for value in results.expected:
+    for value in results.expected + results.expected_best_effort:
         lines.append(f"{value:04X}\n")
     lines.append(END_WORD + "\n")
     return "".join(lines)
@@ -210,6 +225,12 @@ def schedule_text(name, schedule, results, traffic):
     for stop, value in enumerate(results.per_period):
         out.append(f" {stop}:{value:g}")
     out.append("\n")
+    out.append("\npredicted best-effort flits per 64 cycles (expected.hex rounds these)\n  ")
+    for stop, value in enumerate(results.per_period_best_effort):
+        out.append(f" {stop}:{value:g}")
+    out.append("\n")
+    out.append("\noccupied ring registers, mean of 24 per ring: "
+               + ", ".join(f"{DIRECTION_NAMES[d]} {results.occupancy[d]:.2f}" for d in DIRECTIONS) + "\n")
 
     loop = results.loop_range
     if loop:

@@ -20,6 +20,7 @@ ANSWER        = 3
 RING_LENGTH   = STOPS * HOP_CYCLES
 BUFFER_DEPTH  = 8
 QUEUE_DEPTH   = 4
+QUARTER_BEST_EFFORT_INTERVAL = 128
 GATEWAY_SEND  = 62
 GATEWAY_TAKE  = 22
 GATEWAY_STOP  = STOPS - 1
@@ -66,6 +67,7 @@ class StopState:
     occurrences: dict = field(default_factory=dict)
     best_effort_order: list = field(default_factory=list)
     best_effort_next: int = 0
+    best_effort_offered: int = 0
     buffer: list = field(default_factory=list)
     credit_returns: list = field(default_factory=lambda: [[], []])
     lane_pending: list = field(default_factory=lambda: [[], []])
@@ -80,6 +82,8 @@ class Results:
     window: tuple
     received: list
     per_period: list
+    per_period_best_effort: list
+    occupancy: tuple
     loops: dict
     best_effort_loops: dict
     injections: dict
@@ -95,6 +99,10 @@ class Results:
     @property
     def expected(self):
         return [int(value + 0.5) for value in self.per_period]
+
+    @property
+    def expected_best_effort(self):
+        return [int(value + 0.5) for value in self.per_period_best_effort]
 
     @property
     def loop_range(self):
@@ -118,7 +126,7 @@ class RingModel:
     def __init__(self, schedule, traffic=TRAFFIC_FULL, best_effort=True, host_reads=True):
         self.schedule = schedule
         self.traffic = traffic
-        self.send_best_effort = best_effort and traffic == TRAFFIC_FULL
+        self.send_best_effort = best_effort and traffic != TRAFFIC_IDLE
         self.host_reads = host_reads
         self.cycle = 0
         self.ring = [deque(Slot() for _ in range(RING_LENGTH)) for _ in DIRECTIONS]
@@ -143,6 +151,12 @@ class RingModel:
         self.injections = {}
         self.deliveries = {}
         self.received = [[] for _ in range(STOPS)]
+        self.received_best_effort = [[] for _ in range(STOPS)]
+        self.occupied = [0 for _ in DIRECTIONS]
+        self.occupancy_samples = 0
+        self.measure_from = 0
+        for state in self.stops:
+            state.best_effort_offered = QUEUE_DEPTH if traffic == TRAFFIC_FULL else 0
         self.fault_log = []
         self.owned_arrivals = 0
         self.best_effort_delivered = 0
@@ -167,7 +181,7 @@ class RingModel:
 
     def best_effort_head(self, stop):
         state = self.stops[stop]
-        if not self.send_best_effort or not state.best_effort_order:
+        if not self.send_best_effort or not state.best_effort_order or state.best_effort_offered == 0:
             return None
         return state.best_effort_order[state.best_effort_next % len(state.best_effort_order)]
 
@@ -260,6 +274,8 @@ class RingModel:
             else:
                 state.lane_counters[key] -= 1
                 state.best_effort_next += 1
+                if self.traffic == TRAFFIC_QUARTER:
+                    state.best_effort_offered -= 1
                 slot.flit = Flit(BEST_EFFORT, key, stop, 0, direction, self.cycle)
             state.in_flight[candidate].append(self.cycle)
 
@@ -326,6 +342,7 @@ class RingModel:
             state.credit_returns[item.direction].append((credit_cycle, bit))
         else:
             self.best_effort_delivered += 1
+            self.received_best_effort[stop].append(moved)
             state.lane_pending[item.direction].append((credit_cycle, flit.source))
 
     # -----------------------------------------------------------
@@ -350,6 +367,12 @@ class RingModel:
 
     def tick(self):
         index = self.cycle % SLOTS
+
+        # quarter load: one best-effort flit per source every four full-load intervals
+        if self.traffic == TRAFFIC_QUARTER and self.cycle % QUARTER_BEST_EFFORT_INTERVAL == 0:
+            for state in self.stops:
+                state.best_effort_offered = min(QUEUE_DEPTH, state.best_effort_offered + 1)
+
         for stop in range(STOPS):
             ejected = []
             for direction in DIRECTIONS:
@@ -375,6 +398,10 @@ class RingModel:
             state.arrived = []
 
         self.gateway(index)
+        if self.cycle >= self.measure_from:
+            for direction in DIRECTIONS:
+                self.occupied[direction] += sum(1 for slot in self.ring[direction] if slot.flit is not None)
+            self.occupancy_samples += 1
         for ring in self.ring:
             ring.rotate(1)
         self.cycle += 1
@@ -387,18 +414,24 @@ class RingModel:
     def run(self, warm_periods=16, measured_periods=32):
         self.prime()
         total = (warm_periods + measured_periods) * SLOTS
+        self.measure_from = warm_periods * SLOTS
         while self.cycle < total:
             self.tick()
 
         start = warm_periods * SLOTS
         window = (start, total)
         per_period = []
+        per_period_best_effort = []
         for stop in range(STOPS):
             count = sum(1 for cycle in self.received[stop] if start <= cycle < total)
             per_period.append(count / measured_periods)
+            count = sum(1 for cycle in self.received_best_effort[stop] if start <= cycle < total)
+            per_period_best_effort.append(count / measured_periods)
+        occupancy = tuple(value / self.occupancy_samples for value in self.occupied)
 
         faults = [dict(state.faults) for state in self.stops]
         return Results(total, window, [list(times) for times in self.received], per_period,
+                       per_period_best_effort, occupancy,
                        self.loops, self.best_effort_loops, self.injections, self.deliveries,
                        faults, self.owned_arrivals, self.best_effort_delivered, self.lane_wait,
                        self.lane_busy, self.gateway_blocked, self.answers)

@@ -38,8 +38,28 @@ def refused(connections, best=()):
 # ---------------------------------------------------------------
 
 def test_full_load_rate(full_results):
-    assert full_results.per_period == [16.0] * 7 + [15.0]
-    assert full_results.expected == [16] * 7 + [15]
+    assert full_results.per_period == [14.0] * 7 + [13.0]
+    assert full_results.per_period_best_effort == [2.0] * STOPS
+    assert full_results.expected == [14] * 7 + [13]
+    assert full_results.expected_best_effort == [2] * STOPS
+
+
+def test_full_load_every_queue_moves(full, full_results):
+    start, end = full_results.window
+    for item in full.connections:
+        times = full_results.deliveries.get((item.source, item.connection), [])
+        assert any(start <= cycle < start + SLOTS for cycle in times)
+        assert any(end - SLOTS <= cycle < end for cycle in times)
+    for source in range(STOPS):
+        loops = [loop for (stop, _), values in full_results.best_effort_loops.items() if stop == source
+                 for loop in values]
+        assert len(loops) >= 2 * full_results.cycles // SLOTS - 2
+
+
+def test_full_load_occupancy(full_results):
+    # 21 of 24 registers per ring, the configuration slot's own traffic included
+    cw, ccw = full_results.occupancy
+    assert cw >= 21.0 and ccw >= 21.0
 
 
 def test_full_load_credit_loop(full_results):
@@ -58,24 +78,26 @@ def test_full_load_owners(full):
         for direction in (CW, CCW):
             for index in range(SLOTS):
                 entry = full.entry(stop, direction, index)
-                owned = index % 8 == 4 * stop % 8 and not is_configuration_cell(direction, stop, index)
-                assert entry.own == owned
+                home = index % 8 == 4 * stop % 8 and not is_configuration_cell(direction, stop, index)
+                best_effort = direction == CW and index // 8 in (1, 5)
+                assert entry.own == (home and not best_effort)
 
 
 def test_configuration_slot_entries(full):
     for stop in range(STOPS):
         entry = full.entry(stop, CW, 3 * stop)
         assert (entry.own, entry.reach) == (0, 0)
-    assert len(full.owned_indices(0, 0)) == 7
+    assert len(full.owned_indices(0, 0)) == 3
 
 
 def test_full_load_reach(full):
-    # a slot labelled L belongs to stop L, so its reach is the hops to stop L
-    assert full.entry(0, CW, 3).reach == 3
-    assert full.entry(1, CW, 5).reach == 1
+    # a slot labelled L belongs to stop L, so its reach is the hops to stop L,
+    # unless stop L leaves that index to best-effort traffic
+    assert full.entry(3, CW, 13).reach == 1
+    assert full.entry(2, CW, 5).reach == 5
     assert full.entry(2, CW, 0).reach == 7
+    assert full.entry(1, CW, 5).reach == 7
     assert full.entry(7, CW, 61).reach == 0
-    assert full.entry(5, CW, 58).reach == 6
     assert full.entry(5, CW, 55).reach == 2
 
 
@@ -87,8 +109,8 @@ def test_gateway_answers(full_results):
 def test_quarter_load():
     connections, best = compile_cases.full_load()
     results = predict(compile_schedule("quarter", connections, best), TRAFFIC_QUARTER)
-    assert results.per_period == [4.0] * 7 + [3.75]
-    assert results.expected == [4] * 8
+    assert results.per_period == [3.5] * 7 + [3.25]
+    assert results.per_period_best_effort == [0.5] * STOPS
 
 
 def test_idle():
@@ -208,8 +230,8 @@ def test_refuse_reach_over_configuration_slot(full):
 
 def test_refuse_reach_past_owned_slot(full):
     tables = [[list(row) for row in stop] for stop in full.tables]
-    entry = tables[1][CW][5]
-    tables[1][CW][5] = type(entry)(entry.own, entry.conn, 2)
+    entry = tables[3][CW][13]
+    tables[3][CW][13] = type(entry)(entry.own, entry.conn, 2)
     edited = type(full)("edited", tables, full.connections, full.best_effort)
     assert "reach" in {kind for kind, _ in check_schedule(edited)}
 
@@ -295,9 +317,9 @@ def test_case_file_format():
     assert lines[-1][0] == "F"
     words = files["connections.hex"].splitlines()[1:]
     assert words[-1] == "FFFF" and all(len(word) == 4 for word in words)
-    assert int(words[0], 16) == 0 << 13 | 0 << 10 | 7 << 7 | CW << 6 | 7
+    assert int(words[0], 16) == 0 << 13 | 0 << 10 | 7 << 7 | CW << 6 | 3
     expected = files["expected.hex"].splitlines()[1:]
-    assert expected == ["0010"] * 7 + ["000F", "FFFF"]
+    assert expected == ["000E"] * 7 + ["000D"] + ["0002"] * 8 + ["FFFF"]
 
 
 def test_generation_repeats(tmp_path):
