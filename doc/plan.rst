@@ -557,18 +557,52 @@ load it with 5 fF.
 7.1 Loads
 ---------
 
-Power is measured at three loads with the testbench's activity. Not every slot
-of the ring can carry traffic, because each stop ejects at most 8 flits per
-credit loop, so full load is the fullest legal schedule. On each ring, stop k
-owns the 8 indices congruent to 4k modulo 8, every flit travels seven hops
-(``cw`` from stop k to k-1, ``ccw`` from k to k+1), and 21 of every 24 ring
-registers are occupied. All guaranteed queues and the best-effort queue are
-kept full with random payload, and the configuration slot stays reserved.
-Each stop then receives 16 flits per 64 cycles, except the one stop whose flow
-yields a slot to the configuration slot, which receives 15. Quarter load is the
-same schedule with one owned slot in four used, and idle is the full-load
-tables with no traffic. The targets, at every level, are idle power at most 15%
-and quarter-load power at most 40% of full-load power.
+Power is measured at three loads with the testbench's activity, all three on
+one schedule (the cases ``full``, ``quarter`` and ``idle`` hold the same
+tables). Not every slot of the ring
+can carry traffic, because each stop ejects at most 8 flits per credit loop,
+so full load is the fullest legal schedule. On each ring, stop k owns the 8
+indices congruent to 4k modulo 8 and every flit travels seven hops (``cw``
+from stop k to k-1, ``ccw`` from k to k+1). The eight indices of each stop and
+direction are shared as listed below, where n numbers them in order from 0 to
+7. The configuration slot stays reserved, so stop 0 has three ``cw`` indices
+for connection 0.
+
+========= ============= ======= ======= ===============================
+Direction Traffic       Indices Credits Flits per 64 cycles
+========= ============= ======= ======= ===============================
+``cw``    connection 0  n even  2       4
+``cw``    connection 1  3, 7    1       2
+``cw``    best-effort   1, 5    1       2, in the unowned indices
+``ccw``   connection 2  n even  2       4
+``ccw``   connection 3  1, 5    1       2
+``ccw``   connection 4  3, 7    1       2
+========= ============= ======= ======= ===============================
+
+Each stop receives 8 credits' worth of traffic, 14 guaranteed and 2
+best-effort flits per 64 cycles (13 and 2 at stop 7, whose ``cw`` source
+yields a slot to the configuration slot). A best-effort flit takes an owned
+index that is left unassigned, because that slot arrives empty and every
+other slot in the steady state is full. The reference model gives 21.05 of 24
+``cw`` registers and 21.00 of 24 ``ccw`` registers occupied, the same as a
+schedule of guaranteed traffic alone, and the longest best-effort credit loop
+is 32 cycles, which just serves indices 32 cycles apart.
+
+The three loads are defined on this schedule as follows.
+
+============ ===================================================================
+Load         Traffic
+============ ===================================================================
+full         every injection queue and every best-effort queue kept full, with
+             all 128 payload bits random
+quarter      one flit in four of full load: each connection sends in one of
+             four occurrences of its owned indices, and each best-effort source
+             sends one flit per 128 ring cycles
+idle         the full-load tables and registers loaded, no traffic
+============ ===================================================================
+
+The targets, at every level, are idle power at most 15% and quarter-load power
+at most 40% of full-load power.
 
 7.2 Idle count
 --------------
