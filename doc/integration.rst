@@ -19,34 +19,66 @@ from the plan are estimates until the runs replace them.
 1. Views
 ========
 
-The views handed over for each level are listed below. The Makefile builds
-every one of them from a clean checkout, and the README names the targets.
+Every view is built by ``make handoff`` from the committed sources and the
+routed databases, and the target fails when one is missing. The hand-off
+folder (``build/handoff``) holds one folder per level, the sensor site view
+and a ``MANIFEST`` of SHA-256 sums. The views of each level are listed below.
 
-============ ======================= ============================ =============================================
-View         Levels                  Corners and modes            Content
-============ ======================= ============================ =============================================
-GDS          ``ring_stop``,          none                         layout, with the eight tiles merged into the
-             ``chobe_ring``                                       top and the eight sensor sites left empty
-LEF          both                    none                         abstract with pins, obstructions and supply
-                                                                  pins (on M6 for the tile, at the bump sites
-                                                                  for the top); the tile's own shapes within
-                                                                  1 um of its edges, each layer closed inside
-Liberty      both                    SS (0.63 V, 100 C),          timing view, one corner a file, for the
-                                     TT (0.7 V, 25 C),            ``func`` and ``shift`` modes
-                                     FF (0.77 V, 0 C)
-netlist      both                    none                         routed Verilog netlist with the scan chains
-                                                                  stitched
-SPEF         both                    one extraction               parasitics of the routed layout (the kit has
-                                                                  one set of extraction rules)
-SDC          both                    ``func``, ``shift``          constraints by mode
-============ ======================= ============================ =============================================
+============ =========================== =================================================
+View         Corners and modes           Content
+============ =========================== =================================================
+GDS          none                        layout, with the eight tiles merged into the top
+LEF          none                        abstract with pins and obstructions (section 3
+                                         for the sensor sites, section 5 for supply)
+Liberty      SS, TT, FF                  timing model, one corner a file, written from
+                                         the functional constraints without driving cells
+netlist      none                        routed Verilog netlist, scan chains stitched
+SPEF         SS, TT, FF                  parasitics of the routed layout
+SDC          ``func``, ``shift``         constraints with every value written out
+============ =========================== =================================================
 
-The hand-off also holds the power reports at idle, quarter and full load, the
-IR drop maps, the bump list, the scan chain lists, the pin order (section 2)
-and the sensor placeholder view (section 3).
+The kit has one set of extraction rules, so the three SPEF files of a level
+are one extraction under three names. It is made by OpenROAD from the final
+DEF with the kit's via resistances, as sign-off extracts. The router's own
+extraction gives about 7% more capacitance on the tile's nets (6 ps less
+setup slack at SS), so it is not handed over.
+
+The project's constraints take each port budget from the mean clock
+arrival of the routed tree, through a helper of the sign-off command. The
+hand-off SDC is the timer's own record of those constraints on the final
+layout at both corners, so each budget names its reference register and
+every value is a number. Read with the final netlist and the hand-off SPEF,
+it reproduces the sign-off figures listed below (``make check-handoff-sdc``,
+one corner a session in OpenROAD's timer, with the clock gate libraries as
+sign-off reads them). The router's timer differs by up to 2 ps on the
+tile's gated clock paths at FF.
+
+========== ===== ====== ============ ============
+Level      Mode  Corner Setup (ps)   Hold (ps)
+========== ===== ====== ============ ============
+ring_stop  func  SS     26.362       27.519
+ring_stop  func  FF     178.320      3.923
+ring_stop  shift SS     110.115      26.751
+ring_stop  shift FF     508.252      4.978
+chobe_ring func  SS     33.236       55.039
+chobe_ring func  FF     270.396      12.470
+chobe_ring shift SS     5309.228     55.039
+chobe_ring shift FF     5635.771     20.570
+========== ===== ====== ============ ============
+
+Every figure is within 0.42 ps of the sign-off run. The power reports at
+idle, quarter and full load and the IR drop maps are copied from
+``build/reports`` into the hand-off folder. ``make handoff`` fails without
+them unless ``REPORTS_REQUIRED=no`` is given.
 
 2. Pins
 =======
+
+The pin order of each level is written from its final DEF into
+``LEVEL_pins.tsv``, with the pin, its direction, layer and position. The
+edges follow in the order north, east, south and west. West and east pins
+run from south to north and north and south pins from west to east, each
+numbered from 1 along its edge. The file is the authority for positions.
 
 2.1 Top
 -------
@@ -58,26 +90,26 @@ M4 and the north and south edges on M5.
 Edge   Ports
 ====== ========================================================================================
 north  the ports of clusters 0 to 3 (``c<k>_*``), each group opposite the cluster pins of its
-       tile, and ``stop_fault[k]`` of tiles 0 to 3 in the channel or column west of tile k
-south  the ports of clusters 4 to 7, each group opposite its tile, tiles 7 to 4 from west to
-       east, and ``stop_fault[k]`` of tiles 4 to 7 in the channel or column west of tile k
+       tile, and ``stop_fault[k]`` of tiles 0 to 3
+south  the ports of clusters 4 to 7, tiles 7 to 4 from west to east, and ``stop_fault[k]`` of
+       tiles 4 to 7
 west   ``ring_clk``, ``ring_rst_n``, ``host_s_*`` and ``host_m_*``, centred on the centre
        channel
-east   ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[131:0]`` and ``scan_out[131:0]``,
-       centred on the centre channel
+east   ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, centred on the
+       centre channel
 ====== ========================================================================================
 
-Each cluster's group keeps the order of its tile's south edge (section 2.2).
-The north row is mirrored about the x axis, so there the order runs west to
-east as in the tile. The south row is mirrored about the y axis, so there it
-runs east to west. Exact positions are in the top's LEF.
+Each cluster's group keeps the order of its tile's south edge. The north row
+is mirrored about the x axis, so there the order runs west to east as in the
+tile. The south row is mirrored about the y axis, so there it runs east to
+west. The final top has 1,156 pins on each of the north and south edges, 268
+on the west edge and 267 on the east edge.
 
 2.2 Tile
 --------
 
-The tile's pin order in its own frame is listed below. Bits run from the
-lowest index up. West and east pins run from south to north and stay below the
-keep-out, and north and south pins run from west to east.
+The tile's order in its own frame is listed below. Bits run from the lowest
+index up. West and east pins stay below the keep-out.
 
 ====== ====== ================================================================================
 Edge   Layer  Order
@@ -86,34 +118,59 @@ west   M4     ``cw_in_*`` and ``ccw_out_*`` interleaved bit by bit, each bundle 
               ``valid``, ``flit``, ``credit``, ``be_credit``
 east   M4     ``cw_out_*`` and ``ccw_in_*`` in the same order, so bit i of each input bundle
               lies on the track of bit i of the output bundle opposite
-south  M5     ``clu_s_tvalid``, ``clu_s_tdata``, ``clu_s_tlast``, ``clu_s_tdest``,
-              ``clu_s_tuser``, ``clu_s_tready``, ``clu_s_tspace``, ``clu_clk``,
-              ``clu_rst_n``, ``clu_m_tvalid``, ``clu_m_tdata``, ``clu_m_tlast``,
-              ``clu_m_tid``, ``clu_m_tdest``, ``clu_m_tuser``, ``clu_m_tready``
+south  M5     ``clu_s_*``, ``clu_clk``, ``clu_rst_n``, then ``clu_m_*``
 north  M5     ``scan_in``, ``scan_en``, ``test_mode``, ``scan_clk``, ``ring_clk``,
               ``ring_rst_n``, ``slot_sync``, ``stop_id``, ``stop_fault``, ``scan_out``
 ====== ====== ================================================================================
 
-At four connections the edges carry 368, 368, 287 and 42 pins. The tile's
-``stop_id`` is tied at the top, and its ``ring_rst_n`` is the registered reset
-from the top's fan-out, not an asynchronous input.
+The final tile has 384 pins on each of the west and east edges, 288 on the
+south edge and 42 on the north edge. Its ``stop_id`` is tied at the top, and
+its ``ring_rst_n`` is the registered reset from the top's fan-out.
 
 3. Keep-outs and the sensor site
 ================================
 
-Each tile reserves 10 x 10 um at its north-east corner for the
-junction-temperature sensor and process monitor of its cluster. The site holds
-no cells, no routing on M1 to M7 and no bump, and the top's M8 and M9 supply
-mesh passes over it. In the top the site lies at the tile's south-east corner
-in the north row and at its north-west corner in the south row, so all eight
-border the centre channel, from which the sensors can be wired. Their
-estimated positions are given in section 5.6 of the design plan, and the
-top's layout gives the final ones.
+Each tile reserves its north-east corner for the junction-temperature
+sensor and process monitor of its cluster. In the tile's frame the site runs
+from (98.550, 73.476) to (108.594, 83.700) um, rounded out to the routing
+grid from 10 x 10 um. It holds no cells and no routing on M1 to M6, and the
+top blocks M7 over it. The positions below are computed from the final DEFs
+by ``flow/handoff/sensor_sites.py``, which also writes them into
+``sensor_site/sensor_sites.txt`` of the hand-off and fails if a bump lies over
+a site or M7 is left open.
 
-The placeholder view of a site is a LEF macro ``sensor_site`` of 10 x 10 um
-(class BLOCK) with obstructions on M1 to M7 and no pins, and an empty Verilog
-module of the same name, with no GDS. It marks the area only. The sensor's
-pins, supply connection and wiring belong to chip integration.
+======= ===== ===================== ===================== ========== =============
+Tile    Flip  Lower left (um)       Upper right (um)      Bump above Channel edge
+======= ===== ===================== ===================== ========== =============
+u_stop0 MX    (123.702, 122.580)    (133.746, 132.804)    none       south
+u_stop1 MX    (242.310, 122.580)    (252.354, 132.804)    none       south
+u_stop2 MX    (360.966, 122.580)    (371.010, 132.804)    none       south
+u_stop3 MX    (479.574, 122.580)    (489.618, 132.804)    none       south
+u_stop4 MY    (381.030, 76.212)     (391.074, 86.436)     none       north
+u_stop5 MY    (262.422, 76.212)     (272.466, 86.436)     none       north
+u_stop6 MY    (143.766, 76.212)     (153.810, 86.436)     none       north
+u_stop7 MY    (25.110, 76.212)      (35.154, 86.436)      none       north
+======= ===== ===================== ===================== ========== =============
+
+The north row's sites lie at the tile's south-east corner and the south
+row's at its north-west corner, so every site borders the centre channel.
+Chip integration may route to a site only through that edge (south for
+tiles 0 to 3, north for tiles 4 to 7), on M7 or below, because M8 and M9
+carry the supply mesh over the whole die. The bump grid loses the site over
+each keep-out, so no bump lies above any sensor.
+
+The top's M8 and M9 mesh passes over every site with one VDD and one VSS
+strap on each layer. The sensor's supply can therefore be taken from those
+straps by via stacks through M7 to the site, which the block does not build.
+The block does not provide:
+
+- pins to the sensor, or any wire into the site
+- supply pins or via stacks inside the site
+- a GDS of the sensor
+
+The black-box view is a LEF macro ``sensor_site`` of 10 x 10 um (class
+BLOCK) with obstructions on M1 to M7 and no pins, and an empty Verilog
+module of the same name. It marks the area only.
 
 4. Clocks, resets and modes
 ===========================
