@@ -130,7 +130,7 @@ $$(ROUTE_OUT_$(1)) &: $(BUILD)/$(1)/route.key
 
 # The ECO pads the hold that extraction shows on the routed database and
 # routes the nets that it touched. The final views are written behind it.
-$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/eco.tcl flow/eco.tcl $(STAGE_TCL) FORCE
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/eco.tcl flow/eco.tcl $(STAGE_TCL) $(2) FORCE
 	$$(stamp)
 
 ECO_OUT_$(1) = $(BUILD)/$(1)/7_eco.odb $(BUILD)/$(1)/7_eco.summary
@@ -169,7 +169,7 @@ gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/route.png
 endef
 
 $(eval $(call late_rules,ring_stop,,,$(TILE_LEF)))
-$(eval $(call late_rules,chobe_ring,$(TILE_VIEWS) flow/chobe_ring/scan_bound.tcl,$(TOP_ENV),,$(TILE_DIR)/final.gds))
+$(eval $(call late_rules,chobe_ring,$(TILE_VIEWS) flow/chobe_ring/scan_bound.tcl flow/chobe_ring/clock_balance.tcl,$(TOP_ENV),,$(TILE_DIR)/final.gds))
 
 # ---------------------------------------------------------------
 # Tile timing views

@@ -48,6 +48,25 @@ foreach bterm [$block getBTerms] {
 }
 
 # ---------------------------------------------------------------
+# Clock root
+# ---------------------------------------------------------------
+# The ring clock mux is the root of the ring tree. Placement had left it
+# beside the ring_clk pin at the west end of the centre channel, 190 um
+# from the die's centre, so the eastern tiles and link stages had the
+# longest branches. It is moved to the centre of the die, from where the
+# two rows are reached through trunks of equal length.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set root_mux ""
+foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+  set root_mux [$iterm getInst]
+}
+$root_mux setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
+$root_mux setPlacementStatus PLACED
+detailed_placement
+puts "cts: clock root [$root_mux getName] at [$root_mux getLocation]"
+
+# ---------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------
 # The ring clock tree runs from the clock mux at the root to the top's
@@ -114,6 +133,51 @@ set_mode shift
 clock_tree_synthesis -clk_nets [list [$scan_clock_net getName]] -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_mode func
 unset_dont_touch $functional_tree
+
+# ---------------------------------------------------------------
+# Clock mux inputs
+# ---------------------------------------------------------------
+# The ring clock mux is mapped to one OA222 whose consensus term takes
+# each clock on a second pin, and the tree builder gives each of the two
+# pins a leaf buffer of its own. The timer then takes the earlier leaf for
+# the early edge and the later one for the late edge, which widened the
+# flat skew by some 11 ps at the root, though the output follows the
+# later pin. Each clock's second pin is moved onto the first pin's leaf.
+set block [ord::get_db_block]
+set unused_leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set leaves [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set leaf [$driver getInst]
+    set leaf_input [$leaf findITerm A]
+    if {![string match clkbuf_leaf_* [$leaf getName]] || $leaf_input eq "NULL"} { continue }
+    dict lappend leaves [[$leaf_input getNet] getName] $iterm
+  }
+  dict for {parent iterms} $leaves {
+    if {[llength $iterms] < 2} { continue }
+    set kept_net [[lindex $iterms 0] getNet]
+    foreach iterm [lrange $iterms 1 end] {
+      set old_net [$iterm getNet]
+      set old_leaf [[$old_net getFirstOutput] getInst]
+      $iterm disconnect
+      $iterm connect $kept_net
+      puts "cts: [$inst getName]/[[$iterm getMTerm] getName] joins [$kept_net getName]"
+      if {[llength [$old_net getITerms]] == 1} { lappend unused_leaves $old_leaf }
+    }
+  }
+}
+foreach leaf $unused_leaves {
+  set net [[$leaf findITerm Y] getNet]
+  puts "cts: [$leaf getName] drives nothing and is removed"
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $net
+}
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------

@@ -6,6 +6,7 @@ source flow/chobe_ring/settings.tcl
 source flow/modes.tcl
 source flow/summary.tcl
 source flow/eco.tcl
+source flow/chobe_ring/clock_balance.tcl
 set_thread_count $threads
 set build $::env(BUILD_DIR)
 set start [clock seconds]
@@ -45,6 +46,11 @@ puts "eco: before [join [timing_figures] { }]"
 # it and the modes are read again after.
 remove_fillers
 set masters [instance_masters]
+
+# ---------------------------------------------------------------
+# Ring clock leaves
+# ---------------------------------------------------------------
+set resized [dict keys [balance_ring_pins $tile_master ring_clk $clock_buffers]]
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -61,7 +67,8 @@ set added [pad_hold {slow fast shift_slow shift_fast} 0 $eco_delay_cell $eco_set
 incr added [pad_hold {shift_slow shift_fast} $eco_port_margin $eco_delay_cell $eco_setup_reserve $eco_rounds [all_inputs]]
 puts "eco: $added delay cells beyond the hold repair"
 
-legalize_new_cells $masters
+# Resized leaves are legalized as new cells, since they have grown or shrunk.
+legalize_new_cells [dict remove $masters {*}$resized]
 set touched [touched_nets $masters]
 foreach net $touched {
   set wire [$net getWire]

@@ -1,0 +1,169 @@
+# ---------------------------------------------------------------
+# clock_balance.tcl  Ring clock leaves sized to the tiles' pins
+# ---------------------------------------------------------------
+
+# The tree builder leaves the tiles' ring_clk pins some 27 ps apart at SS
+# (run 13), because it balances the pins against the top's registers with
+# the coarse steps of its buffer sizes, and the tiles' registers then reach
+# past the top's on both sides. Each pin has a leaf buffer of its own, and
+# a leaf's size moves its pin by 2 to 20 ps, a finer step than any delay
+# cell. The buffers that feed the leaves are first sized to bring each
+# one's latest pin as early as it goes, and each leaf is then given the size
+# that brings the eight pins closest together at that latest arrival, on
+# the extracted parasitics. Arrivals are read again after each change,
+# since a buffer's input load also moves its siblings a little.
+
+proc ring_pin_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc ring_pin_spread {pins} {
+  set arrivals [ring_pin_arrivals $pins]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+proc ring_pin_latest {pins} {
+  return [tcl::mathfunc::max {*}[ring_pin_arrivals $pins]]
+}
+
+# Returns the buffers whose size changed, as a list of name and master.
+proc balance_ring_pins {tile_master clock_pin sizes} {
+  set block [ord::get_db_block]
+
+  # Leaves that drive one tile pin alone
+  set leaves {}
+  set pins   {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} { continue }
+    set net    [[$inst findITerm $clock_pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+      puts "balance: [$inst getName]/$clock_pin has no leaf of its own, left as built"
+      continue
+    }
+    lappend leaves [[$driver getInst] getName]
+    lappend pins   [get_pins [$inst getName]/$clock_pin]
+  }
+  if {[llength $pins] < 2} {
+    return {}
+  }
+  set before [ring_pin_arrivals $pins]
+
+  # Buffers that feed the leaves
+  set feeders {}
+  set fed [dict create]
+  foreach leaf $leaves pin $pins {
+    set driver [[[[$block findInst $leaf] findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set feeder [[$driver getInst] getName]
+    if {![string match clkbuf_* $feeder]} { continue }
+    if {$feeder ni $feeders} {
+      lappend feeders $feeder
+    }
+    dict lappend fed $feeder $pin
+  }
+  set resizable [concat $feeders $leaves]
+  set built [lmap name $resizable { [[$block findInst $name] getMaster] getName }]
+
+  foreach pass {1 2} {
+    foreach feeder $feeders {
+      set kept   [[[$block findInst $feeder] getMaster] getName]
+      set own    [dict get $fed $feeder]
+      set latest [ring_pin_latest $own]
+      foreach size $sizes {
+        if {$size eq $kept} { continue }
+        replace_cell $feeder $size
+        set trial [ring_pin_latest $own]
+        if {$trial < $latest - 0.05} {
+          set latest $trial
+          set kept $size
+        }
+      }
+      replace_cell $feeder $kept
+    }
+  }
+
+  # Arrival of each pin at each leaf size
+  set options {}
+  foreach leaf $leaves pin $pins {
+    set master [[[$block findInst $leaf] getMaster] getName]
+    set row {}
+    foreach size $sizes {
+      replace_cell $leaf $size
+      lappend row [get_property $pin arrival_max_rise]
+    }
+    replace_cell $leaf $master
+    lappend options $row
+  }
+
+  # The window of least width that ends at the earliest latest arrival:
+  # each candidate earliest arrival takes, at every pin, the earliest size
+  # that is not before it.
+  set best_latest inf
+  set best_spread inf
+  set choice {}
+  foreach floor [lsort -real [concat {*}$options]] {
+    set picks {}
+    set latest $floor
+    foreach row $options {
+      set pick -1
+      set value inf
+      foreach arrival $row index [lsearch -all $row *] {
+        if {$arrival >= $floor - 0.05 && $arrival < $value} {
+          set value $arrival
+          set pick $index
+        }
+      }
+      if {$pick < 0} { break }
+      lappend picks $pick
+      set latest [expr {max($latest, $value)}]
+    }
+    if {[llength $picks] != [llength $options]} { continue }
+    set spread [expr {$latest - $floor}]
+    if {$latest < $best_latest - 0.5 || ($latest < $best_latest + 0.5 && $spread < $best_spread)} {
+      set best_latest [expr {min($latest, $best_latest)}]
+      set best_spread $spread
+      set choice $picks
+    }
+  }
+  foreach leaf $leaves pick $choice {
+    replace_cell $leaf [lindex $sizes $pick]
+  }
+
+  # One pass of single changes on the real arrivals, which may not move
+  # the latest pin later
+  set spread [ring_pin_spread $pins]
+  set latest [ring_pin_latest $pins]
+  foreach leaf $leaves {
+    set kept [[[$block findInst $leaf] getMaster] getName]
+    foreach size $sizes {
+      if {$size eq $kept} { continue }
+      replace_cell $leaf $size
+      set trial [ring_pin_spread $pins]
+      if {$trial < $spread - 0.05 && [ring_pin_latest $pins] < $latest + 0.5} {
+        set spread $trial
+        set kept $size
+      }
+    }
+    replace_cell $leaf $kept
+  }
+
+  set changed {}
+  foreach name $resizable master $built {
+    set size [[[$block findInst $name] getMaster] getName]
+    if {$size ne $master} {
+      lappend changed $name $size
+      puts "balance: $name $master -> $size"
+    }
+  }
+  set after [ring_pin_arrivals $pins]
+  puts [format "balance: pins %s ps before, %s ps after" \
+    [join [lmap value $before { format %.1f $value }] " "] [join [lmap value $after { format %.1f $value }] " "]]
+  puts [format "balance: spread %.1f ps before, %.1f ps after" \
+    [expr {[tcl::mathfunc::max {*}$before] - [tcl::mathfunc::min {*}$before]}] $spread]
+  return $changed
+}
