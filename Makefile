@@ -129,6 +129,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $$(call level_dir,$$*)/equiv/pass
 include mk/ci.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/pictures.mk
 
 # ---------------------------------------------------------------
 # Housekeeping
