@@ -21,8 +21,11 @@ handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) GATE_LIB_DIR=$(H
 # ---------------------------------------------------------------
 # Clock gate libraries as sign-off times them
 # ---------------------------------------------------------------
-# Sign-off takes the enable condition off the falling CLK to GCLK arc of
-# every clock gate. The same copy is made here, outside the repository.
+# The kit's clock gates carry an enable condition on the CLK to GCLK arc,
+# under which the timer passes no edge through a gate whose enable is held,
+# and leaves its registers untimed. The check reads copies of the
+# sequential libraries without that condition, made here outside the
+# repository, so that every gated register is timed as sign-off times it.
 GATE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(HANDOFF_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 $(HANDOFF_LIBS)/%.lib: $(LIB_DIR)/%.lib

@@ -8,23 +8,23 @@ DIVIDERCHAR "/" ;
 MACRO sensor_site
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 10 BY 10 ;
+  SIZE 10.044 BY 10.224 ;
   SYMMETRY X Y ;
   OBS
     LAYER M1 ;
-      RECT 0 0 10 10 ;
+      RECT 0 0 10.044 10.224 ;
     LAYER M2 ;
-      RECT 0 0 10 10 ;
+      RECT 0 0 10.044 10.224 ;
     LAYER M3 ;
-      RECT 0 0 10 10 ;
+      RECT 0 0 10.044 10.224 ;
     LAYER M4 ;
-      RECT 0 0 10 10 ;
+      RECT 0 0 10.044 10.224 ;
     LAYER M5 ;
-      RECT 0 0 10 10 ;
+      RECT 0 0 10.044 10.224 ;
     LAYER M6 ;
-      RECT 0 0 10 10 ;
+      RECT 0 0 10.044 10.224 ;
     LAYER M7 ;
-      RECT 0 0 10 10 ;
+      RECT 0 0 10.044 10.224 ;
   END
 END sensor_site
 
