@@ -23,7 +23,7 @@ define unit_picture
 	@echo "picture: $@"
 	@$(PYTHON) flow/picture_units.py --level $(1) --def $< --lef $(UNIT_LEFS) $(2) \
 	  --drawing $(@D)/units.mvg --table $(@D)/units.tsv
-	@$(CONVERT) mvg:$(@D)/units.mvg -dither None -colors 64 PNG8:$@
+	@$(CONVERT) mvg:$(@D)/units.mvg -dither None -colors 64 -define png:exclude-chunk=date,time PNG8:$@
 endef
 
 $(BUILD)/ring_stop/units.png: $(BUILD)/ring_stop/final.def flow/picture_units.py
