@@ -206,6 +206,27 @@ unchanged while it is built. Left free, the tree builder resizes the cells
 behind the ring clock mux for the scan tree as well, and in run 12 that left
 the top's registers about 100 ps ahead of the tiles' registers.
 
+The ring clock mux is the root of the ring tree and is placed at the die
+centre before the tree is built. The mux is one ``OA222`` cell whose
+consensus term takes each clock on a second pin, and both pins of a clock
+are driven from one leaf, since the timer reads two leaves as an early and a
+late arrival. After routing, the ECO sizes the buffers that drive the eight
+``ring_clk`` pins on the extracted parasitics. The buffers that feed the
+pins' leaves are sized first, to bring each one's latest pin as early as it
+goes, and each leaf is then sized to bring the eight pins together at that
+arrival. A leaf's size moves its pin by 2 to 20 ps at SS, a finer step than
+a delay cell, which moves it by 33 to 47 ps.
+
+The flat skew is taken as the latest arrival at any register of the late
+analysis less the earliest arrival of the early analysis, with the OCV
+derates off. The two analyses differ by about 37 ps at every register even
+then (run 14). The early analysis takes the faster of the mux cell's two
+arcs for one clock and its sharper edge, about 7 ps, and the difference
+grows by 1 to 2 ps at each buffer stage after it, so a tile's own registers
+span about 62 ps on this measure. The skew budget is met with the
+tiles' pins within 3.3 ps of each other and as early as the top's registers
+allow.
+
 4. Resets
 =========
 
@@ -372,16 +393,43 @@ third track (55.3 um). The south edge holds 140 inputs (the input stream,
 The north-east corner of the tile is a 10 x 10 um keep-out for the
 junction-temperature sensor and process monitor. It carries a placement
 blockage and routing blockages on M1 to M6, and the top blocks M7 above it.
-The ``cw`` input register is placed at the west edge and its staging and output
-registers at the east edge, and the ``ccw`` lane is the mirror image. Injection
-queues and the ejection path are placed in the southern half near the cluster
-pins, and tables, counters and credit logic in the middle. The east end of the
-tile, which holds the ``cw`` staging and output registers and the ``ccw`` input
-register, is its densest datapath and lies beside the keep-out.
+The ``cw`` input register is placed at the west edge and its output register
+at the east edge, and the ``ccw`` lane is the mirror image. The placement of
+the other units is measured on the routed tile of run 13 and listed below
+(the unit picture in runs/pictures). The staging registers lie beside the
+injection queues that they select from, not at the output edge, because the
+staging register is one cycle ahead of the output register and its inputs
+come from the queues.
+
+========================== ===================================== ======================
+Unit                       Placement                             Centroid (um)
+========================== ===================================== ======================
+``cw`` input register      west edge, x 1.2 to 8.0                (4.8, 40.3)
+``cw`` output register     east edge, x 100.9 to 107.1            (103.5, 43.3)
+``ccw`` input register     east edge, x 100.7 to 106.3            (104.1, 39.4)
+``ccw`` output register    west edge, x 1.9 to 7.4                (4.9, 40.9)
+``cw`` staging register    west half, x 12.5 to 76.8              (34.9, 46.0)
+``ccw`` staging register   west half, x 9.7 to 64.4               (30.2, 43.6)
+injection queues (x5)      west half at full height               x 27.8 to 28.4, y 46
+best-effort queue          west half at full height               (29.7, 47.9)
+slot tables                middle, x 46.9 to 81.3                 (63.7, 43.2)
+ejection buffer            east half, x 49.7 to 101.6             (79.5, 38.2)
+ejection output queue      south-east, beside the output pins     (83.3, 19.9)
+credit registers           north edge, y 55.1 to 82.3             (72.9, 72.3)
+packet state               north edge, beside the keep-out        (87.5, 72.8)
+cluster port strips        south edge, along the cluster pins     y 2.4 to 14.8
+========================== ===================================== ======================
+
+The cell area is spread evenly. The north-east quarter, which holds the
+keep-out, has 1,309 um2 of cells against 1,447 to 1,460 um2 in each of the
+other quarters, which is a density of 0.60 against 0.67 with the keep-out
+counted. The ejection buffer and the east lane registers are the densest
+datapath beside the keep-out, and section 7.4 treats that corner's supply.
 
 The pass-through from input register to output register crosses the full
-width (about 100 um) in one cycle. Its 2 x 184 wires run straight on the pin
-tracks of M4, one track in three, in the band below the keep-out. The delay of
+width (about 100 um) in one cycle. Its 2 x 184 wires run on M4 in the band
+below the keep-out, where the lane registers lie (y 8.1 to 71.0 um, the
+keep-out starting at 73.4 um). That the wires run straight was not measured. The delay of
 that path at the slow corner is estimated below, with the kit's extraction
 values for M4 (about 20 ohm and 0.19 fF per um) and the kit's slow Liberty.
 
@@ -411,22 +459,26 @@ therefore runs east along the north row and west along the south row. Each
 cluster port faces the die edge, and the north pins and keep-out of each tile
 face a centre channel between the rows. In the north row each keep-out lies at the
 tile's south-east corner, and in the south row at its north-west corner. The
-regions of the top are listed below.
+regions of the top are listed below with their sizes in the routed layout.
 
 ===================== ============ ===============================================================
 Region                Size         Contents
 ===================== ============ ===============================================================
-row channel (x6)      12.0 um wide ``u_link_cw<k>`` and ``u_link_ccw<k+1>`` between tiles k and
-                                   k+1 of a row, in straight lines between the tiles' pins
-west end column       20.5 um wide ``u_link_cw7`` and ``u_link_ccw0``, closing the ring from
+row channel (x6)      10.0 um wide ``u_link_cw<k>`` and ``u_link_ccw<k+1>`` between tiles k and
+                                   k+1 of a row, 192 of each stage's 193 registers inside
+west end column       25.1 um wide ``u_link_cw7`` and ``u_link_ccw0``, closing the ring from
                                    ``u_stop7`` to ``u_stop0``
-east end column       20.5 um wide ``u_link_cw3`` and ``u_link_ccw4``, closing the ring from
+east end column       25.1 um wide ``u_link_cw3`` and ``u_link_ccw4``, closing the ring from
                                    ``u_stop3`` to ``u_stop4``
-centre channel        26.5 um high ``u_slot_sync_master``, ``u_ring_reset_sync``,
+centre channel        36.1 um high ``u_slot_sync_master``, ``u_ring_reset_sync``,
                                    ``u_reset_fanout``, the clock root at the die centre, and
                                    ``u_host_gateway`` at its west end beside ``u_link_cw7``
-edge margin (x2)      5.0 um       cluster port wires between the die edge and each row
+edge margin (x2)      2.7 um       cluster port strips between the die edge and each row
 ===================== ============ ===============================================================
+
+The end-column link stages are placed partly in the centre channel, which
+they border. Of 193 registers each, ``u_link_ccw0`` has 49 in the west column,
+and ``u_link_cw3`` 85 and ``u_link_ccw4`` 77 in the east column (run 13).
 
 Each row channel holds two link stages (368 flops, about 200 um2 with their
 gates and buffers) in about 930 um2, so it is mostly wiring. In an end column
@@ -444,18 +496,19 @@ east edge at the centre channel.
 5.5 Die size
 ------------
 
-The die size follows from the tile outline of section 5.1, rounded up to
-whole bump pitches. The arithmetic is listed below and is an estimate until
-the first synthesis.
+The die size follows from the tile outline of section 5.1 and the regions of
+section 5.4. The plan's first estimate, from a 100.76 x 77.76 um tile, was
+480 x 192 um. The floorplan computes the die from the synthesized netlist's
+tile outline, which gives the figures below.
 
-============ ============================================================ ========
+============ ============================================================ ==========
 Dimension    Arithmetic                                                   Value
-============ ============================================================ ========
-width        4 tiles x 100.76 + 3 row channels x 12.0 + 2 end columns     480 um
-             (20.5 um each) = 480 um, 10 bump pitches
-height       2 rows x 77.76 + centre channel 26.5 + 2 edge margins x 5.0  192 um
-             = 192 um, 4 bump pitches
-============ ============================================================ ========
+============ ============================================================ ==========
+width        4 tiles x 108.594 + 3 row channels x 10.056 + 2 end          514.728 um
+             columns x 25.104
+height       2 rows x 83.700 + centre channel 36.144 + 2 edge margins     208.980 um
+             x 2.736 (strip rows and core margin)
+============ ============================================================ ==========
 
 The host port (266 pins) needs 25.5 um of the west edge at every second M4
 track, and the east group (277 pins) needs 26.6 um of the east edge. Both
@@ -468,9 +521,12 @@ opposite its tile's pins, which spread over the tile's south edge.
 
 Supply enters from bumps on a 48 um grid over the whole die, with VDD and VSS
 alternating in a checkerboard. The sites lie at x = 24 + 48i and y = 24 + 48j
-um, which on a 480 x 192 um die gives 10 x 4 = 40 sites. The site nearest the
-centre of each keep-out is removed, so each tile loses exactly one site. The
-removed sites are listed below for the estimated outline.
+um. On the 514.7 x 209.0 um die that gives 10 x 4 = 40 sites, and the site
+whose 48 um cell holds a keep-out is removed. The keep-out of ``u_stop3`` lies
+beyond the last column of sites (x 479.6 to 489.6 um), so seven sites are
+removed and 33 remain, 17 on VDD and 16 on VSS (``bumps.tsv`` of the grid
+stage). The table below was made for the first estimated outline and is kept
+for its method.
 
 =========== ======================= ============== ======
 Tile        Keep-out centre (um)    Removed site   Rail
@@ -485,7 +541,7 @@ u_stop5     (251.0, 77.8)           (264, 72)      VDD
 u_stop4     (363.8, 77.8)           (360, 72)      VDD
 =========== ======================= ============== ======
 
-A site is VDD where i + j is even. This leaves 32 bumps, 16 on each rail.
+A site is VDD where i + j is even. On the estimated outline this left 32 bumps, 16 on each rail.
 Each remaining site is at least 24.8 um from the nearest keep-out, more than
 half the pitch, so no remaining bump lies above a keep-out. The floorplan writes the bump list from the placed tiles, and the
 count is derived again from it whenever the outline changes.
