@@ -168,7 +168,7 @@ The block does not provide:
 - supply pins or via stacks inside the site
 - a GDS of the sensor
 
-The black-box view is a LEF macro ``sensor_site`` of 10 x 10 um (class
+The black-box view is a LEF macro ``sensor_site`` of 10.044 x 10.224 um (class
 BLOCK) with obstructions on M1 to M7 and no pins, and an empty Verilog
 module of the same name. It marks the area only.
 
@@ -184,27 +184,56 @@ Port              Provide                                          Note
 ``c<k>_clk``      1.0 to 4.0 ns, asynchronous to every other       at 265 MHz or more if cluster k is to
                   clock                                            take its full-load share
 ``scan_clk``      10 ns (100 MHz) in shift mode                    unused in functional mode
-``ring_rst_n``    asynchronous, active low, at least the minimum   clears the whole ring, with every table
-                  length of section 7.4 of the interface           and register
-                  datasheet
-``c<k>_rst_n``    asynchronous, active low, at least the same      clears cluster k's side of stop k only,
-                  minimum length                                   tables and registers stay
+``ring_rst_n``    asynchronous, active low, at least 24 cycles of  clears the ring: every table entry,
+                  the slowest running clock (96 ns with a          register, credit counter, lane, link
+                  cluster at 4.0 ns)                               stage and the host gateway
+``c<k>_rst_n``    asynchronous, active low, at least 24 cycles of  clears cluster k's side of stop k: its
+                  the slower of ``c<k>_clk`` and ``ring_clk``      queues, ports and packet state; tables
+                                                                   and registers stay
 ================= ================================================ ==========================================
 
 Every clock must run while any reset is asserted, because every register
-resets synchronously. A transfer may be presented in the first cycle after a
-reset ends. The two modes are set by ``test_mode`` and ``scan_en``, both 0 in
-``func`` and both 1 in ``shift``.
+resets synchronously. While the logic behind a port is in reset, that port
+accepts nothing (``tready`` and ``tvalid`` low). A transfer may be presented
+in the first cycle after a reset ends. The two modes are set by
+``test_mode`` and ``scan_en``, both 0 in ``func`` and both 1 in ``shift``.
+
+4.1 Boundary budgets
+--------------------
+
+The budgets that the constraints give each port group are listed below, as
+the external part of the cycle. Each is timed from the mean arrival of its
+clock at the registers behind the port, which the hand-off SDC writes out as
+a reference register.
+
+================================ ======= ============ ==================================================
+Ports                            Mode    Clock        External part of the cycle
+================================ ======= ============ ==================================================
+``c<k>_s_t*``, ``c<k>_m_t*``     func    ``c<k>_clk`` 0 to 450 ps in and out
+``host_s_t*``, ``host_m_t*``     func    ``ring_clk`` 0 to 380 ps in and out
+``stop_fault``                   func    ``ring_clk`` 0 to 380 ps out
+``ring_rst_n``                   func    none         asynchronous, into the top's reset synchronizer
+``c<k>_rst_n``                   func    none         asynchronous, into the tile's synchronizers
+every port                       shift   ``scan_clk`` 0 to 40% of the 10 ns period in and out
+================================ ======= ============ ==================================================
+
+Every port is driven by a ``BUFx4`` and loaded with 5 fF in both modes.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. The scan ports carry
+nothing in ``func`` and are bounded there only by a path limit of one ring
+period.
 
 5. Supply and bumps
 ===================
 
 The macro has one supply, VDD and VSS, at 0.7 V nominal. Timing closes at the
 slow corner, 0.63 V. Bumps stand on a 48 um grid over the whole die with VDD
-and VSS alternating in a checkerboard, and the site nearest each sensor site is
-removed. For the estimated 480 x 192 um die this gives 40 sites less 8, or 16
-VDD and 16 VSS bumps. The bump list written by the floorplan holds the layer
-and position of each bump and is the authority. The top's mesh on M8 and M9
+and VSS alternating in a checkerboard, and the site whose 48 um cell holds a
+sensor site is removed. On the 514.728 x 208.980 um die this gives 40 sites
+less 7, since the site of ``u_stop3`` lies beyond the last column, or 17 VDD
+and 16 VSS bumps. Each bump is a 16 um pad on the M9 straps. The bump list
+written by the grid stage (``bumps.tsv``) holds the rail and position of the
+two feed points under each pad and is the authority, and the top's LEF shows
+each pad as a supply pin on M9. The top's mesh on M8 and M9
 feeds the tiles' M6 supply pins through via stacks. The static IR drop target
 is 3% per rail at 1.25 times full-load power, which is shared as 0.6% in the
 tiles and 1.8% in the top at the workload's power (design plan, section 7.4).
@@ -217,8 +246,8 @@ at those sites only.
 The design has 132 scan chains. Chain j of tile k is on ``scan_in[16k + j]``
 and ``scan_out[16k + j]``, where chains 0 to 9 of a tile are in its ring domain
 and chains 10 to 15 in its cluster domain. Bits 128 to 131 are the top's own
-chains. Each chain holds fewer than 1,000 flops, so a load takes at most 1,000
-shift cycles.
+chains. The chains hold 73,368 flops, the longest 846, so a load takes 846
+shift cycles (run 13).
 
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``ring_rst_n`` and
 every ``c<k>_rst_n`` high, and clock ``scan_clk`` at up to 100 MHz. In this
@@ -274,12 +303,36 @@ credits into any stop must stay at 8 or less at every step. A cluster should
 present a transfer on a TDEST value only while that queue's bit of
 ``s_tspace`` is 1, or one full queue can stall all its connections.
 
-8. Status
-=========
+8. Known limits
+===============
 
-These notes describe the design as planned. Every measured figure comes from
-a run listed in runs/, and the README states which targets are met and
-whether each level is signed off. Until it says so, the outline, the pin
-positions, the bump list and the timing views are provisional. The constraints
-cover the ``func`` and ``shift`` modes only, so a capture cycle (``test_mode``
-at 1 with ``scan_en`` at 0) is not timed as a mode of its own.
+The limits below are known and are not treated as faults of the block.
+
+=============================== ===================================================================
+Item                            Limit
+=============================== ===================================================================
+schedule rules                  The logic does not enforce the compiled schedule's rules (at most 8
+                                credits into a stop, the configuration slot kept free, no owned slot
+                                that arrives occupied). A schedule that breaks them is flagged as a
+                                schedule or credit fault and may drop flits (interface datasheet,
+                                sections 4 and 9).
+capture mode                    The constraints cover ``func`` and ``shift``. A capture cycle
+                                (``test_mode`` at 1 with ``scan_en`` at 0) is not timed as a mode of
+                                its own.
+surviving mutants               Two of the 20 control mutants survive the testbench at the top. One
+                                acts only in the cycles after a disable, which the ports do not
+                                show. The other needs a best-effort flit from a stop to itself,
+                                which the design never produces (test plan, section 8).
+tile hold margin                The tile's worst hold slack at FF is a few ps, on the cluster
+                                stream inputs, where the hold repair stops at its 5 ps margin. Flat
+                                hold inside the tiles is about 2 ps better than the tile alone.
+one extraction                  The kit has one set of extraction rules, so the SPEF of the three
+                                corners is one extraction.
+top views                       The top's LEF and Liberty are written by the layout tools and have
+                                not been read back by another tool.
+sensor site                     The block provides no pins, wires, supply pins or via stacks to the
+                                sensor, and no sensor layout (section 3).
+=============================== ===================================================================
+
+Every measured figure comes from a run listed in runs/, and the README
+states which targets are met and whether each level is signed off.
