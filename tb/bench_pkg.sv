@@ -31,8 +31,9 @@ package bench_pkg;
   // ===============================================================
   // Timing
   // ===============================================================
-  localparam int LOOP_SHORTEST   = 29;
-  localparam int RELEASE_EDGES   = 4;
+  localparam int LOOP_SHORTEST                = 29;
+  localparam int RELEASE_EDGES                = 4;
+  localparam int QUARTER_BEST_EFFORT_INTERVAL = 128;
 
   // ===============================================================
   // Records
@@ -71,7 +72,33 @@ package bench_pkg;
     return x ^ (x >> 31);
   endfunction
 
-  // Bits [26:0] name the stream and index, the rest is a hash of them
+  // The 32-bit key (source, TDEST, index) goes through a bijection, so
+  // every payload bit toggles like random data and the key can still be
+  // recovered from the low word.
+  localparam logic [31:0] KEY_OFFSET         = 32'h9E37_79B9;
+  localparam logic [31:0] MIX_FIRST          = 32'h85EB_CA6B;
+  localparam logic [31:0] MIX_SECOND         = 32'hC2B2_AE35;
+  localparam logic [31:0] MIX_FIRST_INVERSE  = 32'hA5CB_9243;
+  localparam logic [31:0] MIX_SECOND_INVERSE = 32'h7ED1_B41D;
+
+  function automatic logic [31:0] mix32(logic [31:0] value);
+    logic [31:0] x;
+    x = value + KEY_OFFSET;
+    x = (x ^ (x >> 16)) * MIX_FIRST;
+    x = (x ^ (x >> 13)) * MIX_SECOND;
+    return x ^ (x >> 16);
+  endfunction
+
+  function automatic logic [31:0] unmix32(logic [31:0] value);
+    logic [31:0] x;
+    x = value ^ (value >> 16);
+    x = x * MIX_SECOND_INVERSE;
+    x = x ^ (x >> 13) ^ (x >> 26);
+    x = x * MIX_FIRST_INVERSE;
+    x = x ^ (x >> 16);
+    return x - KEY_OFFSET;
+  endfunction
+
   function automatic logic [127:0] payload(int source, int tdest, int index);
     logic [31:0] key;
     logic [63:0] upper;
@@ -79,19 +106,29 @@ package bench_pkg;
     key    = {5'd0, 3'(source), 4'(tdest), 20'(index)};
     upper  = mix64({32'h5a5a_0001, key});
     middle = mix64({32'hc3c3_0002, key});
-    return {upper, middle[63:32], key};
+    return {upper, middle[63:32], mix32(key)};
+  endfunction
+
+  function automatic logic [31:0] payload_key(logic [127:0] data);
+    return unmix32(data[31:0]);
   endfunction
 
   function automatic int payload_source(logic [127:0] data);
-    return int'(data[26:24]);
+    logic [31:0] key;
+    key = payload_key(data);
+    return int'(key[26:24]);
   endfunction
 
   function automatic int payload_tdest(logic [127:0] data);
-    return int'(data[23:20]);
+    logic [31:0] key;
+    key = payload_key(data);
+    return int'(key[23:20]);
   endfunction
 
   function automatic int payload_index(logic [127:0] data);
-    return int'(data[19:0]);
+    logic [31:0] key;
+    key = payload_key(data);
+    return int'(key[19:0]);
   endfunction
 
   // ===============================================================

@@ -10,6 +10,9 @@ module chobe_ring_tb;
 
   localparam int C = CONNECTIONS;
 
+  // Words that no case file holds, so a missing end marker is seen
+  localparam logic [15:0] EXPECTED_UNSET = 16'hEEEE;
+
   // ===============================================================
   // Design ports
   // ===============================================================
@@ -325,10 +328,12 @@ module chobe_ring_tb;
   // ===============================================================
   logic [131:0] case_writes [0:1023];
   logic [15:0]  case_connections [0:255];
-  logic [15:0]  case_expected [0:15];
+  logic [15:0]  case_expected [0:31];
   int           case_write_count;
   int           case_connection_count;
   int           expected_per_period [STOPS];
+  int           expected_best_effort [STOPS];
+  bit           sweep_owned [STOPS][2][SLOTS];
   string        case_name;
 
   // ===============================================================
@@ -840,7 +845,7 @@ module chobe_ring_tb;
     folder    = {"tests/cases/", name, "/"};
     for (int i = 0; i < 1024; i++) case_writes[i] = '1;
     for (int i = 0; i < 256; i++) case_connections[i] = '1;
-    for (int i = 0; i < 16; i++) case_expected[i] = '1;
+    for (int i = 0; i < 32; i++) case_expected[i] = EXPECTED_UNSET;
     $readmemh({folder, "host_writes.hex"}, case_writes);
     $readmemh({folder, "connections.hex"}, case_connections);
     $readmemh({folder, "expected.hex"}, case_expected);
@@ -850,13 +855,18 @@ module chobe_ring_tb;
     while (case_connection_count < 256 && case_connections[case_connection_count] !== 16'hFFFF) case_connection_count++;
     if (case_write_count == 0) fail({"schedule ", name, ": no host writes"});
     if (case_connection_count == 0) fail({"schedule ", name, ": no connections"});
-    for (int k = 0; k < STOPS; k++) begin
-      if (case_expected[k] === 16'hFFFF || $isunknown(case_expected[k])) begin
+
+    // Guaranteed flits per period at stops 0 to 7, then best-effort ones
+    for (int i = 0; i < 2 * STOPS; i++)
+      if (case_expected[i] === 16'hFFFF || case_expected[i] === EXPECTED_UNSET || $isunknown(case_expected[i])) begin
         fail({"schedule ", name, ": expected.hex is short"});
-        expected_per_period[k] = 0;
-      end else begin
-        expected_per_period[k] = int'(case_expected[k]);
+        case_expected[i] = '0;
       end
+    if (case_expected[2 * STOPS] !== 16'hFFFF)
+      fail({"schedule ", name, ": expected.hex does not end after its 16 words"});
+    for (int k = 0; k < STOPS; k++) begin
+      expected_per_period[k]  = int'(case_expected[k]);
+      expected_best_effort[k] = int'(case_expected[STOPS + k]);
     end
     note($sformatf("schedule %s: %0d host writes, %0d connections", name, case_write_count, case_connection_count));
   endtask
@@ -972,23 +982,41 @@ module chobe_ring_tb;
     check_faults(none, none, 1'b0);
   endtask
 
-  // Guaranteed deliveries per stop over whole 64-cycle periods
+  // Deliveries per stop and class over whole 64-cycle periods, and per
+  // source stream in the first and the last period
   task automatic count_window(int periods);
     @(posedge ring_clk);
-    for (int k = 0; k < STOPS; k++) board.window_count[k] = 0;
-    board.counting = 1'b1;
-    wait_ring(periods * SLOTS);
+    for (int k = 0; k < STOPS; k++) begin
+      board.window_count[k]       = 0;
+      board.window_best_effort[k] = 0;
+      for (int t = 0; t < STREAMS; t++) begin
+        board.first_period[k][t] = 0;
+        board.last_period[k][t]  = 0;
+      end
+    end
+    board.window_periods = periods;
+    board.counting       = 1'b1;
+    for (int period = 0; period < periods; period++) begin
+      board.window_period = period;
+      wait_ring(SLOTS);
+    end
     board.counting = 1'b0;
   endtask
 
+  function automatic void check_count(int k, string class_name, int count, int expected, int periods, int tolerance);
+    if (count < expected - tolerance || count > expected + tolerance)
+      fail($sformatf("stop %0d: %0d %s flits in %0d periods, the schedule gives %0d",
+                     k, count, class_name, periods, expected));
+  endfunction
+
   function automatic void check_window(int periods, int tolerance);
-    for (int k = 0; k < STOPS; k++) begin
-      int expected;
-      expected = expected_per_period[k] * periods;
-      if (board.window_count[k] < expected - tolerance || board.window_count[k] > expected + tolerance)
-        fail($sformatf("stop %0d: %0d guaranteed flits in %0d periods, the schedule gives %0d",
-                       k, board.window_count[k], periods, expected));
-    end
+    for (int k = 0; k < STOPS; k++)
+      check_count(k, "guaranteed", board.window_count[k], expected_per_period[k] * periods, periods, tolerance);
+  endfunction
+
+  function automatic void check_window_best_effort(int periods, int tolerance);
+    for (int k = 0; k < STOPS; k++)
+      check_count(k, "best-effort", board.window_best_effort[k], expected_best_effort[k] * periods, periods, tolerance);
   endfunction
 
   // ===============================================================
@@ -1149,7 +1177,8 @@ module chobe_ring_tb;
       m_present_start[k] = 0;
       dest_lossy[k]      = 1'b0;
       fault_allowed[k]   = '0;
-      expected_per_period[k] = 0;
+      expected_per_period[k]  = 0;
+      expected_best_effort[k] = 0;
       for (int t = 0; t < STREAMS; t++) begin
         stream_on[k][t]        = 1'b0;
         stream_dest[k][t]      = -1;
@@ -1176,10 +1205,12 @@ module chobe_ring_tb;
   // ===============================================================
   // Sweep schedule
   // ===============================================================
-  // The full-load tables give every stop eight owned indices per ring
-  // whose slot no other stop's flit meets within seven hops, so a flit
-  // from them may go to any stop. Owned index 8m + (4k mod 8) belongs to
-  // connection m mod C on both rings, and the direction register picks
+  // The full-load tables own indices of the form 8m + (4k mod 8) at
+  // stop k, whose slot no other stop's flit meets within seven hops, so a
+  // flit from them may go to any stop. Six of the eight are owned on cw
+  // (five at stop 0) and all eight on ccw. The owned indices of each stop
+  // and ring go to connections 0 to C-1 in turn, in index order, so every
+  // connection owns slots on both rings, and the direction register picks
   // the ring. Rotation r sends connection c to the stop 1 + (c + r) mod 7
   // hops on cw, and best-effort to the two distances left over, so every
   // stop is granted 5 guaranteed and 2 best-effort credits. Connections
@@ -1228,23 +1259,39 @@ module chobe_ring_tb;
   endtask
 
   // Full-load table block with its owned entries shared out
-  function automatic logic [111:0] sweep_block(logic [7:0] address, logic [111:0] value);
+  function automatic logic [111:0] sweep_block(int stop, logic [7:0] address, logic [111:0] value);
     logic [111:0] block;
-    block = value;
+    int           direction;
+    block     = value;
+    direction = int'(address[2]);
     for (int j = 0; j < 16; j++) begin
       int index;
+      int rank;
       index = 16 * int'(address[1:0]) + j;
-      if (block[7 * j + 6]) block[7 * j + 3 +: 3] = 3'((index / 8) % C);
+      if (!block[7 * j + 6]) continue;
+      rank = 0;
+      for (int i = 0; i < index; i++) rank += sweep_owned[stop][direction][i];
+      block[7 * j + 3 +: 3] = 3'(rank % C);
     end
     return block;
   endfunction
 
   // Tables and registers of one rotation, from reset
   task automatic sweep_load(int rotation, int limit = 1, int best_effort_limit = 1);
+    for (int k = 0; k < STOPS; k++)
+      for (int i = 0; i < SLOTS; i++) begin
+        sweep_owned[k][0][i] = 1'b0;
+        sweep_owned[k][1][i] = 1'b0;
+      end
+    for (int i = 0; i < case_write_count; i++)
+      if (case_writes[i][119:112] < 8'h08)
+        for (int j = 0; j < 16; j++)
+          sweep_owned[int'(case_writes[i][130:128])][int'(case_writes[i][114])][16 * int'(case_writes[i][113:112]) + j]
+            = case_writes[i][7 * j + 6];
     for (int i = 0; i < case_write_count; i++)
       if (case_writes[i][119:112] < 8'h08)
         host_write(int'(case_writes[i][130:128]), case_writes[i][119:112],
-                   sweep_block(case_writes[i][119:112], case_writes[i][111:0]));
+                   sweep_block(int'(case_writes[i][130:128]), case_writes[i][119:112], case_writes[i][111:0]));
     for (int c = 0; c < C; c++)
       for (int k = 0; k < STOPS; k++)
         host_write(k, ADDRESS_CONN + 8'(c), register_word(sweep_connection(k, c, rotation, limit)));
@@ -1717,6 +1764,7 @@ module chobe_ring_tb;
   task automatic run_workload();
     int  periods;
     int  lowest;
+    int  fewest;
     real per_kcycle;
     periods = 64;
     watchdog_ns = 60000.0;
@@ -1725,6 +1773,16 @@ module chobe_ring_tb;
     play_case();
     streams_from_model();
     for (int k = 0; k < STOPS; k++) max_packet[k] = 8;
+
+    // Every queue of every stop takes part
+    for (int k = 0; k < STOPS; k++) begin
+      int best_effort;
+      best_effort = 0;
+      for (int c = 0; c < C; c++)
+        if (!stream_on[k][c]) fail($sformatf("stop %0d: connection %0d not enabled at full load", k, c));
+      for (int t = 8; t < STREAMS; t++) best_effort += stream_on[k][t];
+      if (best_effort == 0) fail($sformatf("stop %0d: no best-effort destination at full load", k));
+    end
     wait_ring(768);
 
     $display("FIGURE power_from_ns %0d", longint'($realtime));
@@ -1735,11 +1793,27 @@ module chobe_ring_tb;
     drain();
     board.check_closed();
     check_window(periods, 1);
-    lowest = board.window_count[0];
+    check_window_best_effort(periods, 1);
+
+    // Every stream moves at both ends of the window
+    fewest = SLOTS;
+    for (int k = 0; k < STOPS; k++)
+      for (int t = 0; t < STREAMS; t++) begin
+        if (!stream_on[k][t]) continue;
+        if (board.first_period[k][t] == 0 || board.last_period[k][t] == 0)
+          fail($sformatf("stop %0d TDEST %0d: %0d flits in the first period of the window, %0d in the last",
+                         k, t, board.first_period[k][t], board.last_period[k][t]));
+        if (board.first_period[k][t] < fewest) fewest = board.first_period[k][t];
+        if (board.last_period[k][t] < fewest) fewest = board.last_period[k][t];
+      end
+    note($sformatf("every stream delivered at least %0d flits in the first and in the last period", fewest));
+
+    lowest = board.window_count[0] + board.window_best_effort[0];
     for (int k = 0; k < STOPS; k++) begin
-      note($sformatf("stop %0d: %0d guaranteed flits in %0d periods, %0d best-effort in the run",
-                     k, board.window_count[k], periods, board.delivered_best_effort[k]));
-      if (board.window_count[k] < lowest) lowest = board.window_count[k];
+      note($sformatf("stop %0d: %0d guaranteed and %0d best-effort flits in %0d periods", k,
+                     board.window_count[k], board.window_best_effort[k], periods));
+      if (board.window_count[k] + board.window_best_effort[k] < lowest)
+        lowest = board.window_count[k] + board.window_best_effort[k];
     end
     per_kcycle = 1000.0 * lowest / (periods * SLOTS);
     $display("FIGURE stop_flits_per_kcycle %0.1f", per_kcycle);
@@ -1770,20 +1844,48 @@ module chobe_ring_tb;
   // Run: quarter
   // ===============================================================
   task automatic run_quarter();
-    int periods;
+    int  periods;
+    int  guaranteed_owned [STOPS];
+    int  best_effort_sources [STOPS];
+    real guaranteed_rate [STOPS];
+    real best_effort_rate [STOPS];
     periods = 32;
     watchdog_ns = 50000.0;
     load_case("quarter");
     power_on_reset();
     play_case();
     streams_from_model();
+
+    // Each connection sends in one of four occurrences of its owned
+    // indices, each best-effort source once per interval
+    for (int k = 0; k < STOPS; k++) begin
+      guaranteed_owned[k]    = 0;
+      best_effort_sources[k] = 0;
+    end
     for (int k = 0; k < STOPS; k++)
       for (int t = 0; t < STREAMS; t++) begin
         if (!stream_on[k][t]) continue;
-        if (t < C && stream_owned[k][t] > 0) stream_interval[k][t] = 4.0 * SLOTS / stream_owned[k][t];
-        else stream_interval[k][t] = 32.0;
+        if (t < C) begin
+          if (stream_owned[k][t] == 0) fail($sformatf("stop %0d: connection %0d owns no slot", k, t));
+          stream_interval[k][t] = 4.0 * SLOTS / (stream_owned[k][t] > 0 ? stream_owned[k][t] : 1);
+          guaranteed_owned[stream_dest[k][t]] += stream_owned[k][t];
+        end else begin
+          stream_interval[k][t] = QUARTER_BEST_EFFORT_INTERVAL;
+          best_effort_sources[stream_dest[k][t]]++;
+        end
         stream_next[k][t] = real'(ring_cycle) + random_below(int'(stream_interval[k][t]));
       end
+
+    // The case file rounds the rates to whole flits per period, so the
+    // counts are held to the exact rates, which must round to it.
+    for (int k = 0; k < STOPS; k++) begin
+      guaranteed_rate[k]  = guaranteed_owned[k] / 4.0;
+      best_effort_rate[k] = real'(best_effort_sources[k] * SLOTS) / QUARTER_BEST_EFFORT_INTERVAL;
+      if (int'($floor(guaranteed_rate[k] + 0.5)) != expected_per_period[k]
+          || int'($floor(best_effort_rate[k] + 0.5)) != expected_best_effort[k])
+        fail($sformatf("stop %0d: quarter load gives %0.2f guaranteed and %0.2f best-effort flits a period, expected.hex %0d and %0d",
+                       k, guaranteed_rate[k], best_effort_rate[k], expected_per_period[k], expected_best_effort[k]));
+    end
     wait_ring(512);
 
     $display("FIGURE power_from_ns %0d", longint'($realtime));
@@ -1793,9 +1895,16 @@ module chobe_ring_tb;
     finish_traffic();
     drain();
     board.check_closed();
-    check_window(periods, periods / 4 + 2);
-    for (int k = 0; k < STOPS; k++)
-      note($sformatf("stop %0d: %0d guaranteed flits in %0d periods", k, board.window_count[k], periods));
+
+    // A best-effort source sends every 128 cycles and each flit arrives
+    // well within that, so a window edge moves at most one flit per source.
+    for (int k = 0; k < STOPS; k++) begin
+      check_count(k, "guaranteed", board.window_count[k], int'(guaranteed_rate[k] * periods), periods, periods / 4 + 2);
+      check_count(k, "best-effort", board.window_best_effort[k], int'(best_effort_rate[k] * periods), periods,
+                  best_effort_sources[k]);
+      note($sformatf("stop %0d: %0d guaranteed and %0d best-effort flits in %0d periods", k,
+                     board.window_count[k], board.window_best_effort[k], periods));
+    end
     check_no_faults();
   endtask
 

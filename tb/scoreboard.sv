@@ -27,7 +27,12 @@ package scoreboard_pkg;
     int         delivered_best_effort [STOPS];
     int         delivered_closing     [STOPS];
     bit         counting;
-    int         window_count [STOPS];
+    int         window_period;
+    int         window_periods;
+    int         window_count       [STOPS];
+    int         window_best_effort [STOPS];
+    int         first_period [STOPS][STREAMS];
+    int         last_period  [STOPS][STREAMS];
 
     bit         loop_watch   [STOPS][STREAMS];
     real        loop_last_ns [STOPS][STREAMS];
@@ -44,6 +49,8 @@ package scoreboard_pkg;
       outstanding     = 0;
       errors          = 0;
       counting        = 1'b0;
+      window_period   = 0;
+      window_periods  = 0;
       loop_max_cycles = 0;
       loop_shortest   = 0;
       loop_longest    = 0;
@@ -55,8 +62,11 @@ package scoreboard_pkg;
         delivered_best_effort[d] = 0;
         delivered_closing[d]     = 0;
         window_count[d]          = 0;
+        window_best_effort[d]    = 0;
         for (int t = 0; t < STREAMS; t++) begin
           sent[d][t].delete();
+          first_period[d][t] = 0;
+          last_period[d][t]  = 0;
           settled[d][t]      = 0;
           loop_watch[d][t]   = 1'b0;
           loop_last_ns[d][t] = 0.0;
@@ -229,6 +239,10 @@ package scoreboard_pkg;
       end
 
       // Record named by the payload
+      if (payload_key(data) >> 27 != 0) begin
+        fail($sformatf("cluster %0d: flit from stop %0d class %0d carries no payload key", d, s, t));
+        return;
+      end
       if (payload_source(data) != s || payload_tdest(data) != t) begin
         fail($sformatf("cluster %0d: flit with TID %0d class %0d carries payload of stop %0d TDEST %0d",
                        d, s, t, payload_source(data), payload_tdest(data)));
@@ -289,7 +303,10 @@ package scoreboard_pkg;
         if (counting) window_count[d]++;
       end else begin
         delivered_best_effort[d]++;
+        if (counting) window_best_effort[d]++;
       end
+      if (counting && window_period == 0) first_period[s][t]++;
+      if (counting && window_period == window_periods - 1) last_period[s][t]++;
       if (loop_watch[s][t]) begin
         if (loop_last_ns[s][t] > 0.0) begin
           int cycles;
