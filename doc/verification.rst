@@ -22,15 +22,20 @@ reference into the design.
 1.1 Traffic and records
 -----------------------
 
-Every input transfer carries its own identity. Payload bits [26:0] hold the
-source stop, the TDEST value and the index of the transfer in that stream, and
-bits [127:32] are a hash of them, so the payload toggles like random data and a
-delivered flit names the record it came from. The scoreboard keeps one record
-per accepted transfer with its payload, TLAST, TUSER, first-of-packet flag,
-destination and acceptance cycle. A record is marked as one that must never
-arrive (a transfer to a blocked TDEST value, or the rest of a packet whose
-earlier part was dropped), or as one that an event may still lose (queued or
-in flight when a reset or disable acts). Every other record must arrive.
+Every input transfer carries its own identity, a 32-bit key that holds the
+source stop, the TDEST value and the index of the transfer in that stream,
+with its top five bits zero. Payload bits [31:0] hold the key passed through
+an invertible mix (the 32-bit xorshift-multiply finalizer, after an offset is
+added), and bits [127:32] are a hash of the key. Every payload bit therefore
+toggles like random data in every run, and the scoreboard recovers the key
+with the inverse mix, so a delivered flit names the record it came from. A
+flit whose recovered key does not have its top five bits zero is an error. The
+scoreboard keeps one record per accepted transfer with its payload, TLAST,
+TUSER, first-of-packet flag, destination and acceptance cycle. A record is
+marked as one that must never arrive (a transfer to a blocked TDEST value, or
+the rest of a packet whose earlier part was dropped), or as one that an event
+may still lose (queued or in flight when a reset or disable acts). Every other
+record must arrive.
 
 A cluster agent presents a transfer to a queue only while that queue's
 ``s_tspace`` bit is set, picks among its streams round-robin, and draws packet
@@ -64,11 +69,14 @@ let a flit of every guaranteed flow arrive during the reset.
 Most runs use the compiled schedules as they are. The runs that must reach
 every connection, every destination and every best-effort lane use sweep
 schedules, which the bench derives from the ``full`` tables. In those tables
-every stop owns the 8 indices congruent to 4k modulo 8 on each ring, and no
-other stop's flit meets such a slot within seven hops, so a flit injected in
-it may go to any stop. The bench gives owned index 8m + (4k mod 8) to
-connection m mod C on both rings and leaves every ``reach`` as compiled.
-The direction register of a connection then selects the ring that it uses.
+stop k owns indices of the form 8m + (4k mod 8), six of the eight on ``cw``
+(five at stop 0, which yields index 0 to the configuration slot) and all
+eight on ``ccw``. No other stop's flit meets such a slot within seven hops,
+so a flit injected in it may go to any stop. The bench gives the owned
+indices of each stop and ring to connections 0 to C-1 in turn, in index
+order, so that every connection owns at least one slot on each ring, and it
+leaves every ownership bit and every ``reach`` as compiled. The direction
+register of a connection then selects the ring that it uses.
 
 A sweep schedule is named by its rotation r. Connection c of stop k goes to
 the stop 1 + (c + r) mod 7 hops away on ``cw``, with credit limit 1, and
@@ -178,8 +186,11 @@ an input stream that opens after the third edge has lost a stage.
 =======
 
 The runs are selected with ``+test=NAME``. Each loads its schedule over
-``host_s`` (one request per 64 ring cycles, 74 to 128 requests), which is
-counted in its run time. The table below gives each run's schedule, what it
+``host_s`` (one request per 64 ring cycles, 74 to 160 requests), which is
+counted in its run time. The expected counts of a case are 16 words, the
+guaranteed and then the best-effort flits per 64 cycles at stops 0 to 7,
+followed by the end marker, and a case with fewer words or with no marker
+right after them fails the run. The table below gives each run's schedule, what it
 does and what it checks beyond section 2, with the datasheet sections and the
 design review findings that it covers.
 
@@ -194,16 +205,21 @@ design review findings that it covers.
      - Review
    * - ``workload``
      - ``full``
-     - Every guaranteed queue kept full, random payload, every cluster ready.
-       Guaranteed flits per stop over 64 whole periods of 64 cycles equal the
-       compiled prediction within one flit. Prints
-       ``stop_flits_per_kcycle`` and the power window. Once traffic stops,
-       every enabled register reads its credits home and no packet open.
+     - Every injection queue and every best-effort queue kept full, random
+       payload, every cluster ready. Every stop must have all its connections
+       and a best-effort destination enabled. Guaranteed and best-effort
+       flits per stop over 64 whole periods of 64 cycles each equal the
+       compiled prediction within one flit, and every enabled stream of
+       every stop delivers flits in the first and in the last period of the
+       window. Prints ``stop_flits_per_kcycle`` and the power window. Once
+       traffic stops, every enabled register reads its credits home and no
+       packet open.
      - 5.3, 14.2
      - R2, R3
    * - ``idle``
      - ``idle``
-     - Tables loaded, no traffic. No flit may arrive. Prints the power window.
+     - The full-load tables and registers loaded, no traffic. No flit may
+       arrive. Prints the power window.
        Then every CONN and BE register of every stop takes a field-changing
        write, which is refused while the register is enabled and accepted
        while it is idle (one limit of 9 to 15 per stop is refused as well),
@@ -220,9 +236,16 @@ design review findings that it covers.
      - R2, R10
    * - ``quarter``
      - ``quarter``
-     - Each connection paced to a quarter of its owned slots. Guaranteed
-       flits per stop over 32 periods within 10 of the prediction. Prints
-       the power window.
+     - Each connection paced to one in four of its owned slots, and each
+       best-effort source to one flit per 128 cycles from a random offset.
+       The case file rounds the rates to whole flits per period, so the
+       bench derives the exact rates from the owned slots and the interval,
+       requires them to round to the case file, and holds the counts over 32
+       periods to them. Guaranteed counts must be within 10 (a quarter of
+       the periods plus 2), and best-effort counts within one flit per
+       source, because a source's flits are 128 cycles apart and each
+       arrives well within that, so a window edge moves at most one of them.
+       Prints the power window.
      - 14.2
      - R2
    * - ``burst``
@@ -375,16 +398,20 @@ design review findings that it covers.
 4.1 Throughput and power window
 -------------------------------
 
-``FIGURE stop_flits_per_kcycle`` is the lowest count of guaranteed flits
-delivered to a stop over 64 whole periods of 64 ring cycles, after 768 cycles
-of warm-up, scaled to 1000 cycles. Deliveries are counted at the cluster
-ports, so a flit near either end of the window can fall on either side of it.
-That moves a count by at most one, which is 0.24 per 1000 cycles over this
-window. Best-effort flits are reported beside it and not counted.
+``FIGURE stop_flits_per_kcycle`` is the lowest count of flits of both
+classes delivered to a stop over 64 whole periods of 64 ring cycles, after
+768 cycles of warm-up, scaled to 1000 cycles. The full-load schedule gives 16
+flits per period at every stop but stop 7, which receives 15 (13 guaranteed
+and 2 best-effort), so the expected figure is 234.4. Deliveries are counted at
+the cluster ports, so a flit near either end of the window can fall on either
+side of it. That moves the count of each class by at most one, which is 0.24
+per 1000 cycles over this window.
 
 ``FIGURE power_from_ns`` and ``FIGURE power_to_ns`` bound the steady-state
 window of ``workload``, ``idle`` and ``quarter``. All three runs use locked
-cluster clocks at the ring period, so their power compares like with like.
+cluster clocks at the ring period, or free ones at the period that
+``+cluster_period_ns`` gives, as in the sign-off's power run, so their power
+compares like with like.
 
 4.2 Credit loop
 ---------------
@@ -455,25 +482,27 @@ time, is listed below.
 ============== ========= ==============
 Run            Seconds   Ring cycles
 ============== ========= ==============
-workload       1.6       12,987
-idle           5.6       50,747
-quarter        1.2       9,723
-burst          1.4       7,803
-besteffort     3.0       28,283
-reconfig       0.8       8,147
-ring_reset     2.7       19,047
-cluster_reset  7.1       18,043
-resets         3.6       20,903
-clocks         1.4       12,139
-faults         1.3       9,019
-sweep          4.2       41,654
-total          34.0
+workload       2.1       19,387
+idle           4.1       54,843
+quarter        1.5       14,075
+burst          0.8       7,803
+besteffort     2.2       28,283
+reconfig       0.6       8,147
+ring_reset     1.9       19,047
+cluster_reset  3.5       18,107
+resets         2.3       20,840
+clocks         0.9       12,139
+faults         0.7       9,019
+sweep          3.3       41,590
+total          23.7
 ============== ========= ==============
 
-Times vary by about a third from one machine load to another, and these
-were taken on a machine busy with other work. The time of ``besteffort`` is
-its earlier time scaled by its ring cycles, because it was timed again only
-beside other runs.
+Each time is the lower of two measurements, and times vary by about a third
+from one machine load to another. The sign-off's bench check, which runs
+four runs at a time on a loaded machine, measured 33.4 and 37.3 seconds in
+all in two passes. Most of the time of ``workload``, ``quarter`` and
+``idle`` goes into loading the full-load tables and registers (160 requests,
+10,240 cycles).
 
 6. Not covered
 ==============
@@ -520,7 +549,9 @@ survived, which the check's bars allow (85% and 70%). The checks added for
 them are given below with the run and error that now catch each one. With
 them the mutants check at the top catches 30 of 30 in the full draw and 18
 of 20 in the control draw, and the two survivors are explained below the
-table.
+table. The check gave the same figures and the same two survivors again
+after the full-load schedule was given all five connections and best-effort
+traffic at every stop.
 
 ====== ======= ================================================ ==============================================
 Number Draw    Mutation                                         Caught by
