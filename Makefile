@@ -118,6 +118,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $$(call level_dir,$$*)/equiv/pass
 
 # Project checks and simulation
 -include mk/checks.mk
+-include mk/reports.mk
 -include mk/sim.mk
 
 # Protocol models, outside continuous integration
