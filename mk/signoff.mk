@@ -4,6 +4,12 @@
 
 SIGNOFF_JOBS ?= 8
 
+# A release run applies the release bars on top of every check: nothing
+# may stand in signoff/pending, and the main figures must lie within 2% of
+# runs/signoff.csv.
+# SIGNOFF_FLAGS= gives a plain run.
+SIGNOFF_FLAGS ?= --release
+
 .PHONY: signoff signoff-ring_stop signoff-chobe_ring
 
 # The top's run reads the tile's own run, so the tile goes first, and
@@ -12,12 +18,12 @@ signoff: signoff-chobe_ring
 	$(MAKE) --no-print-directory checks
 
 signoff-ring_stop: layout
-	signoff run signoff/ring_stop.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ring_stop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's feed points follow its bump sites, which its grid stage lists.
 signoff-chobe_ring: signoff-ring_stop
 	python3 flow/bump_sources.py --check
-	signoff run signoff/chobe_ring.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/chobe_ring.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: bump-sources
 bump-sources: build/chobe_ring/3_pdn.odb
