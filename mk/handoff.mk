@@ -105,7 +105,8 @@ level_views = build/$(1)/final.gds build/$(1)/final.v build/$(1)/views/$(1).lef 
               build/$(1)/handoff/spef build/$(1)/handoff/pins.tsv
 
 .PHONY: handoff
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) $(HANDOFF)/sensor_site/sensor_sites.txt
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) $(HANDOFF)/sensor_site/sensor_sites.txt \
+         $(if $(filter yes,$(REPORTS_REQUIRED)),power-reports ir-maps)
 	@find $(HANDOFF) -mindepth 1 -maxdepth 1 ! -name sensor_site -exec rm -rf {} +
 	@mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level))
 	@$(foreach level,$(HANDOFF_LEVELS), \

@@ -225,7 +225,8 @@ def main():
                    f"Die {die_width:.1f} x {die_height:.1f} um, one pixel {microns_per_px:.2f} um."]
         Path(options.image).parent.mkdir(parents=True, exist_ok=True)
         command = ["convert", str(raw), "-font", "DejaVu-Sans", "-pointsize", "13", "-fill", "black",
-                   *labels, "-dither", "None", "-colors", "64", f"PNG8:{options.image}"]
+                   *labels, "-dither", "None", "-colors", "64",
+                   "-define", "png:exclude-chunk=date,time", f"PNG8:{options.image}"]
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:
             sys.exit(f"FAIL ir-maps: the picture of {tag} was not written: {result.stderr.strip()}")
