@@ -34,7 +34,8 @@ Liberty      SS, TT, FF                  timing model, one corner a file, writte
                                          the functional constraints without driving cells
 netlist      none                        routed Verilog netlist, scan chains stitched
 SPEF         SS, TT, FF                  parasitics of the routed layout
-SDC          ``func``, ``shift``         constraints with every value written out
+SDC          ``func``, ``shift`` at      constraints with every value written out
+             SS, TT, FF
 ============ =========================== =================================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level
@@ -46,12 +47,15 @@ setup slack at SS), so it is not handed over.
 The project's constraints take each port budget from the mean clock
 arrival of the routed tree, through a helper of the sign-off command. The
 hand-off SDC is the timer's own record of those constraints on the final
-layout at both corners, so each budget names its reference register and
-every value is a number. Read with the final netlist and the hand-off SPEF,
-it reproduces the sign-off figures listed below (``make check-handoff-sdc``,
-one corner a session in OpenROAD's timer, with the clock gate libraries as
-sign-off reads them). The router's timer differs by up to 2 ps on the
-tile's gated clock paths at FF.
+layout, one file for each mode and corner, so each budget names its
+reference register (the register nearest the mean arrival at that corner)
+and every value is a number. Read with the final netlist and the hand-off
+SPEF, it reproduces the sign-off figures of run 14 listed below (``make
+check-handoff-sdc``, one corner a session in OpenROAD's timer, with clock
+gate libraries whose CLK to GCLK arc has no enable condition, as sign-off
+reads them). The layout tool's timer differs by up to 2 ps on the tile's
+gated clock paths at FF, and chose a reference register 1.7 ps away for the
+top's shift budgets, so both the SDC and its check are made in OpenROAD.
 
 ========== ===== ====== ============ ============
 Level      Mode  Corner Setup (ps)   Hold (ps)
@@ -60,13 +64,13 @@ ring_stop  func  SS     26.362       27.519
 ring_stop  func  FF     178.320      3.923
 ring_stop  shift SS     110.115      26.751
 ring_stop  shift FF     508.252      4.978
-chobe_ring func  SS     33.236       55.039
+chobe_ring func  SS     33.236       54.821
 chobe_ring func  FF     270.396      12.470
-chobe_ring shift SS     5309.228     55.039
-chobe_ring shift FF     5635.771     20.570
+chobe_ring shift SS     5316.424     54.821
+chobe_ring shift FF     5642.755     18.974
 ========== ===== ====== ============ ============
 
-Every figure is within 0.42 ps of the sign-off run. The power reports at
+Every figure equals the sign-off run's within 0.001 ps. The power reports at
 idle, quarter and full load and the IR drop maps are copied from
 ``build/reports`` into the hand-off folder. ``make handoff`` fails without
 them unless ``REPORTS_REQUIRED=no`` is given.

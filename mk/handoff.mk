@@ -26,7 +26,7 @@ handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) GATE_LIB_DIR=$(H
 # and leaves its registers untimed. The check reads copies of the
 # sequential libraries without that condition, made here outside the
 # repository, so that every gated register is timed as sign-off times it.
-GATE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(HANDOFF_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+GATE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(HANDOFF_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 $(HANDOFF_LIBS)/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
@@ -51,15 +51,22 @@ build/%/handoff/spef: build/%/final.def flow/handoff/extract.tcl $$(if $$(filter
 # Stand-alone constraints
 # ---------------------------------------------------------------
 
+# Each corner gets a file of its own, written in a session with that
+# corner alone, because each budget's reference register is the one
+# nearest the mean arrival at the corners loaded, and with both loaded the
+# top's shift budgets took a register 1.7 ps from the one of SS alone.
+HANDOFF_CORNERS := SS TT FF
+
 define handoff_sdc_rule
-build/$(1)/handoff/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc build/$(1)/handoff/spef build/$(1)/8_final.odb flow/handoff/sdc.tcl $(GATE_LIBS) $(if $(filter chobe_ring,$(1)),$(TILE_LIBS))
-	@echo "constraints: $(1) $(2)"
-	@env $(handoff_env) LEVEL=$(1) BUILD_DIR=build/$(1) SPEF_FILE=build/$(1)/handoff/$(1).spef \
-	  SDC_FILE=$$< OUTPUT_SDC=$$@ $(call lay_out,flow/handoff/sdc.tcl) > build/$(1)/handoff/sdc_$(2).log 2>&1 \
-	  || { tail -20 build/$(1)/handoff/sdc_$(2).log; rm -f $$@; exit 1; }
-	@grep -h '^sdc: ' build/$(1)/handoff/sdc_$(2).log
+build/$(1)/handoff/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc build/$(1)/handoff/spef build/$(1)/final.def flow/handoff/sdc.tcl $(GATE_LIBS) $(if $(filter chobe_ring,$(1)),$(TILE_LIBS))
+	@echo "constraints: $(1) $(2) $(3)"
+	@env $(handoff_env) LEVEL=$(1) CORNER=$(3) BUILD_DIR=build/$(1) SPEF_FILE=build/$(1)/handoff/$(1).spef \
+	  SDC_FILE=$$< OUTPUT_SDC=$$@ $(OPEN_TIMER) flow/handoff/sdc.tcl > build/$(1)/handoff/sdc_$(2)_$(3).log 2>&1 \
+	  || { tail -20 build/$(1)/handoff/sdc_$(2)_$(3).log; rm -f $$@; exit 1; }
+	@grep -h '^sdc: ' build/$(1)/handoff/sdc_$(2)_$(3).log
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/handoff/$(1)_$(mode)_$(corner).sdc))
 
 # ---------------------------------------------------------------
 # Top abstract and timing views
@@ -101,7 +108,7 @@ $(HANDOFF)/sensor_site/sensor_sites.txt: $(TILE_DIR)/final.def $(TOP_DIR)/final.
 # ---------------------------------------------------------------
 level_views = build/$(1)/final.gds build/$(1)/final.v build/$(1)/views/$(1).lef \
               $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib) \
-              $(foreach mode,$(HANDOFF_MODES),build/$(1)/handoff/$(1)_$(mode).sdc) \
+              $(call handoff_sdcs,$(1)) \
               build/$(1)/handoff/spef build/$(1)/handoff/pins.tsv
 
 .PHONY: handoff
@@ -113,7 +120,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) $(HANDO
 	  cp build/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp build/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
 	  cp build/$(level)/views/$(level).lef $(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib) $(HANDOFF)/$(level)/ && \
-	  cp $(foreach mode,$(HANDOFF_MODES),build/$(level)/handoff/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/ && \
+	  cp $(call handoff_sdcs,$(level)) $(HANDOFF)/$(level)/ && \
 	  $(foreach corner,SS TT FF,cp build/$(level)/handoff/$(level).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef &&) \
 	  cp build/$(level)/handoff/pins.tsv $(HANDOFF)/$(level)/$(level)_pins.tsv && ) true
 	@cp views/sensor_site.lef views/sensor_site.v $(HANDOFF)/sensor_site/
@@ -139,9 +146,9 @@ handoff_check = env $(handoff_env) LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=$(4
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(level)-$(mode)-$(corner))))
 
 .PHONY: check-handoff-sdc
-check-handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),build/$(level)/handoff/$(level)_$(mode).sdc) build/$(level)/handoff/spef)
+check-handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,$(level)) build/$(level)/handoff/spef)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@$(foreach run,$(HANDOFF_CHECKS),$(call handoff_check,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))),$(word 3,$(subst -, ,$(run))),build/$(word 1,$(subst -, ,$(run)))/handoff/$(subst -,_,$(word 1,$(subst -, ,$(run)))_$(word 2,$(subst -, ,$(run)))).sdc,$(HANDOFF_CHECK_DIR)/$(run).log);)
+	@$(foreach run,$(HANDOFF_CHECKS),$(call handoff_check,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))),$(word 3,$(subst -, ,$(run))),build/$(word 1,$(subst -, ,$(run)))/handoff/$(subst -,_,$(run)).sdc,$(HANDOFF_CHECK_DIR)/$(run).log);)
 	$(call judge_log,$(foreach run,$(HANDOFF_CHECKS),$(HANDOFF_CHECK_DIR)/$(run).log),check-handoff-sdc)
 
 # The bad input lowers the bound on the tile's scan_in ports in func
@@ -150,7 +157,7 @@ check-handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MO
 HANDOFF_BAD := tests/cases/checks/handoff_sdc_bad
 
 .PHONY: check-handoff-sdc-fails
-check-handoff-sdc-fails: build/ring_stop/handoff/ring_stop_func.sdc build/ring_stop/handoff/spef
+check-handoff-sdc-fails: build/ring_stop/handoff/ring_stop_func_SS.sdc build/ring_stop/handoff/spef
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@sed -f $(HANDOFF_BAD)/change.sed $< > $(HANDOFF_CHECK_DIR)/bad_func.sdc
 	@test "$$(diff $< $(HANDOFF_CHECK_DIR)/bad_func.sdc | grep -c '^>')" -eq 1 || { echo "check-handoff-sdc-fails: the change did not apply to one line"; exit 1; }

@@ -15,24 +15,31 @@ proc gate_libs {libs} {
 }
 
 # ---------------------------------------------------------------
-# Final layout at both corners
+# Final layout at one corner
 # ---------------------------------------------------------------
 # The top times its tiles by their own views.
-set slow [concat [gate_libs $slow_libs] [expr {[info exists tile_slow_lib] ? $tile_slow_lib : ""}]]
-set fast [concat [gate_libs $fast_libs] [expr {[info exists tile_fast_lib] ? $tile_fast_lib : ""}]]
+set corner $::env(CORNER)
+set libs [gate_libs [dict get [list SS $slow_libs TT $typical_libs FF $fast_libs] $corner]]
+if {[info exists tile_dir]} {
+  lappend libs $tile_dir/views/ring_stop_$corner.lib
+}
+foreach lib $libs { read_liberty $lib }
 
-define_corners slow fast
-foreach lib $slow { read_liberty -corner slow $lib }
-foreach lib $fast { read_liberty -corner fast $lib }
-read_db $build/8_final.odb
+# The final DEF is read, as for the extraction, so that the design and
+# timer are those that the hand-off's users and the check read. The
+# layout tool's timer put the top's shift budgets 1.7 ps away from that.
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+if {[info exists tile_dir]} { read_lef $tile_dir/views/ring_stop.lef }
+read_def $build/final.def
 read_spef $::env(SPEF_FILE)
 
 # ---------------------------------------------------------------
 # Constraints as the timer holds them
 # ---------------------------------------------------------------
 # With the tree built, each port budget takes a reference pin, the
-# register nearest the mean clock arrival at both corners. write_sdc
-# then gives that pin by name and every value as a number.
+# register nearest the mean clock arrival at this corner. write_sdc then
+# gives that pin by name and every value as a number.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
