@@ -6,13 +6,14 @@
 Cell counts by kind and layout stage
 =====================================
 
-The counts below come from the layout databases of run 13, the tile at
-+20.2 ps and the top at +33.2 ps of setup slack after the ECO. Each level's
+The counts below come from the layout databases of the tile of run 13 (whose
+layout run 14 signs off again) and of the top of run 14, at +20.2 ps and
++33.2 ps of setup slack after the ECO. Each level's
 ``4_place``, ``5_cts``, ``6_route``, ``7_eco`` and ``8_final`` databases were
 read by ``flow/cell_count.tcl`` (``make cell-counts``), which gives every
 instance exactly one kind. The final counts without taps and fill agree with
-the final summaries of that run (31,452 in the tile, and 14,231 at the top,
-where the summary counts the eight tiles as cells).
+the final summaries (31,452 in the tile, and 14,769 at the top, where the
+summary counts the eight tiles as cells).
 
 1. Kinds
 ========
@@ -97,21 +98,25 @@ tie                26       26       26       26       26
 scan                1        1        1        1        1
 strip           2,296    2,296    2,296    2,296    2,296
 port                0      486      486      486      486
-repair          1,736    1,835    1,836    1,836    1,836
-hold                0      501      778    1,009    1,009
-eco_hold            0        0        0        1        1
-clock               0      291      291      291      291
+repair          1,736    1,866    1,866    1,866    1,866
+hold                0      447    1,520    1,554    1,554
+eco_hold            0        0        0        5        5
+clock               0      250      250      250      250
 tap             7,279    7,279    7,279    7,279    7,279
-decap               0        0   98,168   98,142   98,142
-filler              0        0   13,180   13,251   13,251
-without taps   12,337   13,713   13,991   14,223   14,223
-with taps      19,616   20,992   21,270   21,502   21,502
+decap               0        0   98,267   98,252   98,252
+filler              0        0   13,814   13,819   13,819
+without taps   12,337   13,649   14,722   14,761   14,761
+with taps      19,616   20,928   22,001   22,040   22,040
 ============ ======== ======== ======== ======== ========
 
-The top grows by 1,886 cells without taps, mostly hold padding (1,010) and
-the 486 port buffers and 291 tree cells of the clock tree stage. Its tap
-count is high because the tiles cut its rows into 3,282 pieces, each with
-a row-end cell at both ends (6,564 in all), beside 715 taps.
+The top grows by 2,424 cells without taps, mostly hold padding (1,559),
+the 486 port buffers and 250 tree cells of the clock tree stage, and 130
+repair buffers of that stage. Run 13's top had 1,010 hold cells and 291
+tree cells. Run 14 holds the tiles' clock pins earlier against the top's
+own registers to cut the flat skew, which needs more hold padding on the
+links (run record 14). Its tap count is high because the tiles cut its
+rows into 3,282 pieces, each with a row-end cell at both ends (6,564 in
+all), beside 715 taps.
 
 4. Design total
 ===============
@@ -125,21 +130,21 @@ Stage               Tile (x 8)    Top             Total     Against plan
 =================== ============= =============== ========= ==========
 placed, no taps     26,218        12,337          222,081   +0.04%
 placed, with taps   27,110        19,616          236,496   +6.5%
-final, no taps      31,452        14,223          265,839   +19.7%
-final, with taps    32,344        21,502          280,254   +26.2%
+final, no taps      31,452        14,761          266,377   +20.0%
+final, with taps    32,344        22,040          280,792   +26.5%
 =================== ============= =============== ========= ==========
 
 The placed design meets the planned size when taps are left out, as the
 sizing rule intended (the tile at 26,218 against 26,000 and the top at
 12,337 against 14,000). The final tile is 21% over its plan because of
-hold padding, port buffers and the clock tree. The top lands within 2% of
-its plan only because its logic came out below the estimate.
+hold padding, port buffers and the clock tree. The top lands 5% over its
+plan, and only that close because its logic came out below the estimate.
 
 5. Not covered
 ==============
 
-The counts were taken on the run 13 databases only, so a rebuild can move
-them. The tile's placed figure differs from the 25,940 of run 01, which was
+The counts were taken on the databases named above only, so a rebuild can
+move them. The tile's placed figure differs from the 25,940 of run 01, which was
 counted before later changes to the RTL and flow. The kinds rest on the
 names that the flow's commands give their cells. A cell that a later flow
 names differently falls into repair if it carries the TIMING source type,

@@ -43,7 +43,12 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 13  chobe_ring route+eco   +33.2   0       12.5   0        0     74,817    13-ring-skew.rst
 13  chobe_ring route+eco   +33.2   0       12.5   0        0     n/a       13-ring-skew.rst (b)
 13  ring_stop  sign-off    +26.4   0       3.9    0        0     5,675     13-ring-skew.rst
+14  chobe_ring route+eco   +33.2   0       12.5   0        0     n/a       14-closure.rst (a)
+14  chobe_ring route+eco   +33.2   0       12.5   0        0     74,842    14-closure.rst
+14  ring_stop  sign-off    +26.4   0       3.9    0        0     5,675     14-closure.rst
+14  chobe_ring sign-off    +33.2   0       12.5   0        0     74,842    14-closure.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
-trial of delay buffers in the ECO, neither of them kept.
+trial of delay buffers in the ECO, neither of them kept. In run 14, (a) is the
+trial that sized the leaves toward the pins' mean, which was not kept.
