@@ -38,6 +38,30 @@ SDC          ``func``, ``shift`` at      constraints with every value written ou
              SS, TT, FF
 ============ =========================== =================================================
 
+The files of the hand-off folder and the scripts that make them are listed
+below, for each level (``LEVEL``).
+
+================================== ============================================================
+File                               Made by
+================================== ============================================================
+``LEVEL.gds``                      ``flow/stream.py`` (KLayout) from the final DEF, the top
+                                   with the tile's GDS merged
+``LEVEL.v``                        the final stage of the layout flow
+``LEVEL.lef``                      ``flow/abstract.tcl`` in the tile's final stage, and
+                                   ``flow/handoff/top_abstract.tcl`` with
+                                   ``flow/handoff/supply_pins.py`` for the top
+``LEVEL_SS.lib`` (TT, FF)          ``flow/ring_stop/views.tcl`` and
+                                   ``flow/handoff/top_views.tcl``, one corner a session
+``LEVEL_SS.spef`` (TT, FF)         ``flow/handoff/extract.tcl``
+``LEVEL_func_SS.sdc`` and the rest ``flow/handoff/sdc.tcl``, one mode and corner a session
+``LEVEL_pins.tsv``                 ``flow/pin_order.py`` from the final DEF
+``sensor_site/``                   ``views/sensor_site.lef`` and ``.v``, and
+                                   ``flow/handoff/sensor_sites.py`` for ``sensor_sites.txt``
+``reports/``                       ``make power-reports ir-maps`` (``mk/reports.mk``), power at
+                                   the three loads by group and unit, IR maps and summary
+``MANIFEST``                       SHA-256 sum of every file
+================================== ============================================================
+
 The kit has one set of extraction rules, so the three SPEF files of a level
 are one extraction under three names. It is made by OpenROAD from the final
 DEF with the kit's via resistances, as sign-off extracts. The router's own
