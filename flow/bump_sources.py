@@ -35,7 +35,7 @@ def source_lines(bumps):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bumps", default="build/chobe_ring/bumps.tsv")
-    parser.add_argument("--config", default="signoff/chobe_ring.toml")
+    parser.add_argument("--config", default="signoff/chobe_ring.common.toml")
     parser.add_argument("--check", action="store_true")
     options = parser.parse_args()
 
