@@ -2,6 +2,7 @@
 # flat_timing.tcl  Flat skew and slack of the top with its tiles
 # ---------------------------------------------------------------
 
+set mode   $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(REPORT)
 set top    $::env(TOP)
@@ -42,13 +43,29 @@ foreach clock [get_clocks -quiet c*_clk] {
   set stream_inputs  [get_ports -quiet -filter "direction == input"  "c${k}_s_t* c${k}_m_t*"]
   set stream_outputs [get_ports -quiet -filter "direction == output" "c${k}_s_t* c${k}_m_t*"]
   if {[llength $stream_inputs] == 0 || [llength $stream_outputs] == 0} {
-    puts "FAIL check-flat-timing: no stream ports of c${k}_clk"
+    puts "FAIL check-flat-timing $mode $corner: no stream ports of c${k}_clk"
     exit 1
   }
   set_input_delay  -clock $clock -max 450 $stream_inputs
   set_input_delay  -clock $clock -min 0   $stream_inputs
   set_output_delay -clock $clock -max 450 $stream_outputs
   set_output_delay -clock $clock -min 0   $stream_outputs
+}
+
+# In shift and capture the top times the streams against the mean arrival
+# of scan_clk, which flat lands among the tiles' ring-domain registers,
+# some 110 ps after the tiles' cluster port registers at FF. Those sit on
+# a short branch of their own, so the stream outputs are timed from the
+# scan_clk port, as the tiles' capture constraints time them from their
+# scan_clk pin. The stream inputs keep the mean.
+if {$mode in {shift capture} && $report eq "timing"} {
+  set stream_outputs [get_ports -quiet -filter "direction == output" {c*_s_t* c*_m_t*}]
+  if {[llength $stream_outputs] == 0} {
+    puts "FAIL check-flat-timing $mode $corner: no stream outputs"
+    exit 1
+  }
+  set_output_delay -clock scan_clk -max 4000 $stream_outputs
+  set_output_delay -clock scan_clk -min 0    $stream_outputs
 }
 
 # ---------------------------------------------------------------
@@ -71,55 +88,257 @@ proc number_from {text pattern what} {
   return $value
 }
 
+proc picoseconds {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+
+# ---------------------------------------------------------------
+# Clock muxes
+# ---------------------------------------------------------------
+# Synthesis turns each clock mux into plain logic, so a mux is found as
+# the first cell past the buffers and inverters of its functional clock
+# port. Registers on the way are passed over.
+set register_cells [dict create]
+foreach cell [all_registers] {
+  dict set register_cells $cell 1
+}
+
+proc cells_past_buffers {port} {
+  set found {}
+  set seen  [dict create]
+  set nets  [get_nets -quiet -of_objects [get_ports -quiet $port]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_leaf] || ![$pin is_load]} continue
+      set cell [$pin instance]
+      if {[dict exists $seen $cell]} continue
+      dict set seen $cell 1
+      set master [$cell liberty_cell]
+      if {[$master is_buffer] || [$master is_inverter]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets [$output net]
+        }
+      } elseif {![dict exists $::register_cells $cell]} {
+        lappend found $cell
+      }
+    }
+    $pins finish
+  }
+  return $found
+}
+
+proc output_of {cell} {
+  lindex [get_pins -of_objects $cell -filter "direction == output"] 0
+}
+
+set ring_muxes    [cells_past_buffers ring_clk]
+set cluster_muxes {}
+foreach port [get_ports -quiet c*_clk] {
+  lappend cluster_muxes {*}[cells_past_buffers [get_name $port]]
+}
+puts "Ring clock mux: [lmap cell $ring_muxes {get_full_name $cell}]"
+puts "Cluster clock muxes: [llength $cluster_muxes]"
+
 # ---------------------------------------------------------------
 # Ring-domain skew
 # ---------------------------------------------------------------
-# Skew is the spread of the ring clock's arrival over every register of
-# both levels. The OCV derates are taken off first, so that the spread
-# is that of the tree alone and not the early and late margins.
+# Skew is the spread of the ring-domain clock's arrival over every
+# register of both levels. The OCV derates are taken off first, so that
+# the spread is that of the tree alone and not the early and late margins.
+proc latency_spread {clock} {
+  set text [capture [list report_clock_latency -clock $clock -digits 1]]
+  puts $text
+  set rising [string first "rise -> rise" $text]
+  if {$rising < 0
+      || ![regexp -line {^\s*([-+]?[0-9.]+)\s+([-+]?[0-9.]+)\s+latency\s*$} \
+             [string range $text $rising end] -> earliest latest]} {
+    return {}
+  }
+  list $earliest $latest
+}
+
 if {$report eq "skew"} {
   unset_timing_derate
-  set registers [llength [all_registers -clock ring_clk -clock_pins]]
-  if {$registers == 0} {
-    puts "FAIL check-skew $corner: no register on ring_clk"
-    exit 1
-  }
-  set text [capture [list report_clock_latency -clock ring_clk -digits 1]]
-  puts $text
-  set rising [string range $text [string first "rise -> rise" $text] end]
-  if {[string first "rise -> rise" $text] < 0
-      || ![regexp -line {^\s*([-+]?[0-9.]+)\s+([-+]?[0-9.]+)\s+latency\s*$} $rising -> earliest latest]} {
-    puts "FAIL check-skew $corner: no rising-edge latency of ring_clk in the report"
-    exit 1
-  }
-  set skew     [expr {$latest - $earliest}]
-  figure ring_registers_$corner $registers
-  figure ring_latency_min_ps_$corner $earliest
-  figure ring_latency_max_ps_$corner $latest
-  figure ring_skew_ps_$corner [format %.1f $skew]
-  if {$skew <= $::env(SKEW_MAX_PS)} {
-    puts "PASS check-skew $corner: [format %.1f $skew] ps"
+
+  # In shift and capture the ring domain runs on scan_clk through the
+  # ring clock mux, and a clock generated on the mux output keeps its
+  # registers apart from the cluster domains on the same scan_clk.
+  if {$mode eq "func"} {
+    set ring_clock ring_clk
   } else {
-    puts "FAIL check-skew $corner: [format %.1f $skew] ps, over $::env(SKEW_MAX_PS) ps"
+    set spread [latency_spread scan_clk]
+    if {![llength $spread]} {
+      puts "FAIL check-skew $mode $corner: no rising-edge latency of scan_clk in the report"
+      exit 1
+    }
+    figure all_${mode}_registers_$corner [llength [all_registers -clock scan_clk -clock_pins]]
+    figure all_${mode}_skew_ps_$corner [format %.1f [expr {[lindex $spread 1] - [lindex $spread 0]}]]
+
+    if {[llength $ring_muxes] != 1} {
+      puts "FAIL check-skew $mode $corner: [llength $ring_muxes] cells past the buffers of ring_clk, where one clock mux should be"
+      exit 1
+    }
+    set ring_clock ring_domain_clk
+    create_generated_clock -name $ring_clock -source [get_ports scan_clk] -divide_by 1 \
+        [output_of [lindex $ring_muxes 0]]
+    set_propagated_clock [get_clocks $ring_clock]
+  }
+
+  set registers [llength [all_registers -clock $ring_clock -clock_pins]]
+  if {$registers == 0} {
+    puts "FAIL check-skew $mode $corner: no register on $ring_clock"
+    exit 1
+  }
+  set spread [latency_spread $ring_clock]
+  if {![llength $spread]} {
+    puts "FAIL check-skew $mode $corner: no rising-edge latency of $ring_clock in the report"
+    exit 1
+  }
+  lassign $spread earliest latest
+  set skew [expr {$latest - $earliest}]
+
+  figure ring_${mode}_registers_$corner $registers
+  figure ring_${mode}_latency_min_ps_$corner $earliest
+  figure ring_${mode}_latency_max_ps_$corner $latest
+  figure ring_${mode}_skew_ps_$corner [format %.1f $skew]
+  if {$skew <= $::env(SKEW_MAX_PS)} {
+    puts "PASS check-skew $mode $corner: [format %.1f $skew] ps"
+  } else {
+    puts "FAIL check-skew $mode $corner: [format %.1f $skew] ps, over $::env(SKEW_MAX_PS) ps"
   }
 }
 
 # ---------------------------------------------------------------
-# Setup at the slow corner, hold at the fast one
+# Path classes
 # ---------------------------------------------------------------
-if {$report in {setup hold}} {
-  set side [expr {$report eq "setup" ? "-max" : "-min"}]
-  set wns [number_from [capture [list report_worst_slack $side -digits 1]] \
-             {([-+]?[0-9]+\.[0-9]+)} "check-flat-timing $corner"]
-  set tns [number_from [capture [list report_tns $side -digits 1]] \
-             {([-+]?[0-9]+\.[0-9]+)} "check-flat-timing $corner"]
-  report_checks -path_delay [string range $side 1 end] -group_path_count 5 -format end
-  report_checks -path_delay [string range $side 1 end] -digits 1
-  figure flat_${report}_wns_ps_$corner $wns
-  figure flat_${report}_tns_ps_$corner $tns
-  if {$wns >= 0} {
-    puts "PASS check-flat-timing $report $corner: worst slack $wns ps"
-  } else {
-    puts "FAIL check-flat-timing $report $corner: worst slack $wns ps, total $tns ps"
+# A register belongs to the ring domain when its clock path passes the
+# ring clock mux, and to a cluster domain when it passes a tile's
+# cluster or port clock mux. The path pins run from the endpoint back
+# to the clock port, so the launch clock path follows the startpoint.
+set domain_of [dict create]
+foreach cell $ring_muxes {
+  dict set domain_of [output_of $cell] ring
+}
+foreach cell $cluster_muxes {
+  dict set domain_of [output_of $cell] cluster
+}
+
+proc clock_domain {pins} {
+  foreach pin $pins {
+    if {[dict exists $::domain_of $pin]} {
+      return [dict get $::domain_of $pin]
+    }
+  }
+  return ""
+}
+
+proc launch_clock_pins {end} {
+  set pins [[$end path] pins]
+  set start [lsearch -exact $pins [get_property $end startpoint]]
+  if {$start < 0} {
+    return {}
+  }
+  lrange $pins [expr {$start + 1}] end
+}
+
+proc capture_clock_pins {end} {
+  set path [$end target_clk_path]
+  if {$path eq "NULL"} {
+    return {}
+  }
+  $path pins
+}
+
+proc path_class {end} {
+  set start  [get_property $end startpoint]
+  set finish [get_property $end endpoint]
+  set from_port [$start is_top_level_port]
+  if {[$end check_role] in {recovery removal}
+      || ($from_port && [regexp {^(ring_rst_n|c[0-9]+_rst_n)$} [get_full_name $start]])} {
+    return reset
+  }
+  if {$from_port || [$finish is_top_level_port]} {
+    return port
+  }
+  set launch  [clock_domain [launch_clock_pins $end]]
+  set capture [clock_domain [capture_clock_pins $end]]
+  if {$launch eq "" || $capture eq ""} {
+    return undecided
+  }
+  expr {$launch eq $capture ? "inside" : "crossing"}
+}
+
+# Launch clock arrival at the register's clock pin, in ps
+proc launch_arrival {end side} {
+  set pins [launch_clock_pins $end]
+  if {![llength $pins]} {
+    return "-"
+  }
+  set arrival [get_property [lindex $pins 0] arrival_${side}_rise]
+  if {![string is double -strict $arrival]} {
+    return "-"
+  }
+  format %.1f $arrival
+}
+
+# ---------------------------------------------------------------
+# Setup and hold
+# ---------------------------------------------------------------
+# Failing endpoints are counted by class for the record. The search
+# takes one path an endpoint and stops at a few thousand a path group,
+# which keeps a session short where a mode fails wholesale.
+set failing_limit 3000
+
+if {$report eq "timing"} {
+  foreach check {setup hold} side {max min} {
+    set what "check-flat-timing $mode $check $corner"
+    set wns [number_from [capture [list report_worst_slack -$side -digits 1]] {([-+]?[0-9]+\.[0-9]+)} $what]
+    set tns [number_from [capture [list report_tns -$side -digits 1]] {([-+]?[0-9]+\.[0-9]+)} $what]
+    figure flat_${mode}_${check}_wns_ps_$corner $wns
+    figure flat_${mode}_${check}_tns_ps_$corner $tns
+
+    # Five worst endpoints
+    set worst [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    puts "Five worst $check endpoints, $mode $corner (ps)"
+    puts [format "%9s %9s %9s  %s" slack launch capture "startpoint -> endpoint"]
+    foreach end [lrange $worst 0 4] {
+      puts [format "%9.1f %9s %9s  %s -> %s" [get_property $end slack] [launch_arrival $end $side] \
+                [picoseconds [$end target_clk_delay]] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    puts ""
+
+    # Failing endpoints by class
+    set counts [dict create crossing 0 inside 0 reset 0 port 0 undecided 0]
+    set failing [find_timing_paths -path_delay $side -group_path_count $failing_limit \
+                     -endpoint_path_count 1 -slack_max 0]
+    set classified 0
+    foreach end $failing {
+      if {[$end slack] >= 0} continue
+      set class [path_class $end]
+      dict incr counts $class
+      incr classified
+      if {$class eq "undecided" && [dict get $counts undecided] <= 3} {
+        puts "Undecided: [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+      }
+    }
+    set total [sta::endpoint_violation_count $side]
+    figure flat_${mode}_${check}_failing_$corner $total
+    dict for {class count} $counts {
+      figure flat_${mode}_${check}_failing_${class}_$corner $count
+    }
+    if {$classified < $total} {
+      puts "Classes cover $classified of $total failing endpoints, past that the report stops."
+    }
+
+    report_checks -path_delay $side -digits 1
+    if {$wns >= 0} {
+      puts "PASS $what: worst slack $wns ps"
+    } else {
+      puts "FAIL $what: worst slack $wns ps, total $tns ps"
+    }
   }
 }

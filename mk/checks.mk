@@ -34,14 +34,19 @@ with_timeout = timeout --kill-after=30 $(CHECK_TIMEOUT)
 # ---------------------------------------------------------------
 # Netlists and parasitics of each level
 # ---------------------------------------------------------------
-# The routed netlist and SPEF are used where the flow has written them,
-# else the placed DEF gives a netlist and estimated parasitics. Layout
+# The shipped layout is used where its netlist exists, then the routed
+# netlist and SPEF that the flow has written, else the placed DEF gives a
+# netlist and estimated parasitics. A shipped netlist always takes the
+# SPEF beside it, so that no check pairs it with another layout's. Layout
 # files are never prerequisites, so that a check cannot start the flow.
+SHIPPED_DIR    ?= build/eco
+
 tile_lef       = $(firstword $(wildcard build/ring_stop/views/ring_stop.lef) build/ring_stop/ring_stop.lef)
 level_macros   = $(if $(filter chobe_ring,$(1)),$(tile_lef))
-level_netlist  = $(if $(wildcard build/$(1)/final.v),build/$(1)/final.v,$(CHECKS_DIR)/$(1)/placed.v)
-level_spef     = $(if $(wildcard build/$(1)/final.spef),build/$(1)/final.spef,$(CHECKS_DIR)/$(1)/estimated.spef)
-level_routed   = $(if $(wildcard build/$(1)/final.v),$(if $(wildcard build/$(1)/final.spef),1,0),0)
+level_shipped  = $(wildcard $(SHIPPED_DIR)/$(1)/final.v)
+level_netlist  = $(if $(call level_shipped,$(1)),$(SHIPPED_DIR)/$(1)/final.v,$(if $(wildcard build/$(1)/final.v),build/$(1)/final.v,$(CHECKS_DIR)/$(1)/placed.v))
+level_spef     = $(if $(call level_shipped,$(1)),$(SHIPPED_DIR)/$(1)/final.spef,$(if $(wildcard build/$(1)/final.spef),build/$(1)/final.spef,$(CHECKS_DIR)/$(1)/estimated.spef))
+level_routed   = $(if $(filter %/final.v,$(call level_netlist,$(1))),$(if $(filter %/final.spef,$(call level_spef,$(1))),1,0),0)
 flat_routed    = $(if $(filter 0,$(call level_routed,chobe_ring) $(call level_routed,ring_stop)),0,1)
 flat_netlists  = $(call level_netlist,chobe_ring) $(call level_netlist,ring_stop)
 flat_spefs     = $(call level_spef,chobe_ring) $(call level_spef,ring_stop)
@@ -161,35 +166,129 @@ $(addprefix check-slvt-,$(CHECK_LEVELS)): check-slvt-%: $$(call own_files,$$(SLV
 # Flat timing and ring-domain skew
 # ---------------------------------------------------------------
 # Both levels' netlists are linked under the top, with each tile's
-# parasitics read under its instance, one corner a session.
-FLAT_DIR     := $(CHECKS_DIR)/flat
-CORNER_LIBS   = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(1)_nldm_2*.lib*))
+# parasitics read under its instance. Each mode and corner takes a
+# session of its own, and up to FLAT_JOBS sessions run side by side.
+FLAT_DIR      := $(CHECKS_DIR)/flat
+FLAT_MODES    := func shift capture
+FLAT_CORNERS  := SS FF
+FLAT_JOBS     := 4
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS)))
+
+# The kit holds two versions of one FF library. Only the first is read,
+# as in the flow, because a later file's delays would replace its own.
+CORNER_LIBS   = $(foreach family,AO INVBUF OA SEQ SIMPLE, \
+                  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(1)_nldm_2*.lib*))))
 FLAT_LIBS_SS  = $(foreach vt,RVT LVT SLVT,$(call CORNER_LIBS,$(vt)_SS))
 FLAT_LIBS_FF  = $(foreach vt,RVT LVT SLVT,$(call CORNER_LIBS,$(vt)_FF))
 FLAT_SPEFS    = $(call level_spef,chobe_ring) \
                 $(foreach k,$(TILE_INSTANCES),u_stop$(k)=$(call level_spef,ring_stop))
 
-# $(1) corner, $(2) what to report, $(3) log, $(4) netlists, $(5) SPEF list,
-# $(6) top, $(7) SDC
+# A session's log is named REPORT_MODE_CORNER.log (skew_capture_FF.log).
+session_report = $(word 1,$(subst _, ,$(1)))
+session_mode   = $(word 2,$(subst _, ,$(1)))
+session_corner = $(word 3,$(subst _, ,$(1)))
+session_check  = $(if $(filter skew,$(call session_report,$(1))),check-skew,check-flat-timing)
+
+# $(1) session, $(2) log, $(3) netlists, $(4) SPEF list, $(5) top, $(6) SDC
 define flat_session
-	@mkdir -p $(dir $(3))
-	@env CORNER=$(1) REPORT=$(2) TOP=$(6) SDC_FILE=$(7) CLOCK_TREE_BUILT=$(flat_routed) \
-	    LIBS="$(FLAT_LIBS_$(1))" NETLISTS="$(4)" SPEFS="$(5)" SKEW_MAX_PS=$(SKEW_MAX_PS) \
-	    $(with_timeout) $(call lay_out,checks/flat_timing.tcl) > $(3) 2>&1 || echo "FAIL $(2) $(1): the timer ended with an error" >> $(3)
+	@mkdir -p $(dir $(2))
+	@env REPORT=$(call session_report,$(1)) MODE=$(call session_mode,$(1)) CORNER=$(call session_corner,$(1)) \
+	    TOP=$(5) SDC_FILE=$(6) CLOCK_TREE_BUILT=$(flat_routed) SKEW_MAX_PS=$(SKEW_MAX_PS) \
+	    LIBS="$(FLAT_LIBS_$(call session_corner,$(1)))" NETLISTS="$(3)" SPEFS="$(4)" \
+	    $(with_timeout) $(call lay_out,checks/flat_timing.tcl) > $(2) 2>&1 \
+	  || echo "FAIL $(call session_check,$(1)) $(call session_mode,$(1)) $(call session_corner,$(1)): the timer ended with an error" >> $(2)
 endef
+
+# The ring domain of shift and capture must hold exactly the registers
+# that func counts on ring_clk, or the mux output misses some of them.
+# $(1) folder, $(2) sessions MODE_CORNER of shift or capture
+define same_ring_registers
+	@for session in $(2); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  func=$$(sed -n "s/^FIGURE ring_func_registers_$$corner //p" $(1)/skew_func_$$corner.log 2>/dev/null || true); \
+	  own=$$(sed -n "s/^FIGURE ring_$${mode}_registers_$$corner //p" $(1)/skew_$$session.log 2>/dev/null || true); \
+	  if [ -z "$$func" ] || [ -z "$$own" ]; then \
+	    echo "FAIL check-skew $$mode $$corner: no ring-domain register count to compare with func"; \
+	  elif [ "$$own" = "$$func" ]; then \
+	    echo "PASS check-skew $$mode $$corner: $$own ring-domain registers, as in func"; \
+	  else \
+	    echo "FAIL check-skew $$mode $$corner: $$own ring-domain registers on scan_clk, $$func on ring_clk in func"; \
+	  fi; \
+	done > $(1)/skew_registers.log
+endef
+
+FLAT_SKEW_LOGS   := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/skew_$(session).log)
+FLAT_TIMING_LOGS := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/timing_$(session).log)
+
+$(FLAT_DIR)/%.log: FORCE
+	$(call flat_session,$*,$@,$(flat_netlists),$(FLAT_SPEFS),chobe_ring,constraints/chobe_ring_$(call session_mode,$*).sdc)
 
 .PHONY: check-skew check-flat-timing
 check-skew: $(call own_files,$(flat_netlists) $(flat_spefs))
 	$(call require,$(flat_netlists) $(flat_spefs),check-skew)
-	$(call flat_session,SS,skew,$(FLAT_DIR)/skew_SS.log,$(flat_netlists),$(FLAT_SPEFS),chobe_ring,constraints/chobe_ring_func.sdc)
-	$(call flat_session,FF,skew,$(FLAT_DIR)/skew_FF.log,$(flat_netlists),$(FLAT_SPEFS),chobe_ring,constraints/chobe_ring_func.sdc)
-	$(call judge_log,$(FLAT_DIR)/skew_SS.log $(FLAT_DIR)/skew_FF.log,check-skew)
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_SKEW_LOGS)
+	$(call same_ring_registers,$(FLAT_DIR),$(filter-out func_%,$(FLAT_SESSIONS)))
+	$(call judge_log,$(FLAT_SKEW_LOGS) $(FLAT_DIR)/skew_registers.log,check-skew)
 
 check-flat-timing: $(call own_files,$(flat_netlists) $(flat_spefs))
 	$(call require,$(flat_netlists) $(flat_spefs),check-flat-timing)
-	$(call flat_session,SS,setup,$(FLAT_DIR)/setup_SS.log,$(flat_netlists),$(FLAT_SPEFS),chobe_ring,constraints/chobe_ring_func.sdc)
-	$(call flat_session,FF,hold,$(FLAT_DIR)/hold_FF.log,$(flat_netlists),$(FLAT_SPEFS),chobe_ring,constraints/chobe_ring_func.sdc)
-	$(call judge_log,$(FLAT_DIR)/setup_SS.log $(FLAT_DIR)/hold_FF.log,check-flat-timing)
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_TIMING_LOGS)
+	$(call judge_log,$(FLAT_TIMING_LOGS),check-flat-timing)
+
+# ---------------------------------------------------------------
+# Names in every mode's constraints
+# ---------------------------------------------------------------
+# Each mode is read in a session of its own on the placed tile, since
+# placement reads the functional SDC alone. Capture takes its slow
+# source latency, to match the slow libraries.
+SDC_NAMES_DIR := $(CHECKS_DIR)/ring_stop
+SDC_NAMES_DB  := build/ring_stop/4_place.odb
+
+# $(1) mode, $(2) SDC, $(3) log
+define sdc_session
+	@mkdir -p $(dir $(3))
+	@env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=ring_stop MODE=$(1) SDC_FILE=$(2) DB_FILE=$(SDC_NAMES_DB) SIGNOFF_CORNER=SS \
+	    $(with_timeout) $(call lay_out,checks/sdc_names.tcl) > $(3) 2>&1 \
+	  || grep -q '^FAIL ' $(3) || echo "FAIL check-sdc-names ring_stop $(1): the timer ended with an error" >> $(3)
+endef
+
+.PHONY: check-sdc-names
+check-sdc-names: THREADS := 2
+check-sdc-names:
+	$(call require,$(SDC_NAMES_DB),check-sdc-names)
+	$(call sdc_session,func,constraints/ring_stop_func.sdc,$(SDC_NAMES_DIR)/sdc_names_func.log)
+	$(call sdc_session,shift,constraints/ring_stop_shift.sdc,$(SDC_NAMES_DIR)/sdc_names_shift.log)
+	$(call sdc_session,capture,constraints/ring_stop_capture.sdc,$(SDC_NAMES_DIR)/sdc_names_capture.log)
+	$(call judge_log,$(foreach mode,func shift capture,$(SDC_NAMES_DIR)/sdc_names_$(mode).log),check-sdc-names)
+
+# ---------------------------------------------------------------
+# Tile clock pin offset in capture
+# ---------------------------------------------------------------
+# The tile's capture constraints carry the offset between its ring_clk and
+# scan_clk pins as a budget. The shipped top's offset, measured on its
+# final netlist and the hand-off parasitics, must lie inside it at SS, TT
+# and FF.
+OFFSET_DIR    := $(CHECKS_DIR)/pin_offset
+OFFSET_BUDGET ?= constraints/ring_stop_capture.sdc
+OFFSET_TOP     = $(SHIPPED_DIR)/chobe_ring
+
+# $(1) corner, $(2) budget file, $(3) log
+define pin_offset_session
+	@mkdir -p $(dir $(3))
+	@env PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(SHIPPED_DIR)/ring_stop CORNER=$(1) BUDGET_SDC=$(2) \
+	    NETLIST=$(OFFSET_TOP)/final.v SPEF_FILE=$(OFFSET_TOP)/handoff/chobe_ring.spef \
+	    SDC_FILE=constraints/chobe_ring_capture.sdc \
+	    $(with_timeout) $(OPEN_TIMER) flow/handoff/pin_offset.tcl > $(3) 2>&1 \
+	  || echo "FAIL check-pin-offset $(1): the timer ended with an error" >> $(3)
+endef
+
+.PHONY: check-pin-offset case-pin-offset
+check-pin-offset: $(OFFSET_TOP)/handoff/spef
+	$(call require,$(OFFSET_TOP)/final.v $(OFFSET_BUDGET),check-pin-offset)
+	$(call pin_offset_session,SS,$(OFFSET_BUDGET),$(OFFSET_DIR)/SS.log)
+	$(call pin_offset_session,TT,$(OFFSET_BUDGET),$(OFFSET_DIR)/TT.log)
+	$(call pin_offset_session,FF,$(OFFSET_BUDGET),$(OFFSET_DIR)/FF.log)
+	$(call judge_log,$(foreach corner,SS TT FF,$(OFFSET_DIR)/$(corner).log),check-pin-offset)
 
 # ---------------------------------------------------------------
 # Power at idle, quarter and full load
@@ -226,7 +325,7 @@ check-power: $(call own_files,$(flat_netlists) $(flat_spefs)) $(CELL_MODELS)
 CASES_DIR := tests/cases/checks
 FAIL_DIR  := $(CHECKS_DIR)/fail
 
-.PHONY: case-scan case-xprop case-slvt case-skew case-flat-timing case-power
+.PHONY: case-scan case-xprop case-slvt case-skew case-flat-timing case-power case-pin-offset case-sdc-names
 case-%: THREADS := $(CHECK_THREADS)
 
 # A chain whose last flop skips the one before it
@@ -248,16 +347,36 @@ case-slvt:
 	@python3 checks/slvt_share.py --top slvt_case --max-pct $(SLVT_MAX_PCT) $(CASES_DIR)/slvt_over.v > $(FAIL_DIR)/slvt.log 2>&1 || true
 	$(call judge_log,$(FAIL_DIR)/slvt.log,check-slvt-slvt_case)
 
-# Clocks ten and thirty buffers late, and sixty inverters between registers
-TIMING_CASE = $(CASES_DIR)/timing_case
+# Clocks ten and thirty buffers late behind a ring clock mux, one register
+# that bypasses the mux, and sixty inverters between registers
+TIMING_CASE       = $(CASES_DIR)/timing_case
+CASE_FLAT_DIR    := $(FAIL_DIR)/flat
+CASE_SKEW_LOGS   := $(CASE_FLAT_DIR)/skew_func_SS.log $(CASE_FLAT_DIR)/skew_capture_SS.log
+CASE_TIMING_LOGS := $(CASE_FLAT_DIR)/timing_func_SS.log $(CASE_FLAT_DIR)/timing_func_FF.log
+
+$(CASE_FLAT_DIR)/%.log: FORCE
+	$(call flat_session,$*,$@,$(TIMING_CASE)/netlist.v,,timing_case,$(TIMING_CASE)/timing_case_$(call session_mode,$*).sdc)
+
 case-skew:
-	$(call flat_session,SS,skew,$(FAIL_DIR)/skew_SS.log,$(TIMING_CASE)/netlist.v,,timing_case,$(TIMING_CASE)/timing_case.sdc)
-	$(call judge_log,$(FAIL_DIR)/skew_SS.log,check-skew)
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(CASE_SKEW_LOGS)
+	$(call same_ring_registers,$(CASE_FLAT_DIR),capture_SS)
+	$(call judge_log,$(CASE_SKEW_LOGS) $(CASE_FLAT_DIR)/skew_registers.log,check-skew)
 
 case-flat-timing:
-	$(call flat_session,SS,setup,$(FAIL_DIR)/setup_SS.log,$(TIMING_CASE)/netlist.v,,timing_case,$(TIMING_CASE)/timing_case.sdc)
-	$(call flat_session,FF,hold,$(FAIL_DIR)/hold_FF.log,$(TIMING_CASE)/netlist.v,,timing_case,$(TIMING_CASE)/timing_case.sdc)
-	$(call judge_log,$(FAIL_DIR)/setup_SS.log $(FAIL_DIR)/hold_FF.log,check-flat-timing)
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(CASE_TIMING_LOGS)
+	$(call judge_log,$(CASE_TIMING_LOGS),check-flat-timing)
+
+# The ring reset port named ring_reset_n, which the tile does not have
+case-sdc-names: THREADS := 2
+case-sdc-names:
+	$(call require,$(SDC_NAMES_DB),case-sdc-names)
+	$(call sdc_session,unmatched,$(CASES_DIR)/sdc_unmatched/ring_stop_unmatched.sdc,$(FAIL_DIR)/sdc_names.log)
+	$(call judge_log,$(FAIL_DIR)/sdc_names.log,check-sdc-names)
+
+# A budget 5 ps narrower than the shipped top's offset at SS
+case-pin-offset: $(OFFSET_TOP)/handoff/spef
+	$(call pin_offset_session,SS,$(CASES_DIR)/pin_offset_narrow/budget.sdc,$(FAIL_DIR)/pin_offset_SS.log)
+	$(call judge_log,$(FAIL_DIR)/pin_offset_SS.log,check-pin-offset)
 
 # Reports in which idle power is 30% of full load
 # Feed points that the sign-off file does not hold
@@ -275,11 +394,15 @@ case-power:
 FAIL_CASES := case-scan:'^FAIL check-scan-scan_case: [0-9]* of' \
               case-xprop:'^unknown: stop_fault' \
               case-slvt:'^FAIL check-slvt-slvt_case' \
-              case-skew:'^FAIL check-skew SS' \
-              case-flat-timing:'^FAIL check-flat-timing setup SS' \
-              case-flat-timing:'^FAIL check-flat-timing hold FF' \
+              case-skew:'^FAIL check-skew func SS: [0-9.]* ps, over' \
+              case-skew:'^FAIL check-skew capture SS: [0-9.]* ps, over' \
+              case-skew:'^FAIL check-skew capture SS: [0-9]* ring-domain registers on scan_clk' \
+              case-flat-timing:'^FAIL check-flat-timing func setup SS' \
+              case-flat-timing:'^FAIL check-flat-timing func hold FF' \
               case-power:'^FAIL check-power: ring_stop idle' \
-              case-bumps:'differs from'
+              case-bumps:'differs from' \
+              case-pin-offset:'^FAIL check-pin-offset SS: .* outside the budget' \
+              case-sdc-names:'^FAIL check-sdc-names ring_stop unmatched: .* ports ring_reset_n,'
 
 .PHONY: checks-fail
 checks-fail:
@@ -306,4 +429,4 @@ checks-fail:
 # ---------------------------------------------------------------
 .PHONY: checks
 checks: $(addprefix check-scan-,$(CHECK_LEVELS)) check-xprop $(addprefix check-slvt-,$(CHECK_LEVELS)) \
-        check-skew check-flat-timing check-power
+        check-skew check-flat-timing check-pin-offset check-power

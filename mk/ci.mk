@@ -6,7 +6,7 @@
 # Steps
 # ---------------------------------------------------------------
 CI_STEPS := ci-functions ci-model ci-cases \
-            ci-place-tile ci-floorplan ci-floorplan-bad ci-equiv-tile \
+            ci-place-tile ci-sdc-tile ci-floorplan ci-floorplan-bad ci-equiv-tile \
             ci-early-tile ci-early-top ci-xprop
 
 CI_JOBS ?= 7
@@ -60,6 +60,10 @@ ci-cases:
 # Tile through global placement, its checks and its equivalence
 # ---------------------------------------------------------------
 ci-place-tile: place-ring_stop
+
+# The check never starts the flow itself, so placement comes first.
+ci-sdc-tile: place-ring_stop
+	@$(MAKE) --no-print-directory check-sdc-names
 
 ci-floorplan: check-floorplan-ring_stop
 

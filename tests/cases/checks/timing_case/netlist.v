@@ -1,12 +1,17 @@
 // ---------------------------------------------------------------
 // netlist.v  Registers with unbalanced clocks and a long path
 // ---------------------------------------------------------------
-module timing_case (ring_clk, d, q, q_hold);
+module timing_case (ring_clk, scan_clk, test_mode, d, q, q_hold);
   input ring_clk;
+  input scan_clk;
+  input test_mode;
   input d;
   output q;
   output q_hold;
 
+  wire test_mode_n;
+  wire ring_clock;
+  wire bypass_q;
   wire launch_q;
   wire launch_clock0;
   wire launch_clock1;
@@ -109,8 +114,12 @@ module timing_case (ring_clk, d, q, q_hold);
   wire data58;
   wire data59;
 
+  // Ring clock mux
+  INVx1_ASAP7_75t_R u_test_mode_inverter (.A(test_mode), .Y(test_mode_n));
+  AO22x1_ASAP7_75t_R u_ring_clock_mux (.A1(test_mode_n), .A2(ring_clk), .B1(test_mode), .B2(scan_clk), .Y(ring_clock));
+
   // Launch clock, ten buffers late
-  BUFx2_ASAP7_75t_R u_launch_clock0 (.A(ring_clk), .Y(launch_clock0));
+  BUFx2_ASAP7_75t_R u_launch_clock0 (.A(ring_clock), .Y(launch_clock0));
   BUFx2_ASAP7_75t_R u_launch_clock1 (.A(launch_clock0), .Y(launch_clock1));
   BUFx2_ASAP7_75t_R u_launch_clock2 (.A(launch_clock1), .Y(launch_clock2));
   BUFx2_ASAP7_75t_R u_launch_clock3 (.A(launch_clock2), .Y(launch_clock3));
@@ -122,7 +131,7 @@ module timing_case (ring_clk, d, q, q_hold);
   BUFx2_ASAP7_75t_R u_launch_clock9 (.A(launch_clock8), .Y(launch_clock9));
 
   // Hold capture clock, thirty buffers late
-  BUFx2_ASAP7_75t_R u_hold_clock0 (.A(ring_clk), .Y(hold_clock0));
+  BUFx2_ASAP7_75t_R u_hold_clock0 (.A(ring_clock), .Y(hold_clock0));
   BUFx2_ASAP7_75t_R u_hold_clock1 (.A(hold_clock0), .Y(hold_clock1));
   BUFx2_ASAP7_75t_R u_hold_clock2 (.A(hold_clock1), .Y(hold_clock2));
   BUFx2_ASAP7_75t_R u_hold_clock3 (.A(hold_clock2), .Y(hold_clock3));
@@ -216,6 +225,9 @@ module timing_case (ring_clk, d, q, q_hold);
   INVx1_ASAP7_75t_R u_data59 (.A(data58), .Y(data59));
 
   DFFHQNx1_ASAP7_75t_R u_launch (.CLK(launch_clock9), .D(d), .QN(launch_q));
-  DFFHQNx1_ASAP7_75t_R u_capture (.CLK(ring_clk), .D(data59), .QN(q));
+  DFFHQNx1_ASAP7_75t_R u_capture (.CLK(ring_clock), .D(data59), .QN(q));
   DFFHQNx1_ASAP7_75t_R u_hold_capture (.CLK(hold_clock29), .D(launch_q), .QN(q_hold));
+
+  // Ring-domain register that bypasses the mux
+  DFFHQNx1_ASAP7_75t_R u_bypass (.CLK(ring_clk), .D(d), .QN(bypass_q));
 endmodule
