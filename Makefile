@@ -131,6 +131,7 @@ include mk/ci.mk
 include mk/signoff.mk
 include mk/handoff.mk
 include mk/pictures.mk
+include mk/eco.mk
 
 # ---------------------------------------------------------------
 # Housekeeping

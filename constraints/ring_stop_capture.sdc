@@ -60,36 +60,32 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 
 # ---------------------------------------------------------------
-# Scan clock: every data port
+# Scan clock: inputs
 # ---------------------------------------------------------------
 # Every register captures on scan_clk, so every data port is timed against
 # it. The tester drives both resets in step with the clock, and in test
 # mode the reset synchronizers pass them straight through, so they are
 # timed for setup, hold, recovery and removal like any data input.
 #   inputs:  4500 ps for the top's 4000 ps port budget and its wires, 5470 ps inside
-#   outputs: 4500 ps for the top's wires and 4000 ps port budget, 5470 ps inside
 set scan [at_mean_arrival scan_clk]
 
-set scan_inputs  [get_ports -filter "direction == input" {cw_in_* ccw_in_* slot_sync ring_rst_n clu_rst_n clu_s_t* clu_m_tready scan_in*}]
-set scan_outputs [get_ports {cw_out_* ccw_out_* stop_fault scan_out*}]
+set scan_inputs [get_ports -filter "direction == input" {cw_in_* ccw_in_* slot_sync ring_rst_n clu_rst_n clu_s_t* clu_m_tready scan_in*}]
 
-set_input_delay  {*}$scan -max 4500 $scan_inputs
-set_input_delay  {*}$scan -min 0    $scan_inputs
-set_output_delay {*}$scan -max 4500 $scan_outputs
-set_output_delay {*}$scan -min 0    $scan_outputs
+set_input_delay {*}$scan -max 4500 $scan_inputs
+set_input_delay {*}$scan -min 0    $scan_inputs
 
-# The cluster port registers take scan_clk through the clock mux and short
-# branch that carry clu_clk in func, about 250 ps ahead of the mean at SS,
-# so the stream outputs count from the scan_clk pin, as they count from
-# the clu_clk pin there. Against the mean, their hold would need more
-# delay than their functional setup slack gives. The stream inputs keep
-# the mean, since the scan_clk pin's input buffers put the port registers
-# some 60 ps later than the clu_clk pin does, which the functional hold
-# padding does not cover.
-set cluster_outputs [get_ports {clu_s_tready clu_s_tspace* clu_m_tvalid clu_m_tdata* clu_m_tlast clu_m_tid* clu_m_tdest* clu_m_tuser*}]
-
-set_output_delay -clock scan_clk -max 4500 $cluster_outputs
-set_output_delay -clock scan_clk -min 0    $cluster_outputs
+# ---------------------------------------------------------------
+# Scan clock: outputs
+# ---------------------------------------------------------------
+# The outputs count from the scan_clk pin. The cluster port registers and
+# the last flop of each cluster-domain chain take scan_clk through the
+# cluster clock muxes, some 250 ps ahead of the mean at SS, and against
+# the mean their hold would take more delay than their functional setup
+# or the scan_out bound can give. The links, which the top's link
+# registers capture, are timed again at the top through the tile's view.
+#   outputs: 4500 ps for the top's wires and 4000 ps port budget, 5470 ps inside
+set_output_delay -clock scan_clk -max 4500 [all_outputs]
+set_output_delay -clock scan_clk -min 0    [all_outputs]
 
 # ---------------------------------------------------------------
 # Static inputs

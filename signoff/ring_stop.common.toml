@@ -71,11 +71,12 @@ modes      = ["shift", "capture"]
 input_pct  = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
-# In capture the cluster port registers take scan_clk through their own
-# clock mux and short branch, so the stream outputs count from the
-# scan_clk pin, as they count from the clu_clk pin in func.
+# In capture the outputs count from the scan_clk pin, since the cluster
+# port registers and the cluster-domain chains' last flops run well ahead
+# of the mean arrival there.
 [[timing.port]]
-name       = ["clu_s_tready", "clu_s_tspace*", "clu_m_tvalid", "clu_m_tdata*", "clu_m_tlast", "clu_m_tid*", "clu_m_tdest*", "clu_m_tuser*"]
+name       = ["cw_out_*", "ccw_out_*", "stop_fault", "scan_out*", "clu_s_tready", "clu_s_tspace*",
+              "clu_m_tvalid", "clu_m_tdata*", "clu_m_tlast", "clu_m_tid*", "clu_m_tdest*", "clu_m_tuser*"]
 modes      = ["capture"]
 output_pct = [0.0, 45.0]
 against    = "pin"
