@@ -34,11 +34,18 @@ foreach file [list $sdc $::env(NETLIST) $::env(SPEF_FILE) $report] {
 set file [open $report]
 set text [read $file]
 close $file
+
+# A missing figure fails the check, but the hand-off slack is still
+# timed and printed, so that a new mode can be compared by hand.
 set expected {}
+set missing {}
 foreach side {setup hold} {
   set key ${side}_slack_${mode}_${corner}_ns
-  if {![regexp "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $text -> value]} { fail "$report has no $key" }
-  dict set expected $side [expr {$value * 1000.0}]
+  if {[regexp "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $text -> value]} {
+    dict set expected $side [expr {$value * 1000.0}]
+  } else {
+    lappend missing $key
+  }
 }
 
 # ---------------------------------------------------------------
@@ -102,15 +109,23 @@ set failed 0
 foreach {side path} {setup max hold min} {
   set slack [worst_slack -$path]
   if {![string is double -strict $slack] || abs($slack) > 1e6} { fail "worst $side slack reads $slack" }
+  if {![dict exists $expected $side]} {
+    puts [format "FIGURE handoff_sdc %-10s %-7s %-2s %-5s hand-off %9.3f ps  sign-off missing" $level $mode $corner $side $slack]
+    continue
+  }
   set wanted [dict get $expected $side]
   set difference [expr {$slack - $wanted}]
-  puts [format "FIGURE handoff_sdc %-10s %-5s %-2s %-5s hand-off %9.3f ps  sign-off %9.3f ps  difference %7.3f ps" \
+  puts [format "FIGURE handoff_sdc %-10s %-7s %-2s %-5s hand-off %9.3f ps  sign-off %9.3f ps  difference %7.3f ps" \
     $level $mode $corner $side $slack $wanted $difference]
   if {abs($difference) > $limit_ps} {
     puts [format "FAIL check-handoff-sdc %s %s %s %s: %.3f ps from sign-off, more than %.1f ps" \
       $level $mode $corner $side $difference $limit_ps]
     set failed 1
   }
+}
+foreach key $missing {
+  puts "FAIL check-handoff-sdc $level $mode $corner: $report has no $key"
+  set failed 1
 }
 if {$failed} { exit 1 }
 puts "PASS check-handoff-sdc $level $mode $corner: setup and hold within $limit_ps ps of sign-off"

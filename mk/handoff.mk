@@ -4,7 +4,7 @@
 
 HANDOFF        := build/handoff
 HANDOFF_LEVELS := ring_stop chobe_ring
-HANDOFF_MODES  := func shift
+HANDOFF_MODES  := func shift capture
 HANDOFF_LIBS   := build/handoff_libs
 OPEN_TIMER     ?= openroad -no_splash -no_init -threads 1 -exit
 
@@ -13,10 +13,29 @@ OPEN_TIMER     ?= openroad -no_splash -no_init -threads 1 -exit
 REPORTS_DIR      ?= build/reports
 REPORTS_REQUIRED ?= yes
 
-# Sign-off run whose figures the hand-off constraints must reproduce
+# ---------------------------------------------------------------
+# Shipped layouts and their sign-off runs
+# ---------------------------------------------------------------
+# The views are made from the ECO layouts, one folder a level with
+# 8_final.odb, final.def, final.v, final.spef and final.gds, and for the
+# tile its LEF and Liberty in views/. What the hand-off derives from a
+# layout is written below that layout's folder (handoff/, and views/ of
+# the top), so that layouts of two releases never share a derived file.
+SHIPPED_DIR  ?= build/eco
 SIGNOFF_RUNS ?= build/signoff
 
-handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) GATE_LIB_DIR=$(HANDOFF_LIBS)
+SHIPPED_RUN_ring_stop  ?= ring_stop_eco
+SHIPPED_RUN_chobe_ring ?= chobe_ring_eco
+
+SHIPPED_TILE      := $(SHIPPED_DIR)/ring_stop
+SHIPPED_TOP       := $(SHIPPED_DIR)/chobe_ring
+SHIPPED_TILE_LEF  := $(SHIPPED_TILE)/views/ring_stop.lef
+SHIPPED_TILE_LIBS := $(foreach corner,SS TT FF,$(SHIPPED_TILE)/views/ring_stop_$(corner).lib)
+
+# The bump list is the top's grid stage's, which the ECO does not change.
+BUMP_LIST := $(BUILD)/chobe_ring/bumps.tsv
+
+handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(SHIPPED_TILE) GATE_LIB_DIR=$(HANDOFF_LIBS)
 
 # ---------------------------------------------------------------
 # Clock gate libraries as sign-off times them
@@ -39,12 +58,12 @@ $(HANDOFF_LIBS)/%.lib: $(LIB_DIR)/%.lib
 # one sign-off times with (6 ps less setup slack on the tile at SS), so
 # the hand-off SPEF is extracted by OpenROAD from the final DEF, with the
 # kit's rules and via resistances, as sign-off extracts it.
-build/%/handoff/spef: build/%/final.def flow/handoff/extract.tcl $$(if $$(filter chobe_ring,$$*),$(TILE_LEF))
+$(SHIPPED_DIR)/%/handoff/spef: $(SHIPPED_DIR)/%/final.def flow/handoff/extract.tcl $$(if $$(filter chobe_ring,$$*),$(SHIPPED_TILE_LEF))
 	@mkdir -p $(@D)
 	@echo "extract: $*"
-	@env $(handoff_env) LEVEL=$* BUILD_DIR=build/$* SPEF_FILE=build/$*/handoff/$*.spef \
-	  $(OPEN_TIMER) flow/handoff/extract.tcl > build/$*/handoff/extract.log 2>&1 || { tail -20 build/$*/handoff/extract.log; exit 1; }
-	@grep -q '^\*D_NET' build/$*/handoff/$*.spef
+	@env $(handoff_env) LEVEL=$* BUILD_DIR=$(SHIPPED_DIR)/$* SPEF_FILE=$(@D)/$*.spef \
+	  $(OPEN_TIMER) flow/handoff/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	@grep -q '^\*D_NET' $(@D)/$*.spef
 	@touch $@
 
 # ---------------------------------------------------------------
@@ -55,74 +74,83 @@ build/%/handoff/spef: build/%/final.def flow/handoff/extract.tcl $$(if $$(filter
 # corner alone, because each budget's reference register is the one
 # nearest the mean arrival at the corners loaded, and with both loaded the
 # top's shift budgets took a register 1.7 ps from the one of SS alone.
+#
+# The tile's capture constraints take the source latency of ring_clk by
+# corner from SIGNOFF_CORNER, which the writer sets to its own corner, and
+# the written file holds that latency as a number.
 HANDOFF_CORNERS := SS TT FF
 
 define handoff_sdc_rule
-build/$(1)/handoff/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc build/$(1)/handoff/spef build/$(1)/final.def flow/handoff/sdc.tcl $(GATE_LIBS) $(if $(filter chobe_ring,$(1)),$(TILE_LIBS))
+$(SHIPPED_DIR)/$(1)/handoff/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(SHIPPED_DIR)/$(1)/handoff/spef $(SHIPPED_DIR)/$(1)/final.def flow/handoff/sdc.tcl $(GATE_LIBS) $(if $(filter chobe_ring,$(1)),$(SHIPPED_TILE_LIBS))
 	@echo "constraints: $(1) $(2) $(3)"
-	@env $(handoff_env) LEVEL=$(1) CORNER=$(3) BUILD_DIR=build/$(1) SPEF_FILE=build/$(1)/handoff/$(1).spef \
-	  SDC_FILE=$$< OUTPUT_SDC=$$@ $(OPEN_TIMER) flow/handoff/sdc.tcl > build/$(1)/handoff/sdc_$(2)_$(3).log 2>&1 \
-	  || { tail -20 build/$(1)/handoff/sdc_$(2)_$(3).log; rm -f $$@; exit 1; }
-	@grep -h '^sdc: ' build/$(1)/handoff/sdc_$(2)_$(3).log
+	@env $(handoff_env) LEVEL=$(1) CORNER=$(3) BUILD_DIR=$(SHIPPED_DIR)/$(1) \
+	  SPEF_FILE=$(SHIPPED_DIR)/$(1)/handoff/$(1).spef SDC_FILE=$$< OUTPUT_SDC=$$@ \
+	  $(OPEN_TIMER) flow/handoff/sdc.tcl > $(SHIPPED_DIR)/$(1)/handoff/sdc_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(SHIPPED_DIR)/$(1)/handoff/sdc_$(2)_$(3).log; rm -f $$@; exit 1; }
+	@grep -h '^sdc: ' $(SHIPPED_DIR)/$(1)/handoff/sdc_$(2)_$(3).log
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
-handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/handoff/$(1)_$(mode)_$(corner).sdc))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SHIPPED_DIR)/$(1)/handoff/$(1)_$(mode)_$(corner).sdc))
 
 # ---------------------------------------------------------------
 # Top abstract and timing views
 # ---------------------------------------------------------------
-TOP_DIR      := $(BUILD)/chobe_ring
-TOP_VIEW_SDC := $(TOP_DIR)/views/chobe_ring_views.sdc
+# Both read the shipped top database, and the timing view the shipped
+# tile's Liberty of its corner.
+TOP_VIEWS    := $(SHIPPED_TOP)/views
+TOP_VIEW_SDC := $(TOP_VIEWS)/chobe_ring_views.sdc
 
-$(TOP_DIR)/views/chobe_ring.lef: $(TOP_DIR)/8_final.odb $(TOP_DIR)/bumps.tsv flow/handoff/top_abstract.tcl flow/handoff/supply_pins.py
+$(TOP_VIEWS)/chobe_ring.lef: $(SHIPPED_TOP)/8_final.odb $(BUMP_LIST) flow/handoff/top_abstract.tcl flow/handoff/supply_pins.py
 	@mkdir -p $(@D)
 	@echo "abstract: chobe_ring"
-	@env $(handoff_env) BUILD_DIR=$(TOP_DIR) OUTPUT_LEF=$@.raw $(call lay_out,flow/handoff/top_abstract.tcl) \
-	  > $(TOP_DIR)/views/chobe_ring_lef.log 2>&1 || { tail -20 $(TOP_DIR)/views/chobe_ring_lef.log; exit 1; }
-	@python3 flow/handoff/supply_pins.py $@.raw $(TOP_DIR)/bumps.tsv $@
+	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TOP) OUTPUT_LEF=$@.raw $(call lay_out,flow/handoff/top_abstract.tcl) \
+	  > $(TOP_VIEWS)/chobe_ring_lef.log 2>&1 || { tail -20 $(TOP_VIEWS)/chobe_ring_lef.log; exit 1; }
+	@python3 flow/handoff/supply_pins.py $@.raw $(BUMP_LIST) $@
 
 $(TOP_VIEW_SDC): constraints/chobe_ring_func.sdc
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
 
-$(TOP_DIR)/views/chobe_ring_%.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/handoff/spef $(TOP_VIEW_SDC) $(TILE_LIBS) flow/handoff/top_views.tcl
+$(TOP_VIEWS)/chobe_ring_%.lib: $(SHIPPED_TOP)/8_final.odb $(SHIPPED_TOP)/handoff/spef $(TOP_VIEW_SDC) $(SHIPPED_TILE_LIBS) flow/handoff/top_views.tcl
 	@rm -f $@
 	@echo "timing view: chobe_ring $*"
-	@env $(handoff_env) BUILD_DIR=$(TOP_DIR) CORNER=$* SPEF_FILE=$(TOP_DIR)/handoff/chobe_ring.spef VIEW_SDC=$(TOP_VIEW_SDC) \
-	  OUTPUT_LIB=$@ $(call lay_out,flow/handoff/top_views.tcl) > $(TOP_DIR)/views/chobe_ring_$*.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/views/chobe_ring_$*.log; rm -f $@; exit 1; }
+	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TOP) CORNER=$* SPEF_FILE=$(SHIPPED_TOP)/handoff/chobe_ring.spef VIEW_SDC=$(TOP_VIEW_SDC) \
+	  OUTPUT_LIB=$@ $(call lay_out,flow/handoff/top_views.tcl) > $(TOP_VIEWS)/chobe_ring_$*.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/chobe_ring_$*.log; rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------
 # Pin order and sensor sites
 # ---------------------------------------------------------------
-build/%/handoff/pins.tsv: build/%/final.def flow/pin_order.py
+$(SHIPPED_DIR)/%/handoff/pins.tsv: $(SHIPPED_DIR)/%/final.def flow/pin_order.py
 	@mkdir -p $(@D)
 	@python3 flow/pin_order.py $< $@
 
-$(HANDOFF)/sensor_site/sensor_sites.txt: $(TILE_DIR)/final.def $(TOP_DIR)/final.def $(TOP_DIR)/bumps.tsv flow/handoff/sensor_sites.py
+SENSOR_SITES := $(HANDOFF)/sensor_site/sensor_sites.txt
+
+$(SENSOR_SITES): $(SHIPPED_TILE)/final.def $(SHIPPED_TOP)/final.def $(BUMP_LIST) flow/handoff/sensor_sites.py
 	@mkdir -p $(@D)
-	@python3 flow/handoff/sensor_sites.py $(TILE_DIR)/final.def $(TOP_DIR)/final.def $(TOP_DIR)/bumps.tsv $@
+	@python3 flow/handoff/sensor_sites.py $(SHIPPED_TILE)/final.def $(SHIPPED_TOP)/final.def $(BUMP_LIST) $@
 
 # ---------------------------------------------------------------
 # Hand-off folder
 # ---------------------------------------------------------------
-level_views = build/$(1)/final.gds build/$(1)/final.v build/$(1)/views/$(1).lef \
-              $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib) \
+level_views = $(SHIPPED_DIR)/$(1)/final.gds $(SHIPPED_DIR)/$(1)/final.v $(SHIPPED_DIR)/$(1)/views/$(1).lef \
+              $(foreach corner,SS TT FF,$(SHIPPED_DIR)/$(1)/views/$(1)_$(corner).lib) \
               $(call handoff_sdcs,$(1)) \
-              build/$(1)/handoff/spef build/$(1)/handoff/pins.tsv
+              $(SHIPPED_DIR)/$(1)/handoff/spef $(SHIPPED_DIR)/$(1)/handoff/pins.tsv
 
 .PHONY: handoff
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) $(HANDOFF)/sensor_site/sensor_sites.txt \
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) $(SENSOR_SITES) check-handoff-views \
          $(if $(filter yes,$(REPORTS_REQUIRED)),power-reports ir-maps)
 	@find $(HANDOFF) -mindepth 1 -maxdepth 1 ! -name sensor_site -exec rm -rf {} +
 	@mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level))
 	@$(foreach level,$(HANDOFF_LEVELS), \
-	  cp build/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp build/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp build/$(level)/views/$(level).lef $(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib) $(HANDOFF)/$(level)/ && \
+	  cp $(SHIPPED_DIR)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(SHIPPED_DIR)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $(SHIPPED_DIR)/$(level)/views/$(level).lef $(foreach corner,SS TT FF,$(SHIPPED_DIR)/$(level)/views/$(level)_$(corner).lib) $(HANDOFF)/$(level)/ && \
 	  cp $(call handoff_sdcs,$(level)) $(HANDOFF)/$(level)/ && \
-	  $(foreach corner,SS TT FF,cp build/$(level)/handoff/$(level).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef &&) \
-	  cp build/$(level)/handoff/pins.tsv $(HANDOFF)/$(level)/$(level)_pins.tsv && ) true
+	  $(foreach corner,SS TT FF,cp $(SHIPPED_DIR)/$(level)/handoff/$(level).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef &&) \
+	  cp $(SHIPPED_DIR)/$(level)/handoff/pins.tsv $(HANDOFF)/$(level)/$(level)_pins.tsv && ) true
 	@cp views/sensor_site.lef views/sensor_site.v $(HANDOFF)/sensor_site/
 	@if [ -d $(REPORTS_DIR) ]; then cp -a $(REPORTS_DIR) $(HANDOFF)/reports; \
 	 elif [ "$(REPORTS_REQUIRED)" = yes ]; then echo "handoff: $(REPORTS_DIR) is missing (power reports and IR maps)"; exit 1; \
@@ -139,16 +167,16 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) $(HANDO
 HANDOFF_CHECK_DIR := build/checks/handoff_sdc
 
 # $(call handoff_check,LEVEL,MODE,CORNER,SDC,LOG)
-handoff_check = env $(handoff_env) LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=$(4) NETLIST=build/$(1)/final.v \
-                SPEF_FILE=build/$(1)/handoff/$(1).spef REPORT=$(SIGNOFF_RUNS)/$(1)/report.json \
+handoff_check = env $(handoff_env) LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=$(4) NETLIST=$(SHIPPED_DIR)/$(1)/final.v \
+                SPEF_FILE=$(SHIPPED_DIR)/$(1)/handoff/$(1).spef REPORT=$(SIGNOFF_RUNS)/$(SHIPPED_RUN_$(1))/report.json \
                 timeout 900 $(OPEN_TIMER) checks/handoff_sdc.tcl > $(5) 2>&1 || true
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(level)-$(mode)-$(corner))))
 
 .PHONY: check-handoff-sdc
-check-handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,$(level)) build/$(level)/handoff/spef)
+check-handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,$(level)) $(SHIPPED_DIR)/$(level)/handoff/spef)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@$(foreach run,$(HANDOFF_CHECKS),$(call handoff_check,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))),$(word 3,$(subst -, ,$(run))),build/$(word 1,$(subst -, ,$(run)))/handoff/$(subst -,_,$(run)).sdc,$(HANDOFF_CHECK_DIR)/$(run).log);)
+	@$(foreach run,$(HANDOFF_CHECKS),$(call handoff_check,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))),$(word 3,$(subst -, ,$(run))),$(SHIPPED_DIR)/$(word 1,$(subst -, ,$(run)))/handoff/$(subst -,_,$(run)).sdc,$(HANDOFF_CHECK_DIR)/$(run).log);)
 	$(call judge_log,$(foreach run,$(HANDOFF_CHECKS),$(HANDOFF_CHECK_DIR)/$(run).log),check-handoff-sdc)
 
 # The bad input lowers the bound on the tile's scan_in ports in func
@@ -157,7 +185,7 @@ check-handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,$(level
 HANDOFF_BAD := tests/cases/checks/handoff_sdc_bad
 
 .PHONY: check-handoff-sdc-fails
-check-handoff-sdc-fails: build/ring_stop/handoff/ring_stop_func_SS.sdc build/ring_stop/handoff/spef
+check-handoff-sdc-fails: $(SHIPPED_TILE)/handoff/ring_stop_func_SS.sdc $(SHIPPED_TILE)/handoff/spef
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@sed -f $(HANDOFF_BAD)/change.sed $< > $(HANDOFF_CHECK_DIR)/bad_func.sdc
 	@test "$$(diff $< $(HANDOFF_CHECK_DIR)/bad_func.sdc | grep -c '^>')" -eq 1 || { echo "check-handoff-sdc-fails: the change did not apply to one line"; exit 1; }
@@ -167,4 +195,54 @@ check-handoff-sdc-fails: build/ring_stop/handoff/ring_stop_func_SS.sdc build/rin
 	  echo "check-handoff-sdc-fails: failed as expected on the changed bound"; \
 	else \
 	  echo "check-handoff-sdc-fails: the check did not fail on its bad input"; exit 1; \
+	fi
+
+# ---------------------------------------------------------------
+# Views read back by another tool
+# ---------------------------------------------------------------
+# The layout tool writes the LEF and Liberty views, so OpenROAD reads
+# them back: the ports of the final netlist against the LEF pins and the
+# Liberty pins and buses of every corner, each Liberty after the kit's
+# libraries of its corner, and the top's sensor sites against its LEF
+# obstructions. A crash or a time-out without a verdict leaves a FAIL
+# line of its own.
+HANDOFF_VIEWS_DIR := build/checks/handoff_views
+
+# $(call views_check,LEVEL,VIEW_DIR,LOG)
+views_check = env $(handoff_env) LEVEL=$(1) NETLIST=$(SHIPPED_DIR)/$(1)/final.v VIEW_DIR=$(2) \
+              $(if $(filter chobe_ring,$(1)),SENSOR_SITES=$(SENSOR_SITES)) \
+              timeout 900 $(OPEN_TIMER) checks/handoff_views.tcl > $(3) 2>&1 \
+              || { status=$$?; grep -q '^FAIL ' $(3) \
+                   || echo "FAIL check-handoff-views $(1): the reader ended with exit $$status and no verdict (124 is a time-out)" >> $(3); }
+
+.PHONY: check-handoff-views
+check-handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(SHIPPED_DIR)/$(level)/views/$(level).lef \
+                       $(foreach corner,SS TT FF,$(SHIPPED_DIR)/$(level)/views/$(level)_$(corner).lib)) $(SENSOR_SITES)
+	@mkdir -p $(HANDOFF_VIEWS_DIR)
+	@$(foreach level,$(HANDOFF_LEVELS),$(call views_check,$(level),$(SHIPPED_DIR)/$(level)/views,$(HANDOFF_VIEWS_DIR)/$(level).log);)
+	$(call judge_log,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_VIEWS_DIR)/$(level).log),check-handoff-views)
+
+# The bad input renames the tile's stop_fault pin in its LEF and in its
+# SS Liberty, so the check must name that pin as missing from both.
+HANDOFF_RENAMED     := tests/cases/checks/handoff_view_renamed
+HANDOFF_RENAMED_DIR := $(HANDOFF_VIEWS_DIR)/renamed
+
+.PHONY: check-handoff-views-fails
+check-handoff-views-fails: $(SHIPPED_TILE_LEF) $(SHIPPED_TILE_LIBS) $(HANDOFF_RENAMED)/rename.sed
+	@rm -rf $(HANDOFF_RENAMED_DIR)
+	@mkdir -p $(HANDOFF_RENAMED_DIR)
+	@sed -f $(HANDOFF_RENAMED)/rename.sed $(SHIPPED_TILE_LEF) > $(HANDOFF_RENAMED_DIR)/ring_stop.lef
+	@sed -f $(HANDOFF_RENAMED)/rename.sed $(SHIPPED_TILE)/views/ring_stop_SS.lib > $(HANDOFF_RENAMED_DIR)/ring_stop_SS.lib
+	@cp $(SHIPPED_TILE)/views/ring_stop_TT.lib $(SHIPPED_TILE)/views/ring_stop_FF.lib $(HANDOFF_RENAMED_DIR)/
+	@test "$$(diff $(SHIPPED_TILE_LEF) $(HANDOFF_RENAMED_DIR)/ring_stop.lef | grep -c '^>')" -eq 2 \
+	  || { echo "check-handoff-views-fails: the change did not apply to the pin's two LEF lines"; exit 1; }
+	@test "$$(diff $(SHIPPED_TILE)/views/ring_stop_SS.lib $(HANDOFF_RENAMED_DIR)/ring_stop_SS.lib | grep -c '^>')" -eq 1 \
+	  || { echo "check-handoff-views-fails: the change did not apply to one Liberty line"; exit 1; }
+	@$(call views_check,ring_stop,$(HANDOFF_RENAMED_DIR),$(HANDOFF_RENAMED_DIR)/check.log)
+	@grep -h '^FIGURE \|^PASS \|^FAIL ' $(HANDOFF_RENAMED_DIR)/check.log || true
+	@if grep -q '^FAIL check-handoff-views ring_stop: LEF has no pin stop_fault$$' $(HANDOFF_RENAMED_DIR)/check.log \
+	   && grep -q '^FAIL check-handoff-views ring_stop: Liberty SS has no pin stop_fault$$' $(HANDOFF_RENAMED_DIR)/check.log; then \
+	  echo "check-handoff-views-fails: failed as expected on the renamed pin"; \
+	else \
+	  echo "check-handoff-views-fails: the check did not name the renamed pin"; exit 1; \
 	fi

@@ -40,6 +40,10 @@ read_spef $::env(SPEF_FILE)
 # With the tree built, each port budget takes a reference pin, the
 # register nearest the mean clock arrival at this corner. write_sdc then
 # gives that pin by name and every value as a number.
+#
+# Constraints that differ by corner take it from SIGNOFF_CORNER, as in
+# sign-off's sessions, so it is set to this session's corner.
+set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -67,7 +71,7 @@ set file [open $output]
 set text [read $file]
 close $file
 set outside 0
-foreach pattern {{^\s*source\s} {^\s*read_sdc\s} {/opt/} {at_mean_arrival} {mean_clock_arrival} {\[expr}} {
+foreach pattern {{^\s*source\s} {^\s*read_sdc\s} {/opt/} {at_mean_arrival} {mean_clock_arrival} {\[expr} {::env} {SIGNOFF_}} {
   foreach line [regexp -all -inline -line "^.*${pattern}.*\$" $text] {
     puts "sdc: outside reference: $line"
     incr outside
@@ -76,5 +80,15 @@ foreach pattern {{^\s*source\s} {^\s*read_sdc\s} {/opt/} {at_mean_arrival} {mean
 if {$outside} {
   file delete $output
   error "sdc: $output needs $outside lines from outside"
+}
+
+# A source latency (the tile's ring_clk offset in capture) must come
+# through as a number.
+set file [open $::env(SDC_FILE)]
+set source_text [read $file]
+close $file
+if {[regexp -line {^\s*set_clock_latency\s.*-source} $source_text] && ![regexp -line {^\s*set_clock_latency\s.*-source} $text]} {
+  file delete $output
+  error "sdc: $::env(SDC_FILE) sets a clock latency that $output has lost"
 }
 puts "sdc: $output stands alone, [llength [split $text \n]] lines"
