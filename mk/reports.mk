@@ -72,13 +72,16 @@ IR_LIB            = $(firstword $(POWER_LIBS))
 IR_SOURCE_SIZE_ring_stop  := 0.288
 IR_SOURCE_SIZE_chobe_ring := 1.6
 IR_BUMPS_chobe_ring        = $(BUILD)/chobe_ring/bumps.tsv
+
+# The maps are drawn on the shipped layouts.
+IR_DATABASE = $(SHIPPED_DIR)/$(1)/8_final.odb
 IR_MAP_ring_stop          := --corner 0.5,0.5,1,1
 IR_MAP_chobe_ring          = --bumps $(IR_BUMPS_chobe_ring) --bump-pitch 48
 
 # $(1) level, $(2) rail, $(3) scale, $(4) stem of the outputs
 define ir_run
 	@env LIBS=$(IR_LIB) PLATFORM_DIR=$(PLATFORM_DIR) NET=$(2) POWER_SCALE=$(3) \
-	    ODB_FILE=$(BUILD)/$(1)/8_final.odb POWER_FILE=$(REPORTS_DIR)/$(1)/ir_power.tsv \
+	    ODB_FILE=$(call IR_DATABASE,$(1)) POWER_FILE=$(REPORTS_DIR)/$(1)/ir_power.tsv \
 	    SOURCE_SIZE=$(IR_SOURCE_SIZE_$(1)) BUMP_FILE=$(IR_BUMPS_$(1)) \
 	    SOURCE_FILE=$(4).vsrc OUTLINE_FILE=$(4).outline VOLTAGE_FILE=$(4).voltage.csv \
 	    $(with_timeout) $(call lay_out,flow/reports/ir.tcl) > $(4).log 2>&1 \
@@ -91,7 +94,7 @@ endef
 
 .PHONY: ir-maps
 ir-maps: $(REPORT_FILES)
-	$(call require,$(foreach level,$(REPORT_LEVELS),$(BUILD)/$(level)/8_final.odb $(REPORTS_DIR)/$(level)/ir_power.tsv) \
+	$(call require,$(foreach level,$(REPORT_LEVELS),$(call IR_DATABASE,$(level)) $(REPORTS_DIR)/$(level)/ir_power.tsv) \
 	    $(IR_BUMPS_chobe_ring),ir-maps)
 	$(call ir_run,ring_stop,VDD,$(IR_SCALE),$(REPORTS_DIR)/ring_stop/ir_VDD)
 	$(call ir_run,ring_stop,VSS,$(IR_SCALE),$(REPORTS_DIR)/ring_stop/ir_VSS)
