@@ -16,10 +16,12 @@ set scan_pin_offset_target 135.1
 # ---------------------------------------------------------------
 # Every functional hold check of the tile is brought to 17 ps at FF where
 # its setup slack allows, which leaves 15 ps to sign-off's timer, and
-# every other one to 5 ps. The capture scenes take the pin offset budget
+# every other one to 10 ps. Sign-off's capture sessions take another
+# reference register for the port budgets, which read one link input 8 ps
+# worse than here (run 16). The capture scenes take the pin offset budget
 # of the capture constraints at their own corner.
 set eco_fast_hold_margin 17
-set eco_slow_hold_margin 5
+set eco_slow_hold_margin 10
 
 # The hold repair leaves every path at least 20 ps of setup slack. The
 # smallest delay cell, about 25 ps at SS, then tops up each hold check

@@ -3,6 +3,12 @@
 # ---------------------------------------------------------------
 design = "designs/ring_stop.json"
 
+# In capture the ring domain runs on scan_clk from the ring_clk pin and the
+# cluster domain on scan_clk_cluster from the scan_clk pin: one clock at
+# the top, with a fixed offset between the pins that the capture
+# constraints give as source latency.
+related_clocks = [["scan_clk", "scan_clk_cluster"]]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/ring_stop_func.sdc"]
@@ -71,9 +77,9 @@ modes      = ["shift", "capture"]
 input_pct  = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
-# In capture the outputs count from the scan_clk pin, since the cluster
-# port registers and the cluster-domain chains' last flops run well ahead
-# of the mean arrival there.
+# In capture the outputs count from the clock pin of their domain, since
+# the cluster port registers and the cluster-domain chains' last flops run
+# well ahead of the mean arrival there.
 [[timing.port]]
 name       = ["cw_out_*", "ccw_out_*", "stop_fault", "scan_out*", "clu_s_tready", "clu_s_tspace*",
               "clu_m_tvalid", "clu_m_tdata*", "clu_m_tlast", "clu_m_tid*", "clu_m_tdest*", "clu_m_tuser*"]

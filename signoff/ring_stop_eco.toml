@@ -24,7 +24,10 @@ keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "out
 # Targets of the ECO
 # ---------------------------------------------------------------
 # Capture has no negative slack at either corner, and every functional
-# hold check keeps 15 ps at FF.
+# hold check keeps 15 ps at FF. The ring-domain skew within 100 ps in
+# every mode is held by the project's flat skew check (make checks),
+# since sign-off's skew figure of the tile spans both of its clock
+# domains.
 [[goal]]
 figure = "setup_slack_capture_SS_ns"
 min    = 0.0
