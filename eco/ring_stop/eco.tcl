@@ -51,6 +51,12 @@ set held    [lock_placed_cells]
 
 set other_scenes {slow shift_slow shift_fast capture_slow capture_fast}
 
+# The nets on the output pins are held, so that each output keeps its
+# port buffer as driver. A delay cell there drives the top's long wire to
+# the link register with a slew over the limit (run 16).
+set output_nets [get_nets -of_objects [get_ports -filter "direction == output" *]]
+set_dont_touch $output_nets
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_slow_hold_margin -setup_margin $eco_repair_setup_margin
 set_dont_use $hold_cells
@@ -58,6 +64,7 @@ set_dont_use $hold_cells
 set added [pad_hold fast $eco_fast_hold_margin $eco_top_up_cell $eco_tile_setup_reserve $eco_rounds]
 incr added [pad_hold $other_scenes $eco_slow_hold_margin $eco_top_up_cell $eco_tile_setup_reserve $eco_rounds]
 puts "eco: $added delay cells beyond the hold repair"
+unset_dont_touch $output_nets
 
 legalize_new_cells $masters
 release_cells $held
