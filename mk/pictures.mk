@@ -38,8 +38,11 @@ $(BUILD)/eco/chobe_ring/units.png: $(BUILD)/eco/chobe_ring/final.def $(UNIT_TILE
 runs/pictures/%_units.png: $(BUILD)/eco/%/units.png
 	@cp $< $@
 
+runs/pictures/%_route.png: $(BUILD)/eco/%/route.png
+	@cp $< $@
+
 .PHONY: pictures
-pictures: runs/pictures/ring_stop_units.png runs/pictures/chobe_ring_units.png
+pictures: $(foreach level,ring_stop chobe_ring,runs/pictures/$(level)_units.png runs/pictures/$(level)_route.png)
 
 # ---------------------------------------------------------------
 # Cell counts

@@ -21,14 +21,12 @@ report = "build/signoff/ring_stop_eco/report.json"
 # What the ECO may change
 # ---------------------------------------------------------------
 # The ECO resizes the top's scan clock leaves that drive the tiles'
-# scan_clk pins and adds hold delay cells, so the ports, the logic apart
-# from those buffers, every placed cell and the pins stay as in release
-# 1.0. The clock tree differs in the resized leaves alone.
+# scan_clk pins, and may add hold delay cells, so the ports, the logic
+# apart from sizes and buffers, every placed cell, the clock tree's cells
+# and sinks and the pins stay as in release 1.0.
 [frozen]
 start  = "build/chobe_ring/final.def"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["clkbuf_leaf_*_scan_clk"]
-reason = "the scan clock leaves that drive the tiles' scan_clk pins are resized to set the offset between the tiles' ring_clk and scan_clk pins"
 
 # ---------------------------------------------------------------
 # Targets of the ECO
