@@ -134,12 +134,12 @@ ring clock        ``ring_clk``, die east edge  ``u_ring_clock_mux`` at the      
 cluster clock k   ``c<k>_clk``, die edge       the cluster clock mux inside     cluster sides of tile k's queues
                   beside tile k                tile k, beside its ``clu_clk``   and its cluster ports
                                                pin
-scan clock        ``scan_clk``, die east edge  input 1 of each mux above        all registers in shift mode
+scan clock        ``scan_clk``, die east edge  input 1 of each mux above        all registers in shift and capture
 ================= ============================ ================================ ====================================
 
-Each mux selects the scan clock when ``test_mode`` is 1. In shift mode the
-tile's ``ring_clk`` pin therefore carries the scan clock, and the tile's
-``scan_clk`` pin feeds only its cluster clock muxes.
+Each mux selects the scan clock when ``test_mode`` is 1. In shift and
+capture mode the tile's ``ring_clk`` pin therefore carries the scan clock,
+and the tile's ``scan_clk`` pin feeds only its cluster clock muxes.
 
 Inside the tile the cluster clock passes two muxes of the same form.
 ``u_cluster_clock_mux`` clocks the cluster sides of the queues and the reset
@@ -154,7 +154,14 @@ trees, and its registers sit in strips along the south edge beneath their
 pins. The input entries and the output payload are gated in 32-bit slices,
 so that each gate drives a short local tree. The two trees of a tile are
 separate under the scan clock too, and no chain spans both (section 9), so the
-skew between them does not meet a shift path.
+skew between them does not meet a shift path. In capture (``test_mode`` = 1,
+``scan_en`` = 0) the crossings between them become paths of one clock, whose
+skew is the offset between the tile's two clock pins, which the top's tree
+sets. The two domains are in step when ``ring_clk`` trails ``scan_clk`` at the
+tile by the cluster tree's extra insertion, 135 ps at SS, and the top's scan
+clock leaves are sized for that. The 5% derates on the 480 ps of tree that
+the two paths do not share still take about 48 ps from those hold checks,
+which delay cells on the crossings cover (runs 15 and 16).
 
 3.2 Clock gates
 ---------------

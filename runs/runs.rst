@@ -47,8 +47,15 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 14  chobe_ring route+eco   +33.2   0       12.5   0        0     74,842    14-closure.rst
 14  ring_stop  sign-off    +26.4   0       3.9    0        0     5,675     14-closure.rst
 14  chobe_ring sign-off    +33.2   0       12.5   0        0     74,842    14-closure.rst
+15  ring_stop  capture     +110.1  0       -40.1  0        0     5,675     15-capture-measure.rst
+15  chobe_ring capture     +5316.4 0       +19.0  0        0     74,842    15-capture-measure.rst
+16  ring_stop  sign-off    +22.5   0       +16.1  0        0     5,757     16-capture-eco.rst
+16  chobe_ring sign-off    +21.1   0       +19.0  0        0     74,842    16-capture-eco.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
 trial of delay buffers in the ECO, neither of them kept. In run 14, (a) is the
-trial that sized the leaves toward the pins' mean, which was not kept.
+trial that sized the leaves toward the pins' mean, which was not kept. Run 15
+is the capture mode of the 1.0 layouts (setup at SS and hold at FF in
+capture, from sign-off), and run 16 the shipped ECO layouts (functional
+setup at SS and hold at FF).
