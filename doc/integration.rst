@@ -20,9 +20,11 @@ from the plan are estimates until the runs replace them.
 ========
 
 Every view is built by ``make handoff`` from the committed sources and the
-routed databases, and the target fails when one is missing. The hand-off
-folder (``build/handoff``) holds one folder per level, the sensor site view
-and a ``MANIFEST`` of SHA-256 sums. The views of each level are listed below.
+shipped layouts, which are the capture-mode ECO layouts of both levels
+(``build/eco``, section 1.2). The target fails when a view is missing or
+does not read back (section 1.1). The hand-off folder (``build/handoff``)
+holds one folder per level, the sensor site view and a ``MANIFEST`` of
+SHA-256 sums. The views of each level are listed below.
 
 ============ =========================== =================================================
 View         Corners and modes           Content
@@ -34,8 +36,8 @@ Liberty      SS, TT, FF                  timing model, one corner a file, writte
                                          the functional constraints without driving cells
 netlist      none                        routed Verilog netlist, scan chains stitched
 SPEF         SS, TT, FF                  parasitics of the routed layout
-SDC          ``func``, ``shift`` at      constraints with every value written out
-             SS, TT, FF
+SDC          ``func``, ``shift``,        constraints with every value written out
+             ``capture`` at SS, TT, FF
 ============ =========================== =================================================
 
 The files of the hand-off folder and the scripts that make them are listed
@@ -46,7 +48,7 @@ File                               Made by
 ================================== ============================================================
 ``LEVEL.gds``                      ``flow/stream.py`` (KLayout) from the final DEF, the top
                                    with the tile's GDS merged
-``LEVEL.v``                        the final stage of the layout flow
+``LEVEL.v``                        the level's final stage, run on the ECO database
 ``LEVEL.lef``                      ``flow/abstract.tcl`` in the tile's final stage, and
                                    ``flow/handoff/top_abstract.tcl`` with
                                    ``flow/handoff/supply_pins.py`` for the top
@@ -73,31 +75,82 @@ arrival of the routed tree, through a helper of the sign-off command. The
 hand-off SDC is the timer's own record of those constraints on the final
 layout, one file for each mode and corner, so each budget names its
 reference register (the register nearest the mean arrival at that corner)
-and every value is a number. Read with the final netlist and the hand-off
-SPEF, it reproduces the sign-off figures of run 14 listed below (``make
-check-handoff-sdc``, one corner a session in OpenROAD's timer, with clock
-gate libraries whose CLK to GCLK arc has no enable condition, as sign-off
-reads them). The layout tool's timer differs by up to 2 ps on the tile's
-gated clock paths at FF, and chose a reference register 1.7 ps away for the
-top's shift budgets, so both the SDC and its check are made in OpenROAD.
+and every value is a number. The tile's capture files hold the pin offset
+of their own corner as source latency (section 4.2). Read with the final
+netlist and the hand-off SPEF, the files reproduce the sign-off figures of
+run 16 listed below (``make check-handoff-sdc``, one corner a session in
+OpenROAD's timer, with clock gate libraries whose CLK to GCLK arc has no
+enable condition, as sign-off reads them). The layout tool's timer differs
+by up to 2 ps on the tile's gated clock paths at FF, and chose a reference
+register 1.7 ps away for the top's shift budgets, so both the SDC and its
+check are made in OpenROAD.
 
-========== ===== ====== ============ ============
-Level      Mode  Corner Setup (ps)   Hold (ps)
-========== ===== ====== ============ ============
-ring_stop  func  SS     26.362       27.519
-ring_stop  func  FF     178.320      3.923
-ring_stop  shift SS     110.115      26.751
-ring_stop  shift FF     508.252      4.978
-chobe_ring func  SS     33.236       54.821
-chobe_ring func  FF     270.396      12.470
-chobe_ring shift SS     5316.424     54.821
-chobe_ring shift FF     5642.755     18.974
-========== ===== ====== ============ ============
+========== ======= ====== ============ ============
+Level      Mode    Corner Setup (ps)   Hold (ps)
+========== ======= ====== ============ ============
+ring_stop  func    SS     22.518       50.618
+ring_stop  func    FF     178.106      16.142
+ring_stop  shift   SS     38.657       50.618
+ring_stop  shift   FF     475.825      11.487
+ring_stop  capture SS     38.657       50.618
+ring_stop  capture FF     475.825      9.164
+chobe_ring func    SS     21.120       54.821
+chobe_ring func    FF     266.771      18.974
+chobe_ring shift   SS     5257.028     54.821
+chobe_ring shift   FF     5610.936     18.974
+chobe_ring capture SS     5257.028     54.821
+chobe_ring capture FF     5610.936     18.974
+========== ======= ====== ============ ============
 
 Every figure equals the sign-off run's within 0.001 ps. The power reports at
 idle, quarter and full load and the IR drop maps are copied from
 ``build/reports`` into the hand-off folder. ``make handoff`` fails without
 them unless ``REPORTS_REQUIRED=no`` is given.
+
+1.1 Read-back of the views
+--------------------------
+
+The LEF and Liberty views are written by the layout tool, so ``make
+check-handoff-views`` reads them back in OpenROAD before anything is
+copied into the hand-off folder. Each Liberty view is read after the kit's
+libraries of its own corner. The comparisons made for each level are
+listed below.
+
+==================== ===================================================
+Item                 Required
+==================== ===================================================
+LEF pins             one pin for every bit of every port of the final
+                     netlist, with its direction and at least one shape,
+                     and no other pin but VDD and VSS
+Liberty pins         at each of SS, TT and FF, one pin or bus for every
+                     port, with its direction and the same bits, and no
+                     other pin but the supply pins VDD and VSS
+Liberty corner       library ``LEVEL_CORNER`` with the one cell ``LEVEL``,
+                     and the units, ``nom_process``, ``nom_temperature``
+                     and ``nom_voltage`` of the kit's library of that
+                     corner
+Reading              no error, and no warning that names the view's own
+                     file
+Sensor sites (top)   every site of ``sensor_sites.txt`` covered by the
+                     LEF's obstructions on each of M1 to M7
+==================== ===================================================
+
+A missing file, an unparsed line of the netlist's port declarations or of
+the site list, a crash and a time-out each fail the check.
+``check-handoff-views-fails`` renames the tile's ``stop_fault`` pin in
+copies of its LEF and SS Liberty, and passes only when the check names
+that pin as missing from both.
+
+1.2 Shipped layouts
+-------------------
+
+The shipped layouts are the capture-mode ECO on the release 1.0 databases
+(``make eco``, run 16). The top's ECO resized three of the scan clock leaf
+buffers that drive the tiles' ``scan_clk`` pins, and the tile's ECO added
+1,227 hold delay cells. No other cell was added, moved, resized or removed,
+which sign-off's frozen check confirms against the 1.0 layouts. The ECO's
+final stage and views are made by each level's own scripts on
+``build/eco``, so every view above is made as in release 1.0.
 
 2. Pins
 =======
@@ -211,7 +264,7 @@ Port              Provide                                          Note
 ``ring_clk``      943 ps (1.06 GHz) or slower                      runs during reset
 ``c<k>_clk``      1.0 to 4.0 ns, asynchronous to every other       at 265 MHz or more if cluster k is to
                   clock                                            take its full-load share
-``scan_clk``      10 ns (100 MHz) in shift mode                    unused in functional mode
+``scan_clk``      10 ns (100 MHz) in shift and capture             unused in functional mode
 ``ring_rst_n``    asynchronous, active low, at least 24 cycles of  clears the ring: every table entry,
                   the slowest running clock (96 ns with a          register, credit counter, lane, link
                   cluster at 4.0 ns)                               stage and the host gateway
@@ -223,8 +276,12 @@ Port              Provide                                          Note
 Every clock must run while any reset is asserted, because every register
 resets synchronously. While the logic behind a port is in reset, that port
 accepts nothing (``tready`` and ``tvalid`` low). A transfer may be presented
-in the first cycle after a reset ends. The two modes are set by
-``test_mode`` and ``scan_en``, both 0 in ``func`` and both 1 in ``shift``.
+in the first cycle after a reset ends. The three modes are set by
+``test_mode`` and ``scan_en``: both 0 in ``func``, both 1 in ``shift``, and
+``test_mode`` at 1 with ``scan_en`` at 0 in ``capture``. In both test modes
+every clock mux passes ``scan_clk``, and the tester drives the resets in
+step with it, since the reset synchronizers then pass them straight
+through.
 
 4.1 Boundary budgets
 --------------------
@@ -243,12 +300,43 @@ Ports                            Mode    Clock        External part of the cycle
 ``ring_rst_n``                   func    none         asynchronous, into the top's reset synchronizer
 ``c<k>_rst_n``                   func    none         asynchronous, into the tile's synchronizers
 every port                       shift   ``scan_clk`` 0 to 40% of the 10 ns period in and out
+every port                       capture ``scan_clk`` 0 to 40% of the 10 ns period in and out, resets
+                                                      included
 ================================ ======= ============ ==================================================
 
-Every port is driven by a ``BUFx4`` and loaded with 5 fF in both modes.
+Every port is driven by a ``BUFx4`` and loaded with 5 fF in every mode.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. The scan ports carry
 nothing in ``func`` and are bounded there only by a path limit of one ring
 period.
+
+4.2 Tile clock pins in capture
+------------------------------
+
+In ``capture`` the tile's ring-domain registers take ``scan_clk`` at its
+``ring_clk`` pin, through the top's ring clock mux and ring tree, and its
+cluster-domain registers take it at its ``scan_clk`` pin, through the top's
+scan tree. The tile's capture constraints name the first ``scan_clk`` and
+the second ``scan_clk_cluster``, and give the first the offset between the
+pins as source latency: the measured offset over the eight tiles, with 5%
+early and late on each branch past the common part of the top's tree, widened
+to the next picosecond. Inputs are timed against the mean arrival of their
+domain's registers and outputs from their domain's clock pin. The budget and
+the shipped top's own offset (``make check-pin-offset``, OpenROAD on the final
+netlist and the hand-off parasitics) are listed below.
+
+====== ===================== =====================
+Corner Budget, early to late Shipped top
+====== ===================== =====================
+SS     117 to 165 ps         117.7 to 164.2 ps
+TT     85 to 123 ps          85.3 to 122.5 ps
+FF     66 to 99 ps           66.4 to 98.7 ps
+====== ===================== =====================
+
+A top that places the tile anew must keep the ``ring_clk`` pin within this
+window after the ``scan_clk`` pin in test mode, or time the tile flat. Inside
+the tile the cluster domain trails the ``scan_clk`` pin by 376 ps on average
+at SS and the ring domain trails ``ring_clk`` by 241 ps, so the two domains
+are in step at an offset of 135 ps (run 15).
 
 5. Supply and bumps
 ===================
@@ -344,20 +432,23 @@ schedule rules                  The logic does not enforce the compiled schedule
                                 that arrives occupied). A schedule that breaks them is flagged as a
                                 schedule or credit fault and may drop flits (interface datasheet,
                                 sections 4 and 9).
-capture mode                    The constraints cover ``func`` and ``shift``. A capture cycle
-                                (``test_mode`` at 1 with ``scan_en`` at 0) is not timed as a mode of
-                                its own.
+test-mode views                 The timing views of both levels are written from ``func``. In
+                                ``shift`` and ``capture`` the top's own run times its paths to the
+                                tiles' pins, but the paths inside a tile are timed only by the tile's
+                                own run (with the pin offset of section 4.2) and by flat timing.
 surviving mutants               Two of the 20 control mutants survive the testbench at the top. One
                                 acts only in the cycles after a disable, which the ports do not
                                 show. The other needs a best-effort flit from a stop to itself,
                                 which the design never produces (test plan, section 8).
-tile hold margin                The tile's worst hold slack at FF is a few ps, on the cluster
-                                stream inputs, where the hold repair stops at its 5 ps margin. Flat
-                                hold inside the tiles is about 2 ps better than the tile alone.
+test-mode hold margin           The tile keeps 15 ps of hold at FF in ``func``. In ``shift`` and
+                                ``capture`` its margin is 10 ps, and its worst hold at FF is +11.5 ps
+                                (``scan_in`` to the first flop of a chain) and +9.2 ps (a link input).
+                                Flat, hold is +16.7 ps at FF in every mode (run 16).
 one extraction                  The kit has one set of extraction rules, so the SPEF of the three
                                 corners is one extraction.
-top views                       The top's LEF and Liberty are written by the layout tools and have
-                                not been read back by another tool.
+top views                       The top's LEF and Liberty are written by the layout tools and read
+                                back in OpenROAD (section 1.1). Their timing arcs are not compared
+                                with the flat timing of the layout.
 sensor site                     The block provides no pins, wires, supply pins or via stacks to the
                                 sensor, and no sensor layout (section 3).
 =============================== ===================================================================

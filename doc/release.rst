@@ -2,20 +2,77 @@
 .. release.rst  Release notes of chobe-ring
 .. ---------------------------------------------------------------
 
-=======================
-chobe-ring release 1.0
-=======================
+=========================
+chobe-ring release notes
+=========================
 
-Release 1.0 of chobe-ring is commit 719f6e9, tagged ``v1.0``. It holds the
-RTL frozen at commit 57244f5, the testbench of commit 7edd267, the layout
-flow of both levels and the hand-off targets. Its figures are those of
-run 14, which the README's table lists.
+Each release is named by its commit. The repository holds no tags.
 
-1. Release run
+1. Release 1.1
 ==============
 
-The release was built from a clean checkout of commit 719f6e9 with an empty
-HOME. The steps and their results are listed below.
+Release 1.1 of chobe-ring is commit 44091db. It holds the RTL frozen at
+commit 57244f5, the testbench of commit 7edd267 and the layout flow of
+release 1.0 unchanged, and adds scan capture as a third timing mode at
+both levels, closed by an ECO on the 1.0 layouts (runs 15 and 16). Its
+figures are those of run 16, which the README's table lists.
+
+1.1 Changes from release 1.0
+----------------------------
+
+The changes are listed below.
+
+================================= ==================================================================
+Change                            Where
+================================= ==================================================================
+mode ``capture`` at both levels   ``constraints/*_capture.sdc``, the tile's pin offset as a budget
+                                  (integration notes, section 4.2)
+capture-mode ECO                  ``eco/`` and ``mk/eco.mk``: the top's scan clock leaves sized to
+                                  the tiles' pin offset, 1,227 hold delay cells in the tile, the
+                                  tile's functional hold at FF raised from 3.9 to +16.1 ps
+sign-off of the shipped layouts   ``signoff/ring_stop_eco.toml``, ``signoff/chobe_ring_eco.toml``,
+                                  with ``[frozen]`` tables against release 1.0 and the ECO's goals
+flat timing and skew              ``func``, ``shift`` and ``capture`` at SS and FF
+                                  (``make checks``)
+hand-off                          stand-alone SDC for ``capture``, LEF and Liberty of both levels
+                                  read back in OpenROAD (``make handoff``)
+CI                                every mode's constraint names on the placed tile
+================================= ==================================================================
+
+1.2 Release run
+---------------
+
+The release was built from a clean checkout of commit 44091db with an
+empty HOME. The steps and their results are listed below.
+
+=========================== ===================================================================
+Step                        Result
+=========================== ===================================================================
+``make layout eco``         both levels of release 1.0 rebuilt from synthesis, then the ECO.
+                            The shipped layouts' final DEF, netlist and SPEF and the tile's
+                            views are identical, byte for byte, to those of the working build
+``make signoff``            ``SIGNOFF PASS ring_stop_eco`` (29 checks) and ``SIGNOFF PASS
+                            chobe_ring_eco`` (31 checks), both with the release bars, the
+                            frozen check against release 1.0, the ECO's goals and the record
+                            check against ``runs/signoff.csv``, then every own check of ``make
+                            checks`` passing, in all three modes, in 92 minutes
+``make handoff``            96 files in ``build/handoff`` with their MANIFEST, the power reports
+                            and IR maps among them, after ``check-handoff-views`` read the LEF
+                            and the three Liberty views of both levels back in OpenROAD
+``make check-handoff-sdc``  every setup and hold figure of both levels, in all three modes at SS
+                            and FF, within 0.001 ps of the release run's own sign-off.
+                            ``check-handoff-views-fails`` and ``check-handoff-sdc-fails``
+                            failed on their bad inputs, as they must
+=========================== ===================================================================
+
+2. Release 1.0
+==============
+
+Release 1.0 of chobe-ring is commit 719f6e9. It holds the RTL frozen at
+commit 57244f5, the testbench of commit 7edd267, the layout flow of both
+levels and the hand-off targets. Its figures are those of run 14. The
+release was built from a clean checkout of that commit with an empty HOME.
+The steps and their results are listed below.
 
 =========================== ===================================================================
 Step                        Result
@@ -34,11 +91,16 @@ Step                        Result
                             within 1 ps of the release run's own sign-off
 =========================== ===================================================================
 
-2. Contents
+Release 1.0 timed ``func`` and ``shift`` only. Its configurations
+(``signoff/ring_stop.toml``, ``signoff/chobe_ring.toml``) now include
+``capture``, in which its tile misses hold (run 15).
+
+3. Contents
 ===========
 
 The hand-off folder holds, for each level, the GDS, LEF abstract, Liberty
-views at SS, TT and FF, netlist, SPEF, stand-alone SDC for ``func`` and
-``shift`` at each corner and the pin order, and beside them the sensor site
-view and the power and IR reports. The integration notes list every file
-with the script that makes it, and their section 8 lists the known limits.
+views at SS, TT and FF, netlist, SPEF, stand-alone SDC for ``func``,
+``shift`` and ``capture`` at each corner and the pin order, and beside them
+the sensor site view and the power and IR reports. The integration notes
+list every file with the script that makes it, and their section 8 lists
+the known limits.

@@ -111,6 +111,19 @@ and ``SIGNOFF PASS chobe_ring_eco`` (31 checks), the frozen check and every
 goal among them. The slack of every mode and corner is listed below against
 release 1.0 (ps, sign-off). The 1.0 capture figures are run 15's.
 
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 146 s
+   PASS  slack        60 of 60 items passed, 422 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ring_stop_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  slack        69 of 69 items passed, 84 s
+   PASS  frozen       7 of 7 items passed, 85 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS chobe_ring_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 ========== ======= ====== ============= ============= ============= =============
 Level      Mode    Corner Setup 1.0     Setup 1.1     Hold 1.0      Hold 1.1
 ========== ======= ====== ============= ============= ============= =============
