@@ -113,3 +113,33 @@ ir-maps: $(REPORT_FILES)
 	    --folder $(REPORTS_DIR) --out $(REPORTS_DIR)/ir_summary.rpt > $(REPORTS_DIR)/ir.log 2>&1 || true
 	@cat $(REPORTS_DIR)/ir_summary.rpt 2>/dev/null || true
 	$(call judge_log,$(REPORTS_DIR)/ir.log,ir-maps)
+
+# ---------------------------------------------------------------
+# Hold cells by cause
+# ---------------------------------------------------------------
+# Each hold cell of a shipped layout with the stage that added it, the
+# modes that need it and the path class of its endpoints, in all three
+# modes at SS and FF (run 17). Tables in build/reports/LEVEL/hold_*.
+HOLD_REPORT_DIR = $(REPORTS_DIR)
+hold_env_chobe_ring = TILE_DIR=$(SHIPPED_DIR)/ring_stop MACRO_LEFS=$(SHIPPED_DIR)/ring_stop/views/ring_stop.lef
+
+.PHONY: hold-cells-report
+hold-cells-report:
+	$(call require,$(foreach level,$(REPORT_LEVELS),$(SHIPPED_DIR)/$(level)/5_cts.odb $(SHIPPED_DIR)/$(level)/8_final.odb),hold-cells-report)
+	@for level in $(REPORT_LEVELS); do \
+	  mkdir -p $(HOLD_REPORT_DIR)/$$level; \
+	  env DATABASE=$(SHIPPED_DIR)/$$level/5_cts.odb REPORT=$(HOLD_REPORT_DIR)/$$level/hold_tree.names \
+	    $(call lay_out,flow/reports/hold_names.tcl) > $(HOLD_REPORT_DIR)/$$level/hold_names.log 2>&1 || exit 1; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=flow/$$level/settings.tcl LEVEL=$$level \
+	    $$(test $$level = chobe_ring && echo "$(hold_env_chobe_ring)") \
+	    DATABASE=$(SHIPPED_DIR)/$$level/8_final.odb REPORT=$(HOLD_REPORT_DIR)/$$level/hold_endpoints.tsv \
+	    SDC_FILE=constraints/$${level}_func.sdc SHIFT_SDC_FILE=constraints/$${level}_shift.sdc \
+	    CAPTURE_SDC_FILE=constraints/$${level}_capture.sdc \
+	    STAGE_LISTS="tree $(HOLD_REPORT_DIR)/$$level/hold_tree.names" LAST_STAGE=route \
+	    $(call lay_out,flow/reports/hold_cells.tcl) > $(HOLD_REPORT_DIR)/$$level/hold_cells.log 2>&1 \
+	    || { tail -20 $(HOLD_REPORT_DIR)/$$level/hold_cells.log; exit 1; }; \
+	  grep '^hold_cells' $(HOLD_REPORT_DIR)/$$level/hold_cells.log; \
+	  python3 flow/reports/hold_table.py --title "$$level" \
+	    --endpoints $(HOLD_REPORT_DIR)/$$level/hold_endpoints.tsv \
+	    --cells $(HOLD_REPORT_DIR)/$$level/hold_endpoints.cells.tsv | tee $(HOLD_REPORT_DIR)/$$level/hold_table.rst; \
+	done
