@@ -335,10 +335,155 @@ if {$report eq "timing"} {
     }
 
     report_checks -path_delay $side -digits 1
-    if {$wns >= 0} {
-      puts "PASS $what: worst slack $wns ps"
+    set floor [expr {$check eq "setup" ? $::env(SETUP_MIN_PS) : $::env(HOLD_MIN_PS)}]
+    if {$wns >= $floor} {
+      puts "PASS $what: worst slack $wns ps, at least $floor ps"
     } else {
-      puts "FAIL $what: worst slack $wns ps, total $tns ps"
+      puts "FAIL $what: worst slack $wns ps, under $floor ps, total $tns ps"
+    }
+  }
+}
+
+# ---------------------------------------------------------------
+# Link port minimums
+# ---------------------------------------------------------------
+# A tile's minimum input and output delays on its ring ports count from
+# the mean clock arrival at its ring registers, early for an input, which
+# launches, and late for an output, which the timer captures. Flat, the
+# earliest data at each input is measured against the early mean. At each
+# output, the earliest arrival that the top's link register allows is its
+# arrival less its hold slack, taken against the late mean. The tile's own
+# timing starts its clock at its ring_clk pin, so both figures lose the
+# spread between early and late arrival there. Pins are read at the
+# tile's port buffers, which sit against the tile's edge.
+proc port_buffer_pin {tile port direction} {
+  set net [get_nets -quiet $tile/$port]
+  if {$net eq ""} { return "" }
+  set side [expr {$direction eq "input" ? "is_load" : "is_driver"}]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[$pin is_leaf] && [$pin $side] && [string match $tile/* [get_full_name $pin]]} { return $pin }
+  }
+  return ""
+}
+
+proc earliest {pin} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $value]} { lappend values $value }
+  }
+  if {![llength $values]} { return "" }
+  tcl::mathfunc::min {*}$values
+}
+
+if {$report eq "links"} {
+  set groups {
+    link_input     input  {cw_in_* ccw_in_*}
+    control_input  input  {slot_sync ring_rst_n}
+    link_output    output {cw_out_* ccw_out_*}
+    fault_output   output {stop_fault}
+  }
+  set ring_clock [expr {$mode eq "func" ? "ring_clk" : "scan_clk"}]
+  set tiles [lsort [lmap cell [get_cells -filter "ref_name == ring_stop" *] {get_full_name $cell}]]
+  if {![llength $tiles]} {
+    puts "FAIL check-link-minimum $mode $corner: no tile in the top"
+    exit 1
+  }
+  foreach {group direction patterns} $groups { set bound($group) 1e9 }
+
+  foreach tile $tiles {
+    set early_arrivals {}
+    set late_arrivals {}
+    foreach pin [all_registers -clock $ring_clock -clock_pins] {
+      if {![string match $tile/* [get_full_name $pin]]} continue
+      set early [get_property $pin arrival_min_rise]
+      set late  [get_property $pin arrival_max_rise]
+      if {[string is double -strict $early] && [string is double -strict $late]} {
+        lappend early_arrivals $early
+        lappend late_arrivals $late
+      }
+    }
+    if {![llength $early_arrivals]} {
+      puts "FAIL check-link-minimum $mode $corner: no ring register clock arrival in $tile"
+      exit 1
+    }
+    set early_mean [expr {[tcl::mathop::+ {*}$early_arrivals] / [llength $early_arrivals]}]
+    set late_mean  [expr {[tcl::mathop::+ {*}$late_arrivals] / [llength $late_arrivals]}]
+    set clock_pin [port_buffer_pin $tile ring_clk input]
+    if {$clock_pin eq ""} {
+      puts "FAIL check-link-minimum $mode $corner: no load on $tile/ring_clk"
+      exit 1
+    }
+    set pin_spread [expr {[get_property $clock_pin arrival_max_rise] - [get_property $clock_pin arrival_min_rise]}]
+    puts [format "links: %-8s %5d registers, mean clock arrival %.1f ps early, %.1f ps late, %.1f ps apart at ring_clk" \
+      $tile [llength $early_arrivals] $early_mean $late_mean $pin_spread]
+
+    foreach {group direction patterns} $groups {
+      set worst 1e9
+      set worst_port ""
+      foreach pattern $patterns {
+        foreach port [get_pins -quiet $tile/$pattern] {
+          set name [lindex [split [get_full_name $port] /] end]
+          set pin [port_buffer_pin $tile $name $direction]
+          if {$pin eq ""} {
+            puts "FAIL check-link-minimum $mode $corner: no port buffer on $tile/$name"
+            exit 1
+          }
+          set arrival [earliest $pin]
+          if {$arrival eq ""} {
+            puts "FAIL check-link-minimum $mode $corner: no early arrival at $tile/$name"
+            exit 1
+          }
+          if {$direction eq "input"} {
+            set minimum [expr {$arrival - $early_mean - $pin_spread}]
+          } else {
+            set ends [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} {
+              puts "FAIL check-link-minimum $mode $corner: no hold path through $tile/$name"
+              exit 1
+            }
+            set slack [get_property [lindex $ends 0] slack]
+            set minimum [expr {$late_mean - ($arrival - $slack) - $pin_spread}]
+          }
+          if {$minimum < $worst} {
+            set worst $minimum
+            set worst_port $name
+          }
+        }
+      }
+      if {$worst_port eq ""} {
+        puts "FAIL check-link-minimum $mode $corner: no $group port on $tile"
+        exit 1
+      }
+      puts [format "links: %-8s %-14s least minimum delay %7.1f ps at %s" $tile $group $worst $worst_port]
+      set bound($group) [expr {min($bound($group), $worst)}]
+    }
+  }
+  foreach {group direction patterns} $groups {
+    figure ${group}_minimum_ps_${mode}_$corner [format %.1f $bound($group)]
+  }
+}
+
+# With BUDGET_SDC, each measured minimum must be no tighter than the
+# budget of the tile's constraints for this mode.
+if {$report eq "links"} {
+  if {![info exists ::env(BUDGET_SDC)]} {
+    puts "FAIL check-link-minimum $mode $corner: no BUDGET_SDC given"
+    exit 1
+  }
+  set file [open $::env(BUDGET_SDC)]
+  set text [read $file]
+  close $file
+  foreach {group direction patterns} $groups {
+    if {![regexp "(?n)^set ${group}_min\\s+(\[-0-9.\]+)" $text -> budget]} {
+      if {$group in {control_input fault_output} && $mode ne "func"} { continue }
+      puts "FAIL check-link-minimum $mode $corner: no ${group}_min in $::env(BUDGET_SDC)"
+      exit 1
+    }
+    if {$bound($group) >= $budget} {
+      puts [format "PASS check-link-minimum %s %s %s: %.1f ps, budget %.1f ps" $mode $corner $group $bound($group) $budget]
+    } else {
+      puts [format "FAIL check-link-minimum %s %s %s: %.1f ps, tighter than the budget of %.1f ps" $mode $corner $group $bound($group) $budget]
     }
   }
 }

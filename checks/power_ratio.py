@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--tile", default="u_stop0")
     parser.add_argument("--idle-max-pct", type=float, required=True)
     parser.add_argument("--quarter-max-pct", type=float, required=True)
+    parser.add_argument("--full-max-mw", type=float, required=True)
     arguments = parser.parse_args()
 
     reports = dict(entry.split("=", 1) for entry in arguments.report)
@@ -67,6 +68,11 @@ def main():
             if share > limit:
                 print(f"FAIL check-power: {level} {load} power is {share:.1f}% of full load, over {limit:g}%")
                 passed = False
+
+    full = power["workload"]["all_levels"]
+    if full >= arguments.full_max_mw:
+        print(f"FAIL check-power: all_levels full-load power is {full:.2f} mW, not under {arguments.full_max_mw:g} mW")
+        passed = False
 
     if not passed:
         sys.exit(1)

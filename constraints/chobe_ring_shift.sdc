@@ -50,3 +50,15 @@ set_input_delay  {*}$scan -max 4000 $scan_inputs
 set_input_delay  {*}$scan -min 0    $scan_inputs
 set_output_delay {*}$scan -max 4000 $scan_outputs
 set_output_delay {*}$scan -min 0    $scan_outputs
+
+# ---------------------------------------------------------------
+# Scan flop data inputs
+# ---------------------------------------------------------------
+# With scan_en high a scan flop loads SI alone, so nothing that reaches
+# its D pin in shift is captured. The kit's flop keeps one hold check on
+# D with no condition on SE, so hold from registers to D is left out in
+# this mode, and setup stays. Paths from ports keep their hold check, as
+# every clocked port must. make check-scan-flop proves from the kit's
+# Liberty that each SDFH flop's next state ignores D while SE is high.
+set scan_flop_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set_false_path -hold -from [all_registers] -to $scan_flop_data

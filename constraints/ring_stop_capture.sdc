@@ -5,17 +5,7 @@
 # ---------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------
-# The ring clock mux sits at the top's clock root, so in capture the
-# tile's ring_clk pin carries scan_clk through the top's ring tree, and
-# the ring domain runs on it. The cluster clock muxes take scan_clk from
-# its own pin, through the top's scan tree, as scan_clk_cluster. The two
-# are one clock at the top, and are timed together here as clocks of a
-# fixed phase, with the offset between the pins below.
-create_clock -name scan_clk         -period 10000 [get_ports ring_clk]
-create_clock -name scan_clk_cluster -period 10000 [get_ports scan_clk]
-
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+source [file join [file dirname [info script]] ring_stop_test_clocks.sdc]
 
 # ---------------------------------------------------------------
 # Mode
@@ -28,28 +18,6 @@ set_case_analysis 0 [get_ports scan_en]
 # The cluster clock is held low in test mode, so the timer sees no arc
 # from it through the cluster clock muxes, whatever gates build them
 set_case_analysis 0 [get_ports clu_clk]
-
-# ---------------------------------------------------------------
-# Scan clock: offset of the ring_clk pin
-# ---------------------------------------------------------------
-# The top's ring clock mux and ring tree bring scan_clk to ring_clk later
-# than its scan tree brings it to scan_clk, and the ring and cluster
-# domains now share one clock, so that offset is the skew of every path
-# between them. The budget is the offset over the eight tiles of the top's
-# final layout, early and late, with 5% on the top's own tree after its
-# common path, as flow/handoff/pin_offset.tcl measures it, widened to the
-# next picosecond. The ring domain's clock carries it as source latency
-# against the cluster domain's.
-#   corner   early    late (ps)
-set ring_pin_offset {
-    SS      {117.0   165.0}
-    TT      { 85.0   123.0}
-    FF      { 66.0    99.0}
-}
-set offset_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]
-lassign [dict get $ring_pin_offset $offset_corner] offset_early offset_late
-set_clock_latency -source -early $offset_early [get_clocks scan_clk]
-set_clock_latency -source -late  $offset_late  [get_clocks scan_clk]
 
 # ---------------------------------------------------------------
 # Drive, load and derates
@@ -72,14 +40,22 @@ source /opt/signoff/sdc.tcl
 # with the clock, and in test mode the reset synchronizers pass them
 # straight through, so they are timed for setup, hold, recovery and
 # removal like any data input. scan_in feeds chains of both domains and is
-# timed against the ring domain, the later of the two.
+# timed against the ring domain, the later of the two. The link and ring
+# control ports face the top's link and fan-out registers on the same
+# tree as in func, so they take the functional minimums.
 #   inputs:  4500 ps for the top's 4000 ps port budget and its wires, 5470 ps inside
+set link_input_min   -5
+set link_output_min -25
+
 set ring    [at_mean_arrival scan_clk]
 set cluster [at_mean_arrival scan_clk_cluster]
 
-set ring_inputs    [get_ports {cw_in_* ccw_in_* slot_sync ring_rst_n scan_in*}]
+set link_inputs    [get_ports {cw_in_* ccw_in_*}]
+set ring_inputs    [get_ports {slot_sync ring_rst_n scan_in*}]
 set cluster_inputs [get_ports -filter "direction == input" {clu_rst_n clu_s_t* clu_m_tready}]
 
+set_input_delay {*}$ring    -max 4500 $link_inputs
+set_input_delay {*}$ring    -min $link_input_min $link_inputs
 set_input_delay {*}$ring    -max 4500 $ring_inputs
 set_input_delay {*}$ring    -min 0    $ring_inputs
 set_input_delay {*}$cluster -max 4500 $cluster_inputs
@@ -88,18 +64,21 @@ set_input_delay {*}$cluster -min 0    $cluster_inputs
 # ---------------------------------------------------------------
 # Scan clock: outputs
 # ---------------------------------------------------------------
-# The outputs count from the clock pin of their domain. The cluster port
+# The ring outputs count from the ring domain's mean, as in func, and the
+# cluster outputs from the clock pin of their domain. The cluster port
 # registers and the last flop of each cluster-domain chain sit on short
 # branches ahead of the cluster domain's mean, and against it their hold
 # would take more delay than their functional setup or the scan_out bound
 # can give. scan_out is timed against the cluster domain's pin, the
 # earlier of the two.
 #   outputs: 4500 ps for the top's wires and 4000 ps port budget, 5470 ps inside
-set ring_outputs    [get_ports {cw_out_* ccw_out_* stop_fault}]
+set link_outputs    [get_ports {cw_out_* ccw_out_*}]
 set cluster_outputs [get_ports {clu_s_tready clu_s_tspace* clu_m_tvalid clu_m_tdata* clu_m_tlast clu_m_tid* clu_m_tdest* clu_m_tuser* scan_out*}]
 
-set_output_delay -clock scan_clk         -max 4500 $ring_outputs
-set_output_delay -clock scan_clk         -min 0    $ring_outputs
+set_output_delay {*}$ring -max 4500 $link_outputs
+set_output_delay {*}$ring -min $link_output_min $link_outputs
+set_output_delay {*}$ring -max 4500 [get_ports stop_fault]
+set_output_delay {*}$ring -min 0    [get_ports stop_fault]
 set_output_delay -clock scan_clk_cluster -max 4500 $cluster_outputs
 set_output_delay -clock scan_clk_cluster -min 0    $cluster_outputs
 

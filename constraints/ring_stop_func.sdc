@@ -43,15 +43,30 @@ source /opt/signoff/sdc.tcl
 # cycle each, and the tile keeps half of each cycle after uncertainty.
 #   link inputs:  500 ps for the link register and top wire, 413 ps inside
 #   link outputs: 500 ps for the top wire and link register, 413 ps inside
+#
+# The minimums face the top's link and fan-out registers. They were
+# measured flat on the top's layout at FF, each against the tile's own
+# frame: from the mean clock arrival at the tile's ring registers, early
+# for an input and late for an output, less the spread between early and
+# late arrival at the tile's ring_clk pin. The earliest link input came
+# 1.6 ps before that mean and the earliest control input 8 ps after it.
+# The top's link registers want each link output 22.6 ps after it, and
+# stop_fault 19 ps before it. The link budgets take the figure less a
+# few ps for the top to move, and the others stay at 0.
+set link_input_min    -5
+set control_input_min  0
+set link_output_min  -25
+set fault_output_min   0
+
 set ring [at_mean_arrival ring_clk]
 
 set link_inputs  [get_ports {cw_in_* ccw_in_*}]
 set link_outputs [get_ports {cw_out_* ccw_out_*}]
 
 set_input_delay  {*}$ring -max 500 $link_inputs
-set_input_delay  {*}$ring -min 0   $link_inputs
+set_input_delay  {*}$ring -min $link_input_min $link_inputs
 set_output_delay {*}$ring -max 500 $link_outputs
-set_output_delay {*}$ring -min 0   $link_outputs
+set_output_delay {*}$ring -min $link_output_min $link_outputs
 
 # ---------------------------------------------------------------
 # Ring clock: sync, reset and status on the north edge
@@ -63,9 +78,9 @@ set_output_delay {*}$ring -min 0   $link_outputs
 set ring_controls [get_ports {slot_sync ring_rst_n}]
 
 set_input_delay  {*}$ring -max 400 $ring_controls
-set_input_delay  {*}$ring -min 0   $ring_controls
+set_input_delay  {*}$ring -min $control_input_min $ring_controls
 set_output_delay {*}$ring -max 600 [get_ports stop_fault]
-set_output_delay {*}$ring -min 0   [get_ports stop_fault]
+set_output_delay {*}$ring -min $fault_output_min [get_ports stop_fault]
 
 # ---------------------------------------------------------------
 # Cluster clock: streams on the south edge

@@ -5,12 +5,7 @@
 # ---------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------
-# The ring clock mux sits at the top's clock root, so in shift the tile's
-# ring_clk pin carries the scan clock as well.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk ring_clk}]
-
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+source [file join [file dirname [info script]] ring_stop_test_clocks.sdc]
 
 # ---------------------------------------------------------------
 # Mode
@@ -49,18 +44,49 @@ source /opt/signoff/sdc.tcl
 # Scan clock: every data port
 # ---------------------------------------------------------------
 # Every register shifts on scan_clk, so every data port is timed against
-# it, clu_rst_n included, since the tester drives it in step with the clock.
+# the domain behind it, clu_rst_n included, since the tester drives it in
+# step with the clock. The link ports face the top's link registers,
+# which shift on the same tree as the tile's ring registers, so they take
+# the functional minimums. The cluster outputs and scan_out count from
+# the cluster domain's pin, as in capture.
 #   inputs:  4500 ps for the top's 4000 ps port budget and its wires, 5470 ps inside
 #   outputs: 4500 ps for the top's wires and 4000 ps port budget, 5470 ps inside
-set scan [at_mean_arrival scan_clk]
+set link_input_min   -5
+set link_output_min -25
 
-set scan_inputs  [get_ports -filter "direction == input" {cw_in_* ccw_in_* slot_sync clu_rst_n clu_s_t* clu_m_tready scan_in*}]
-set scan_outputs [all_outputs]
+set ring    [at_mean_arrival scan_clk]
+set cluster [at_mean_arrival scan_clk_cluster]
 
-set_input_delay  {*}$scan -max 4500 $scan_inputs
-set_input_delay  {*}$scan -min 0    $scan_inputs
-set_output_delay {*}$scan -max 4500 $scan_outputs
-set_output_delay {*}$scan -min 0    $scan_outputs
+set link_inputs     [get_ports {cw_in_* ccw_in_*}]
+set ring_inputs     [get_ports {slot_sync scan_in*}]
+set cluster_inputs  [get_ports -filter "direction == input" {clu_rst_n clu_s_t* clu_m_tready}]
+set link_outputs    [get_ports {cw_out_* ccw_out_*}]
+set cluster_outputs [get_ports {clu_s_tready clu_s_tspace* clu_m_tvalid clu_m_tdata* clu_m_tlast clu_m_tid* clu_m_tdest* clu_m_tuser* scan_out*}]
+
+set_input_delay  {*}$ring    -max 4500 $link_inputs
+set_input_delay  {*}$ring    -min $link_input_min $link_inputs
+set_input_delay  {*}$ring    -max 4500 $ring_inputs
+set_input_delay  {*}$ring    -min 0    $ring_inputs
+set_input_delay  {*}$cluster -max 4500 $cluster_inputs
+set_input_delay  {*}$cluster -min 0    $cluster_inputs
+set_output_delay {*}$ring    -max 4500 $link_outputs
+set_output_delay {*}$ring    -min $link_output_min $link_outputs
+set_output_delay {*}$ring    -max 4500 [get_ports stop_fault]
+set_output_delay {*}$ring    -min 0    [get_ports stop_fault]
+set_output_delay -clock scan_clk_cluster -max 4500 $cluster_outputs
+set_output_delay -clock scan_clk_cluster -min 0    $cluster_outputs
+
+# ---------------------------------------------------------------
+# Scan flop data inputs
+# ---------------------------------------------------------------
+# With scan_en high a scan flop loads SI alone, so nothing that reaches
+# its D pin in shift is captured. The kit's flop keeps one hold check on
+# D with no condition on SE, so hold from registers to D is left out in
+# this mode, and setup stays. Paths from ports keep their hold check, as
+# every clocked port must. make check-scan-flop proves from the kit's
+# Liberty that each SDFH flop's next state ignores D while SE is high.
+set scan_flop_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set_false_path -hold -from [all_registers] -to $scan_flop_data
 
 # ---------------------------------------------------------------
 # Static inputs

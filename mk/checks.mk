@@ -10,11 +10,15 @@ CHECK_TIMEOUT   := 1800
 CHECK_LEVELS    := ring_stop chobe_ring
 TILE_INSTANCES  := 0 1 2 3 4 5 6 7
 
-# Limits of the specification
+# Limits of the specification. The ring-domain skew is held to 70 ps,
+# under the specification's 100 ps, so that the shipped layouts keep the
+# skew of release 1.1 in every mode, and the full-load power of all
+# levels stays under release 1.1's 73.9 mW.
 SLVT_MAX_PCT    := 25
-SKEW_MAX_PS     := 100
+SKEW_MAX_PS     := 70
 IDLE_MAX_PCT    := 15
 QUARTER_MAX_PCT := 40
+POWER_MAX_MW    := 73.9
 
 # Check runs take at most four threads.
 $(CHECKS_DIR)/%: THREADS := $(CHECK_THREADS)
@@ -39,7 +43,7 @@ with_timeout = timeout --kill-after=30 $(CHECK_TIMEOUT)
 # netlist and estimated parasitics. A shipped netlist always takes the
 # SPEF beside it, so that no check pairs it with another layout's. Layout
 # files are never prerequisites, so that a check cannot start the flow.
-SHIPPED_DIR    ?= build/eco
+SHIPPED_DIR    ?= build
 
 tile_lef       = $(firstword $(wildcard build/ring_stop/views/ring_stop.lef) build/ring_stop/ring_stop.lef)
 level_macros   = $(if $(filter chobe_ring,$(1)),$(tile_lef))
@@ -187,13 +191,24 @@ FLAT_SPEFS    = $(call level_spef,chobe_ring) \
 session_report = $(word 1,$(subst _, ,$(1)))
 session_mode   = $(word 2,$(subst _, ,$(1)))
 session_corner = $(word 3,$(subst _, ,$(1)))
-session_check  = $(if $(filter skew,$(call session_report,$(1))),check-skew,check-flat-timing)
+session_check  = $(if $(filter skew,$(call session_report,$(1))),check-skew,$(if $(filter links,$(call session_report,$(1))),check-link-minimum,check-flat-timing))
+
+# Worst slack that each session must keep, in ps: functional setup at SS
+# and hold at FF in every mode keep a margin, every other check 0.
+FLAT_SETUP_MIN_func_SS   := 15
+FLAT_HOLD_MIN_func_FF    := 15
+FLAT_HOLD_MIN_shift_FF   := 10
+FLAT_HOLD_MIN_capture_FF := 10
+flat_floor = $(or $(FLAT_$(call upper,$(1))_MIN_$(call session_mode,$(2))_$(call session_corner,$(2))),0)
+upper      = $(if $(filter setup,$(1)),SETUP,HOLD)
 
 # $(1) session, $(2) log, $(3) netlists, $(4) SPEF list, $(5) top, $(6) SDC
 define flat_session
 	@mkdir -p $(dir $(2))
 	@env REPORT=$(call session_report,$(1)) MODE=$(call session_mode,$(1)) CORNER=$(call session_corner,$(1)) \
 	    TOP=$(5) SDC_FILE=$(6) CLOCK_TREE_BUILT=$(flat_routed) SKEW_MAX_PS=$(SKEW_MAX_PS) \
+	    BUDGET_SDC=$(LINK_BUDGET_DIR)/ring_stop_$(call session_mode,$(1)).sdc \
+	    SETUP_MIN_PS=$(call flat_floor,setup,$(1)) HOLD_MIN_PS=$(call flat_floor,hold,$(1)) \
 	    LIBS="$(FLAT_LIBS_$(call session_corner,$(1)))" NETLISTS="$(3)" SPEFS="$(4)" \
 	    $(with_timeout) $(call lay_out,checks/flat_timing.tcl) > $(2) 2>&1 \
 	  || echo "FAIL $(call session_check,$(1)) $(call session_mode,$(1)) $(call session_corner,$(1)): the timer ended with an error" >> $(2)
@@ -234,6 +249,81 @@ check-flat-timing: $(call own_files,$(flat_netlists) $(flat_spefs))
 	$(call require,$(flat_netlists) $(flat_spefs),check-flat-timing)
 	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_TIMING_LOGS)
 	$(call judge_log,$(FLAT_TIMING_LOGS),check-flat-timing)
+
+# ---------------------------------------------------------------
+# Tile link port minimums
+# ---------------------------------------------------------------
+# The tile's minimum delays on its link and ring control ports face the
+# top's own registers. Measured flat at FF on the shipped layouts, in
+# func and shift, none may be tighter than the tile's budget.
+LINK_BUDGET_DIR ?= constraints
+LINK_LOGS := $(FLAT_DIR)/links_func_FF.log $(FLAT_DIR)/links_shift_FF.log
+
+.PHONY: check-link-minimum case-link-minimum
+check-link-minimum: $(call own_files,$(flat_netlists) $(flat_spefs))
+	$(call require,$(flat_netlists) $(flat_spefs),check-link-minimum)
+	@$(MAKE) --no-print-directory -j 2 $(LINK_LOGS)
+	$(call judge_log,$(LINK_LOGS),check-link-minimum)
+
+# Budgets tighter than the shipped top gives
+case-link-minimum:
+	@$(MAKE) --no-print-directory check-link-minimum LINK_BUDGET_DIR=$(CASES_DIR)/link_minimum_tight \
+	  FLAT_DIR=$(FAIL_DIR)/links
+
+# ---------------------------------------------------------------
+# Hold cells of each shipped layout
+# ---------------------------------------------------------------
+# Every cell added for hold, delay cells and hold-named buffers alike, as
+# flow/cell_count.tcl counts them, is held to half of release 1.1's.
+HOLD_CELLS_MAX_ring_stop  ?= 2455
+HOLD_CELLS_MAX_chobe_ring ?= 779
+HOLD_DIR := $(CHECKS_DIR)/hold_cells
+
+.PHONY: check-hold-cells case-hold-cells
+check-hold-cells:
+	$(call require,$(foreach level,ring_stop chobe_ring,$(SHIPPED_DIR)/$(level)/8_final.odb),check-hold-cells)
+	@mkdir -p $(HOLD_DIR)
+	@for level in ring_stop chobe_ring; do \
+	  env DATABASE=$(SHIPPED_DIR)/$$level/8_final.odb REPORT=$(HOLD_DIR)/$$level.cells \
+	    $(call lay_out,flow/cell_count.tcl) > $(HOLD_DIR)/$$level.cells.log 2>&1 || rm -f $(HOLD_DIR)/$$level.cells; \
+	  count=$$(awk '$$1 == "hold" {print $$2}' $(HOLD_DIR)/$$level.cells 2>/dev/null); \
+	  limit=$$(case $$level in ring_stop) echo $(HOLD_CELLS_MAX_ring_stop);; *) echo $(HOLD_CELLS_MAX_chobe_ring);; esac); \
+	  if [ -z "$$count" ]; then echo "FAIL check-hold-cells $$level: no hold count for $(SHIPPED_DIR)/$$level/8_final.odb"; \
+	  else echo "FIGURE hold_cells_$$level $$count"; \
+	    if [ $$count -le $$limit ]; then echo "PASS check-hold-cells $$level: $$count hold cells, at most $$limit"; \
+	    else echo "FAIL check-hold-cells $$level: $$count hold cells, over $$limit"; fi; fi; \
+	done > $(HOLD_DIR)/check.log
+	$(call judge_log,$(HOLD_DIR)/check.log,check-hold-cells)
+
+# A ceiling that the shipped tile does not meet
+case-hold-cells:
+	@$(MAKE) --no-print-directory check-hold-cells HOLD_CELLS_MAX_ring_stop=100 HOLD_DIR=$(FAIL_DIR)/hold_cells
+
+# ---------------------------------------------------------------
+# Scan flop function in shift
+# ---------------------------------------------------------------
+# The shift constraints drop hold on the D pin of every SDFH* flop. The
+# kit's Liberty must show that such a flop loads SI alone while SE is
+# high, and still loads D while SE is low.
+SCAN_FLOP_DIR   := $(CHECKS_DIR)/scan_flop
+SCAN_FLOP_CELLS := SDFH*
+SCAN_FLOP_LIBS  := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF, \
+                     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+.PHONY: check-scan-flop case-scan-flop
+check-scan-flop:
+	$(call require,$(SCAN_FLOP_LIBS),check-scan-flop)
+	@mkdir -p $(SCAN_FLOP_DIR)
+	@python3 checks/scan_flop_function.py --cells '$(SCAN_FLOP_CELLS)' --libs $(SCAN_FLOP_LIBS) \
+	    > $(SCAN_FLOP_DIR)/check.log 2>&1 || true
+	$(call judge_log,$(SCAN_FLOP_DIR)/check.log,check-scan-flop)
+
+# A scan flop whose D still reaches its state while SE is high
+case-scan-flop:
+	@mkdir -p $(FAIL_DIR)
+	@python3 checks/scan_flop_function.py --cells '$(SCAN_FLOP_CELLS)' --libs $(CASES_DIR)/scan_flop_bad.lib \
+	    > $(FAIL_DIR)/scan_flop.log 2>&1 || true
+	$(call judge_log,$(FAIL_DIR)/scan_flop.log,check-scan-flop)
 
 # ---------------------------------------------------------------
 # Names in every mode's constraints
@@ -312,7 +402,7 @@ check-power: $(call own_files,$(flat_netlists) $(flat_spefs)) $(CELL_MODELS)
 	    LIBS="$(POWER_LIBS)" NETLISTS="$(flat_netlists)" SPEFS="$(FLAT_SPEFS)" \
 	    SDC_FILE=constraints/chobe_ring_func.sdc CLOCK_TREE_BUILT=$(flat_routed) \
 	    bash checks/power_runs.sh > $(POWER_DIR)/power.log 2>&1 || true
-	@python3 checks/power_ratio.py --idle-max-pct $(IDLE_MAX_PCT) --quarter-max-pct $(QUARTER_MAX_PCT) \
+	@python3 checks/power_ratio.py --idle-max-pct $(IDLE_MAX_PCT) --quarter-max-pct $(QUARTER_MAX_PCT) --full-max-mw $(POWER_MAX_MW) \
 	    $(foreach load,idle quarter workload,--report $(load)=$(POWER_DIR)/$(load).instances.txt) \
 	    >> $(POWER_DIR)/power.log 2>&1 || true
 	@grep -h '^bench run ' $(POWER_DIR)/power.log || true
@@ -385,7 +475,7 @@ case-bumps:
 
 case-power:
 	@mkdir -p $(FAIL_DIR)
-	@python3 checks/power_ratio.py --idle-max-pct $(IDLE_MAX_PCT) --quarter-max-pct $(QUARTER_MAX_PCT) \
+	@python3 checks/power_ratio.py --idle-max-pct $(IDLE_MAX_PCT) --quarter-max-pct $(QUARTER_MAX_PCT) --full-max-mw $(POWER_MAX_MW) \
 	    $(foreach load,idle quarter workload,--report $(load)=$(CASES_DIR)/power_idle_high/$(load).txt) \
 	    > $(FAIL_DIR)/power.log 2>&1 || true
 	$(call judge_log,$(FAIL_DIR)/power.log,check-power)
@@ -402,7 +492,10 @@ FAIL_CASES := case-scan:'^FAIL check-scan-scan_case: [0-9]* of' \
               case-power:'^FAIL check-power: ring_stop idle' \
               case-bumps:'differs from' \
               case-pin-offset:'^FAIL check-pin-offset SS: .* outside the budget' \
-              case-sdc-names:'^FAIL check-sdc-names ring_stop unmatched: .* ports ring_reset_n,'
+              case-sdc-names:'^FAIL check-sdc-names ring_stop unmatched: .* ports ring_reset_n,' \
+              case-link-minimum:'^FAIL check-link-minimum func FF link_input: .* tighter than the budget' \
+              case-hold-cells:'^FAIL check-hold-cells ring_stop: [0-9]* hold cells, over 100' \
+              case-scan-flop:'^FAIL scan-flop-function scan_flop_bad.lib SDFHx1_BAD: next state depends on D with SE=1'
 
 .PHONY: checks-fail
 checks-fail:
@@ -429,4 +522,4 @@ checks-fail:
 # ---------------------------------------------------------------
 .PHONY: checks
 checks: $(addprefix check-scan-,$(CHECK_LEVELS)) check-xprop $(addprefix check-slvt-,$(CHECK_LEVELS)) \
-        check-skew check-flat-timing check-pin-offset check-power
+        check-skew check-flat-timing check-pin-offset check-link-minimum check-scan-flop check-hold-cells check-power
