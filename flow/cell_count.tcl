@@ -9,17 +9,19 @@ set block [ord::get_db_block]
 # Kinds
 # ---------------------------------------------------------------
 # Each instance takes the first kind that matches, by master first and
-# then by name. Cells that the repairs create without one of these names
-# carry the TIMING source type, and count as repair buffers.
+# then by name. Every delay cell counts as hold, whatever its name, and
+# so does every cell that a hold repair named. Cells that the repairs
+# create without one of these names carry the TIMING source type, and
+# count as repair buffers.
 set master_kinds {
   filler     {FILLER*}
   decap      {DECAP*}
   tap        {TAPCELL*}
+  hold       {HB*}
 }
 set name_kinds {
   clock      {clkbuf_* clkload*}
-  eco_hold   {eco_hold*}
-  hold       {hold*}
+  hold       {hold* eco_hold*}
   repair     {rebuffer* split* fanout* load_slew* wire* max_cap* max_length* remap*}
   strip      {strip_buffer_*}
   port       {input* output* port_buffer_*}
@@ -30,7 +32,7 @@ set logic_kinds {
   register   {SDF* DFF* DHL* DLL*}
   clock_gate {ICG*}
 }
-set kinds {register clock_gate logic tie block scan strip port repair hold eco_hold clock tap decap filler}
+set kinds {register clock_gate logic tie block scan strip port repair hold clock tap decap filler}
 
 proc first_match {name patterns} {
   foreach {kind list} $patterns {

@@ -28,28 +28,69 @@ proc touched_nets {masters} {
 }
 
 # Puts one delay cell before each pin that misses the hold margin in the
-# given scenes, round after round. A pin whose setup slack would not
-# carry the cell is left alone, and so are ports and nets under
-# dont_touch. With from, only paths from those pins or ports count.
-# Returns the number of cells added.
-proc pad_hold {scenes margin cell setup_reserve rounds {from {}}} {
+# given scenes, round after round. A cell drives its pin alone, so only
+# the paths through that pin move. Where the endpoint's setup cannot
+# carry the cell, the cell goes before an earlier input pin of the same
+# early path, which the late paths into the endpoint may not pass. A cell
+# that leaves any path through it less setup slack than the floor is
+# taken out again. Ports and nets under dont_touch are left alone. With
+# from, only paths from those pins or ports count. Returns the number of
+# cells added.
+proc setup_slack_through {pin} {
+  set worst 1e9
+  foreach end [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+proc try_delay_cell {pin cell setup_floor} {
+  if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net} inst]} {
+    return 0
+  }
+  set name [expr {[catch {$inst getName} db_name] ? [get_full_name $inst] : $db_name}]
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  if {[setup_slack_through $output] < $setup_floor} {
+    remove_buffers [get_cells $name]
+    return 0
+  }
+  return 1
+}
+
+proc pad_hold {scenes margin cell setup_floor rounds {from {}}} {
   set added 0
+  set refused [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     set options [list -path_delay min -scenes $scenes -slack_max $margin -sort_by_slack \
       -group_path_count 100000 -endpoint_path_count 1]
     if {[llength $from]} { lappend options -from $from }
-    set pins {}
+    set ends {}
     foreach path [find_timing_paths {*}$options] {
       set endpoint [get_property $path endpoint]
       if {[get_property $endpoint is_port]} { continue }
-      if {[get_property $endpoint slack_max] < $setup_reserve} { continue }
-      dict set pins [get_full_name $endpoint] $endpoint
+      set name [get_full_name $endpoint]
+      if {[dict exists $refused $name] || [dict exists $ends $name]} { continue }
+      dict set ends $name $path
     }
-    if {![dict size $pins]} { break }
+    if {![dict size $ends]} { break }
     set count 0
-    dict for {name pin} $pins {
-      if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net}]} { continue }
-      incr count
+    dict for {name path} $ends {
+      set candidates [list [get_property $path endpoint]]
+      foreach pin [lrange [[$path path] pins] 1 24] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} { lappend candidates $pin }
+      }
+      set placed 0
+      foreach pin $candidates {
+        if {[try_delay_cell $pin $cell $setup_floor]} {
+          set placed 1
+          break
+        }
+      }
+      if {$placed} {
+        incr count
+      } else {
+        dict set refused $name 1
+      }
     }
     if {$count == 0} { break }
     incr added $count
@@ -70,4 +111,34 @@ proc legalize_new_cells {masters} {
   }
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+# Puts delay cells right after the buffer of each given input port, so
+# that one chain serves every register behind the port. A cell goes in
+# while the endpoint of the port that needs the least hold delay in the
+# scene still needs one step more than the reserve. Returns the number
+# of cells added.
+proc pad_ports {ports scene margin cell step reserve max_cells} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach port $ports {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set loads [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} { continue }
+    set buffer [[lindex $loads 0] getInst]
+    set output [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    for {set count 0} {$count < $max_cells} {incr count} {
+      set least_need 1e9
+      foreach end [find_timing_paths -from $port -path_delay min -scenes $scene \
+                     -group_path_count 10000 -endpoint_path_count 1] {
+        set need [expr {$margin - [$end slack] * 1e12}]
+        if {$need < $least_need} { set least_need $need }
+      }
+      if {$least_need < $step + $reserve} { break }
+      insert_buffer -net [[$output getNet] getName] -buffer_cell $cell \
+        -buffer_name hold_port -net_name hold_port_net
+      incr added
+    }
+  }
+  return $added
 }

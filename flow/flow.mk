@@ -111,10 +111,11 @@ define late_rules
 
 # A grouped target may hold a file below the level's folder, so the
 # folder is named here and not taken from the target.
-LATE_ENV_$(1) = $$(ENV_$(1)) BUILD_DIR=$(BUILD)/$(1) SHIFT_SDC_FILE=$$(SHIFT_SDC_$(1))
+LATE_ENV_$(1) = $$(ENV_$(1)) BUILD_DIR=$(BUILD)/$(1) SHIFT_SDC_FILE=$$(SHIFT_SDC_$(1)) CAPTURE_SDC_FILE=$$(CAPTURE_SDC_$(1))
 SHIFT_SDC_$(1) ?= constraints/$(1)_shift.sdc
+CAPTURE_SDC_$(1) ?= constraints/$(1)_capture.sdc
 
-$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/4_place.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/cts.tcl $(STAGE_TCL) $(2) FORCE
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/4_place.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/cts.tcl flow/eco.tcl $(STAGE_TCL) $(2) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/cts.key
@@ -130,7 +131,7 @@ $$(ROUTE_OUT_$(1)) &: $(BUILD)/$(1)/route.key
 
 # The ECO pads the hold that extraction shows on the routed database and
 # routes the nets that it touched. The final views are written behind it.
-$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/eco.tcl flow/eco.tcl $(STAGE_TCL) $(2) FORCE
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) $$(CAPTURE_SDC_$(1)) flow/$(1)/settings.tcl flow/$(1)/eco.tcl flow/eco.tcl $(STAGE_TCL) $(2) FORCE
 	$$(stamp)
 
 ECO_OUT_$(1) = $(BUILD)/$(1)/7_eco.odb $(BUILD)/$(1)/7_eco.summary
@@ -168,7 +169,7 @@ gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/route.png
 
 endef
 
-$(eval $(call late_rules,ring_stop,,,$(TILE_LEF)))
+$(eval $(call late_rules,ring_stop,constraints/ring_stop_test_clocks.sdc,,$(TILE_LEF)))
 $(eval $(call late_rules,chobe_ring,$(TILE_VIEWS) flow/chobe_ring/scan_bound.tcl flow/chobe_ring/clock_balance.tcl,$(TOP_ENV),,$(TILE_DIR)/final.gds))
 
 # ---------------------------------------------------------------

@@ -22,6 +22,10 @@ proc timing_figures {} {
                               [sta::worst_slack_scene [sta::find_scene shift_fast] min])}]
     lappend figures shift_hold_ws_ps [ps $shift_hold]
   }
+  if {[lsearch [lmap scene [sta::scenes] {$scene name}] capture_fast] >= 0} {
+    lappend figures capture_setup_ws_ps [ps [sta::worst_slack_scene [sta::find_scene capture_slow] max]]
+    lappend figures capture_hold_ws_ps [ps [capture_hold]]
+  }
   return $figures
 }
 

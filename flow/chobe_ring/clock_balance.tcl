@@ -167,3 +167,63 @@ proc balance_ring_pins {tile_master clock_pin sizes} {
     [expr {[tcl::mathfunc::max {*}$before] - [tcl::mathfunc::min {*}$before]}] $spread]
   return $changed
 }
+
+# ---------------------------------------------------------------
+# Scan clock leaves sized to the tiles' pin offset
+# ---------------------------------------------------------------
+# In test mode scan_clk reaches a tile's ring-domain registers through the
+# ring clock mux, the top's ring tree and the tile's ring tree, and its
+# cluster-domain registers through the top's scan tree and the tile's
+# cluster tree. Each leaf buffer of the scan tree that drives only tiles'
+# scan_clk pins takes the size that brings the offsets of its tiles
+# closest to the target. Arrivals are those of the current mode, which
+# must hold the capture constraints alone at the slow corner.
+proc pin_offset {tile} {
+  expr {([get_property [get_pins $tile/ring_clk] arrival_max_rise]
+         - [get_property [get_pins $tile/scan_clk] arrival_max_rise]) * 1e12}
+}
+
+proc offset_error {tiles target} {
+  tcl::mathfunc::max {*}[lmap tile $tiles { expr {abs([pin_offset $tile] - $target)} }]
+}
+
+proc size_scan_leaves {tile_master sizes target} {
+  set block  [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} { continue }
+    set net    [[$inst findITerm scan_clk] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "scan leaves: [$inst getName]/scan_clk has no driver" }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      if {[[[$iterm getInst] getMaster] getName] ne $tile_master || [[$iterm getMTerm] getName] ne "scan_clk"} {
+        error "scan leaves: [[$driver getInst] getName] drives more than tiles' scan_clk pins"
+      }
+    }
+    dict lappend leaves [[$driver getInst] getName] [$inst getName]
+  }
+
+  set resized {}
+  dict for {leaf_name tiles} $leaves {
+    set leaf     [$block findInst $leaf_name]
+    set original [[$leaf getMaster] getName]
+    set before   [lmap tile $tiles { format %.1f [pin_offset $tile] }]
+    set best_size  $original
+    set best_error [offset_error $tiles $target]
+    foreach size $sizes {
+      if {$size eq $original} { continue }
+      replace_cell $leaf $size
+      set error [offset_error $tiles $target]
+      if {$error < $best_error} {
+        set best_size  $size
+        set best_error $error
+      }
+    }
+    replace_cell $leaf $best_size
+    if {$best_size ne $original} { lappend resized $leaf_name }
+    puts [format "scan leaves: %-24s %-20s -> %-20s tiles %s offsets %s -> %s ps (target %.1f)" \
+      $leaf_name $original $best_size $tiles $before [lmap tile $tiles { format %.1f [pin_offset $tile] }] $target]
+  }
+  return $resized
+}

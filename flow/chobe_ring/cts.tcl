@@ -129,7 +129,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_dont_touch $functional_tree
 set scan_clock_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
-set_mode shift
+set_mode shift_ss
 clock_tree_synthesis -clk_nets [list [$scan_clock_net getName]] -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_mode func
 unset_dont_touch $functional_tree
@@ -183,14 +183,13 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------
-# Setup is judged at the slow corner and hold at the fast one, in both
-# modes. Every scene is loaded, so each repair sees the others' checks.
+# Setup is judged at the slow corner in both modes. Hold is repaired once,
+# on the extracted routes (eco.tcl): the placement's and the global
+# routes' parasitics padded the tiles' outputs into the link registers
+# with 825 cells that the routed top did not need (run 17).
 bound_scan_inputs $tile_slow_lib
 repair_design
 repair_timing -setup
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

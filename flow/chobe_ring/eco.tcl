@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# eco.tcl  Ring top hold ECO on the routed database
+# eco.tcl  Ring top clock leaves and hold on the routes
 # ---------------------------------------------------------------
 
 source flow/chobe_ring/settings.tcl
@@ -26,24 +26,22 @@ set libs_slow [concat $slow_libs $tile_slow_lib]
 set libs_fast [concat $fast_libs $tile_fast_lib]
 
 # ---------------------------------------------------------------
-# Extracted timing
+# Extracted timing in three modes
 # ---------------------------------------------------------------
+proc read_all_modes {} {
+  global libs_slow libs_fast clock_slew
+  read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_slew
+  read_capture $::env(CAPTURE_SDC_FILE) $libs_slow $libs_fast $clock_slew
+}
+
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/7_eco_before.spef
 set ::clock_tree_built 1
-read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_slew
+read_all_modes
 read_spef $build/7_eco_before.spef
-read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_slew
+read_all_modes
 puts "eco: before [join [timing_figures] { }]"
 
-# ---------------------------------------------------------------
-# Slew and hold
-# ---------------------------------------------------------------
-# The routed wires into the tiles' pins are longer than the placement's
-# estimate, which left the long scan_en and test_mode nets a little over
-# their slew limit at SS. Both modes hold them by case analysis, under
-# which the repair sees no transition on them, so they are set free for
-# it and the modes are read again after.
 remove_fillers
 set masters [instance_masters]
 
@@ -51,20 +49,51 @@ set masters [instance_masters]
 # Ring clock leaves
 # ---------------------------------------------------------------
 set resized [dict keys [balance_ring_pins $tile_master ring_clk $clock_buffers]]
-foreach mode {func shift} {
+
+# ---------------------------------------------------------------
+# Scan clock leaves
+# ---------------------------------------------------------------
+# A mode of its own holds the capture constraints at SS without derates,
+# so that each offset is the nominal one on the extracted routes.
+set_mode scan_offset
+define_scene scan_offset_slow -mode scan_offset -liberty $libs_slow
+set ::env(SIGNOFF_CORNER) SS
+read_sdc -mode scan_offset $::env(CAPTURE_SDC_FILE)
+unset ::env(SIGNOFF_CORNER)
+set_mode scan_offset
+set_propagated_clock [all_clocks]
+unset_timing_derate
+lappend resized {*}[size_scan_leaves $tile_master $clock_buffers $scan_pin_offset_target]
+set_mode func
+
+# ---------------------------------------------------------------
+# Slew and hold
+# ---------------------------------------------------------------
+# The routed wires into the tiles' pins are longer than the placement's
+# estimate, which left the long scan_en and test_mode nets a little over
+# their slew limit at SS. Every mode holds them by case analysis, under
+# which the repair sees no transition on them, so they are set free for
+# it and the modes are read again after.
+foreach mode {func shift_ss shift_ff capture_ss capture_ff} {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 set_mode func
 repair_design -slew_margin $eco_slew_margin
-read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_slew
+read_all_modes
 
+# Buffers are barred while hold is repaired, so that the padding takes
+# the kit's delay cells alone.
+set_dont_use $hold_barred
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_cells
+unset_dont_use $hold_barred
+set_dont_use $dont_use
 
-set added [pad_hold {slow fast shift_slow shift_fast} 0 $eco_delay_cell $eco_setup_reserve $eco_rounds]
-incr added [pad_hold {shift_slow shift_fast} $eco_port_margin $eco_delay_cell $eco_setup_reserve $eco_rounds [all_inputs]]
+set added [pad_hold fast $func_hold_margin $eco_delay_cell $eco_setup_floor $eco_rounds]
+incr added [pad_hold {slow shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cell $eco_setup_floor $eco_rounds]
+incr added [pad_hold {shift_slow shift_fast capture_slow capture_fast} $eco_port_margin $eco_delay_cell $eco_setup_floor $eco_rounds [all_inputs]]
 puts "eco: $added delay cells beyond the hold repair"
 
 # Resized leaves are legalized as new cells, since they have grown or shrunk.
@@ -127,7 +156,8 @@ write_db $build/7_eco.odb
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/7_eco.spef
 read_spef $build/7_eco.spef
-read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $libs_slow $libs_fast $clock_slew
+read_all_modes
+report_checks -path_delay min -scenes {fast shift_fast capture_fast} -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 report_checks -path_delay min -scenes {shift_slow shift_fast} -format full_clock_expanded -digits 1
 write_summary $build/7_eco.summary [concat \

@@ -75,9 +75,6 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 
 global_route -start_incremental
 detailed_placement

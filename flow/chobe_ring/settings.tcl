@@ -141,8 +141,21 @@ set clock_slew         60
 set clock_wire_layer   M5
 set port_buffer        BUFx2_ASAP7_75t_R
 
-set hold_margin        5
+# A tile's cluster-domain registers trail its scan_clk pin by 376.2 ps on
+# average at SS, and its ring-domain registers trail its ring_clk pin by
+# 241.1 ps (run 15), so in test mode both domains are in step when the
+# ring_clk pin trails the scan_clk pin by the difference. The routed
+# repair sizes the scan tree's leaves towards it.
+set scan_pin_offset_target 135.1
+
+# Hold is repaired once, on the extracted routes, in all three modes, to
+# 11 ps with the kit's delay cells alone, and each functional check at FF
+# is then topped up to 16 ps.
+set hold_margin        11
+set func_hold_margin   16
+set hold_setup_margin  20
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_barred        {BUF* INV*}
 
 # ---------------------------------------------------------------
 # Route and fill
@@ -168,15 +181,15 @@ set rcx_rules          $platform_dir/rcx_patterns.rules
 # ---------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------
-# Delay cells go only where setup keeps this much after them. Paths
-# from ports in shift get a wider margin, because their reference
-# register can move between sessions.
 # Slew repair on the routed top keeps this share (%) below the limits,
-# since sign-off's extraction reads long nets a little slower.
+# since sign-off's extraction reads long nets a little slower. After the
+# hold repair, the smallest delay cell tops up each hold check whose
+# setup keeps 22 ps after it. Paths from ports in shift get a wider
+# margin, because their reference register can move between sessions.
 set eco_slew_margin    10
-set eco_delay_cell     HB2xp67_ASAP7_75t_R
-set eco_setup_reserve  150
-set eco_port_margin    40
+set eco_delay_cell     HB1xp67_ASAP7_75t_R
+set eco_setup_floor    22
+set eco_port_margin    20
 set eco_rounds         8
 
 # ---------------------------------------------------------------

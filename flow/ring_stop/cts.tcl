@@ -5,6 +5,7 @@
 source flow/ring_stop/settings.tcl
 source flow/modes.tcl
 source flow/summary.tcl
+source flow/eco.tcl
 set_thread_count $threads
 set build $::env(BUILD_DIR)
 set start [clock seconds]
@@ -112,15 +113,30 @@ read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $slow_libs $fast_libs $clock_
 # ---------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------
-# Setup is judged at the slow corner and hold at the fast one, in both
-# modes. Every scene is loaded, so each repair sees the others' checks.
+# Setup is judged at the slow corner in both modes. Hold is repaired once,
+# on the extracted routes (eco.tcl): on the placement's parasitics this
+# stage padded 533 tile outputs and many link inputs that the routed
+# tile no longer needed (run 17). The cluster stream inputs are the
+# exception. Their budget counts from the clu_clk pin, so each needs
+# some 200 ps at FF whatever the wires, and one chain of delay cells
+# after each port buffer serves every register behind it. They go in
+# here, short of the need by a reserve for the routed repair, so that
+# setup repair works around them.
+# The registers that decode a stream's destination take more than the
+# chain of their ports gives, on paths whose setup is short too, so each
+# is padded here to within 60 ps of its need. Padded closer, they cost
+# the route 28 ps of setup between registers (run 18).
 repair_design
+unset_dont_use $hold_cells
+set padded [pad_ports [get_ports -filter "direction == input" $padded_ports] fast $hold_margin $port_pad_cell $port_pad_step $port_pad_reserve $port_pad_limit]
+puts "cts: $padded delay cells after the cluster stream port buffers"
+set_dont_use $hold_barred
+repair_timing -hold -hold_margin $cts_hold_margin
+unset_dont_use $hold_barred
+set_dont_use $dont_use
 unset_dont_use $resizable_flops
 repair_timing -setup
 set_dont_use $resizable_flops
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $cts_hold_margin
-set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

@@ -129,17 +129,32 @@ set port_buffer        BUFx2_ASAP7_75t_R
 set scan_clock_buffer  BUFx4_ASAP7_75t_R
 
 # Cluster inputs count from the clu_clk pin with a min delay of 0, so
-# each needs about 200 ps of hold padding at the fast corner, and every
-# other input about 45 ps. The kit's delay cells give it in a few cells
-# where buffers take many more, so they are freed for hold repair alone.
+# each needs about 230 ps of hold padding at the fast corner. The kit's
+# delay cells give it in a few cells where buffers take many more, so
+# they are freed for hold repair alone.
 #
-# Each padding cell costs about three times its fast delay at the slow
-# corner, and the placement's parasitics put the port branch's gates
-# about 15 ps late at FF. Hold repair after the tree therefore stops
-# short of the margin, and the routed repair gives the rest.
-set hold_margin        5
-set cts_hold_margin    -25
-set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold is repaired once, on the extracted routes, in all three modes,
+# with the kit's two slowest delay cells alone: a buffer gives about half
+# their delay for the same area, the smaller delay cells took two or
+# three cells for each slow one, and the slowest alone cost setup on
+# shared nets (run 18). Every hold check is brought to 11 ps and each
+# functional one at FF then to 16 ps, where setup allows, which leaves
+# sign-off 10 and 15 ps.
+set hold_margin        11
+set func_hold_margin   16
+set cts_hold_margin    -60
+set hold_setup_margin  20
+set hold_cells         {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_barred        {BUF* INV* HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# Delay chains after the cluster stream port buffers, at the tree stage.
+# The slowest delay cell gives about 45 ps at FF on such a net, and the
+# chain stops 20 ps short of the least need behind its port.
+set padded_ports       {clu_s_t* clu_m_tready}
+set port_pad_cell      HB4xp67_ASAP7_75t_R
+set port_pad_step      45
+set port_pad_reserve   20
+set port_pad_limit     8
 
 # Setup repair may size the scan flops that drive the cluster stream
 # outputs, which have the least slack in hand. Scan flops stay barred
@@ -173,13 +188,19 @@ set pin_clearance      0.05
 # ---------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------
-# Delay cells go only where setup keeps this much after them. Paths
-# from ports in shift get a wider margin, because their reference
-# register can move by tens of ps between sessions.
-set eco_delay_cell     HB2xp67_ASAP7_75t_R
-set eco_setup_reserve  150
-set eco_port_margin    40
-set eco_rounds         8
+# After the hold repair, setup is repaired to 45 ps around the padding,
+# and the smallest delay cell (about 25 ps at SS) tops up each hold check
+# while every path through it keeps 17 ps of setup. Sign-off read the
+# tile's setup 5 to 6 ps better than this timer in runs 14 and 16, so
+# that leaves it 20 ps. Paths from ports get a wider hold margin in shift
+# and capture, because sign-off's sessions there take another reference
+# register for the port budgets, which read one link input 8 ps worse
+# (run 16).
+set eco_delay_cell     HB1xp67_ASAP7_75t_R
+set eco_setup_floor    17
+set eco_setup_margin   45
+set eco_port_margin    20
+set eco_rounds         12
 
 # ---------------------------------------------------------------
 # Picture
