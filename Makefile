@@ -131,7 +131,6 @@ include mk/ci.mk
 include mk/signoff.mk
 include mk/handoff.mk
 include mk/pictures.mk
-include mk/eco.mk
 
 # ---------------------------------------------------------------
 # Housekeeping

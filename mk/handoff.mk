@@ -16,16 +16,16 @@ REPORTS_REQUIRED ?= yes
 # ---------------------------------------------------------------
 # Shipped layouts and their sign-off runs
 # ---------------------------------------------------------------
-# The views are made from the ECO layouts, one folder a level with
+# The views are made from the shipped layouts, one folder a level with
 # 8_final.odb, final.def, final.v, final.spef and final.gds, and for the
 # tile its LEF and Liberty in views/. What the hand-off derives from a
 # layout is written below that layout's folder (handoff/, and views/ of
 # the top), so that layouts of two releases never share a derived file.
-SHIPPED_DIR  ?= build/eco
+SHIPPED_DIR  ?= build
 SIGNOFF_RUNS ?= build/signoff
 
-SHIPPED_RUN_ring_stop  ?= ring_stop_eco
-SHIPPED_RUN_chobe_ring ?= chobe_ring_eco
+SHIPPED_RUN_ring_stop  ?= ring_stop
+SHIPPED_RUN_chobe_ring ?= chobe_ring
 
 SHIPPED_TILE      := $(SHIPPED_DIR)/ring_stop
 SHIPPED_TOP       := $(SHIPPED_DIR)/chobe_ring
@@ -81,7 +81,7 @@ $(SHIPPED_DIR)/%/handoff/spef: $(SHIPPED_DIR)/%/final.def flow/handoff/extract.t
 HANDOFF_CORNERS := SS TT FF
 
 define handoff_sdc_rule
-$(SHIPPED_DIR)/$(1)/handoff/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(SHIPPED_DIR)/$(1)/handoff/spef $(SHIPPED_DIR)/$(1)/final.def flow/handoff/sdc.tcl $(GATE_LIBS) $(if $(filter chobe_ring,$(1)),$(SHIPPED_TILE_LIBS))
+$(SHIPPED_DIR)/$(1)/handoff/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(wildcard constraints/$(1)_test_clocks.sdc) $(SHIPPED_DIR)/$(1)/handoff/spef $(SHIPPED_DIR)/$(1)/final.def flow/handoff/sdc.tcl $(GATE_LIBS) $(if $(filter chobe_ring,$(1)),$(SHIPPED_TILE_LIBS))
 	@echo "constraints: $(1) $(2) $(3)"
 	@env $(handoff_env) LEVEL=$(1) CORNER=$(3) BUILD_DIR=$(SHIPPED_DIR)/$(1) \
 	  SPEF_FILE=$(SHIPPED_DIR)/$(1)/handoff/$(1).spef SDC_FILE=$$< OUTPUT_SDC=$$@ \

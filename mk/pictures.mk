@@ -12,7 +12,7 @@ CONVERT      ?= convert
 
 UNIT_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-UNIT_TILE    = $(BUILD)/eco/ring_stop
+UNIT_TILE    = $(BUILD)/ring_stop
 
 # ---------------------------------------------------------------
 # Unit pictures
@@ -27,18 +27,18 @@ define unit_picture
 endef
 
 # The pictures are drawn from the shipped layouts.
-$(BUILD)/eco/ring_stop/units.png: $(BUILD)/eco/ring_stop/final.def flow/picture_units.py
+$(BUILD)/ring_stop/units.png: $(BUILD)/ring_stop/final.def flow/picture_units.py
 	$(call unit_picture,ring_stop,)
 
-$(BUILD)/eco/chobe_ring/units.png: $(BUILD)/eco/chobe_ring/final.def $(UNIT_TILE)/final.def $(UNIT_TILE)/views/ring_stop.lef flow/picture_units.py
+$(BUILD)/chobe_ring/units.png: $(BUILD)/chobe_ring/final.def $(UNIT_TILE)/final.def $(UNIT_TILE)/views/ring_stop.lef flow/picture_units.py
 	$(call unit_picture,chobe_ring,$(UNIT_TILE)/views/ring_stop.lef --tile-def $(UNIT_TILE)/final.def)
 
 # runs/pictures/*_units.png are generated here from the final layouts and
 # committed, so that the documents can show them without a build.
-runs/pictures/%_units.png: $(BUILD)/eco/%/units.png
+runs/pictures/%_units.png: $(BUILD)/%/units.png
 	@cp $< $@
 
-runs/pictures/%_route.png: $(BUILD)/eco/%/route.png
+runs/pictures/%_route.png: $(BUILD)/%/route.png
 	@cp $< $@
 
 .PHONY: pictures
@@ -47,10 +47,9 @@ pictures: $(foreach level,ring_stop chobe_ring,runs/pictures/$(level)_units.png 
 # ---------------------------------------------------------------
 # Cell counts
 # ---------------------------------------------------------------
-# The release 1.0 stages, then the shipped ECO layout
+# Every stage of the shipped layouts
 COUNT_STAGES := 4_place 5_cts 6_route 7_eco 8_final
-COUNT_FILES   = $(foreach level,ring_stop chobe_ring,$(foreach stage,$(COUNT_STAGES),$(BUILD)/$(level)/$(stage).cells) \
-                  $(BUILD)/eco/$(level)/8_final.cells)
+COUNT_FILES   = $(foreach level,ring_stop chobe_ring,$(foreach stage,$(COUNT_STAGES),$(BUILD)/$(level)/$(stage).cells))
 
 $(BUILD)/%.cells: $(BUILD)/%.odb flow/cell_count.tcl
 	@echo "cell count: $<"
@@ -59,5 +58,5 @@ $(BUILD)/%.cells: $(BUILD)/%.odb flow/cell_count.tcl
 .PHONY: cell-counts
 cell-counts: $(COUNT_FILES)
 	@for level in ring_stop chobe_ring; do \
-	  paste $(foreach stage,$(COUNT_STAGES),$(BUILD)/$$level/$(stage).cells) $(BUILD)/eco/$$level/8_final.cells; echo; \
+	  paste $(foreach stage,$(COUNT_STAGES),$(BUILD)/$$level/$(stage).cells); echo; \
 	done

@@ -9,30 +9,20 @@ SIGNOFF_JOBS ?= 8
 # runs/signoff.csv. SIGNOFF_FLAGS= gives a plain run.
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-ring_stop_eco signoff-chobe_ring_eco signoff-ring_stop signoff-chobe_ring
+.PHONY: signoff signoff-ring_stop signoff-chobe_ring
 
-# The layouts that ship are the capture-mode ECO on release 1.0. The
-# top's run reads the tile's own run, so the tile goes first, and one
+# The top's run reads the tile's own run, so the tile goes first, and one
 # whole run is made at a time.
-signoff: signoff-chobe_ring_eco
+signoff: signoff-chobe_ring
 	$(MAKE) --no-print-directory checks
 
-signoff-ring_stop_eco: layout eco-ring_stop
-	signoff run signoff/ring_stop_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-ring_stop: layout
+	signoff run signoff/ring_stop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's feed points follow its bump sites, which its grid stage lists.
-signoff-chobe_ring_eco: signoff-ring_stop_eco eco-chobe_ring
-	python3 flow/bump_sources.py --check
-	signoff run signoff/chobe_ring_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# Release 1.0 layouts, with the same limits, for comparison. They are
-# not timed for capture beyond what run 15 records, so they fail there.
-signoff-ring_stop: layout
-	signoff run signoff/ring_stop.toml -j $(SIGNOFF_JOBS)
-
 signoff-chobe_ring: signoff-ring_stop
 	python3 flow/bump_sources.py --check
-	signoff run signoff/chobe_ring.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/chobe_ring.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: bump-sources
 bump-sources: build/chobe_ring/3_pdn.odb
