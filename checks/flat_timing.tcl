@@ -439,6 +439,8 @@ if {$report eq "links"} {
           } else {
             set ends [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
             if {![llength $ends]} {
+              # In shift the top's link registers take no hold check on D.
+              if {$mode eq "shift"} { continue }
               puts "FAIL check-link-minimum $mode $corner: no hold path through $tile/$name"
               exit 1
             }
@@ -451,6 +453,10 @@ if {$report eq "links"} {
           }
         }
       }
+      if {$worst_port eq "" && $direction eq "output" && $mode eq "shift"} {
+        puts "links: $tile $group has no hold check in shift, where the top's constraints drop hold into its scan flops' D pins"
+        continue
+      }
       if {$worst_port eq ""} {
         puts "FAIL check-link-minimum $mode $corner: no $group port on $tile"
         exit 1
@@ -460,7 +466,7 @@ if {$report eq "links"} {
     }
   }
   foreach {group direction patterns} $groups {
-    figure ${group}_minimum_ps_${mode}_$corner [format %.1f $bound($group)]
+    if {$bound($group) < 1e8} { figure ${group}_minimum_ps_${mode}_$corner [format %.1f $bound($group)] }
   }
 }
 
@@ -480,7 +486,9 @@ if {$report eq "links"} {
       puts "FAIL check-link-minimum $mode $corner: no ${group}_min in $::env(BUDGET_SDC)"
       exit 1
     }
-    if {$bound($group) >= $budget} {
+    if {$bound($group) > 1e8} {
+      puts "NOTE check-link-minimum $mode $corner $group: no hold check in this mode, not measured"
+    } elseif {$bound($group) >= $budget} {
       puts [format "PASS check-link-minimum %s %s %s: %.1f ps, budget %.1f ps" $mode $corner $group $bound($group) $budget]
     } else {
       puts [format "FAIL check-link-minimum %s %s %s: %.1f ps, tighter than the budget of %.1f ps" $mode $corner $group $bound($group) $budget]

@@ -44,7 +44,7 @@ source /opt/signoff/sdc.tcl
 # control ports face the top's link and fan-out registers on the same
 # tree as in func, so they take the functional minimums.
 #   inputs:  4500 ps for the top's 4000 ps port budget and its wires, 5470 ps inside
-set link_input_min   -5
+set link_input_min  -10
 set link_output_min -25
 
 set ring    [at_mean_arrival scan_clk]

@@ -48,12 +48,13 @@ source /opt/signoff/sdc.tcl
 # measured flat on the top's layout at FF, each against the tile's own
 # frame: from the mean clock arrival at the tile's ring registers, early
 # for an input and late for an output, less the spread between early and
-# late arrival at the tile's ring_clk pin. The earliest link input came
-# 1.6 ps before that mean and the earliest control input 8 ps after it.
-# The top's link registers want each link output 22.6 ps after it, and
-# stop_fault 19 ps before it. The link budgets take the figure less a
-# few ps for the top to move, and the others stay at 0.
-set link_input_min    -5
+# late arrival at the tile's ring_clk pin. On the top of release 1.1 the
+# earliest link input came 1.6 ps before that mean, and on the rebuilt top
+# 6.6 ps before it, the earliest control input 2 ps after it. The top's
+# link registers want each link output 22.6 ps after it (17.6 ps rebuilt),
+# and stop_fault 16 ps before it. The link budgets keep a few ps of those
+# figures in hand for the top to move, and the others stay at 0.
+set link_input_min   -10
 set control_input_min  0
 set link_output_min  -25
 set fault_output_min   0

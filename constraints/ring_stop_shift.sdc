@@ -51,7 +51,7 @@ source /opt/signoff/sdc.tcl
 # the cluster domain's pin, as in capture.
 #   inputs:  4500 ps for the top's 4000 ps port budget and its wires, 5470 ps inside
 #   outputs: 4500 ps for the top's wires and 4000 ps port budget, 5470 ps inside
-set link_input_min   -5
+set link_input_min  -10
 set link_output_min -25
 
 set ring    [at_mean_arrival scan_clk]
