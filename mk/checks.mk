@@ -352,14 +352,14 @@ check-sdc-names:
 	$(call judge_log,$(foreach mode,func shift capture,$(SDC_NAMES_DIR)/sdc_names_$(mode).log),check-sdc-names)
 
 # ---------------------------------------------------------------
-# Tile clock pin offset in capture
+# Tile clock pin offset in test mode
 # ---------------------------------------------------------------
-# The tile's capture constraints carry the offset between its ring_clk and
-# scan_clk pins as a budget. The shipped top's offset, measured on its
-# final netlist and the hand-off parasitics, must lie inside it at SS, TT
-# and FF.
+# The tile's shift and capture constraints carry the offset between its
+# ring_clk and scan_clk pins as a budget. The shipped top's offset,
+# measured on its final netlist and the hand-off parasitics, must lie
+# inside it at SS, TT and FF.
 OFFSET_DIR    := $(CHECKS_DIR)/pin_offset
-OFFSET_BUDGET ?= constraints/ring_stop_capture.sdc
+OFFSET_BUDGET ?= constraints/ring_stop_test_clocks.sdc
 OFFSET_TOP     = $(SHIPPED_DIR)/chobe_ring
 
 # $(1) corner, $(2) budget file, $(3) log

@@ -175,19 +175,20 @@ proc balance_ring_pins {tile_master clock_pin sizes} {
 # ring clock mux, the top's ring tree and the tile's ring tree, and its
 # cluster-domain registers through the top's scan tree and the tile's
 # cluster tree. Each leaf buffer of the scan tree that drives only tiles'
-# scan_clk pins takes the size that brings the offsets of its tiles
-# closest to the target. Arrivals are those of the current mode, which
+# scan_clk pins, and a buffer of each tile's own behind it, take the sizes
+# that bring the offsets of its tiles closest to the target. Arrivals are those of the current mode, which
 # must hold the capture constraints alone at the slow corner.
 proc pin_offset {tile} {
-  expr {([get_property [get_pins $tile/ring_clk] arrival_max_rise]
-         - [get_property [get_pins $tile/scan_clk] arrival_max_rise]) * 1e12}
+  expr {[get_property [get_pins $tile/ring_clk] arrival_max_rise]
+        - [get_property [get_pins $tile/scan_clk] arrival_max_rise]}
 }
+
 
 proc offset_error {tiles target} {
   tcl::mathfunc::max {*}[lmap tile $tiles { expr {abs([pin_offset $tile] - $target)} }]
 }
 
-proc size_scan_leaves {tile_master sizes target} {
+proc size_scan_leaves {tile_master sizes target buffer_cell} {
   set block  [ord::get_db_block]
   set leaves [dict create]
   foreach inst [$block getInsts] {
@@ -209,21 +210,53 @@ proc size_scan_leaves {tile_master sizes target} {
     set leaf     [$block findInst $leaf_name]
     set original [[$leaf getMaster] getName]
     set before   [lmap tile $tiles { format %.1f [pin_offset $tile] }]
-    set best_size  $original
-    set best_error [offset_error $tiles $target]
-    foreach size $sizes {
-      if {$size eq $original} { continue }
-      replace_cell $leaf $size
-      set error [offset_error $tiles $target]
-      if {$error < $best_error} {
-        set best_size  $size
-        set best_error $error
+
+    # Each tile gets a buffer of its own ahead of its scan_clk pin, so
+    # that the two tiles of a leaf, which sit at different distances from
+    # it, are trimmed apart.
+    set trims [dict create]
+    foreach tile $tiles {
+      set buffer [insert_buffer -load_pins [get_pins $tile/scan_clk] -buffer_cell $buffer_cell \
+        -buffer_name clkbuf_scan_offset -net_name clknet_scan_offset]
+      set name [expr {[catch {$buffer getName} db_name] ? [get_full_name $buffer] : $db_name}]
+      dict set trims $tile [$block findInst $name]
+      lappend resized $name
+    }
+
+    # The leaf takes the size that brings its tiles closest to the target,
+    # then each tile's buffer the size that brings its own tile closest,
+    # twice over.
+    for {set pass 0} {$pass < 2} {incr pass} {
+      set best_size  [[$leaf getMaster] getName]
+      set best_error [offset_error $tiles $target]
+      foreach size $sizes {
+        replace_cell $leaf $size
+        set error [offset_error $tiles $target]
+        if {$error < $best_error} {
+          set best_size  $size
+          set best_error $error
+        }
+      }
+      replace_cell $leaf $best_size
+      dict for {tile trim} $trims {
+        set best_trim  [[$trim getMaster] getName]
+        set best_error [offset_error [list $tile] $target]
+        foreach size $sizes {
+          replace_cell $trim $size
+          set error [offset_error [list $tile] $target]
+          if {$error < $best_error} {
+            set best_trim  $size
+            set best_error $error
+          }
+        }
+        replace_cell $trim $best_trim
       }
     }
-    replace_cell $leaf $best_size
-    if {$best_size ne $original} { lappend resized $leaf_name }
-    puts [format "scan leaves: %-24s %-20s -> %-20s tiles %s offsets %s -> %s ps (target %.1f)" \
-      $leaf_name $original $best_size $tiles $before [lmap tile $tiles { format %.1f [pin_offset $tile] }] $target]
+    if {[[$leaf getMaster] getName] ne $original} { lappend resized $leaf_name }
+    puts [format "scan leaves: %-24s %-20s -> %-20s trims %s, tiles %s offsets %s -> %s ps (target %.1f)" \
+      $leaf_name $original [[$leaf getMaster] getName] \
+      [lmap trim [dict values $trims] { [$trim getMaster] getName }] \
+      $tiles $before [lmap tile $tiles { format %.1f [pin_offset $tile] }] $target]
   }
   return $resized
 }

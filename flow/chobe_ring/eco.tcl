@@ -53,17 +53,12 @@ set resized [dict keys [balance_ring_pins $tile_master ring_clk $clock_buffers]]
 # ---------------------------------------------------------------
 # Scan clock leaves
 # ---------------------------------------------------------------
-# A mode of its own holds the capture constraints at SS without derates,
-# so that each offset is the nominal one on the extracted routes.
-set_mode scan_offset
-define_scene scan_offset_slow -mode scan_offset -liberty $libs_slow
-set ::env(SIGNOFF_CORNER) SS
-read_sdc -mode scan_offset $::env(CAPTURE_SDC_FILE)
-unset ::env(SIGNOFF_CORNER)
-set_mode scan_offset
-set_propagated_clock [all_clocks]
+# The capture mode at SS is timed without derates while the leaves are
+# sized, so that each offset is the nominal one on the extracted routes.
+# Its constraints are read again below, which restores them.
+set_mode capture_ss
 unset_timing_derate
-lappend resized {*}[size_scan_leaves $tile_master $clock_buffers $scan_pin_offset_target]
+lappend resized {*}[size_scan_leaves $tile_master $clock_buffers $scan_pin_offset_target $scan_offset_buffer]
 set_mode func
 
 # ---------------------------------------------------------------
@@ -90,6 +85,10 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_cells
 unset_dont_use $hold_barred
 set_dont_use $dont_use
+
+# The padding of the host stream inputs takes their setup, so setup is
+# repaired around it, keeping every hold cell.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
 set added [pad_hold fast $func_hold_margin $eco_delay_cell $eco_setup_floor $eco_rounds]
 incr added [pad_hold {slow shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cell $eco_setup_floor $eco_rounds]

@@ -147,15 +147,16 @@ set port_buffer        BUFx2_ASAP7_75t_R
 # ring_clk pin trails the scan_clk pin by the difference. The routed
 # repair sizes the scan tree's leaves towards it.
 set scan_pin_offset_target 135.1
+set scan_offset_buffer     BUFx4_ASAP7_75t_R
 
 # Hold is repaired once, on the extracted routes, in all three modes, to
-# 11 ps with the kit's delay cells alone, and each functional check at FF
-# is then topped up to 16 ps.
+# 11 ps with the kit's two slowest delay cells alone, as in the tile, and
+# each functional check at FF is then topped up to 16 ps.
 set hold_margin        11
 set func_hold_margin   16
 set hold_setup_margin  20
-set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_barred        {BUF* INV*}
+set hold_cells         {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_barred        {BUF* INV* HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------
 # Route and fill
@@ -183,12 +184,15 @@ set rcx_rules          $platform_dir/rcx_patterns.rules
 # ---------------------------------------------------------------
 # Slew repair on the routed top keeps this share (%) below the limits,
 # since sign-off's extraction reads long nets a little slower. After the
-# hold repair, the smallest delay cell tops up each hold check whose
-# setup keeps 22 ps after it. Paths from ports in shift get a wider
-# margin, because their reference register can move between sessions.
+# hold repair, setup is repaired to 30 ps around the padding, and the
+# smallest delay cell tops up each hold check while every path through
+# it keeps 22 ps of setup. Paths from ports in shift and capture get a
+# wider margin, because their reference register can move between
+# sessions.
 set eco_slew_margin    10
 set eco_delay_cell     HB1xp67_ASAP7_75t_R
 set eco_setup_floor    22
+set eco_setup_margin   30
 set eco_port_margin    20
 set eco_rounds         8
 
