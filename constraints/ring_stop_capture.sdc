@@ -44,18 +44,22 @@ source /opt/signoff/sdc.tcl
 # control ports face the top's link and fan-out registers on the same
 # tree as in func, so they take the functional minimums.
 #   inputs:  4500 ps for the top's 4000 ps port budget and its wires, 5470 ps inside
-set link_input_min  -10
-set link_output_min -25
+set link_input_min    -15
+set control_input_min -10
+set link_output_min   -35
 
 set ring    [at_mean_arrival scan_clk]
 set cluster [at_mean_arrival scan_clk_cluster]
 
 set link_inputs    [get_ports {cw_in_* ccw_in_*}]
-set ring_inputs    [get_ports {slot_sync ring_rst_n scan_in*}]
+set ring_controls  [get_ports {slot_sync ring_rst_n}]
+set ring_inputs    [get_ports {scan_in*}]
 set cluster_inputs [get_ports -filter "direction == input" {clu_rst_n clu_s_t* clu_m_tready}]
 
 set_input_delay {*}$ring    -max 4500 $link_inputs
 set_input_delay {*}$ring    -min $link_input_min $link_inputs
+set_input_delay {*}$ring    -max 4500 $ring_controls
+set_input_delay {*}$ring    -min $control_input_min $ring_controls
 set_input_delay {*}$ring    -max 4500 $ring_inputs
 set_input_delay {*}$ring    -min 0    $ring_inputs
 set_input_delay {*}$cluster -max 4500 $cluster_inputs

@@ -48,16 +48,16 @@ source /opt/signoff/sdc.tcl
 # measured flat on the top's layout at FF, each against the tile's own
 # frame: from the mean clock arrival at the tile's ring registers, early
 # for an input and late for an output, less the spread between early and
-# late arrival at the tile's ring_clk pin. On the top of release 1.1 the
-# earliest link input came 1.6 ps before that mean, and on the rebuilt top
-# 6.6 ps before it, the earliest control input 2 ps after it. The top's
-# link registers want each link output 22.6 ps after it (17.6 ps rebuilt),
-# and stop_fault 16 ps before it. The link budgets keep a few ps of those
-# figures in hand for the top to move, and the others stay at 0.
-set link_input_min   -10
-set control_input_min  0
-set link_output_min  -25
-set fault_output_min   0
+# late arrival at the tile's ring_clk pin. The top moves by several ps
+# with each new tile, so each budget keeps about 5 ps in hand under the
+# least of three rebuilt tops (run 18): the earliest link input came
+# 10.0 ps before that mean, the earliest control input 4.6 ps before it,
+# and the top's link registers wanted each link output 26.1 ps after it
+# and stop_fault 16 ps before it.
+set link_input_min    -15
+set control_input_min -10
+set link_output_min   -35
+set fault_output_min    0
 
 set ring [at_mean_arrival ring_clk]
 

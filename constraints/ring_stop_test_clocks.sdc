@@ -25,14 +25,14 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # domains now share one clock, so that offset is the skew of every path
 # between them. The budget is the offset over the eight tiles of the top's
 # final layout, early and late, with 5% on the top's own tree after its
-# common path, as flow/handoff/pin_offset.tcl measures it (107.9 to 161.9
-# ps at SS, 78.1 to 117.3 at TT and 60.0 to 95.1 at FF, run 18), widened
-# by at least 2 ps on each side and 6 ps at SS late, since the top's
-# layout moves by a few ps with each new tile.
+# common path, as flow/handoff/pin_offset.tcl measures it, widened past
+# what three rebuilt tops gave (run 18), since the top's layout moves by a
+# few ps with each new tile. The flow times shift and capture at SS and FF
+# alone, so the TT row does not change the tile's layout.
 #   corner   early    late (ps)
 set ring_pin_offset {
     SS      {100.0   168.0}
-    TT      { 75.0   122.0}
+    TT      { 72.0   122.0}
     FF      { 58.0   101.0}
 }
 set offset_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]

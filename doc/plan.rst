@@ -576,22 +576,39 @@ A hop from tile k to tile k+1 is two register-to-register paths: from the tile
 output register through the tile pin to the top link register, and from the
 link register through the next tile's pin to its input register. Each path is
 split between the tile and the top as listed below, with port budgets counted
-from the mean clock arrival at the registers.
+from the mean clock arrival at the tile's ring registers. Of the 913 ps that
+remain after the setup uncertainty, the top takes 500 ps and the tile 413 ps.
 
-============= ============================ =================================== ==============================
-Path          Tile's share                 Top's share                         Tile constraint
-============= ============================ =================================== ==============================
-tile to link  347 ps, output register      566 ps, wire, link register setup   output delay 566 ps (60%) on
-              to pin                       and skew                            ``ring_clk``
-link to tile  347 ps, pin to input         566 ps, link register clock to      input delay 566 ps (60%) on
-              register setup               output, wire and skew               ``ring_clk``
-============= ============================ =================================== ==============================
+============= ============================ =================================== ================================
+Path          Tile's share                 Top's share                         Tile constraint (max, min)
+============= ============================ =================================== ================================
+tile to link  413 ps, output register      500 ps, wire, link register setup   output delay 500 ps, -35 ps
+              to pin                       and skew
+link to tile  413 ps, pin to input         500 ps, link register clock to      input delay 500 ps, -15 ps
+              register setup               output, wire and skew
+============= ============================ =================================== ================================
 
 The tile needs about 170 ps on its output side (clock to output, a buffer and
 a short wire) and about 40 ps on its input side, because both registers sit at
 the edge. The top takes the larger share because its longest wires, in the end
 columns, reach 89 um on each side of the link register, and because the skew
 between a tile's registers and the link registers falls in its share.
+
+The minimums are those of the top's layout at FF, measured flat in the tile's
+own frame: from the mean clock arrival at the tile's ring registers (early for
+an input, late for an output), less the spread between the early and late
+clock arrival at the tile's ``ring_clk`` pin, since the tile's timing starts
+its clock there. On the layout of release 1.1 the earliest link input arrived
+1.6 ps before that mean, and the top's link registers wanted each link output
+22.6 ps after it. The top's layout moves by several ps with each new tile,
+and the least figures of three rebuilt tops (run 18) were 10.0 ps before the
+mean for a link input, 4.6 ps before it for a ring control input
+(``slot_sync``, ``ring_rst_n``), 26.1 ps after it for a link output and 16 ps
+before it for ``stop_fault``. The budgets of -15, -10, -35 and 0 ps keep about
+5 ps of that in hand. Shift and capture take the same
+figures, against the ring domain's mean, because the top's link registers
+shift on the same tree as the tile's ring registers. ``make
+check-link-minimum`` holds the shipped top to these budgets.
 
 6.3 Ports
 ---------
@@ -602,8 +619,9 @@ limits, and the tile's figures leave the top its share.
 ================================ =================== ======================= =====================================
 Ports                            Clock               Outside the top         At the tile
 ================================ =================== ======================= =====================================
-``c<k>_s_t*``, ``c<k>_m_t*``     cluster clock k     450 ps input and        460 ps, so 10 ps remain for the top's
-                                                     output delay            wire of under 10 um
+``c<k>_s_t*``, ``c<k>_m_t*``     cluster clock k     450 ps input and        470 ps, so 20 ps remain for the top's
+                                                     output delay, minimum 0 strip, minimum 0 at the ``clu_clk``
+                                                                             pin
 ``host_s_t*``, ``host_m_t*``     ring clock          380 ps input and        (top only, 533 ps inside)
                                                      output delay
 link bundles                     ring clock          (inside the top)        section 6.2

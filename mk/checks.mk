@@ -254,15 +254,18 @@ check-flat-timing: $(call own_files,$(flat_netlists) $(flat_spefs))
 # Tile link port minimums
 # ---------------------------------------------------------------
 # The tile's minimum delays on its link and ring control ports face the
-# top's own registers. Measured flat at FF on the shipped layouts, in
-# func and shift, none may be tighter than the tile's budget.
+# top's own registers. Measured flat at FF on the shipped layouts, none
+# may be tighter than the tile's budget. Shift and capture take the same
+# budgets, against the ring domain's mean, and their paths share the tree
+# below the ring clock mux, so func alone is measured. A flat shift
+# session has one clock over both domains and no ring-domain mean.
 LINK_BUDGET_DIR ?= constraints
-LINK_LOGS := $(FLAT_DIR)/links_func_FF.log $(FLAT_DIR)/links_shift_FF.log
+LINK_LOGS := $(FLAT_DIR)/links_func_FF.log
 
 .PHONY: check-link-minimum case-link-minimum
 check-link-minimum: $(call own_files,$(flat_netlists) $(flat_spefs))
 	$(call require,$(flat_netlists) $(flat_spefs),check-link-minimum)
-	@$(MAKE) --no-print-directory -j 2 $(LINK_LOGS)
+	@$(MAKE) --no-print-directory $(LINK_LOGS)
 	$(call judge_log,$(LINK_LOGS),check-link-minimum)
 
 # Budgets tighter than the shipped top gives
