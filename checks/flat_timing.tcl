@@ -68,6 +68,58 @@ if {$mode in {shift capture} && $report eq "timing"} {
   set_output_delay -clock scan_clk -min 0    $stream_outputs
 }
 
+# The top's own sign-off counts its other ports from the mean clock
+# arrival at its own registers, since the tiles are macros there. Flat,
+# the SDC's mean would take in the tiles' registers, some 40 ps later, so
+# these ports are timed again from the register of the top that lies
+# nearest the mean of the top's own registers.
+proc top_reference_pin {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[string match u_stop*/* [get_full_name $pin]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      dict set arrivals $pin [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {![dict size $arrivals]} { return "" }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set best ""
+  set gap 1e9
+  dict for {pin time} $arrivals {
+    if {abs($time - $mean) < $gap} {
+      set gap  [expr {abs($time - $mean)}]
+      set best $pin
+    }
+  }
+  return $best
+}
+
+if {$::env(CLOCK_TREE_BUILT) && $report eq "timing" && $top eq "chobe_ring"} {
+  if {$mode eq "func"} {
+    set port_clock ring_clk
+    set port_max   380
+    set top_inputs  [get_ports -quiet -filter "direction == input"  {host_s_t* host_m_t*}]
+    set top_outputs [get_ports -quiet -filter "direction == output" {host_s_t* host_m_t* stop_fault*}]
+  } else {
+    set port_clock scan_clk
+    set port_max   4000
+    set top_inputs  [get_ports -quiet -filter "direction == input"  {scan_in* host_s_t* host_m_t* ring_rst_n c*_rst_n}]
+    set top_outputs [get_ports -quiet -filter "direction == output" {scan_out* host_s_t* host_m_t* stop_fault*}]
+  }
+  set reference [top_reference_pin $port_clock]
+  if {$reference eq "" || ![llength $top_inputs] || ![llength $top_outputs]} {
+    puts "FAIL check-flat-timing $mode $corner: no register of the top's own on $port_clock, or no host ports"
+    exit 1
+  }
+  puts "Top ports timed from [get_full_name $reference]"
+  set_input_delay  -clock $port_clock -reference_pin $reference -max $port_max $top_inputs
+  set_input_delay  -clock $port_clock -reference_pin $reference -min 0 $top_inputs
+  set_output_delay -clock $port_clock -reference_pin $reference -max $port_max $top_outputs
+  set_output_delay -clock $port_clock -reference_pin $reference -min 0 $top_outputs
+}
+
 # ---------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------

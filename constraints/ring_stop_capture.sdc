@@ -42,11 +42,13 @@ source /opt/signoff/sdc.tcl
 # removal like any data input. scan_in feeds chains of both domains and is
 # timed against the ring domain, the later of the two. The link and ring
 # control ports face the top's link and fan-out registers on the same
-# tree as in func, so they take the functional minimums.
+# tree as in func, so they take the functional minimums, and scan_in
+# takes the shift minimum.
 #   inputs:  4500 ps for the top's 4000 ps port budget and its wires, 5470 ps inside
 set link_input_min    -15
 set control_input_min -10
 set link_output_min   -35
+set scan_input_min    -10
 
 set ring    [at_mean_arrival scan_clk]
 set cluster [at_mean_arrival scan_clk_cluster]
@@ -61,7 +63,7 @@ set_input_delay {*}$ring    -min $link_input_min $link_inputs
 set_input_delay {*}$ring    -max 4500 $ring_controls
 set_input_delay {*}$ring    -min $control_input_min $ring_controls
 set_input_delay {*}$ring    -max 4500 $ring_inputs
-set_input_delay {*}$ring    -min 0    $ring_inputs
+set_input_delay {*}$ring    -min $scan_input_min $ring_inputs
 set_input_delay {*}$cluster -max 4500 $cluster_inputs
 set_input_delay {*}$cluster -min 0    $cluster_inputs
 

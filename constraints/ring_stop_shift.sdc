@@ -47,13 +47,17 @@ source /opt/signoff/sdc.tcl
 # the domain behind it, clu_rst_n included, since the tester drives it in
 # step with the clock. The link ports face the top's link registers,
 # which shift on the same tree as the tile's ring registers, so they take
-# the functional minimums. The cluster outputs and scan_out count from
-# the cluster domain's pin, as in capture.
+# the functional minimums. scan_in comes from the top's own ports, which
+# the top times from its own registers, and flat it reached the first
+# chain flops 9 ps earlier than against this mean (run 18), so it takes
+# a minimum of -10 ps. The cluster outputs and scan_out count from the
+# cluster domain's pin, as in capture.
 #   inputs:  4500 ps for the top's 4000 ps port budget and its wires, 5470 ps inside
 #   outputs: 4500 ps for the top's wires and 4000 ps port budget, 5470 ps inside
 set link_input_min    -15
 set control_input_min -10
 set link_output_min   -35
+set scan_input_min    -10
 
 set ring    [at_mean_arrival scan_clk]
 set cluster [at_mean_arrival scan_clk_cluster]
@@ -70,7 +74,7 @@ set_input_delay  {*}$ring    -min $link_input_min $link_inputs
 set_input_delay  {*}$ring    -max 4500 $ring_controls
 set_input_delay  {*}$ring    -min $control_input_min $ring_controls
 set_input_delay  {*}$ring    -max 4500 $ring_inputs
-set_input_delay  {*}$ring    -min 0    $ring_inputs
+set_input_delay  {*}$ring    -min $scan_input_min $ring_inputs
 set_input_delay  {*}$cluster -max 4500 $cluster_inputs
 set_input_delay  {*}$cluster -min 0    $cluster_inputs
 set_output_delay {*}$ring    -max 4500 $link_outputs

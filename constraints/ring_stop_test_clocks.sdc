@@ -31,9 +31,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # alone, so the TT row does not change the tile's layout.
 #   corner   early    late (ps)
 set ring_pin_offset {
-    SS      {100.0   168.0}
-    TT      { 72.0   122.0}
-    FF      { 58.0   101.0}
+    SS      { 96.0   168.0}
+    TT      { 68.0   122.0}
+    FF      { 54.0   101.0}
 }
 set offset_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]
 lassign [dict get $ring_pin_offset $offset_corner] offset_early offset_late

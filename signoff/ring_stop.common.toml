@@ -77,13 +77,14 @@ modes      = ["shift", "capture"]
 input_pct  = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
-# In capture the outputs count from the clock pin of their domain, since
-# the cluster port registers and the cluster-domain chains' last flops run
-# well ahead of the mean arrival there.
+# In shift and capture the cluster outputs and scan_out count from the
+# cluster domain's clock pin, since the cluster port registers and the
+# cluster-domain chains' last flops run well ahead of the mean arrival
+# there. The ring outputs count from the ring domain's mean, as in func.
 [[timing.port]]
-name       = ["cw_out_*", "ccw_out_*", "stop_fault", "scan_out*", "clu_s_tready", "clu_s_tspace*",
+name       = ["scan_out*", "clu_s_tready", "clu_s_tspace*",
               "clu_m_tvalid", "clu_m_tdata*", "clu_m_tlast", "clu_m_tid*", "clu_m_tdest*", "clu_m_tuser*"]
-modes      = ["capture"]
+modes      = ["shift", "capture"]
 output_pct = [0.0, 45.0]
 against    = "pin"
 

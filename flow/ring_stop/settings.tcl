@@ -138,10 +138,11 @@ set scan_clock_buffer  BUFx4_ASAP7_75t_R
 # their delay for the same area, the smaller delay cells took two or
 # three cells for each slow one, and the slowest alone cost setup on
 # shared nets (run 18). Every hold check is brought to 11 ps and each
-# functional one at FF then to 16 ps, where setup allows, which leaves
-# sign-off 10 and 15 ps.
+# functional one at FF then to 17.5 ps, where setup allows: sign-off read
+# the tile's functional hold at FF 1 ps under this timer in run 18, and
+# leaves 10 and 15 ps.
 set hold_margin        11
-set func_hold_margin   16
+set func_hold_margin   17.5
 set cts_hold_margin    -60
 set hold_setup_margin  20
 set hold_cells         {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
