@@ -196,7 +196,9 @@ set pin_clearance      0.05
 # that leaves it 20 ps. Paths from ports get a wider hold margin in shift
 # and capture, because sign-off's sessions there take another reference
 # register for the port budgets, which read one link input 8 ps worse
-# (run 16).
+# (run 16). Slew is repaired last with 10% in hand, since sign-off's
+# extraction reads long nets a little slower.
+set eco_slew_margin    10
 set eco_delay_cell     HB1xp67_ASAP7_75t_R
 set eco_setup_floor    17
 set eco_setup_margin   45
