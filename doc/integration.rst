@@ -20,8 +20,10 @@ from the plan are estimates until the runs replace them.
 ========
 
 Every view is built by ``make handoff`` from the committed sources and the
-shipped layouts, which are the capture-mode ECO layouts of both levels
-(``build/eco``, section 1.2). The target fails when a view is missing or
+shipped layouts, which ``make`` builds in ``build`` (section 1.2). The
+hand-off folder and the figures of this section were last built for
+release 1.1 (run 16). ``make handoff`` has not yet been run on the layouts
+of run 18. The target fails when a view is missing or
 does not read back (section 1.1). The hand-off folder (``build/handoff``)
 holds one folder per level, the sensor site view and a ``MANIFEST`` of
 SHA-256 sums. The views of each level are listed below.
@@ -48,7 +50,7 @@ File                               Made by
 ================================== ============================================================
 ``LEVEL.gds``                      ``flow/stream.py`` (KLayout) from the final DEF, the top
                                    with the tile's GDS merged
-``LEVEL.v``                        the level's final stage, run on the ECO database
+``LEVEL.v``                        the level's final stage
 ``LEVEL.lef``                      ``flow/abstract.tcl`` in the tile's final stage, and
                                    ``flow/handoff/top_abstract.tcl`` with
                                    ``flow/handoff/supply_pins.py`` for the top
@@ -76,7 +78,7 @@ hand-off SDC is the timer's own record of those constraints on the final
 layout, one file for each mode and corner, so each budget names its
 reference register (the register nearest the mean arrival at that corner)
 and every value is a number. The tile's capture files hold the pin offset
-of their own corner as source latency (section 4.2). Read with the final
+of their own corner as source latency (section 4.3). Read with the final
 netlist and the hand-off SPEF, the files reproduce the sign-off figures of
 run 16 listed below (``make check-handoff-sdc``, one corner a session in
 OpenROAD's timer, with clock gate libraries whose CLK to GCLK arc has no
@@ -144,13 +146,13 @@ that pin as missing from both.
 1.2 Shipped layouts
 -------------------
 
-The shipped layouts are the capture-mode ECO on the release 1.0 databases
-(``make eco``, run 16). The top's ECO resized three of the scan clock leaf
-buffers that drive the tiles' ``scan_clk`` pins, and the tile's ECO added
-1,227 hold delay cells. No other cell was added, moved, resized or removed,
-which sign-off's frozen check confirms against the 1.0 layouts. The ECO's
-final stage and views are made by each level's own scripts on
-``build/eco``, so every view above is made as in release 1.0.
+The shipped layouts are built by ``make`` from the frozen RTL with every
+mode in the flow (run 18). Hold is repaired once, on each level's extracted
+routes, in ``func``, ``shift`` and ``capture`` at SS and FF together, and the
+top's routed stage sizes the scan clock leaf buffers that drive the tiles'
+``scan_clk`` pins to the capture offset below (section 4.3). Release 1.1, the
+capture-mode ECO on the release 1.0 databases, is rebuilt from its own
+commit (44091db) with ``make eco``.
 
 2. Pins
 =======
@@ -309,34 +311,67 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps. The scan ports carry
 nothing in ``func`` and are bounded there only by a path limit of one ring
 period.
 
-4.2 Tile clock pins in capture
-------------------------------
+The cluster stream minimum of 0 is a requirement on each cluster: its
+stream outputs into ``c<k>_s_t*`` and ``c<k>_m_tready`` must change no
+earlier than the edge of ``c<k>_clk`` at the top's port, and it must take
+the top's stream outputs with a hold time of 0 against that edge. The tile
+pads its stream inputs to meet a change at that edge, about 200 ps at FF.
 
-In ``capture`` the tile's ring-domain registers take ``scan_clk`` at its
-``ring_clk`` pin, through the top's ring clock mux and ring tree, and its
-cluster-domain registers take it at its ``scan_clk`` pin, through the top's
-scan tree. The tile's capture constraints name the first ``scan_clk`` and
-the second ``scan_clk_cluster``, and give the first the offset between the
-pins as source latency: the measured offset over the eight tiles, with 5%
-early and late on each branch past the common part of the top's tree, widened
-to the next picosecond. Inputs are timed against the mean arrival of their
-domain's registers and outputs from their domain's clock pin. The budget and
-the shipped top's own offset (``make check-pin-offset``, OpenROAD on the final
-netlist and the hand-off parasitics) are listed below.
+4.2 Tile link ports
+-------------------
+
+Inside the top each tile's link and ring control ports face the top's own
+link and fan-out registers. The tile's constraints give them the budgets
+listed below, counted from the mean clock arrival at the tile's ring
+registers. The maximums are those of ``func``, and the minimums hold in
+every mode. A top that places the tile anew must keep within them, which
+``make check-link-minimum`` measures flat at FF on the shipped top (plan
+section 6.2, run 18), each figure in the tile's own frame as a minimum
+delay.
+
+============================== ====== ====== ==============================
+Ports                          Max    Min    Shipped top, least at FF
+============================== ====== ====== ==============================
+``cw_in_*``, ``ccw_in_*``      500 ps -15 ps 4.6 ps
+``cw_out_*``, ``ccw_out_*``    500 ps -35 ps -32.4 ps
+``slot_sync``, ``ring_rst_n``  400 ps -10 ps 15.2 ps
+``stop_fault``                 600 ps 0 ps   18.9 ps
+============================== ====== ====== ==============================
+
+4.3 Tile clock pins in test mode
+--------------------------------
+
+In ``shift`` and ``capture`` the tile's ring-domain registers take
+``scan_clk`` at its ``ring_clk`` pin, through the top's ring clock mux and
+ring tree, and its cluster-domain registers take it at its ``scan_clk`` pin,
+through the top's scan tree. The tile's test-mode constraints name the first
+``scan_clk`` and the second ``scan_clk_cluster``, and take a budget for the
+offset between the pins: the measured offset over the eight tiles, with 5%
+early and late on each branch past the common part of the top's tree,
+widened past what three rebuilt tops gave. The ring domain's clock carries
+the middle of the budget as source latency, and the half budget is
+uncertainty between the two clocks alone, so that paths inside one domain do
+not carry it. Ports are timed against the mean arrival of their domain's
+registers, except the cluster outputs and ``scan_out``, which count from the
+cluster domain's clock pin. The budget and the shipped top's own offset
+(``make check-pin-offset``, OpenROAD on the final netlist and the hand-off
+parasitics, run 18) are listed below.
 
 ====== ===================== =====================
 Corner Budget, early to late Shipped top
 ====== ===================== =====================
-SS     117 to 165 ps         117.7 to 164.2 ps
-TT     85 to 123 ps          85.3 to 122.5 ps
-FF     66 to 99 ps           66.4 to 98.7 ps
+SS     96 to 168 ps          104.1 to 154.9 ps
+TT     68 to 122 ps          78.6 to 112.2 ps
+FF     54 to 101 ps          64.2 to 90.6 ps
 ====== ===================== =====================
 
 A top that places the tile anew must keep the ``ring_clk`` pin within this
 window after the ``scan_clk`` pin in test mode, or time the tile flat. Inside
 the tile the cluster domain trails the ``scan_clk`` pin by 376 ps on average
 at SS and the ring domain trails ``ring_clk`` by 241 ps, so the two domains
-are in step at an offset of 135 ps (run 15).
+are in step at an offset of 135 ps (run 15). The shipped top's routed stage
+sizes its scan clock leaves and a trim buffer ahead of each tile's
+``scan_clk`` pin towards that offset.
 
 5. Supply and bumps
 ===================
@@ -435,15 +470,15 @@ schedule rules                  The logic does not enforce the compiled schedule
 test-mode views                 The timing views of both levels are written from ``func``. In
                                 ``shift`` and ``capture`` the top's own run times its paths to the
                                 tiles' pins, but the paths inside a tile are timed only by the tile's
-                                own run (with the pin offset of section 4.2) and by flat timing.
+                                own run (with the pin offset of section 4.3) and by flat timing.
 surviving mutants               Two of the 20 control mutants survive the testbench at the top. One
                                 acts only in the cycles after a disable, which the ports do not
                                 show. The other needs a best-effort flit from a stop to itself,
                                 which the design never produces (test plan, section 8).
-test-mode hold margin           The tile keeps 15 ps of hold at FF in ``func``. In ``shift`` and
-                                ``capture`` its margin is 10 ps, and its worst hold at FF is +11.5 ps
-                                (``scan_in`` to the first flop of a chain) and +9.2 ps (a link input).
-                                Flat, hold is +16.7 ps at FF in every mode (run 16).
+test-mode hold margin           The tile keeps 15 ps of hold at FF in ``func`` and 10 ps in ``shift``
+                                and ``capture``. Flat, capture keeps only +3.5 ps at FF, on crossings
+                                into one tile's cluster output registers (run 18, listed open in
+                                ``signoff/pending``).
 one extraction                  The kit has one set of extraction rules, so the SPEF of the three
                                 corners is one extraction.
 top views                       The top's LEF and Liberty are written by the layout tools and read
