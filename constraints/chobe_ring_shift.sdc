@@ -54,11 +54,14 @@ set_output_delay {*}$scan -min 0    $scan_outputs
 # ---------------------------------------------------------------
 # Scan flop data inputs
 # ---------------------------------------------------------------
-# With scan_en high a scan flop loads SI alone, so nothing that reaches
-# its D pin in shift is captured. The kit's flop keeps one hold check on
-# D with no condition on SE, so hold from registers to D is left out in
-# this mode, and setup stays. Paths from ports keep their hold check, as
-# every clocked port must. make check-scan-flop proves from the kit's
-# Liberty that each SDFH flop's next state ignores D while SE is high.
-set scan_flop_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
-set_false_path -hold -from [all_registers] -to $scan_flop_data
+# A netlist before scan insertion has no scan flop, and no such path.
+set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+if {[llength $scan_flop_data]} {
+  # With scan_en high a scan flop loads SI alone, so nothing that reaches
+  # its D pin in shift is captured. The kit's flop keeps one hold check on
+  # D with no condition on SE, so hold from registers to D is left out in
+  # this mode, and setup stays. Paths from ports keep their hold check, as
+  # every clocked port must. make check-scan-flop proves from the kit's
+  # Liberty that each SDFH flop's next state ignores D while SE is high.
+  set_false_path -hold -from [all_registers] -to $scan_flop_data
+}
