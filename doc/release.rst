@@ -8,7 +8,64 @@ chobe-ring release notes
 
 Each release is named by its commit. The repository holds no tags.
 
-1. Release 1.1
+1. Release 1.2, in preparation
+==============================
+
+Release 1.2 rebuilds both levels from the RTL frozen at commit 57244f5,
+with every mode in the flow and hold padding fixed at its causes (runs 17
+and 18). It is not yet released: the layouts are not signed off, three
+targets of the project's own checks stand open in ``signoff/pending``, and
+no clean-checkout run has been made. The changes are listed below.
+
+================================= ==================================================================
+Change                            Where
+================================= ==================================================================
+hold repaired once, on the        ``flow/*/cts.tcl``, ``flow/*/eco.tcl``, ``flow/eco.tcl``
+extracted routes, in all three
+modes together
+one delay chain per cluster       ``flow/ring_stop/cts.tcl``
+stream port
+link and ring control minimums    ``constraints/ring_stop_*.sdc``, ``make check-link-minimum``,
+derived from the top's layout     plan section 6.2
+no shift hold into scan flop D    ``constraints/*_shift.sdc``, ``make check-scan-flop``
+pins, with its proof
+test-mode clock offset as         ``constraints/ring_stop_test_clocks.sdc``
+middle latency and inter-clock
+uncertainty, in shift too
+scan clock leaves and trims       ``flow/chobe_ring/clock_balance.tcl``, in the top's routed stage
+sized to the pin offset
+the capture ECO removed           ``eco/``, ``mk/eco.mk`` and the ECO configurations, in git
+hold cell ceilings and release    ``make check-hold-cells``, goals in ``signoff/*.toml``
+1.1's margins as targets
+================================= ==================================================================
+
+The rebuilt layouts are compared with release 1.1 below. Cell counts are
+those of ``flow/cell_count.tcl``, sign-off figures those of each level's
+whole run, and flat figures those of ``make checks`` (run 18).
+
+=================================== ======================= =======================
+Figure                              Release 1.1 (run 16)    Rebuilt (run 18)
+=================================== ======================= =======================
+hold cells, tile / top              4,910 / 1,559           3,448 / 639
+hold cells, whole design            40,839                  28,223
+port buffers, tile / top            1,092 / 486             1,092 / 494
+repair buffers, tile / top          2,593 / 1,866           2,695 / 1,809
+cells, tile / top (no taps)         32,679 / 14,761         31,360 / 13,830
+cells, whole design                 276,193                 264,710
+cell area, tile / top (um2)         5,757.28 / 2,126.71     5,674.11 / TOP_AREA
+sign-off power, tile / top (mW)     7.875 / 73.07           7.805 / TOP_POWER
+tile func setup SS / hold FF        +22.5 / +16.1 ps        +21.4 / +15.0 ps
+tile shift hold FF                  +11.5 ps                +16.9 ps
+tile capture setup SS / hold FF     +38.7 / +9.2 ps         +63.3 / +15.8 ps
+top func setup SS / hold FF         +21.1 / +19.0 ps        TOP_SETUP / TOP_HOLD
+flat func setup SS / hold FF        +17.7 / +16.7 ps        +20.9 / +17.1 ps
+flat shift hold SS / FF             +51.3 / +16.7 ps        +47.0 / +17.5 ps
+flat capture hold SS / FF           +51.3 / +16.7 ps        +12.1 / +3.5 ps
+ring-domain skew SS, func / test    63.9 / 67.1 ps          72.1 / 76.2 ps
+own power at full load, all levels  73.9 mW                 73.4 mW
+=================================== ======================= =======================
+
+2. Release 1.1
 ==============
 
 Release 1.1 of chobe-ring is commit 44091db. It holds the RTL frozen at
@@ -17,7 +74,7 @@ release 1.0 unchanged, and adds scan capture as a third timing mode at
 both levels, closed by an ECO on the 1.0 layouts (runs 15 and 16). Its
 figures are those of run 16, which the README's table lists.
 
-1.1 Changes from release 1.0
+2.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -39,7 +96,7 @@ hand-off                          stand-alone SDC for ``capture``, LEF and Liber
 CI                                every mode's constraint names on the placed tile
 ================================= ==================================================================
 
-1.2 Release run
+2.2 Release run
 ---------------
 
 The release was built from a clean checkout of commit 44091db with an
@@ -65,7 +122,7 @@ Step                        Result
                             failed on their bad inputs, as they must
 =========================== ===================================================================
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of chobe-ring is commit 719f6e9. It holds the RTL frozen at
@@ -95,7 +152,7 @@ Release 1.0 timed ``func`` and ``shift`` only. Its configurations
 (``signoff/ring_stop.toml``, ``signoff/chobe_ring.toml``) now include
 ``capture``, in which its tile misses hold (run 15).
 
-3. Contents
+4. Contents
 ===========
 
 The hand-off folder holds, for each level, the GDS, LEF abstract, Liberty

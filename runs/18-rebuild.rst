@@ -91,3 +91,54 @@ The slowest delay cell alone gave the fewest cells, but it went on nets
 that setup-critical paths share (attempt 8: +1.8 ps after a 108 ps cell on
 a staging register's side input). HB3 and HB4 together with the late
 top-up is the layout that ships.
+
+3. Results
+==========
+
+The rebuilt layouts' figures are listed below against release 1.1 (run 16).
+Sign-off figures are from each level's whole run, flat and skew figures from
+``make check-flat-timing`` and ``make check-skew``, and hold cells from
+``make check-hold-cells``.
+
+=================================== ================ ================
+Figure                              Release 1.1      Run 18
+=================================== ================ ================
+tile hold cells                     4,910            3,448
+top hold cells                      1,559            639
+tile func setup SS / hold FF        +22.5 / +16.1 ps +21.4 / +15.0 ps
+tile shift hold FF                  +11.5 ps         +16.9 ps
+tile capture hold FF / SS           +9.2 / +50.6 ps  +15.8 / +40.1 ps
+top func setup SS / hold FF         +21.1 / +19.0 ps TOP_SETUP / TOP_HOLD
+flat func setup SS / hold FF        +17.7 / +16.7 ps +20.9 / +17.1 ps
+flat shift hold FF                  +16.7 ps         +17.5 ps
+flat capture hold FF                +16.7 ps         +3.5 ps
+ring skew SS, func / test modes     63.9 / 67.1 ps   72.1 / 76.2 ps
+=================================== ================ ================
+
+The tile's hold cells came down by 30% and the top's by 59%, and the design
+carries 28,223 against 40,839. The tile stays above its ceiling of 2,455:
+the cluster stream inputs need 1,147 cells (about 215 ps each at FF under
+the locked minimum of 0 at the top's ports) and the link inputs 739 (the
+derived minimum of -15 ps, in the tile's own frame), and the functional
+margin of 17.5 ps and the capture margin of 11 ps take most of the rest
+(``make hold-cells-report``). The attempts above, on the cell choice, the
+padding stage and the margins, each moved the count by a few hundred at
+most, and the best count (attempt 8) broke setup.
+
+The tile's test modes gained margin, because the capture window no longer
+counts inside one domain and shift no longer pads D pins. Flat, capture
+keeps +3.5 ps at FF on crossings into the cluster output registers of
+``u_stop6``, whose ``scan_clk`` pin the top drives through the smallest trim
+buffer, while the tile's own run keeps at least +15.8 ps in capture at FF. The likely cause is
+that trim's slew at the pin, which the pin offset does not see. It was not
+measured. The ring-domain skew rose to 72.1 ps at SS because the rebuilt
+top's own link registers came out later than its tiles' pins, and the
+routed stage balances only the tiles' pins. Both stand open in
+``signoff/pending``.
+
+4. What was not run
+===================
+
+The top's whole sign-off run, ``make handoff`` and a clean-checkout run were
+not made on these layouts in this run. The layout tool's figures of each
+attempt were not checked by sign-off, except the last.

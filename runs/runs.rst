@@ -51,6 +51,11 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 15  chobe_ring capture     +5316.4 0       +19.0  0        0     74,842    15-capture-measure.rst
 16  ring_stop  sign-off    +22.5   0       +16.1  0        0     5,757     16-capture-eco.rst
 16  chobe_ring sign-off    +21.1   0       +19.0  0        0     74,842    16-capture-eco.rst
+17  ring_stop  breakdown   n/a     n/a     n/a    n/a      n/a   5,757     17-hold-breakdown.rst
+17  chobe_ring breakdown   n/a     n/a     n/a    n/a      n/a   74,842    17-hold-breakdown.rst
+18  ring_stop  route+eco   +20.4   0       +17.1  0        0     5,674     18-rebuild.rst
+18  chobe_ring route+eco   +20.9   0       +20.6  0        0     74,817    18-rebuild.rst
+18  ring_stop  sign-off    +21.4   0       +15.0  0        0     5,674     18-rebuild.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
@@ -58,4 +63,6 @@ trial of delay buffers in the ECO, neither of them kept. In run 14, (a) is the
 trial that sized the leaves toward the pins' mean, which was not kept. Run 15
 is the capture mode of the 1.0 layouts (setup at SS and hold at FF in
 capture, from sign-off), and run 16 the shipped ECO layouts (functional
-setup at SS and hold at FF).
+setup at SS and hold at FF). Run 17 read the hold cells of release 1.1, and
+run 18 rebuilt both levels with every mode in the flow (the layout tool's
+figures at the end of the routed stage, and sign-off's).
