@@ -158,10 +158,14 @@ skew between them does not meet a shift path. In capture (``test_mode`` = 1,
 ``scan_en`` = 0) the crossings between them become paths of one clock, whose
 skew is the offset between the tile's two clock pins, which the top's tree
 sets. The two domains are in step when ``ring_clk`` trails ``scan_clk`` at the
-tile by the cluster tree's extra insertion, 135 ps at SS, and the top's scan
-clock leaves are sized for that. The 5% derates on the 480 ps of tree that
-the two paths do not share still take about 48 ps from those hold checks,
-which delay cells on the crossings cover (runs 15 and 16).
+tile by the cluster tree's extra insertion, 135 ps at SS, and the top's
+routed stage sizes its scan clock leaves and a trim buffer ahead of each
+tile's ``scan_clk`` pin for that. The 5% derates on the tree that the two
+paths do not share still widen the offset to a window of about 50 ps at
+SS, which the tile's test-mode constraints take as a budget: its middle as
+the ring domain's source latency and its half as uncertainty between the two
+clocks alone, so that paths inside one domain carry none of it, and delay
+cells on the crossings cover the rest (runs 15, 16 and 18).
 
 3.2 Clock gates
 ---------------
@@ -217,8 +221,8 @@ The ring clock mux is the root of the ring tree and is placed at the die
 centre before the tree is built. The mux is one ``OA222`` cell whose
 consensus term takes each clock on a second pin, and both pins of a clock
 are driven from one leaf, since the timer reads two leaves as an early and a
-late arrival. After routing, the ECO sizes the buffers that drive the eight
-``ring_clk`` pins on the extracted parasitics. The buffers that feed the
+late arrival. After routing, the top's routed stage sizes the buffers that
+drive the eight ``ring_clk`` pins on the extracted parasitics. The buffers that feed the
 pins' leaves are sized first, to bring each one's latest pin as early as it
 goes, and each leaf is then sized to bring the eight pins together at that
 arrival. A leaf's size moves its pin by 2 to 20 ps at SS, a finer step than
@@ -830,7 +834,13 @@ top      4        ring         about 3,300   about 830        128 to 131
 
 All chains stay under 1,000 flops. The top's chains are the nearest to it,
 and a fifth chain would be needed if the top's flops grew past 4,000. No chain
-mixes clock domains, so no shift path crosses between two trees. No chain
+mixes clock domains, so no shift path crosses between two trees, and of
+the tile's 8,599 stitches only about a hundred need a delay cell, so the
+chains keep the order of placement (run 17). In shift every scan flop loads
+its scan input, but the kit's flop keeps one hold check on D with no
+condition on SE, so the shift constraints leave out hold from registers into
+the D pins of scan flops, which ``make check-scan-flop`` proves from the
+kit's Liberty. No chain
 ends on a synchronizer's first stage, because that flop drives the scan output
 port directly and may be metastable after a capture. The kit's scan flop
 ``SDFHx1`` has only an inverted output, so a chain can invert its data, and the
