@@ -13,9 +13,10 @@ Each release is named by its commit. The repository holds no tags.
 
 Release 1.2 rebuilds both levels from the RTL frozen at commit 57244f5,
 with every mode in the flow and hold padding fixed at its causes (runs 17
-and 18). It is not yet released: the layouts are not signed off, three
-targets of the project's own checks stand open in ``signoff/pending``, and
-no clean-checkout run has been made. The changes are listed below.
+and 18). It is not yet released. Both levels pass their whole sign-off
+runs with its goals in the working build, but three targets of the
+project's own checks stand open in ``signoff/pending``, and neither a run
+with the release bars nor a clean-checkout run has been made. The changes are listed below.
 
 ================================= ==================================================================
 Change                            Where
@@ -52,12 +53,12 @@ port buffers, tile / top            1,092 / 486             1,092 / 494
 repair buffers, tile / top          2,593 / 1,866           2,695 / 1,809
 cells, tile / top (no taps)         32,679 / 14,761         31,360 / 13,830
 cells, whole design                 276,193                 264,710
-cell area, tile / top (um2)         5,757.28 / 2,126.71     5,674.11 / TOP_AREA
-sign-off power, tile / top (mW)     7.875 / 73.07           7.805 / TOP_POWER
+cell area, tile / top (um2)         5,757.28 / 2,126.71     5,674.11 / 2,101.91
+sign-off power, tile / top (mW)     7.875 / 73.07           7.805 / 72.62
 tile func setup SS / hold FF        +22.5 / +16.1 ps        +21.4 / +15.0 ps
 tile shift hold FF                  +11.5 ps                +16.9 ps
 tile capture setup SS / hold FF     +38.7 / +9.2 ps         +63.3 / +15.8 ps
-top func setup SS / hold FF         +21.1 / +19.0 ps        TOP_SETUP / TOP_HOLD
+top func setup SS / hold FF         +21.1 / +19.0 ps        +21.0 / +19.9 ps
 flat func setup SS / hold FF        +17.7 / +16.7 ps        +20.9 / +17.1 ps
 flat shift hold SS / FF             +51.3 / +16.7 ps        +47.0 / +17.5 ps
 flat capture hold SS / FF           +51.3 / +16.7 ps        +12.1 / +3.5 ps

@@ -108,7 +108,7 @@ top hold cells                      1,559            639
 tile func setup SS / hold FF        +22.5 / +16.1 ps +21.4 / +15.0 ps
 tile shift hold FF                  +11.5 ps         +16.9 ps
 tile capture hold FF / SS           +9.2 / +50.6 ps  +15.8 / +40.1 ps
-top func setup SS / hold FF         +21.1 / +19.0 ps TOP_SETUP / TOP_HOLD
+top func setup SS / hold FF         +21.1 / +19.0 ps +21.0 / +19.9 ps
 flat func setup SS / hold FF        +17.7 / +16.7 ps +20.9 / +17.1 ps
 flat shift hold FF                  +16.7 ps         +17.5 ps
 flat capture hold FF                +16.7 ps         +3.5 ps
@@ -139,6 +139,9 @@ routed stage balances only the tiles' pins. Both stand open in
 4. What was not run
 ===================
 
-The top's whole sign-off run, ``make handoff`` and a clean-checkout run were
-not made on these layouts in this run. The layout tool's figures of each
+Both levels passed their whole sign-off runs with the goals of release 1.2
+and ``--record`` (``SIGNOFF PASS ring_stop``, 27 checks; ``SIGNOFF PASS
+chobe_ring``, 29 checks: 72.6 mW, 2,101.91 um2, IR 1.65%). ``make handoff``,
+a run with the release bars and a clean-checkout run were not made on these
+layouts. The layout tool's figures of each
 attempt were not checked by sign-off, except the last.

@@ -56,6 +56,7 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 18  ring_stop  route+eco   +20.4   0       +17.1  0        0     5,674     18-rebuild.rst
 18  chobe_ring route+eco   +20.9   0       +20.6  0        0     74,817    18-rebuild.rst
 18  ring_stop  sign-off    +21.4   0       +15.0  0        0     5,674     18-rebuild.rst
+18  chobe_ring sign-off    +21.0   0       +19.9  0        0     74,816    18-rebuild.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the

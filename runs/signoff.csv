@@ -3,19 +3,19 @@ chobe_ring,bench_credit_loop_max_cycles,33
 chobe_ring,bench_power_from_ns,10519
 chobe_ring,bench_power_to_ns,14382
 chobe_ring,bench_stop_flits_per_kcycle,234.4
-chobe_ring,cell_area_um2,2127
+chobe_ring,cell_area_um2,2101.91
 chobe_ring,core_area_um2,106009
 chobe_ring,die_area_um2,107568
-chobe_ring,excepted_endpoints,568
-chobe_ring,exceptions,14
-chobe_ring,hold_slack_ns,0.01247
+chobe_ring,excepted_endpoints,3821
+chobe_ring,exceptions,18
+chobe_ring,hold_slack_ns,0.019882
 chobe_ring,max_delays_ns,0.943
 chobe_ring,period_ns,0.943
-chobe_ring,power_mw,72.433
-chobe_ring,setup_slack_ns,0.033236
+chobe_ring,power_mw,72.6177
+chobe_ring,setup_slack_ns,0.02097
 chobe_ring,synth_cells,8289
-chobe_ring,timed_endpoints,22781
-chobe_ring,wire_length_um,255334
+chobe_ring,timed_endpoints,32971
+chobe_ring,wire_length_um,254667
 chobe_ring_eco,bench_credit_loop_max_cycles,33
 chobe_ring_eco,bench_power_from_ns,10519
 chobe_ring_eco,bench_power_to_ns,14382
@@ -37,19 +37,19 @@ ring_stop,bench_credit_loop_max_cycles,33
 ring_stop,bench_power_from_ns,10519
 ring_stop,bench_power_to_ns,14382
 ring_stop,bench_stop_flits_per_kcycle,234.4
-ring_stop,cell_area_um2,5675.25
+ring_stop,cell_area_um2,5674.11
 ring_stop,core_area_um2,8678.63
 ring_stop,die_area_um2,9089.32
-ring_stop,excepted_endpoints,10058
-ring_stop,exceptions,21
-ring_stop,hold_slack_ns,0.003923
+ring_stop,excepted_endpoints,22736
+ring_stop,exceptions,27
+ring_stop,hold_slack_ns,0.015041
 ring_stop,max_delays_ns,1.743
 ring_stop,period_ns,0.943
-ring_stop,power_mw,7.79605
-ring_stop,setup_slack_ns,0.026362
+ring_stop,power_mw,7.8051
+ring_stop,setup_slack_ns,0.021416
 ring_stop,synth_cells,23753
-ring_stop,timed_endpoints,36376
-ring_stop,wire_length_um,237141
+ring_stop,timed_endpoints,54564
+ring_stop,wire_length_um,241746
 ring_stop_eco,bench_credit_loop_max_cycles,33
 ring_stop_eco,bench_power_from_ns,10519
 ring_stop_eco,bench_power_to_ns,14382
