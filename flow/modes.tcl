@@ -47,3 +47,15 @@ proc capture_hold {} {
   expr {min([sta::worst_slack_scene [sta::find_scene capture_slow] min],
              [sta::worst_slack_scene [sta::find_scene capture_fast] min])}
 }
+
+# Slew repair on the scan_en and test_mode trees. Every mode holds them by
+# case analysis, under which the repair sees no transition on them, so they
+# are set free for it, and the caller reads the modes again after.
+proc repair_scan_control_slew {slew_margin} {
+  foreach mode {func shift_ss shift_ff capture_ss capture_ff} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+  repair_design -slew_margin $slew_margin
+}

@@ -66,15 +66,8 @@ set_mode func
 # ---------------------------------------------------------------
 # The routed wires into the tiles' pins are longer than the placement's
 # estimate, which left the long scan_en and test_mode nets a little over
-# their slew limit at SS. Every mode holds them by case analysis, under
-# which the repair sees no transition on them, so they are set free for
-# it and the modes are read again after.
-foreach mode {func shift_ss shift_ff capture_ss capture_ff} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set_mode func
-repair_design -slew_margin $eco_slew_margin
+# their slew limit at SS.
+repair_scan_control_slew $eco_slew_margin
 read_all_modes
 
 # Buffers are barred while hold is repaired, so that the padding takes

@@ -77,16 +77,8 @@ incr added [pad_hold {shift_slow shift_fast capture_slow capture_fast} $eco_port
 puts "eco: $added delay cells beyond the hold repair"
 
 # The setup repair rebuffered the scan_en and test_mode trees, which
-# sign-off then read 2 ps over the slew limit at SS (run 18). Every mode
-# holds them by case analysis, under which the repair sees no transition
-# on them, so they are set free for a slew repair with a share in hand,
-# and the modes are read again after.
-foreach mode {func shift_ss shift_ff capture_ss capture_ff} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set_mode func
-repair_design -slew_margin $eco_slew_margin
+# sign-off then read 2 ps over the slew limit at SS (run 18).
+repair_scan_control_slew $eco_slew_margin
 read_all_modes
 unset_dont_touch $output_nets
 
