@@ -359,25 +359,46 @@ check-sdc-names:
 # ---------------------------------------------------------------
 # The tile's shift and capture constraints carry the offset between its
 # ring_clk and scan_clk pins as a budget. The shipped top's offset,
-# measured on its final netlist and the hand-off parasitics, must lie
-# inside it at SS, TT and FF.
+# measured on its final netlist and the hand-off parasitics with the
+# timer's early and late arrivals, must lie inside it at SS, TT and FF, in
+# the tile's frame: the tile's own timing drives its clock pins through a
+# driving cell, whose delay at each pin two sessions of the tile measure,
+# with the capture constraints and with a copy of them without it.
 OFFSET_DIR    := $(CHECKS_DIR)/pin_offset
 OFFSET_BUDGET ?= constraints/ring_stop_test_clocks.sdc
 OFFSET_TOP     = $(SHIPPED_DIR)/chobe_ring
+OFFSET_TILE    = $(SHIPPED_DIR)/ring_stop
+DRIVE_DIR     := $(OFFSET_DIR)/drive
+
+$(DRIVE_DIR)/ring_stop_capture.sdc: constraints/ring_stop_capture.sdc constraints/ring_stop_test_clocks.sdc
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+	@cp constraints/ring_stop_test_clocks.sdc $(@D)/
+
+# $(1) corner, $(2) constraints, $(3) log
+define port_drive_session
+	@mkdir -p $(dir $(3))
+	@env PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(OFFSET_TILE) CORNER=$(1) SDC_FILE=$(2) \
+	    $(with_timeout) $(OPEN_TIMER) flow/handoff/port_drive.tcl > $(3) 2>&1 \
+	  || echo "FAIL check-pin-offset $(1): the timer ended with an error on the tile" >> $(3)
+endef
 
 # $(1) corner, $(2) budget file, $(3) log
 define pin_offset_session
+	$(call port_drive_session,$(1),constraints/ring_stop_capture.sdc,$(DRIVE_DIR)/driven_$(1).log)
+	$(call port_drive_session,$(1),$(DRIVE_DIR)/ring_stop_capture.sdc,$(DRIVE_DIR)/ideal_$(1).log)
 	@mkdir -p $(dir $(3))
-	@env PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(SHIPPED_DIR)/ring_stop CORNER=$(1) BUDGET_SDC=$(2) \
+	@env PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(OFFSET_TILE) CORNER=$(1) BUDGET_SDC=$(2) \
 	    NETLIST=$(OFFSET_TOP)/final.v SPEF_FILE=$(OFFSET_TOP)/handoff/chobe_ring.spef \
 	    SDC_FILE=constraints/chobe_ring_capture.sdc \
+	    PORT_DRIVE=$(DRIVE_DIR)/driven_$(1).log PORT_IDEAL=$(DRIVE_DIR)/ideal_$(1).log \
 	    $(with_timeout) $(OPEN_TIMER) flow/handoff/pin_offset.tcl > $(3) 2>&1 \
 	  || echo "FAIL check-pin-offset $(1): the timer ended with an error" >> $(3)
 endef
 
 .PHONY: check-pin-offset case-pin-offset
-check-pin-offset: $(OFFSET_TOP)/handoff/spef
-	$(call require,$(OFFSET_TOP)/final.v $(OFFSET_BUDGET),check-pin-offset)
+check-pin-offset: $(OFFSET_TOP)/handoff/spef $(DRIVE_DIR)/ring_stop_capture.sdc
+	$(call require,$(OFFSET_TOP)/final.v $(OFFSET_TILE)/final.v $(OFFSET_TILE)/final.spef $(OFFSET_BUDGET),check-pin-offset)
 	$(call pin_offset_session,SS,$(OFFSET_BUDGET),$(OFFSET_DIR)/SS.log)
 	$(call pin_offset_session,TT,$(OFFSET_BUDGET),$(OFFSET_DIR)/TT.log)
 	$(call pin_offset_session,FF,$(OFFSET_BUDGET),$(OFFSET_DIR)/FF.log)
@@ -467,7 +488,7 @@ case-sdc-names:
 	$(call judge_log,$(FAIL_DIR)/sdc_names.log,check-sdc-names)
 
 # A budget 5 ps narrower than the shipped top's offset at SS
-case-pin-offset: $(OFFSET_TOP)/handoff/spef
+case-pin-offset: $(OFFSET_TOP)/handoff/spef $(DRIVE_DIR)/ring_stop_capture.sdc
 	$(call pin_offset_session,SS,$(CASES_DIR)/pin_offset_narrow/budget.sdc,$(FAIL_DIR)/pin_offset_SS.log)
 	$(call judge_log,$(FAIL_DIR)/pin_offset_SS.log,check-pin-offset)
 
