@@ -13,10 +13,57 @@
 # the extracted parasitics. Arrivals are read again after each change,
 # since a buffer's input load also moves its siblings a little.
 
+# A pin's slew also moves the tile's own tree: the tile's first clock
+# buffer takes the pin's transition, and the tile's timing view gives the
+# latest path from ring_clk to its registers as a table of that slew. At
+# SS the slews left at the pins (18 to 34 ps) moved the tiles' latest
+# registers 5 ps apart with the pins balanced (run 19). Each pin is
+# therefore judged by its arrival plus the view's latest internal path at
+# its slew, which is the tile's latest register as the top sees it.
+set ::tile_clock_tree {}
+
+proc read_clock_tree_path {lib_file pin_name} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set pin_at [string first "pin(\"$pin_name\")" $text]
+  if {$pin_at < 0} { set pin_at [string first "pin($pin_name)" $text] }
+  if {$pin_at < 0} { error "balance: no pin $pin_name in $lib_file" }
+  set group [string range $text $pin_at end]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $group -> template values]} {
+    error "balance: no max_clock_tree_path of $pin_name in $lib_file"
+  }
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
+  if {![regexp $pattern $text -> index]} {
+    error "balance: no template $template in $lib_file"
+  }
+  set slews [split $index ,]
+  set delays [split $values ,]
+  if {[llength $slews] != [llength $delays] || [llength $slews] < 2} {
+    error "balance: table $template of $pin_name in $lib_file does not match its index"
+  }
+  return [list $slews $delays]
+}
+
+proc clock_tree_path {slew} {
+  lassign $::tile_clock_tree slews delays
+  set last [expr {[llength $slews] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $slews $i]
+  set x1 [lindex $slews [expr {$i + 1}]]
+  set y0 [lindex $delays $i]
+  set y1 [lindex $delays [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
 proc ring_pin_arrivals {pins} {
   set arrivals {}
   foreach pin $pins {
-    lappend arrivals [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[llength $::tile_clock_tree]} {
+      set arrival [expr {$arrival + [clock_tree_path [get_property $pin slew_max_rise]]}]
+    }
+    lappend arrivals $arrival
   }
   return $arrivals
 }
@@ -257,6 +304,94 @@ proc size_scan_leaves {tile_master sizes target buffer_cell} {
       $leaf_name $original [[$leaf getMaster] getName] \
       [lmap trim [dict values $trims] { [$trim getMaster] getName }] \
       $tiles $before [lmap tile $tiles { format %.1f [pin_offset $tile] }] $target]
+  }
+  return $resized
+}
+
+# ---------------------------------------------------------------
+# The top's own clock gates
+# ---------------------------------------------------------------
+# Each link's control gate drives its 48 registers through one buffer,
+# and the smallest gate, the one that synthesis maps, is slow into that
+# buffer's input. Five of the sixteen left their registers the latest of
+# the whole ring domain at SS, up to 9 ps after the tiles' latest, and so
+# set the ring-domain skew (run 19). Each gate of the top whose registers
+# come later than every register of the top that no gate clocks takes the
+# size that brings its latest register to that latest ungated one or
+# before it, as late as it goes, or else as early as it goes. Arrivals
+# are those of the current mode.
+proc gate_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend pins {*}[gate_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} { set latest [expr {max($latest, $arrival)}] }
+  }
+  return $latest
+}
+
+proc size_top_gates {sizes} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  set gated [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set pins [gate_registers [[$inst findITerm GCLK] getNet]]
+    dict set gates [$inst getName] $pins
+    foreach pin $pins { dict set gated [get_full_name $pin] 1 }
+  }
+  set ungated {}
+  foreach pin [all_registers -rise_clock [get_clocks ring_clk] -edge_triggered -clock_pins] {
+    if {[dict exists $gated [get_full_name $pin]]} { continue }
+    if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} { continue }
+    lappend ungated $pin
+  }
+  if {![dict size $gates] || ![llength $ungated]} {
+    error "top gates: no clock gate or no ungated register of the top on ring_clk"
+  }
+  set reference [latest_arrival $ungated]
+  puts [format "top gates: %d gates, latest ungated register %.1f ps" [dict size $gates] $reference]
+
+  set resized {}
+  dict for {name pins} $gates {
+    set before [latest_arrival $pins]
+    if {$before <= $reference} { continue }
+    set original [[[$block findInst $name] getMaster] getName]
+    set best_size   $original
+    set best_latest $before
+    foreach size $sizes {
+      if {$size eq $original} { continue }
+      replace_cell $name $size
+      set latest [latest_arrival $pins]
+      # A size at or before the reference beats one after it; among those
+      # at or before it the latest wins, and among those after it the
+      # earliest.
+      set fits      [expr {$latest <= $reference + 0.05}]
+      set best_fits [expr {$best_latest <= $reference + 0.05}]
+      if {($fits && !$best_fits) || ($fits && $best_fits && $latest > $best_latest + 0.05)
+          || (!$fits && !$best_fits && $latest < $best_latest - 0.05)} {
+        set best_size   $size
+        set best_latest $latest
+      }
+    }
+    replace_cell $name $best_size
+    if {$best_size ne $original} { lappend resized $name }
+    puts [format "top gates: %-36s %-18s -> %-18s latest %.1f -> %.1f ps" \
+      $name $original $best_size $before [latest_arrival $pins]]
   }
   return $resized
 }

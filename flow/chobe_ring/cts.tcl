@@ -140,9 +140,28 @@ unset_dont_touch $functional_tree
 # The ring clock mux is mapped to one OA222 whose consensus term takes
 # each clock on a second pin, and the tree builder gives each of the two
 # pins a leaf buffer of its own. The timer then takes the earlier leaf for
-# the early edge and the later one for the late edge, which widened the
-# flat skew by some 11 ps at the root, though the output follows the
-# later pin. Each clock's second pin is moved onto the first pin's leaf.
+# the early edge and the later one for the late edge, though the output
+# follows the later pin. That widened the flat skew by some 11 ps at the
+# root (run 14), and in test mode it left each tile's ring_clk pin some
+# 15 ps earlier at FF on the early edge than on the late one, which the
+# ring-to-cluster crossings of capture paid for flat (run 19). Each
+# clock's second pin is moved onto the first pin's leaf, the two pins
+# being matched by the clock port that their buffers lead back to, since
+# the scan tree gave its two leaves different parents.
+proc clock_source {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set cell  [$driver getInst]
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || ![string match BUF* [[$cell getMaster] getName]]} { return "" }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+}
+
 set block [ord::get_db_block]
 set unused_leaves {}
 foreach inst [$block getInsts] {
@@ -155,19 +174,21 @@ foreach inst [$block getInsts] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { continue }
     set leaf [$driver getInst]
-    set leaf_input [$leaf findITerm A]
-    if {![string match clkbuf_leaf_* [$leaf getName]] || $leaf_input eq "NULL"} { continue }
-    dict lappend leaves [[$leaf_input getNet] getName] $iterm
+    if {![string match clkbuf_leaf_* [$leaf getName]] || [$leaf findITerm A] eq "NULL"} { continue }
+    set source [clock_source $net]
+    if {$source eq ""} { continue }
+    dict lappend leaves $source $iterm
   }
-  dict for {parent iterms} $leaves {
+  dict for {source iterms} $leaves {
     if {[llength $iterms] < 2} { continue }
     set kept_net [[lindex $iterms 0] getNet]
     foreach iterm [lrange $iterms 1 end] {
       set old_net [$iterm getNet]
+      if {$old_net eq $kept_net} { continue }
       set old_leaf [[$old_net getFirstOutput] getInst]
       $iterm disconnect
       $iterm connect $kept_net
-      puts "cts: [$inst getName]/[[$iterm getMTerm] getName] joins [$kept_net getName]"
+      puts "cts: [$inst getName]/[[$iterm getMTerm] getName] joins [$kept_net getName] ($source)"
       if {[llength [$old_net getITerms]] == 1} { lappend unused_leaves $old_leaf }
     }
   }

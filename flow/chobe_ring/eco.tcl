@@ -48,7 +48,9 @@ set masters [instance_masters]
 # ---------------------------------------------------------------
 # Ring clock leaves
 # ---------------------------------------------------------------
+set ::tile_clock_tree [read_clock_tree_path $tile_slow_lib ring_clk]
 set resized [dict keys [balance_ring_pins $tile_master ring_clk $clock_buffers]]
+lappend resized {*}[size_top_gates $top_gate_sizes]
 
 # ---------------------------------------------------------------
 # Scan clock leaves
@@ -156,3 +158,13 @@ write_summary $build/7_eco.summary [concat \
   [timing_figures] internal_setup_ps [internal_slack slow max] internal_hold_ps [internal_slack fast min] \
   drc $violations [cell_figures] \
   run_time_s [expr {[clock seconds] - $start}]]
+
+# The scan offsets on the routed trims, against the target that the
+# leaves were sized to before the routes existed
+set_mode capture_ss
+unset_timing_derate
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} { continue }
+  puts [format "scan offset routed: %s %.1f ps (target %.1f)" [$inst getName] [pin_offset [$inst getName]] $scan_pin_offset_target]
+}
+

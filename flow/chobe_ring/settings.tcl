@@ -144,10 +144,19 @@ set port_buffer        BUFx2_ASAP7_75t_R
 # A tile's cluster-domain registers trail its scan_clk pin by 376.2 ps on
 # average at SS, and its ring-domain registers trail its ring_clk pin by
 # 241.1 ps (run 15), so in test mode both domains are in step when the
-# ring_clk pin trails the scan_clk pin by the difference. The routed
-# repair sizes the scan tree's leaves towards it.
-set scan_pin_offset_target 135.1
+# ring_clk pin trails the scan_clk pin by the difference, 135.1 ps. The
+# routed repair sizes the scan tree's leaves towards a later target: with
+# the timer's early and late arrivals and in the tile's own frame
+# (check-pin-offset), the four tiles of the east half fit the budget at
+# SS only from about 152 ps of this nominal offset at SS, and every tile
+# fits at SS and FF up to about 160 ps. The routes to the new trims then
+# add 0 to 7 ps (run 19).
+set scan_pin_offset_target 153.0
 set scan_offset_buffer     BUFx4_ASAP7_75t_R
+
+# Sizes that the routed stage may give the top's own clock gates, whose
+# registers it brings in step with the top's ungated registers.
+set top_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 
 # Hold is repaired once, on the extracted routes, in all three modes, to
 # 11 ps with the kit's two slowest delay cells alone, as in the tile, and
