@@ -147,10 +147,13 @@ that pin as missing from both.
 -------------------
 
 The shipped layouts are built by ``make`` from the frozen RTL with every
-mode in the flow (run 18). Hold is repaired once, on each level's extracted
-routes, in ``func``, ``shift`` and ``capture`` at SS and FF together, and the
-top's routed stage sizes the scan clock leaf buffers that drive the tiles'
-``scan_clk`` pins to the capture offset below (section 4.3). Release 1.1, the
+mode in the flow: the tile of run 18 and the top of run 19. Hold is
+repaired once, on each level's extracted routes, in ``func``, ``shift`` and
+``capture`` at SS and FF together. The top's routed stage sizes the scan
+clock leaf buffers that drive the tiles' ``scan_clk`` pins, and a trim
+buffer ahead of each, to the capture offset below (section 4.3), the
+buffers that drive the tiles' ``ring_clk`` pins to bring the tiles' latest
+registers together, and its own late clock gates (run 19). Release 1.1, the
 capture-mode ECO on the release 1.0 databases, is rebuilt from its own
 commit (44091db) with ``make eco``.
 
@@ -353,17 +356,34 @@ the middle of the budget as source latency, and the half budget is
 uncertainty between the two clocks alone, so that paths inside one domain do
 not carry it. Ports are timed against the mean arrival of their domain's
 registers, except the cluster outputs and ``scan_out``, which count from the
-cluster domain's clock pin. The budget and the shipped top's own offset
-(``make check-pin-offset``, OpenROAD on the final netlist and the hand-off
-parasitics, run 18) are listed below.
+cluster domain's clock pin.
 
-====== ===================== =====================
-Corner Budget, early to late Shipped top
-====== ===================== =====================
-SS     96 to 168 ps          104.1 to 154.9 ps
-TT     68 to 122 ps          78.6 to 112.2 ps
-FF     54 to 101 ps          64.2 to 90.6 ps
-====== ===================== =====================
+The budget holds in the tile's own frame. The tile's constraints drive its
+clock ports through a BUFx4 driving cell, so its own timing takes each
+clock at the tile's first buffer later than from an ideal source at the
+pin, by the delays listed below (run 19). A top must therefore keep the
+pins' offset inside the budget moved by the difference. ``make
+check-pin-offset`` (OpenROAD on the final netlist and the hand-off
+parasitics) measures the offset of each tile with the timer's early and
+late arrivals, the capture constraints' derates and the common path's
+pessimism given back: the early offset is the early ``ring_clk`` arrival
+against the late ``scan_clk`` arrival, as a hold check from the ring domain
+into the cluster domain sees it, and the late offset the reverse. The
+budget, the driving cell's delays and the shipped top's offset over the
+eight tiles (run 19) are listed below.
+
+====== ============== ================== ================= ==================
+Corner Budget         Driving cell,      Budget in the     Shipped top
+                      ``ring_clk`` /     tile's frame
+                      ``scan_clk``
+====== ============== ================== ================= ==================
+SS     96 to 168 ps   11.0 to 13.4 /     104.8 to 179.7 ps 105.9 to 176.7 ps
+                      1.7 to 2.2 ps
+TT     68 to 122 ps   6.9 to 8.4 /       73.5 to 129.3 ps  80.4 to 127.8 ps
+                      1.1 to 1.4 ps
+FF     54 to 101 ps   5.0 to 6.1 /       58.0 to 106.3 ps  63.6 to 102.7 ps
+                      0.8 to 1.0 ps
+====== ============== ================== ================= ==================
 
 A top that places the tile anew must keep the ``ring_clk`` pin within this
 window after the ``scan_clk`` pin in test mode, or time the tile flat. Inside
@@ -371,7 +391,9 @@ the tile the cluster domain trails the ``scan_clk`` pin by 376 ps on average
 at SS and the ring domain trails ``ring_clk`` by 241 ps, so the two domains
 are in step at an offset of 135 ps (run 15). The shipped top's routed stage
 sizes its scan clock leaves and a trim buffer ahead of each tile's
-``scan_clk`` pin towards that offset.
+``scan_clk`` pin towards 153 ps of nominal offset at SS, where every tile's
+window fits the budget at SS and FF; the shipped top keeps 1.1 ps of it at
+SS on the early side and 1.5 ps at TT on the late side.
 
 5. Supply and bumps
 ===================
@@ -475,10 +497,11 @@ surviving mutants               Two of the 20 control mutants survive the testbe
                                 acts only in the cycles after a disable, which the ports do not
                                 show. The other needs a best-effort flit from a stop to itself,
                                 which the design never produces (test plan, section 8).
-test-mode hold margin           The tile keeps 15 ps of hold at FF in ``func`` and 10 ps in ``shift``
-                                and ``capture``. Flat, capture keeps only +3.5 ps at FF, on crossings
-                                into one tile's cluster output registers (run 18, listed open in
-                                ``signoff/pending``).
+test-mode offset margin         The shipped top keeps the tiles' clock pin offset inside the budget
+                                with 1.1 ps to spare at SS (early side) and 1.5 ps at TT (late
+                                side), in the tile's frame (section 4.3, run 19). A top change that
+                                moves the scan or ring tree by more must be checked with ``make
+                                check-pin-offset`` and flat timing.
 one extraction                  The kit has one set of extraction rules, so the SPEF of the three
                                 corners is one extraction.
 top views                       The top's LEF and Liberty are written by the layout tools and read

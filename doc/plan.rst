@@ -158,14 +158,18 @@ skew between them does not meet a shift path. In capture (``test_mode`` = 1,
 ``scan_en`` = 0) the crossings between them become paths of one clock, whose
 skew is the offset between the tile's two clock pins, which the top's tree
 sets. The two domains are in step when ``ring_clk`` trails ``scan_clk`` at the
-tile by the cluster tree's extra insertion, 135 ps at SS, and the top's
-routed stage sizes its scan clock leaves and a trim buffer ahead of each
-tile's ``scan_clk`` pin for that. The 5% derates on the tree that the two
-paths do not share still widen the offset to a window of about 50 ps at
-SS, which the tile's test-mode constraints take as a budget: its middle as
-the ring domain's source latency and its half as uncertainty between the two
-clocks alone, so that paths inside one domain carry none of it, and delay
-cells on the crossings cover the rest (runs 15, 16 and 18).
+tile by the cluster tree's extra insertion, 135 ps at SS. The 5% derates on
+the tree that the two paths do not share widen the offset to a window of
+about 50 to 63 ps at SS, which the tile's test-mode constraints take as a
+budget: its middle as the ring domain's source latency and its half as
+uncertainty between the two clocks alone, so that paths inside one domain
+carry none of it, and delay cells on the crossings cover the rest (runs 15,
+16 and 18). The budget holds in the tile's own frame, in which a driving
+cell at each clock pin makes ``ring_clk`` 9 to 12 ps later at SS than the
+pin's arrival (run 19). The top's routed stage sizes its scan clock leaves
+and a trim buffer ahead of each tile's ``scan_clk`` pin towards 153 ps of
+nominal offset at SS, where the window of every tile, taken with the timer's
+early and late arrivals, fits the budget at SS and at FF (run 19).
 
 3.2 Clock gates
 ---------------
@@ -220,13 +224,21 @@ the top's registers about 100 ps ahead of the tiles' registers.
 The ring clock mux is the root of the ring tree and is placed at the die
 centre before the tree is built. The mux is one ``OA222`` cell whose
 consensus term takes each clock on a second pin, and both pins of a clock
-are driven from one leaf, since the timer reads two leaves as an early and a
-late arrival. After routing, the top's routed stage sizes the buffers that
-drive the eight ``ring_clk`` pins on the extracted parasitics. The buffers that feed the
-pins' leaves are sized first, to bring each one's latest pin as early as it
-goes, and each leaf is then sized to bring the eight pins together at that
-arrival. A leaf's size moves its pin by 2 to 20 ps at SS, a finer step than
-a delay cell, which moves it by 33 to 47 ps.
+are driven from one leaf, in ``func`` and in test mode alike, since the timer
+reads two leaves as an early and a late arrival. After routing, the top's
+routed stage sizes the buffers that drive the eight ``ring_clk`` pins on the
+extracted parasitics. The buffers that feed the pins' leaves are sized
+first, to bring each one's latest pin as early as it goes, and each leaf is
+then sized to bring the eight pins together at that arrival. Each pin is
+judged by its arrival plus the latest path inside the tile at the pin's
+slew, which the tile's timing view gives as a table, since the slews left
+at the pins moved the tiles' registers apart by 5 ps (run 19). A leaf's size
+moves its pin by 2 to 20 ps at SS, a finer step than a delay cell, which
+moves it by 33 to 47 ps. Each link's control gate drives 48 registers
+through one buffer, and the smallest gate is slow into it, so the routed
+stage also sizes each of the top's clock gates whose registers come later
+than the top's ungated registers, up to ICGx4, to bring them to that
+arrival or before it (run 19).
 
 The flat skew is taken as the latest arrival at any register of the late
 analysis less the earliest arrival of the early analysis, with the OCV
@@ -234,9 +246,10 @@ derates off. The two analyses differ by about 37 ps at every register even
 then (run 14). The early analysis takes the faster of the mux cell's two
 arcs for one clock and its sharper edge, about 7 ps, and the difference
 grows by 1 to 2 ps at each buffer stage after it, so a tile's own registers
-span about 62 ps on this measure. The skew budget is met with the
-tiles' pins within 3.3 ps of each other and as early as the top's registers
-allow.
+span about 59 to 62 ps on this measure. The skew budget is met with the
+tiles' latest registers within a few ps of each other and as early as the
+top's registers allow: 64.0 ps at SS in ``func`` and 67.9 ps in the test
+modes (run 19).
 
 4. Resets
 =========

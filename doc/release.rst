@@ -13,10 +13,13 @@ Each release is named by its commit. The repository holds no tags.
 
 Release 1.2 rebuilds both levels from the RTL frozen at commit 57244f5,
 with every mode in the flow and hold padding fixed at its causes (runs 17
-and 18). It is not yet released. Both levels pass their whole sign-off
-runs with its goals in the working build, but three targets of the
-project's own checks stand open in ``signoff/pending``, and neither a run
-with the release bars nor a clean-checkout run has been made. The changes are listed below.
+and 18), and the top's test-mode clock offset and ring skew fixed in the
+top's flow (run 19). It is named once a clean checkout has passed ``make
+signoff`` and ``make handoff``. In the working build the tile passes its
+whole run with the release bars and the top its whole run with the record,
+both with release 1.2's goals; one target of the project's own checks, the
+tile's hold cells, stands open in ``signoff/pending``. The changes are
+listed below.
 
 ================================= ==================================================================
 Change                            Where
@@ -35,6 +38,13 @@ middle latency and inter-clock
 uncertainty, in shift too
 scan clock leaves and trims       ``flow/chobe_ring/clock_balance.tcl``, in the top's routed stage
 sized to the pin offset
+both clock mux pins of each clock ``flow/chobe_ring/cts.tcl``
+on one leaf, test mode too
+the top's late clock gates sized, ``flow/chobe_ring/clock_balance.tcl``, in the top's routed stage
+tile pins balanced with the
+tile's internal path
+pin offset measured as the timer  ``flow/handoff/pin_offset.tcl``, ``flow/handoff/port_drive.tcl``
+sees it, in the tile's frame
 the capture ECO removed           ``eco/``, ``mk/eco.mk`` and the ECO configurations, in git
 hold cell ceilings and release    ``make check-hold-cells``, goals in ``signoff/*.toml``
 1.1's margins as targets
@@ -42,28 +52,43 @@ hold cell ceilings and release    ``make check-hold-cells``, goals in ``signoff/
 
 The rebuilt layouts are compared with release 1.1 below. Cell counts are
 those of ``flow/cell_count.tcl``, sign-off figures those of each level's
-whole run, and flat figures those of ``make checks`` (run 18).
+whole run, and flat and power figures those of ``make checks`` (runs 18 and
+19; release 1.1's per-mode sign-off slacks are those that its hand-off SDC
+reproduced, integration notes of release 1.1, section 1).
 
 =================================== ======================= =======================
-Figure                              Release 1.1 (run 16)    Rebuilt (run 18)
+Figure                              Release 1.1 (run 16)    Rebuilt (runs 18, 19)
 =================================== ======================= =======================
-hold cells, tile / top              4,910 / 1,559           3,448 / 639
-hold cells, whole design            40,839                  28,223
+hold cells, tile / top              4,910 / 1,559           3,448 / 629
+hold cells, whole design            40,839                  28,213
 port buffers, tile / top            1,092 / 486             1,092 / 494
-repair buffers, tile / top          2,593 / 1,866           2,695 / 1,809
-cells, tile / top (no taps)         32,679 / 14,761         31,360 / 13,830
-cells, whole design                 276,193                 264,710
-cell area, tile / top (um2)         5,757.28 / 2,126.71     5,674.11 / 2,101.91
-sign-off power, tile / top (mW)     7.875 / 73.07           7.805 / 72.62
+repair buffers, tile / top          2,593 / 1,866           2,695 / 1,803
+cells, tile / top (no taps)         32,679 / 14,761         31,360 / 13,814
+cells, whole design                 276,193                 264,694
+cell area, tile / top (um2)         5,757.28 / 2,126.71     5,674.11 / 2,098.85
+sign-off power, tile / top (mW)     7.875 / 73.07           7.805 / 72.60
+own power, all levels, idle /       7.283 / 26.555 /        8.312 / 27.213 /
+quarter / full (mW)                 73.866                  73.398
+own power, tile, idle / quarter /   0.815 / 2.908 / 8.024   0.936 / 2.984 / 7.966
+full (mW)
 tile func setup SS / hold FF        +22.5 / +16.1 ps        +21.4 / +15.0 ps
-tile shift hold FF                  +11.5 ps                +16.9 ps
-tile capture setup SS / hold FF     +38.7 / +9.2 ps         +63.3 / +15.8 ps
-top func setup SS / hold FF         +21.1 / +19.0 ps        +21.0 / +19.9 ps
+tile func hold SS / setup FF        +50.6 / +178.1 ps       +43.1 / +192.4 ps
+tile shift setup SS / hold SS / FF  +38.7 / +50.6 / +11.5   +63.3 / +45.4 / +16.9
+tile capture setup SS / hold SS /   +38.7 / +50.6 / +9.2    +63.3 / +40.1 / +15.8
+hold FF (ps)
+top func setup SS / hold FF         +21.1 / +19.0 ps        +21.0 / +18.8 ps
+top func hold SS / setup FF         +54.8 / +266.8 ps       +54.6 / +273.4 ps
+top shift setup SS / hold SS / FF   +5,257.0 / +54.8 /      +5,359.9 / +37.4 /
+(ps)                                +19.0                   +19.9
+top capture setup SS / hold SS /    +5,257.0 / +54.8 /      +5,359.9 / +37.4 /
+hold FF (ps)                        +19.0                   +18.8
 flat func setup SS / hold FF        +17.7 / +16.7 ps        +20.9 / +17.1 ps
-flat shift hold SS / FF             +51.3 / +16.7 ps        +47.0 / +17.5 ps
-flat capture hold SS / FF           +51.3 / +16.7 ps        +12.1 / +3.5 ps
-ring-domain skew SS, func / test    63.9 / 67.1 ps          72.1 / 76.2 ps
-own power at full load, all levels  73.9 mW                 73.4 mW
+flat func hold SS / setup FF        not recorded            +44.1 / +273.6 ps
+flat shift hold SS / FF             +51.3 / +16.7 ps        +31.8 / +17.5 ps
+flat capture hold SS / FF           +51.3 / +16.7 ps        +30.9 / +13.6 ps
+flat shift and capture setup SS     not recorded            +4,876.1 ps
+ring-domain skew SS, func / test    63.9 / 67.1 ps          64.0 / 67.9 ps
+ring-domain skew FF, func / test    not recorded            42.7 / 45.1 ps
 =================================== ======================= =======================
 
 2. Release 1.1

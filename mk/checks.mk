@@ -487,7 +487,7 @@ case-sdc-names:
 	$(call sdc_session,unmatched,$(CASES_DIR)/sdc_unmatched/ring_stop_unmatched.sdc,$(FAIL_DIR)/sdc_names.log)
 	$(call judge_log,$(FAIL_DIR)/sdc_names.log,check-sdc-names)
 
-# A budget 5 ps narrower than the shipped top's offset at SS
+# A budget narrower than the shipped top's offset at SS on both sides
 case-pin-offset: $(OFFSET_TOP)/handoff/spef $(DRIVE_DIR)/ring_stop_capture.sdc
 	$(call pin_offset_session,SS,$(CASES_DIR)/pin_offset_narrow/budget.sdc,$(FAIL_DIR)/pin_offset_SS.log)
 	$(call judge_log,$(FAIL_DIR)/pin_offset_SS.log,check-pin-offset)

@@ -12,9 +12,10 @@ SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-ring_stop signoff-chobe_ring
 
 # The top's run reads the tile's own run, so the tile goes first, and one
-# whole run is made at a time.
+# whole run is made at a time. The project's checks all run after it, each
+# whatever the others gave, and any that fails fails the target.
 signoff: signoff-chobe_ring
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -k checks
 
 signoff-ring_stop: layout
 	signoff run signoff/ring_stop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -6,8 +6,8 @@
 Cell counts by kind and layout stage
 =====================================
 
-The counts below come from the layout databases of run 18, which ``make``
-builds from the frozen RTL. Each level's ``4_place``, ``5_cts``,
+The counts below come from the layout databases of run 18 for the tile and
+run 19 for the top, which ``make`` builds from the frozen RTL. Each level's ``4_place``, ``5_cts``,
 ``6_route``, ``7_eco`` and ``8_final`` databases were read by
 ``flow/cell_count.tcl`` (``make cell-counts``), which gives every instance
 exactly one kind. Release 1.1's counts (run 16) stand beside the final ones.
@@ -85,21 +85,23 @@ Kind         4_place  5_cts    6_route  7_eco    8_final  1.1 final
 ============ ======== ======== ======== ======== ======== ==========
 register        3,386    3,386    3,386    3,386    3,386      3,386
 clock_gate         34       34       34       34       34         34
-logic           4,860    4,859    4,859    4,859    4,859      4,857
+logic           4,860    4,860    4,860    4,860    4,860      4,857
 tie                26       26       26       26       26         26
 scan                1        1        1        1        1          1
 strip           2,296    2,296    2,296    2,296    2,296      2,296
 port                0      494      494      494      494        486
-repair          1,653    1,806    1,808    1,809    1,809      1,866
-hold                0        2        4      639      639      1,559
-clock               0      278      278      286      286        250
-without taps   12,256   13,182   13,186   13,830   13,830     14,761
+repair          1,653    1,801    1,801    1,803    1,803      1,866
+hold                0        2        4      629      629      1,559
+clock               0      277      277      285      285        250
+without taps   12,256   13,177   13,179   13,814   13,814     14,761
 ============ ======== ======== ======== ======== ======== ==========
 
-The top's hold cells are 511 on the host stream inputs, whose locked 0 ps
-minimum needs about 55 ps each at FF, 106 on its own register paths, 13 on
-its scan ports and 9 others. The eight scan clock trims and a resized leaf
-are the clock tree's new cells.
+In run 18 the top's 639 hold cells were 511 on the host stream inputs,
+whose locked 0 ps minimum needs about 55 ps each at FF, 106 on its own
+register paths, 13 on its scan ports and 9 others; the rebuilt top of run
+19 has 629, not broken down again. The eight scan clock trims are the
+clock tree's new cells at the routed stage, and twelve of the top's clock
+gates there take a larger size (run 19).
 
 4. Whole design
 ===============
@@ -111,8 +113,8 @@ with decaps and fillers left out.
 Stage               Tile (x 8)    Top             Total     Release 1.1
 =================== ============= =============== ========= ==========
 placed, no taps     26,218        12,256          222,000   222,081
-final, no taps      31,360        13,830          264,710   276,193
-hold cells          3,448         639             28,223    40,839
+final, no taps      31,360        13,814          264,694   276,193
+hold cells          3,448         629             28,213    40,839
 =================== ============= =============== ========= ==========
 
 5. Not covered

@@ -3,19 +3,19 @@ chobe_ring,bench_credit_loop_max_cycles,33
 chobe_ring,bench_power_from_ns,10519
 chobe_ring,bench_power_to_ns,14382
 chobe_ring,bench_stop_flits_per_kcycle,234.4
-chobe_ring,cell_area_um2,2101.91
+chobe_ring,cell_area_um2,2098.85
 chobe_ring,core_area_um2,106009
 chobe_ring,die_area_um2,107568
 chobe_ring,excepted_endpoints,3821
 chobe_ring,exceptions,18
-chobe_ring,hold_slack_ns,0.019882
+chobe_ring,hold_slack_ns,0.018811
 chobe_ring,max_delays_ns,0.943
 chobe_ring,period_ns,0.943
-chobe_ring,power_mw,72.6177
+chobe_ring,power_mw,72.599
 chobe_ring,setup_slack_ns,0.02097
 chobe_ring,synth_cells,8289
 chobe_ring,timed_endpoints,32971
-chobe_ring,wire_length_um,254667
+chobe_ring,wire_length_um,255186
 chobe_ring_eco,bench_credit_loop_max_cycles,33
 chobe_ring_eco,bench_power_from_ns,10519
 chobe_ring_eco,bench_power_to_ns,14382
