@@ -139,8 +139,13 @@ level_views = $(SHIPPED_DIR)/$(1)/final.gds $(SHIPPED_DIR)/$(1)/final.v $(SHIPPE
               $(call handoff_sdcs,$(1)) \
               $(SHIPPED_DIR)/$(1)/handoff/spef $(SHIPPED_DIR)/$(1)/handoff/pins.tsv
 
+# Besides the views, the hand-off runs their checks: the read-back, the
+# stand-alone SDC against the sign-off runs (so sign-off comes first), the
+# tile pin offset and link minimums on the shipped top, and it renews the
+# pictures and cell counts.
 .PHONY: handoff
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) $(SENSOR_SITES) check-handoff-views \
+         check-handoff-sdc check-pin-offset check-link-minimum pictures cell-counts \
          $(if $(filter yes,$(REPORTS_REQUIRED)),power-reports ir-maps)
 	@find $(HANDOFF) -mindepth 1 -maxdepth 1 ! -name sensor_site -exec rm -rf {} +
 	@mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level))
