@@ -21,9 +21,9 @@ from the plan are estimates until the runs replace them.
 
 Every view is built by ``make handoff`` from the committed sources and the
 shipped layouts, which ``make`` builds in ``build`` (section 1.2). The
-hand-off folder and the figures of this section were last built for
-release 1.1 (run 16). ``make handoff`` has not yet been run on the layouts
-of run 18. The target fails when a view is missing or
+hand-off folder and the figures of this section were built for release 1.2
+on the layouts of runs 18 (tile) and 19 (top), in the working build.
+The target fails when a view is missing or
 does not read back (section 1.1). The hand-off folder (``build/handoff``)
 holds one folder per level, the sensor site view and a ``MANIFEST`` of
 SHA-256 sums. The views of each level are listed below.
@@ -80,7 +80,7 @@ reference register (the register nearest the mean arrival at that corner)
 and every value is a number. The tile's capture files hold the pin offset
 of their own corner as source latency (section 4.3). Read with the final
 netlist and the hand-off SPEF, the files reproduce the sign-off figures of
-run 16 listed below (``make check-handoff-sdc``, one corner a session in
+run 19 listed below (``make check-handoff-sdc``, one corner a session in
 OpenROAD's timer, with clock gate libraries whose CLK to GCLK arc has no
 enable condition, as sign-off reads them). The layout tool's timer differs
 by up to 2 ps on the tile's gated clock paths at FF, and chose a reference
@@ -90,18 +90,18 @@ check are made in OpenROAD.
 ========== ======= ====== ============ ============
 Level      Mode    Corner Setup (ps)   Hold (ps)
 ========== ======= ====== ============ ============
-ring_stop  func    SS     22.518       50.618
-ring_stop  func    FF     178.106      16.142
-ring_stop  shift   SS     38.657       50.618
-ring_stop  shift   FF     475.825      11.487
-ring_stop  capture SS     38.657       50.618
-ring_stop  capture FF     475.825      9.164
-chobe_ring func    SS     21.120       54.821
-chobe_ring func    FF     266.771      18.974
-chobe_ring shift   SS     5257.028     54.821
-chobe_ring shift   FF     5610.936     18.974
-chobe_ring capture SS     5257.028     54.821
-chobe_ring capture FF     5610.936     18.974
+ring_stop  func    SS     21.416       43.085
+ring_stop  func    FF     192.414      15.041
+ring_stop  shift   SS     63.342       45.413
+ring_stop  shift   FF     489.350      16.865
+ring_stop  capture SS     63.342       40.102
+ring_stop  capture FF     489.350      15.773
+chobe_ring func    SS     20.970       54.591
+chobe_ring func    FF     273.370      18.811
+chobe_ring shift   SS     5359.905     37.441
+chobe_ring shift   FF     5661.539     19.857
+chobe_ring capture SS     5359.905     37.441
+chobe_ring capture FF     5661.539     18.811
 ========== ======= ====== ============ ============
 
 Every figure equals the sign-off run's within 0.001 ps. The power reports at

@@ -57,6 +57,9 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 18  chobe_ring route+eco   +20.9   0       +20.6  0        0     74,817    18-rebuild.rst
 18  ring_stop  sign-off    +21.4   0       +15.0  0        0     5,674     18-rebuild.rst
 18  chobe_ring sign-off    +21.0   0       +19.9  0        0     74,816    18-rebuild.rst
+19  chobe_ring route+eco   +20.9   0       +20.6  0        0     74,813    19-test-clock-offset.rst
+19  ring_stop  sign-off    +21.4   0       +15.0  0        0     5,674     19-test-clock-offset.rst
+19  chobe_ring sign-off    +21.0   0       +18.8  0        0     74,813    19-test-clock-offset.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
@@ -66,4 +69,8 @@ is the capture mode of the 1.0 layouts (setup at SS and hold at FF in
 capture, from sign-off), and run 16 the shipped ECO layouts (functional
 setup at SS and hold at FF). Run 17 read the hold cells of release 1.1, and
 run 18 rebuilt both levels with every mode in the flow (the layout tool's
-figures at the end of the routed stage, and sign-off's).
+figures at the end of the routed stage, and sign-off's). Run 19 rebuilt
+the top three times on run 18's tile; only its third attempt, the shipped
+top, is listed, and the run record gives the other two by the project's
+checks. Its tile row is run 18's tile signed off again with the release
+bars.
