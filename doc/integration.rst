@@ -21,9 +21,9 @@ from the plan are estimates until the runs replace them.
 
 Every view is built by ``make handoff`` from the committed sources and the
 shipped layouts, which ``make`` builds in ``build`` (section 1.2). The
-hand-off folder and the figures of this section were built for release 1.2
-on the layouts of runs 18 (tile) and 19 (top), in the working build.
-The target fails when a view is missing or
+hand-off folder and the figures of this section are those of release 1.2
+(commit 2c5da74), built from a clean checkout: 96 files, on the layouts of
+runs 18 (tile) and 19 (top). The target fails when a view is missing or
 does not read back (section 1.1). The hand-off folder (``build/handoff``)
 holds one folder per level, the sensor site view and a ``MANIFEST`` of
 SHA-256 sums. The views of each level are listed below.

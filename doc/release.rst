@@ -8,18 +8,33 @@ chobe-ring release notes
 
 Each release is named by its commit. The repository holds no tags.
 
-1. Release 1.2, in preparation
-==============================
+1. Release 1.2
+==============
 
-Release 1.2 rebuilds both levels from the RTL frozen at commit 57244f5,
-with every mode in the flow and hold padding fixed at its causes (runs 17
-and 18), and the top's test-mode clock offset and ring skew fixed in the
-top's flow (run 19). It is named once a clean checkout has passed ``make
-signoff`` and ``make handoff``. In the working build the tile passes its
-whole run with the release bars and the top its whole run with the record,
-both with release 1.2's goals; one target of the project's own checks, the
-tile's hold cells, stands open in ``signoff/pending``. The changes are
-listed below.
+Release 1.2 of chobe-ring is commit 2c5da74. It rebuilds both levels from
+the RTL frozen at commit 57244f5, with the testbench locked, every mode in
+the flow and hold padding fixed at its causes (runs 17 and 18), and the
+top's test-mode clock offset and ring skew fixed in the top's flow (run 19).
+
+A clean checkout of 2c5da74 at ``/work/rel12``, run with ``env -i`` and
+only ``PATH``, ``HOME`` (empty) and ``PYTHON_EXE`` set, ran ``make layout``
+(11 minutes), then ``make signoff`` and ``make handoff``. Both levels'
+final netlists, DEFs and SPEFs came out byte-identical to the working
+build's. ``make signoff`` gave ``SIGNOFF PASS ring_stop`` (28 checks) and
+``SIGNOFF PASS chobe_ring`` (30 checks) with the release bars and release
+1.2's goals, with the figures listed below. Its ``make checks`` failed on
+one check alone, the tile's hold cell ceiling (3,448 against 2,455), which
+stands open in ``signoff/pending`` after the attempts of run 18.
+``make handoff`` then built 96 files in ``build/handoff`` with their
+``MANIFEST``, read the LEF and Liberty views back, reproduced every sign-off
+slack of both levels in the three modes at SS and FF within 0.001 ps from
+the stand-alone SDC, passed the pin offset and link minimum checks, and
+wrote the power reports and drop maps of runs/power_ir.rst, whose figures
+and pictures equal the working build's. The whole run took 2 hours 25
+minutes.
+
+1.1 Changes from release 1.1
+----------------------------
 
 ================================= ==================================================================
 Change                            Where
@@ -50,14 +65,17 @@ hold cell ceilings and release    ``make check-hold-cells``, goals in ``signoff/
 1.1's margins as targets
 ================================= ==================================================================
 
-The rebuilt layouts are compared with release 1.1 below. Cell counts are
-those of ``flow/cell_count.tcl``, sign-off figures those of each level's
-whole run, and flat and power figures those of ``make checks`` (runs 18 and
-19; release 1.1's per-mode sign-off slacks are those that its hand-off SDC
-reproduced, integration notes of release 1.1, section 1).
+1.2 Release 1.2 against release 1.1
+-----------------------------------
+
+Release 1.2 is compared with release 1.1 below. Cell counts are those of
+``flow/cell_count.tcl``, sign-off figures those of each level's whole run,
+and flat and power figures those of ``make checks`` and ``make handoff``
+(runs 18 and 19; release 1.1's per-mode sign-off slacks are those that its
+hand-off SDC reproduced, integration notes of release 1.1, section 1).
 
 =================================== ======================= =======================
-Figure                              Release 1.1 (run 16)    Rebuilt (runs 18, 19)
+Figure                              Release 1.1 (run 16)    Release 1.2 (runs 18, 19)
 =================================== ======================= =======================
 hold cells, tile / top              4,910 / 1,559           3,448 / 629
 hold cells, whole design            40,839                  28,213
