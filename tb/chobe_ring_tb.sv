@@ -283,6 +283,8 @@ module chobe_ring_tb;
   logic [127:0] m_held_data  [STOPS];
   logic [11:0]  m_held_side  [STOPS];
   longint       m_present_start [STOPS];
+  bit           departure_watch;
+  longint       departure_arrivals [STOPS][2][$];
 
   // ===============================================================
   // Reset state
@@ -592,6 +594,8 @@ module chobe_ring_tb;
         fail($sformatf("cluster %0d: output transfer changed before it was taken", d));
     end else if (valid === 1'b1) begin
       m_present_start[d] = ring_cycle;
+      if (m_tdest[d] === 4'h8 && m_tid[d] === 3'(d))
+        fail($sformatf("cluster %0d: best-effort flit from its own stop (last %b, user %h)", d, m_tlast[d], m_tuser[d]));
     end else if (valid !== 1'b0) begin
       fail($sformatf("cluster %0d: m_tvalid unknown", d));
     end
@@ -606,6 +610,8 @@ module chobe_ring_tb;
     if (valid === 1'b1 && ready && (trace_stop == d || trace_stop == int'(m_tid[d])))
       note($sformatf("delivered at cluster %0d from stop %0d TDEST %h index %0d last %b user %h", d, m_tid[d], m_tdest[d],
                      payload_index(m_tdata[d]), m_tlast[d], m_tuser[d]));
+    if (valid === 1'b1 && ready && departure_watch && m_tdest[d][3:1] === 3'd0 && m_tuser[d][3] === 1'b0)
+      departure_arrivals[m_tid[d]][m_tdest[d][0]].push_back(ring_cycle);
     if (valid === 1'b1 && ready)
       board.deliver(d, m_tdata[d], m_tlast[d], m_tid[d], m_tdest[d], m_tuser[d], ring_reset_cycle, m_present_start[d],
                     ring_reset_cycle + longint'(grace_ns(d) / ring_period), ring_period);
@@ -1126,6 +1132,7 @@ module chobe_ring_tb;
     checks_on       = 1'b0;
     ring_cycle      = 0;
     all_blocked     = 1'b0;
+    departure_watch = 1'b0;
     loopback_stop       = -1;
     loopback_connection = -1;
     tickets_issued  = 0;
@@ -1175,6 +1182,8 @@ module chobe_ring_tb;
       m_held_data[k]     = '0;
       m_held_side[k]     = '0;
       m_present_start[k] = 0;
+      departure_arrivals[k][0].delete();
+      departure_arrivals[k][1].delete();
       dest_lossy[k]      = 1'b0;
       fault_allowed[k]   = '0;
       expected_per_period[k]  = 0;
@@ -2475,6 +2484,167 @@ module chobe_ring_tb;
   endtask
 
   // ===============================================================
+  // Disable against a full queue
+  // ===============================================================
+  // Stop k owns the entries 3k-1, 3k+1 and 3k+2 around its configuration
+  // slot, for connection 0 on cw and connection 1 on ccw, each sending one
+  // hop. A cluster that keeps to s_tspace leaves three flits on the
+  // queue's ring side, so two are still queued at 3k+1. A cw flit lands in
+  // an entry that its destination owns as well and is taken off there, so
+  // no flit meets an owned slot that it must pass.
+  function automatic bit disable_entry(int k, int index);
+    int offset;
+    offset = (index - 3 * k + SLOTS + 1) % SLOTS;
+    return offset == 0 || offset == 2 || offset == 3;
+  endfunction
+
+  // Arrivals of the connection's flits, all at an idle destination that
+  // is locked to the ring clock, keep the spacing of their departures. A
+  // run of three with one gap marks the configuration slot, and every
+  // arrival maps to its owned entry and its period. The disable lands at
+  // index 3k of the last period that carries flits, which must hold the
+  // entry before it, and only the staged flit at 3k+1 may follow.
+  function automatic int slot_period(longint cycles);
+    longint shifted;
+    shifted = cycles + SLOTS / 2;
+    return int'(shifted >= 0 ? shifted / SLOTS : -((SLOTS - 1 - shifted) / SLOTS));
+  endfunction
+
+  function automatic void check_disable_departures(int k, int direction);
+    longint arrival [$];
+    longint image;
+    bit     found;
+    int     last_period;
+    bit     seen [4];
+    arrival = departure_arrivals[k][direction];
+    found   = 1'b0;
+    for (int i = 0; i + 2 < arrival.size() && !found; i++)
+      if (arrival[i + 1] == arrival[i] + 2 && arrival[i + 2] == arrival[i] + 3) begin
+        image = arrival[i] + 1;
+        found = 1'b1;
+      end
+    if (!found) begin
+      fail($sformatf("stop %0d: connection %0d never used its three entries, disable timing not checked", k, direction));
+      return;
+    end
+
+    last_period = slot_period(arrival[0] - image);
+    foreach (arrival[i])
+      if (slot_period(arrival[i] - image) > last_period) last_period = slot_period(arrival[i] - image);
+    foreach (seen[i]) seen[i] = 1'b0;
+    foreach (arrival[i]) begin
+      int period;
+      int offset;
+      period = slot_period(arrival[i] - image);
+      offset = int'(arrival[i] - image) - SLOTS * period;
+      if (offset < -1 || offset > 2 || offset == 0)
+        fail($sformatf("stop %0d: flit of connection %0d arrived %0d cycles from its slot pattern", k, direction, offset));
+      else if (period == last_period)
+        seen[offset + 1] = 1'b1;
+    end
+    if (!seen[0])
+      fail($sformatf("stop %0d: connection %0d sent nothing before the slot of its disable, disable timing not checked",
+                     k, direction));
+    if (seen[3])
+      fail($sformatf("stop %0d: connection %0d sent a flit at index %0d, after the staged flit that its disable allows",
+                     k, direction, (3 * k + 2) % SLOTS));
+  endfunction
+
+  task automatic disable_timing();
+    register_model value;
+    logic [111:0]  word;
+
+    // Everything off, then the test entries and connections
+    for (int k = 0; k < STOPS; k++) begin
+      for (int c = 0; c < C; c++)
+        if (model.conn[k][c].enable) begin
+          value = model.conn[k][c];
+          value.enable = 1'b0;
+          host_write(k, ADDRESS_CONN + 8'(c), register_word(value));
+        end
+      for (int t = 0; t < STOPS; t++)
+        if (model.be[k][t].enable) begin
+          value = model.be[k][t];
+          value.enable = 1'b0;
+          host_write(k, ADDRESS_BE + 8'(t), register_word(value));
+        end
+    end
+    host_drain();
+    fence();
+    for (int k = 0; k < STOPS; k++)
+      for (int direction = 0; direction < 2; direction++)
+        for (int block = 0; block < 4; block++) begin
+          word = model.table_block(k, direction, block);
+          for (int j = 0; j < 16; j++) begin
+            if (word[7 * j + 6] && int'(word[7 * j + 3 +: 3]) == direction) word[7 * j +: 7] = '0;
+            if (disable_entry(k, 16 * block + j)) word[7 * j +: 7] = {1'b1, 3'(direction), 3'd0};
+          end
+          if (word != model.table_block(k, direction, block))
+            host_write(k, 8'(4 * direction + block), word);
+        end
+    for (int k = 0; k < STOPS; k++) begin
+      host_write(k, ADDRESS_CONN, register_word(register_model'{enable: 1'b1, direction: 1'b0,
+                                                                dest: 3'((k + 1) % STOPS), limit: 4'd4}));
+      host_write(k, ADDRESS_CONN + 8'd1, register_word(register_model'{enable: 1'b1, direction: 1'b1,
+                                                                       dest: 3'((k + STOPS - 1) % STOPS), limit: 4'd4}));
+    end
+    host_drain();
+    fence();
+
+    // Single-flit packets keep every queue full
+    for (int k = 0; k < STOPS; k++) begin
+      for (int t = 0; t < STREAMS; t++) begin
+        stream_on[k][t]    = 1'b0;
+        stream_pause[k][t] = 1'b0;
+      end
+      for (int t = 0; t < 2; t++) begin
+        stream_on[k][t]       = 1'b1;
+        stream_dest[k][t]     = int'(model.conn[k][t].dest);
+        stream_lossy[k][t]    = 1'b0;
+        stream_interval[k][t] = 0.0;
+      end
+      max_packet[k]    = 1;
+      driver_finish[k] = 1'b0;
+    end
+    wait_ring(200);
+    for (int k = 0; k < STOPS; k++)
+      for (int direction = 0; direction < 2; direction++) departure_arrivals[k][direction].delete();
+    departure_watch = 1'b1;
+    wait_ring(192);
+
+    // One disable per request slot. The cluster stops once the request
+    // has left the gateway, which is before it lands, so the queue is
+    // still full and no transfer meets the disabled TDEST.
+    for (int direction = 0; direction < 2; direction++)
+      for (int k = 0; k < STOPS; k++) begin
+        mark_lossy(k, direction, -1);
+        stream_lossy[k][direction] = 1'b1;
+        value = model.conn[k][direction];
+        value.enable = 1'b0;
+        host_write(k, ADDRESS_CONN + 8'(direction), register_word(value));
+        host_drain();
+        @(posedge ring_clk);
+        while (host_s_tready !== 1'b1) @(posedge ring_clk);
+        stream_pause[k][direction] = 1'b1;
+      end
+    wait_ring(200);
+    departure_watch = 1'b0;
+    for (int k = 0; k < STOPS; k++)
+      for (int direction = 0; direction < 2; direction++) check_disable_departures(k, direction);
+
+    for (int k = 0; k < STOPS; k++) begin
+      for (int t = 0; t < 2; t++) begin
+        stream_on[k][t]    = 1'b0;
+        stream_pause[k][t] = 1'b0;
+        stream_lossy[k][t] = 1'b0;
+      end
+      max_packet[k] = 4;
+    end
+    drain();
+    board.check_closed();
+  endtask
+
+  // ===============================================================
   // Run: reconfig
   // ===============================================================
   task automatic run_reconfig();
@@ -2623,6 +2793,9 @@ module chobe_ring_tb;
     end
     must[source][FAULT_CONFIG] = 1'b1;
     check_faults(must, may);
+
+    disable_timing();
+    check_no_faults();
   endtask
 
   // ===============================================================
