@@ -173,6 +173,10 @@ after 20 errors, and a watchdog ends it when it overruns its time.
      - each answer comes from the stop and address of the oldest read, in
        order, and holds until taken
      - 8.1, 11
+   * - no best-effort flit from a stop to itself
+     - no output stream presents a best-effort flit (TDEST 8) whose TID is
+       its own stop, closing flits included
+     - 4.2, 10.2
 
 The grace allowed after a reset asserts before its outputs must be low is 12
 ring cycles and 4 cycles of the cluster clock, which covers the synchronizer
@@ -299,8 +303,11 @@ design review findings that it covers.
        with the configuration fault and reads back unchanged, the register
        is read until idle, rewritten to a nearer stop and enabled. The old
        destination gets the packet closed, the rest of the input packet is
-       dropped, and the new destination sees only whole packets.
-     - 7.3, 8.1, 8.2, 12
+       dropped, and the new destination sees only whole packets. A
+       directed phase then disables one connection per stop and ring
+       against a full queue, and no flit may leave after the staged one
+       (section 4.4).
+     - 4.2, 7.3, 8.1, 8.2, 12
      - R6, R7, C2
    * - ``ring_reset``
      - sweep 3
@@ -457,6 +464,48 @@ departure is taken as the arrival at the destination port less three cycles
 per hop. Every destination is idle and its cluster clock is locked to the
 ring clock, so the rest of the path takes the same time at each of them.
 
+4.4 Disable timing
+------------------
+
+The rule comes from the chobe-ring interface datasheet, section 8.2 (the
+paragraphs on a disabled connection and on an enable change), with the
+closing flit of section 4.2. A write takes effect at the end of the cycle in
+which its request is in the stop's ``cw`` input register, which is index 3k
+at stop k (sections 3.3 and 8.1). From then on the connection's queue sends nothing. The flit
+already in the staging register may still be injected at index 3k+1, and a
+pending closing flit still goes out. A data flit of the connection that
+leaves at index 3k+2 or later while the connection stays disabled breaks
+the rule.
+
+The last phase of ``reconfig`` holds every stop to the rule on both rings.
+Every other connection and best-effort destination is disabled. Connection
+0 of stop k is set to ``cw`` and connection 1 to ``ccw``, each with a limit
+of 4 to the neighbour one hop away, and each owns the entries 3k-1, 3k+1
+and 3k+2 of its ring's table. A cluster that keeps to ``s_tspace`` leaves
+three flits on the queue's ring side, so one is still queued behind the
+flit staged for 3k+1, with two credits for them. The clusters send
+single-flit packets, so no packet is open when a connection is disabled.
+The 16 connections are then disabled one per request slot. Each cluster
+stops presenting once its request has left the gateway. That is before the
+request lands, because the cluster side sees a disable up to 20 ring cycles
+late and a later transfer would be dropped as a TDEST fault.
+
+Departures are read at the ports. Each destination receives nothing else
+and its cluster clock is locked to the ring clock, so every flit of a
+connection reaches the port the same number of cycles after it left.
+Arrivals 0, 2 and 3 cycles apart therefore mark the entries 3k-1, 3k+1 and
+3k+2 of one period, and every other arrival maps to its entry and period.
+An arrival that maps to no owned entry is an error. The disable lands in the
+last period that carries flits, which must hold the flit of 3k-1, and a
+flit of 3k+2 in that period is an error. The check reads only the ports
+because the sign-off simulates its netlists and mutants flattened, where no
+name inside a stop remains.
+
+The plan allows twelve runs, and all are in use, so the check is a directed
+phase of ``reconfig`` rather than a run of its own. ``reconfig`` already
+changes registers under traffic and is among the shortest runs. The phase
+adds about 5,700 ring cycles, most of them for its 69 requests.
+
 5. Running the bench
 ====================
 
@@ -487,22 +536,25 @@ idle           4.1       54,843
 quarter        1.5       14,075
 burst          0.8       7,803
 besteffort     2.2       28,283
-reconfig       0.6       8,147
+reconfig       1.3       13,819
 ring_reset     1.9       19,047
 cluster_reset  3.5       18,107
 resets         2.3       20,840
 clocks         0.9       12,139
 faults         0.7       9,019
 sweep          3.3       41,590
-total          23.7
+total          24.4
 ============== ========= ==============
 
 Each time is the lower of two measurements, and times vary by about a third
-from one machine load to another. The sign-off's bench check, which runs
+from one machine load to another. The time of ``reconfig`` was measured
+with its directed phase on a more heavily loaded machine, where the run
+without the phase took 0.7 seconds. The sign-off's bench check, which runs
 four runs at a time on a loaded machine, measured 33.4 and 37.3 seconds in
-all in two passes. Most of the time of ``workload``, ``quarter`` and
-``idle`` goes into loading the full-load tables and registers (160 requests,
-10,240 cycles).
+all in two passes before the phase, and 47 seconds at the top and 44 at the
+tile with it, beside other jobs. Most of the time of ``workload``,
+``quarter`` and ``idle`` goes into loading the full-load tables and
+registers (160 requests, 10,240 cycles).
 
 6. Not covered
 ==============
@@ -512,11 +564,13 @@ The bench leaves out the items below.
 * Scan shift, which has its own simulation through every chain.
 * The sync fault, which needs a broken slot-sync path. Every run checks that
   it stays clear.
-* The timing of a disable against flits still queued. Queued flits are
-  discarded from the cycle in which the disable takes effect, apart from
-  the flit already staged, but the ports do not show that cycle or which
-  flits were queued in it. A queued flit that is sent in the cycles after a
-  disable is therefore accepted as lost or delivered.
+* The timing of a disable against flits still queued, outside the
+  directed phase of ``reconfig`` (section 4.4). Elsewhere the ports show
+  neither the cycle in which a disable lands nor which flits were queued
+  then, so a queued flit that is sent after a disable is accepted as lost
+  or delivered. The phase sends single-flit packets, so a queued flit that
+  follows a closing flit is left to the packet rule, which fails it unless
+  it opens a new packet.
 * The exact slot in which a closing flit leaves. Only best-effort closing
   flits that leave together are held to consecutive slots (section 4.3).
   Elsewhere the runs check only that a closing flit leaves while the stop
@@ -547,11 +601,13 @@ and 20 over the control logic, and each must be caught by one of the runs.
 At the tile all are caught. At the top (run 13) three of each draw
 survived, which the check's bars allow (85% and 70%). The checks added for
 them are given below with the run and error that now catch each one. With
-them the mutants check at the top catches 30 of 30 in the full draw and 18
-of 20 in the control draw, and the two survivors are explained below the
-table. The check gave the same figures and the same two survivors again
-after the full-load schedule was given all five connections and best-effort
-traffic at every stop.
+the directed phase of section 4.4 the mutants check at the top catches 30
+of 30 in the full draw and 19 of 20 in the control draw, and the one
+survivor is explained below the table. These figures come from
+``signoff run signoff/chobe_ring.toml --only mutants --out build/mut-top
+-j 4`` on the bench of that phase. With the same bench the coverage check
+(``--only design,bench,coverage --out build/sig-top``) still reaches 100%
+of lines and 99.07% of branches.
 
 ====== ======= ================================================ ==============================================
 Number Draw    Mutation                                         Caught by
@@ -564,8 +620,9 @@ Number Draw    Mutation                                         Caught by
 17     all     ``reset_sync.sv``: the cluster reset             every run with a reset of cluster 4, first
                synchronizer of stop 4 bypassed as in test mode  ``ring_reset``: the input stream of cluster 4
                                                                 opens one cluster edge after its reset ends
-94     control ``ring_lane.sv``: ``enabled`` taken as 1 for     not caught (below)
-               the owner's data in stop 2's ``cw`` lane
+94     control ``ring_lane.sv``: ``enabled`` taken as 1 for     ``reconfig``, disable timing: connection 0 of
+               the owner's data in stop 2's ``cw`` lane         stop 2 sends a flit at index 8, after the
+                                                                staged flit at index 7
 95     control ``packet_state.sv``: ``dest_open`` of source 3,  not caught (below)
                best-effort class, at stop 3 never set
 103    control ``ring_lane.sv``: a best-effort closing flit     ``besteffort``, last phase: the ``cw``
@@ -573,18 +630,20 @@ Number Draw    Mutation                                         Caught by
                another candidate                                apart
 ====== ======= ================================================ ==============================================
 
-Mutant 94 acts only in the outcome that follows an injection, and only for
-a disabled connection that still has a flit at the head of its queue's ring
-side. That happens only in the few cycles after a disable, while the ring
-side discards its flits one per cycle and the last transfers from the
-cluster side still arrive. The datasheet lets the staged flit leave in the
-cycle after the disable, and the ports show neither the cycle in which the
-disable takes effect nor which flits were queued at that cycle (section 6),
-so a flit that leaves a few cycles too late cannot be told from one that
-left in time. No test has been added for it.
+Mutant 94 acts only in the outcome that follows an injection, for a
+disabled connection that still has a second flit on its queue's ring side.
+That happens only in the cycle after a disable lands, with a flit staged
+and more queued behind it, and a flit that leaves one slot too late is then
+seen only by the timing check of section 4.4.
 
 Mutant 95 can never act in legal operation. The open state of source 3 at
 stop 3 in the best-effort class is set only by a best-effort flit from stop 3
 to itself. Such a transfer is blocked at the cluster side (datasheet section
 10.2), and a best-effort flit is injected only for a destination between 1
-and ``reach`` hops away, so the flit never exists.
+and ``reach`` hops away, so the flit never exists. Every run checks this
+at the ports (section 2). A best-effort flit from a stop to itself would pass the
+whole ring and be taken off at its own stop, and the open state changes
+only when such a flit is moved into the output queue, which presents it at
+the cluster port. The check was seen to fail once, in a build outside the
+repository that forced one such flit into the ``cw`` output register of
+stop 3 during ``faults``.
