@@ -7,6 +7,7 @@ set netlist  $::env(NETLIST)
 set view_dir $::env(VIEW_DIR)
 set sites    [expr {[info exists ::env(SENSOR_SITES)] ? $::env(SENSOR_SITES) : ""}]
 set corners  {SS TT FF}
+set modes    [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift capture"}]
 
 source flow/$level/settings.tcl
 
@@ -27,7 +28,15 @@ proc miss {text} {
 
 set lef_file $view_dir/$level.lef
 set files [list $netlist $lef_file]
-foreach corner $corners { lappend files $view_dir/${level}_$corner.lib }
+# Each view by mode and corner, with the name of its library
+set views {}
+foreach mode $modes {
+  foreach corner $corners {
+    set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+    lappend views $mode $corner $view_dir/$name.lib $name
+    lappend files $view_dir/$name.lib
+  }
+}
 if {$sites ne ""} { lappend files $sites }
 foreach file $files {
   if {![file isfile $file]} { fail "$file is missing" }
@@ -263,15 +272,15 @@ proc same_value {a b} {
 }
 
 set lib_direction {input input output output inout bidirect}
-foreach corner $corners {
-  set view $view_dir/${level}_$corner.lib
+foreach {mode corner view library_name} $views {
+  set label [expr {$mode eq "func" ? $corner : "$mode $corner"}]
   set kit_libs [dict get [list SS $slow_libs TT $typical_libs FF $fast_libs] $corner]
   # The kit's own messages are left out of the log.
   utl::redirectStringBegin
   set failed [catch { foreach lib $kit_libs { read_liberty $lib } } message]
   utl::redirectStringEnd
   if {$failed} { fail "the kit's $corner libraries do not read: $message" }
-  read_view "liberty $corner" read_liberty $view
+  read_view "liberty $label" read_liberty $view
 
   set library ""
   set iterator [sta::liberty_library_iterator]
@@ -283,7 +292,7 @@ foreach corner $corners {
   if {$library eq ""} { fail "$view was read but holds no library" }
 
   # Cell name and corner
-  if {[$library name] ne "${design}_$corner"} { miss "$view: library [$library name], expected ${design}_$corner" }
+  if {[$library name] ne $library_name} { miss "$view: library [$library name], expected $library_name" }
   set cells [$library find_liberty_cells_matching * 0 0]
   if {[llength $cells] != 1 || [[lindex $cells 0] name] ne $design} {
     fail "$view: cells [lmap cell $cells { $cell name }], expected $design alone"
@@ -310,18 +319,18 @@ foreach corner $corners {
     set name [$port name]
     set direction [sta::liberty_port_direction $port]
     if {$direction in {power ground}} {
-      if {$name ni {VDD VSS}} { miss "Liberty $corner supply pin $name is neither VDD nor VSS" }
+      if {$name ni {VDD VSS}} { miss "Liberty $label supply pin $name is neither VDD nor VSS" }
       incr supply
       continue
     }
     dict set seen $name 1
     if {![dict exists $ports $name]} {
-      miss "Liberty $corner pin $name is not a port of the netlist"
+      miss "Liberty $label pin $name is not a port of the netlist"
       continue
     }
     lassign [dict get $ports $name] wanted bits
     if {$direction ne [dict get $lib_direction $wanted]} {
-      miss "Liberty $corner pin $name is $direction, the netlist has $wanted"
+      miss "Liberty $label pin $name is $direction, the netlist has $wanted"
     }
     set members {}
     if {[$port is_bus]} {
@@ -331,14 +340,14 @@ foreach corner $corners {
     }
     set expected [lmap index $bits { string cat $name \[ $index \] }]
     if {[lsort $members] ne [lsort $expected]} {
-      miss "Liberty $corner pin $name has [llength $members] bits, the netlist has [llength $bits]"
+      miss "Liberty $label pin $name has [llength $members] bits, the netlist has [llength $bits]"
     }
   }
   $iterator finish
   foreach name [dict keys $ports] {
-    if {![dict exists $seen $name]} { miss "Liberty $corner has no pin $name" }
+    if {![dict exists $seen $name]} { miss "Liberty $label has no pin $name" }
   }
-  puts [format "FIGURE handoff_views %-10s liberty %-4s ports %d  supply %d" $level $corner [dict size $seen] $supply]
+  puts [format "FIGURE handoff_views %-10s liberty %-13s ports %d  supply %d" $level $label [dict size $seen] $supply]
 }
 
 # ---------------------------------------------------------------
@@ -348,4 +357,4 @@ if {$failures} {
   puts "FAIL check-handoff-views $level: $failures faults in the views"
   exit 1
 }
-puts "PASS check-handoff-views $level: LEF and Liberty at [join $corners {, }] read back and match the final netlist"
+puts "PASS check-handoff-views $level: LEF and Liberty of [join $modes {, }] at [join $corners {, }] read back and match the final netlist"

@@ -176,17 +176,19 @@ $(eval $(call late_rules,chobe_ring,$(TILE_VIEWS) flow/chobe_ring/scan_bound.tcl
 # Tile timing views
 # ---------------------------------------------------------------
 # Each corner's view is written in a session of its own, from a copy of
-# the functional SDC without its driving cells.
+# the functional SDC without its driving cells, on the extraction that
+# sign-off times the tile with. The router's own gives about 7% more
+# capacitance, which put the views' clock-to-output some 5 ps late at SS.
 TILE_VIEW_SDC = $(TILE_DIR)/views/ring_stop_views.sdc
 
 $(TILE_VIEW_SDC): $(SDC_ring_stop)
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
 
-$(TILE_DIR)/views/ring_stop_%.lib: $(TILE_DIR)/8_final.odb $(TILE_DIR)/final.spef $(TILE_VIEW_SDC) flow/ring_stop/views.tcl
+$(TILE_DIR)/views/ring_stop_%.lib: $(TILE_DIR)/8_final.odb $(TILE_DIR)/handoff/spef $(TILE_VIEW_SDC) flow/ring_stop/views.tcl
 	@rm -f $@
 	@echo "layout: flow/ring_stop/views.tcl, $*"
-	@env BUILD_DIR=$(TILE_DIR) CORNER=$* VIEW_SDC=$(TILE_VIEW_SDC) $(pinned) $(call lay_out,flow/ring_stop/views.tcl) \
+	@env BUILD_DIR=$(TILE_DIR) CORNER=$* VIEW_SDC=$(TILE_VIEW_SDC) SPEF_FILE=$(TILE_DIR)/handoff/ring_stop.spef $(pinned) $(call lay_out,flow/ring_stop/views.tcl) \
 	  > $(TILE_DIR)/views/ring_stop_$*.log 2>&1 || { tail -40 $(TILE_DIR)/views/ring_stop_$*.log; rm -f $@; exit 1; }
 
 .PHONY: views-ring_stop layout

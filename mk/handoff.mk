@@ -58,12 +58,15 @@ $(HANDOFF_LIBS)/%.lib: $(LIB_DIR)/%.lib
 # one sign-off times with (6 ps less setup slack on the tile at SS), so
 # the hand-off SPEF is extracted by OpenROAD from the final DEF, with the
 # kit's rules and via resistances, as sign-off extracts it.
-$(SHIPPED_DIR)/%/handoff/spef: $(SHIPPED_DIR)/%/final.def flow/handoff/extract.tcl $$(if $$(filter chobe_ring,$$*),$(SHIPPED_TILE_LEF))
+#
+# The tile's timing views are written from this extraction too, so the
+# rule serves any layout folder, the flow's as well as the shipped one.
+%/handoff/spef: %/final.def flow/handoff/extract.tcl $$(if $$(filter chobe_ring,$$(notdir $$*)),$(SHIPPED_TILE_LEF))
 	@mkdir -p $(@D)
-	@echo "extract: $*"
-	@env $(handoff_env) LEVEL=$* BUILD_DIR=$(SHIPPED_DIR)/$* SPEF_FILE=$(@D)/$*.spef \
+	@echo "extract: $(notdir $*)"
+	@env $(handoff_env) LEVEL=$(notdir $*) BUILD_DIR=$* SPEF_FILE=$(@D)/$(notdir $*).spef \
 	  $(OPEN_TIMER) flow/handoff/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
-	@grep -q '^\*D_NET' $(@D)/$*.spef
+	@grep -q '^\*D_NET' $(@D)/$(notdir $*).spef
 	@touch $@
 
 # ---------------------------------------------------------------
@@ -114,9 +117,53 @@ $(TOP_VIEW_SDC): constraints/chobe_ring_func.sdc
 $(TOP_VIEWS)/chobe_ring_%.lib: $(SHIPPED_TOP)/8_final.odb $(SHIPPED_TOP)/handoff/spef $(TOP_VIEW_SDC) $(SHIPPED_TILE_LIBS) flow/handoff/top_views.tcl
 	@rm -f $@
 	@echo "timing view: chobe_ring $*"
-	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TOP) CORNER=$* SPEF_FILE=$(SHIPPED_TOP)/handoff/chobe_ring.spef VIEW_SDC=$(TOP_VIEW_SDC) \
+	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TOP) MODE=func CORNER=$* SPEF_FILE=$(SHIPPED_TOP)/handoff/chobe_ring.spef VIEW_SDC=$(TOP_VIEW_SDC) \
 	  OUTPUT_LIB=$@ $(call lay_out,flow/handoff/top_views.tcl) > $(TOP_VIEWS)/chobe_ring_$*.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/chobe_ring_$*.log; rm -f $@; exit 1; }
+
+# ---------------------------------------------------------------
+# Test-mode timing views
+# ---------------------------------------------------------------
+# Each level's shift and capture views are written beside its func
+# views, one mode and corner a session, from copies of the mode's
+# constraints without driving cells. The tile's copy keeps its test clock
+# file beside it, which it reads from its own folder. The top's view of a
+# mode reads the tile's view of the same mode and corner. The layout and
+# sign-off of the top stay on the tile's func views.
+TEST_MODES := shift capture
+
+$(SHIPPED_TILE)/views/ring_stop_%_views.sdc: constraints/ring_stop_%.sdc constraints/ring_stop_test_clocks.sdc
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+	@cp constraints/ring_stop_test_clocks.sdc $(@D)/
+
+$(TOP_VIEWS)/chobe_ring_%_views.sdc: constraints/chobe_ring_%.sdc
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+
+define test_view_rules
+$(SHIPPED_TILE)/views/ring_stop_$(1)_$(2).lib: $(SHIPPED_TILE)/8_final.odb $(SHIPPED_TILE)/handoff/spef $(SHIPPED_TILE)/views/ring_stop_$(1)_views.sdc flow/ring_stop/views.tcl
+	@rm -f $$@
+	@echo "timing view: ring_stop $(1) $(2)"
+	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TILE) MODE=$(1) CORNER=$(2) SIGNOFF_CORNER=$(2) \
+	  VIEW_SDC=$(SHIPPED_TILE)/views/ring_stop_$(1)_views.sdc SPEF_FILE=$(SHIPPED_TILE)/handoff/ring_stop.spef \
+	  $(call lay_out,flow/ring_stop/views.tcl) > $(SHIPPED_TILE)/views/ring_stop_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(SHIPPED_TILE)/views/ring_stop_$(1)_$(2).log; rm -f $$@; exit 1; }
+
+$(TOP_VIEWS)/chobe_ring_$(1)_$(2).lib: $(SHIPPED_TOP)/8_final.odb $(SHIPPED_TOP)/handoff/spef $(TOP_VIEWS)/chobe_ring_$(1)_views.sdc \
+                                       $(SHIPPED_TILE)/views/ring_stop_$(1)_$(2).lib flow/handoff/top_views.tcl
+	@rm -f $$@
+	@echo "timing view: chobe_ring $(1) $(2)"
+	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TOP) MODE=$(1) CORNER=$(2) SPEF_FILE=$(SHIPPED_TOP)/handoff/chobe_ring.spef \
+	  VIEW_SDC=$(TOP_VIEWS)/chobe_ring_$(1)_views.sdc OUTPUT_LIB=$$@ \
+	  $(call lay_out,flow/handoff/top_views.tcl) > $(TOP_VIEWS)/chobe_ring_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/chobe_ring_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(TEST_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call test_view_rules,$(mode),$(corner)))))
+
+# Every view of a level, func first
+level_libs = $(foreach corner,$(HANDOFF_CORNERS),$(SHIPPED_DIR)/$(1)/views/$(1)_$(corner).lib) \
+             $(foreach mode,$(TEST_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SHIPPED_DIR)/$(1)/views/$(1)_$(mode)_$(corner).lib))
 
 # ---------------------------------------------------------------
 # Pin order and sensor sites
@@ -135,7 +182,7 @@ $(SENSOR_SITES): $(SHIPPED_TILE)/final.def $(SHIPPED_TOP)/final.def $(BUMP_LIST)
 # Hand-off folder
 # ---------------------------------------------------------------
 level_views = $(SHIPPED_DIR)/$(1)/final.gds $(SHIPPED_DIR)/$(1)/final.v $(SHIPPED_DIR)/$(1)/views/$(1).lef \
-              $(foreach corner,SS TT FF,$(SHIPPED_DIR)/$(1)/views/$(1)_$(corner).lib) \
+              $(call level_libs,$(1)) \
               $(call handoff_sdcs,$(1)) \
               $(SHIPPED_DIR)/$(1)/handoff/spef $(SHIPPED_DIR)/$(1)/handoff/pins.tsv
 
@@ -152,12 +199,13 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) $(SENSO
 	@$(foreach level,$(HANDOFF_LEVELS), \
 	  cp $(SHIPPED_DIR)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(SHIPPED_DIR)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $(SHIPPED_DIR)/$(level)/views/$(level).lef $(foreach corner,SS TT FF,$(SHIPPED_DIR)/$(level)/views/$(level)_$(corner).lib) $(HANDOFF)/$(level)/ && \
+	  cp $(SHIPPED_DIR)/$(level)/views/$(level).lef $(call level_libs,$(level)) $(HANDOFF)/$(level)/ && \
 	  cp $(call handoff_sdcs,$(level)) $(HANDOFF)/$(level)/ && \
 	  $(foreach corner,SS TT FF,cp $(SHIPPED_DIR)/$(level)/handoff/$(level).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef &&) \
 	  cp $(SHIPPED_DIR)/$(level)/handoff/pins.tsv $(HANDOFF)/$(level)/$(level)_pins.tsv && ) true
 	@cp views/sensor_site.lef views/sensor_site.v $(HANDOFF)/sensor_site/
-	@if [ -d $(REPORTS_DIR) ]; then cp -a $(REPORTS_DIR) $(HANDOFF)/reports; \
+	@if [ -d $(REPORTS_DIR) ]; then mkdir -p $(HANDOFF)/reports && \
+	   cd $(REPORTS_DIR) && cp --parents $(patsubst $(REPORTS_DIR)/%,%,$(HANDOFF_REPORTS)) $(abspath $(HANDOFF))/reports/; \
 	 elif [ "$(REPORTS_REQUIRED)" = yes ]; then echo "handoff: $(REPORTS_DIR) is missing (power reports and IR maps)"; exit 1; \
 	 else echo "handoff: $(REPORTS_DIR) is missing and left out, as REPORTS_REQUIRED=$(REPORTS_REQUIRED)"; fi
 	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
@@ -209,7 +257,9 @@ check-handoff-sdc-fails: $(SHIPPED_TILE)/handoff/ring_stop_func_SS.sdc $(SHIPPED
 # them back: the ports of the final netlist against the LEF pins and the
 # Liberty pins and buses of every corner, each Liberty after the kit's
 # libraries of its corner, and the top's sensor sites against its LEF
-# obstructions. A crash or a time-out without a verdict leaves a FAIL
+# obstructions. Each mode's views are read in a session of their own,
+# since the timer matches a second view of one cell at a corner against
+# the first, arc by arc, and the modes' views differ in their arcs. A crash or a time-out without a verdict leaves a FAIL
 # line of its own.
 HANDOFF_VIEWS_DIR := build/checks/handoff_views
 
@@ -222,10 +272,10 @@ views_check = env $(handoff_env) LEVEL=$(1) NETLIST=$(SHIPPED_DIR)/$(1)/final.v 
 
 .PHONY: check-handoff-views
 check-handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(SHIPPED_DIR)/$(level)/views/$(level).lef \
-                       $(foreach corner,SS TT FF,$(SHIPPED_DIR)/$(level)/views/$(level)_$(corner).lib)) $(SENSOR_SITES)
+                       $(call level_libs,$(level))) $(SENSOR_SITES)
 	@mkdir -p $(HANDOFF_VIEWS_DIR)
-	@$(foreach level,$(HANDOFF_LEVELS),$(call views_check,$(level),$(SHIPPED_DIR)/$(level)/views,$(HANDOFF_VIEWS_DIR)/$(level).log);)
-	$(call judge_log,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_VIEWS_DIR)/$(level).log),check-handoff-views)
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),MODES=$(mode) $(call views_check,$(level),$(SHIPPED_DIR)/$(level)/views,$(HANDOFF_VIEWS_DIR)/$(level)_$(mode).log);))
+	$(call judge_log,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS_DIR)/$(level)_$(mode).log)),check-handoff-views)
 
 # The bad input renames the tile's stop_fault pin in its LEF and in its
 # SS Liberty, so the check must name that pin as missing from both.
@@ -243,7 +293,7 @@ check-handoff-views-fails: $(SHIPPED_TILE_LEF) $(SHIPPED_TILE_LIBS) $(HANDOFF_RE
 	  || { echo "check-handoff-views-fails: the change did not apply to the pin's two LEF lines"; exit 1; }
 	@test "$$(diff $(SHIPPED_TILE)/views/ring_stop_SS.lib $(HANDOFF_RENAMED_DIR)/ring_stop_SS.lib | grep -c '^>')" -eq 1 \
 	  || { echo "check-handoff-views-fails: the change did not apply to one Liberty line"; exit 1; }
-	@$(call views_check,ring_stop,$(HANDOFF_RENAMED_DIR),$(HANDOFF_RENAMED_DIR)/check.log)
+	@MODES=func $(call views_check,ring_stop,$(HANDOFF_RENAMED_DIR),$(HANDOFF_RENAMED_DIR)/check.log)
 	@grep -h '^FIGURE \|^PASS \|^FAIL ' $(HANDOFF_RENAMED_DIR)/check.log || true
 	@if grep -q '^FAIL check-handoff-views ring_stop: LEF has no pin stop_fault$$' $(HANDOFF_RENAMED_DIR)/check.log \
 	   && grep -q '^FAIL check-handoff-views ring_stop: Liberty SS has no pin stop_fault$$' $(HANDOFF_RENAMED_DIR)/check.log; then \

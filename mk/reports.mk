@@ -57,6 +57,13 @@ $(REPORT_FILES) &: $(ACTIVITY_REPORTS) flow/reports/power_report.py
 	    --out $(REPORTS_DIR) > $(REPORTS_DIR)/power.log 2>&1 || true
 	$(call require,$(REPORT_FILES),power-reports)
 
+# The hand-off takes these, and the maps and logs below, and nothing
+# else that the folder may hold.
+IR_STEMS        := ir_VDD ir_VSS ir_VDD_workload ir_VSS_workload
+HANDOFF_REPORTS  = $(REPORT_FILES) $(REPORTS_DIR)/power.log $(REPORTS_DIR)/ir.log $(REPORTS_DIR)/ir_summary.rpt \
+                   $(foreach level,$(REPORT_LEVELS),$(foreach stem,$(IR_STEMS),$(foreach kind,log outline png voltage.csv vsrc, \
+                     $(REPORTS_DIR)/$(level)/$(stem).$(kind))))
+
 .PHONY: power-reports
 power-reports: $(REPORT_FILES)
 	@cat $(REPORTS_DIR)/ring_stop/power_ratios.rpt $(REPORTS_DIR)/chobe_ring/power_ratios.rpt
