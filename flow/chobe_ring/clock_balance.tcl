@@ -22,7 +22,7 @@
 # its slew, which is the tile's latest register as the top sees it.
 set ::tile_clock_tree {}
 
-proc read_clock_tree_path {lib_file pin_name} {
+proc read_clock_tree_path {lib_file pin_name {kind max}} {
   set file [open $lib_file]
   set text [read $file]
   close $file
@@ -30,8 +30,9 @@ proc read_clock_tree_path {lib_file pin_name} {
   if {$pin_at < 0} { set pin_at [string first "pin($pin_name)" $text] }
   if {$pin_at < 0} { error "balance: no pin $pin_name in $lib_file" }
   set group [string range $text $pin_at end]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $group -> template values]} {
-    error "balance: no max_clock_tree_path of $pin_name in $lib_file"
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
+  if {![regexp $pattern $group -> template values]} {
+    error "balance: no ${kind}_clock_tree_path of $pin_name in $lib_file"
   }
   set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
   if {![regexp $pattern $text -> index]} {
@@ -45,8 +46,9 @@ proc read_clock_tree_path {lib_file pin_name} {
   return [list $slews $delays]
 }
 
-proc clock_tree_path {slew} {
-  lassign $::tile_clock_tree slews delays
+proc clock_tree_path {slew {table ""}} {
+  if {$table eq ""} { set table $::tile_clock_tree }
+  lassign $table slews delays
   set last [expr {[llength $slews] - 2}]
   for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
   set x0 [lindex $slews $i]
@@ -221,76 +223,148 @@ proc balance_ring_pins {tile_master clock_pin sizes} {
 # In test mode scan_clk reaches a tile's ring-domain registers through the
 # ring clock mux, the top's ring tree and the tile's ring tree, and its
 # cluster-domain registers through the top's scan tree and the tile's
-# cluster tree. Each leaf buffer of the scan tree that drives only tiles'
-# scan_clk pins, and a buffer of each tile's own behind it, take the sizes
-# that bring the offsets of its tiles closest to the target. Arrivals are those of the current mode, which
-# must hold the capture constraints alone at the slow corner.
-proc pin_offset {tile} {
-  expr {[get_property [get_pins $tile/ring_clk] arrival_max_rise]
-        - [get_property [get_pins $tile/scan_clk] arrival_max_rise]}
+# cluster tree. The tile's constraints hold the offset of its ring_clk pin
+# against its scan_clk pin to a window at each corner. Each tile's window
+# runs from its early ring_clk arrival less its late scan_clk arrival to
+# the late less the early, with the common path's pessimism given back on
+# both sides, so its middle is the mean of the two pins' early and late
+# arrivals apart, as the current mode's derates give them.
+proc scene_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "scan leaves: no rising arrival at [get_full_name $pin] in $scene"
+  }
+  list $early $late
 }
 
-
-proc offset_error {tiles target} {
-  tcl::mathfunc::max {*}[lmap tile $tiles { expr {abs([pin_offset $tile] - $target)} }]
+proc window_middle {tile scene} {
+  lassign [scene_arrival [get_pins $tile/ring_clk] $scene] ring_early ring_late
+  lassign [scene_arrival [get_pins $tile/scan_clk] $scene] scan_early scan_late
+  expr {($ring_early + $ring_late - $scan_early - $scan_late) / 2.0}
 }
 
-proc size_scan_leaves {tile_master sizes target buffer_cell} {
+# The largest distance of a tile's window middle from the budget's middle,
+# over the tiles and over the capture scenes of both corners
+proc offset_error {tiles middles} {
+  set error 0.0
+  dict for {scene middle} $middles {
+    foreach tile $tiles {
+      set error [expr {max($error, abs([window_middle $tile $scene] - $middle))}]
+    }
+  }
+  return $error
+}
+
+# The clock port that a clock net leads back to through buffers
+proc clock_source {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set cell  [$driver getInst]
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || ![string match BUF* [[$cell getMaster] getName]]} { return "" }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+}
+
+# The ring clock mux is the cell that takes both clocks, and its scan
+# leaf the buffer that drives its scan_clk pins.
+proc scan_mux_leaf {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]]} { continue }
+    set sources [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+      dict set sources [clock_source $net] $net
+    }
+    if {![dict exists $sources ring_clk] || ![dict exists $sources scan_clk]} { continue }
+    set driver [[dict get $sources scan_clk] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} { return [$driver getInst] }
+    error "scan leaves: [$inst getName] takes scan_clk from no buffer"
+  }
+  error "scan leaves: no cell takes both ring_clk and scan_clk"
+}
+
+proc size_scan_leaves {tile_master leaf_sizes trim_sizes middles} {
   set block  [ord::get_db_block]
   set leaves [dict create]
+  set trims  [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $tile_master} { continue }
-    set net    [[$inst findITerm scan_clk] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { error "scan leaves: [$inst getName]/scan_clk has no driver" }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { continue }
-      if {[[[$iterm getInst] getMaster] getName] ne $tile_master || [[$iterm getMTerm] getName] ne "scan_clk"} {
-        error "scan leaves: [[$driver getInst] getName] drives more than tiles' scan_clk pins"
-      }
-    }
-    dict lappend leaves [[$driver getInst] getName] [$inst getName]
+    set tile [$inst getName]
+    set net  [[$inst findITerm scan_clk] getNet]
+    set trim [$net getFirstOutput]
+    if {$trim eq "NULL" || [llength [$net getITerms]] != 2} { error "scan leaves: $tile/scan_clk has no trim of its own" }
+    set trim [$trim getInst]
+    set leaf [[[$trim findITerm A] getNet] getFirstOutput]
+    if {$leaf eq "NULL"} { error "scan leaves: [$trim getName] has no driver" }
+    dict set trims $tile $trim
+    dict lappend leaves [[$leaf getInst] getName] $tile
   }
 
-  set resized {}
+  # A trim can only delay the scan side, so a tile whose window lies early
+  # with the fastest trim stays there. The mux's own scan leaf moves the
+  # ring side of every tile at once, and takes the size under which the
+  # worst tile, each with its best trim, comes nearest the middles.
+  set resized  {}
+  set mux_leaf [scan_mux_leaf]
+  set original [[$mux_leaf getMaster] getName]
+  set best_size  $original
+  set best_error 1e9
+  foreach size $trim_sizes {
+    replace_cell $mux_leaf $size
+    set tile_error [dict create]
+    foreach trim_size $trim_sizes {
+      dict for {tile trim} $trims { replace_cell $trim $trim_size }
+      dict for {tile trim} $trims {
+        set error [offset_error [list $tile] $middles]
+        if {![dict exists $tile_error $tile] || $error < [dict get $tile_error $tile]} { dict set tile_error $tile $error }
+      }
+    }
+    set error [tcl::mathfunc::max {*}[dict values $tile_error]]
+    puts [format "scan leaves: ring side %-20s worst tile %.1f ps from the middles" $size $error]
+    if {$error < $best_error} {
+      set best_size  $size
+      set best_error $error
+    }
+  }
+  replace_cell $mux_leaf $best_size
+  if {$best_size ne $original} { lappend resized [$mux_leaf getName] }
+  puts [format "scan leaves: ring side %s %s -> %s" [$mux_leaf getName] $original $best_size]
+
+  # Each leaf takes the size that brings its tiles nearest the middles,
+  # then each tile's trim the size that brings its own tile nearest,
+  # twice over.
   dict for {leaf_name tiles} $leaves {
     set leaf     [$block findInst $leaf_name]
     set original [[$leaf getMaster] getName]
-    set before   [lmap tile $tiles { format %.1f [pin_offset $tile] }]
-
-    # Each tile gets a buffer of its own ahead of its scan_clk pin, so
-    # that the two tiles of a leaf, which sit at different distances from
-    # it, are trimmed apart.
-    set trims [dict create]
-    foreach tile $tiles {
-      set buffer [insert_buffer -load_pins [get_pins $tile/scan_clk] -buffer_cell $buffer_cell \
-        -buffer_name clkbuf_scan_offset -net_name clknet_scan_offset]
-      set name [expr {[catch {$buffer getName} db_name] ? [get_full_name $buffer] : $db_name}]
-      dict set trims $tile [$block findInst $name]
-      lappend resized $name
-    }
-
-    # The leaf takes the size that brings its tiles closest to the target,
-    # then each tile's buffer the size that brings its own tile closest,
-    # twice over.
+    set before   [format %.1f [offset_error $tiles $middles]]
     for {set pass 0} {$pass < 2} {incr pass} {
       set best_size  [[$leaf getMaster] getName]
-      set best_error [offset_error $tiles $target]
-      foreach size $sizes {
+      set best_error [offset_error $tiles $middles]
+      foreach size $leaf_sizes {
         replace_cell $leaf $size
-        set error [offset_error $tiles $target]
+        set error [offset_error $tiles $middles]
         if {$error < $best_error} {
           set best_size  $size
           set best_error $error
         }
       }
       replace_cell $leaf $best_size
-      dict for {tile trim} $trims {
+      foreach tile $tiles {
+        set trim       [dict get $trims $tile]
         set best_trim  [[$trim getMaster] getName]
-        set best_error [offset_error [list $tile] $target]
-        foreach size $sizes {
+        set best_error [offset_error [list $tile] $middles]
+        foreach size $trim_sizes {
           replace_cell $trim $size
-          set error [offset_error [list $tile] $target]
+          set error [offset_error [list $tile] $middles]
           if {$error < $best_error} {
             set best_trim  $size
             set best_error $error
@@ -300,10 +374,11 @@ proc size_scan_leaves {tile_master sizes target buffer_cell} {
       }
     }
     if {[[$leaf getMaster] getName] ne $original} { lappend resized $leaf_name }
-    puts [format "scan leaves: %-24s %-20s -> %-20s trims %s, tiles %s offsets %s -> %s ps (target %.1f)" \
+    foreach tile $tiles { lappend resized [[dict get $trims $tile] getName] }
+    puts [format "scan leaves: %-24s %-20s -> %-20s trims %s, tiles %s, worst %s -> %.1f ps from the middles" \
       $leaf_name $original [[$leaf getMaster] getName] \
-      [lmap trim [dict values $trims] { [$trim getMaster] getName }] \
-      $tiles $before [lmap tile $tiles { format %.1f [pin_offset $tile] }] $target]
+      [lmap tile $tiles { [[dict get $trims $tile] getMaster] getName }] \
+      $tiles $before [offset_error $tiles $middles]]
   }
   return $resized
 }
@@ -392,6 +467,100 @@ proc size_top_gates {sizes} {
     if {$best_size ne $original} { lappend resized $name }
     puts [format "top gates: %-36s %-18s -> %-18s latest %.1f -> %.1f ps" \
       $name $original $best_size $before [latest_arrival $pins]]
+  }
+  return $resized
+}
+
+# ---------------------------------------------------------------
+# The top's early clock gates
+# ---------------------------------------------------------------
+# Each link's credit registers hang on its control gate through leaves of
+# their own, and in run 20 three of those groups came 2 to 7 ps before
+# every tile register at SS, which set the ring-domain skew against the
+# tiles' latest registers. The leaves of a gate whose registers come
+# before the tiles' earliest register take the slower size that brings
+# them closest to it from after, as long as the slew at the registers
+# stays within the clock limit and they come no later than the tiles'
+# latest. Arrivals are those of the functional scene at SS, and the tiles'
+# registers are their pins' arrivals plus the view's internal path at the
+# pin's slew.
+proc gate_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend leaves $inst }
+  }
+  return $leaves
+}
+
+proc group_span {pins scene} {
+  set early 1e9
+  set late -1e9
+  foreach pin $pins {
+    lassign [scene_arrival $pin $scene] pin_early pin_late
+    set early [expr {min($early, $pin_early)}]
+    set late  [expr {max($late, $pin_late)}]
+  }
+  list $early $late
+}
+
+proc group_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
+}
+
+proc delay_early_gates {tile_master sizes slew_limit min_tree max_tree scene} {
+  set block [ord::get_db_block]
+  set tile_early 1e9
+  set tile_late -1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} { continue }
+    set pin [get_pins [$inst getName]/ring_clk]
+    lassign [scene_arrival $pin $scene] pin_early pin_late
+    set slew [get_property $pin slew_max_rise]
+    set tile_early [expr {min($tile_early, $pin_early + [clock_tree_path $slew $min_tree])}]
+    set tile_late  [expr {max($tile_late, $pin_late + [clock_tree_path $slew $max_tree])}]
+  }
+  puts [format "early gates: tiles' registers %.1f to %.1f ps" $tile_early $tile_late]
+
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set leaves [gate_leaves [[$inst findITerm GCLK] getNet]]
+    if {![llength $leaves]} { continue }
+    set pins [gate_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $pins]} { continue }
+    lassign [group_span $pins $scene] before_early before_late
+    if {$before_early >= $tile_early} { continue }
+
+    set originals [lmap leaf $leaves { [$leaf getMaster] getName }]
+    set best {}
+    set best_early $before_early
+    foreach size $sizes {
+      foreach leaf $leaves { replace_cell $leaf $size }
+      lassign [group_span $pins $scene] early late
+      if {[group_slew $pins] > $slew_limit || $late > $tile_late} { continue }
+      # At or after the tiles' earliest register beats before it; after
+      # it the earliest wins, and before it the latest.
+      set fits      [expr {$early >= $tile_early - 0.05}]
+      set best_fits [expr {$best_early >= $tile_early - 0.05}]
+      if {$best eq "" && !$fits && $early <= $best_early} { continue }
+      if {$best eq "" || ($fits && !$best_fits) || ($fits && $best_fits && $early < $best_early - 0.05)
+          || (!$fits && !$best_fits && $early > $best_early + 0.05)} {
+        set best $size
+        set best_early $early
+      }
+    }
+    if {$best eq ""} {
+      foreach leaf $leaves original $originals { replace_cell $leaf $original }
+      puts [format "early gates: %-36s kept, registers from %.1f ps" [$inst getName] $before_early]
+      continue
+    }
+    foreach leaf $leaves { replace_cell $leaf $best }
+    lappend resized {*}[lmap leaf $leaves { $leaf getName }]
+    lassign [group_span $pins $scene] early late
+    puts [format "early gates: %-36s leaves %s -> %s, registers from %.1f -> %.1f ps" \
+      [$inst getName] [lsort -unique $originals] $best $before_early $early]
   }
   return $resized
 }

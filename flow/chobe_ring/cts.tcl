@@ -6,6 +6,7 @@ source flow/chobe_ring/settings.tcl
 source flow/modes.tcl
 source flow/summary.tcl
 source flow/chobe_ring/scan_bound.tcl
+source flow/chobe_ring/clock_balance.tcl
 set_thread_count $threads
 set build $::env(BUILD_DIR)
 set start [clock seconds]
@@ -148,19 +149,6 @@ unset_dont_touch $functional_tree
 # clock's second pin is moved onto the first pin's leaf, the two pins
 # being matched by the clock port that their buffers lead back to, since
 # the scan tree gave its two leaves different parents.
-proc clock_source {net} {
-  while {1} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set cell  [$driver getInst]
-    set input [$cell findITerm A]
-    if {$input eq "NULL" || ![string match BUF* [[$cell getMaster] getName]]} { return "" }
-    set net [$input getNet]
-    if {$net eq "NULL"} { return "" }
-  }
-}
 
 set block [ord::get_db_block]
 set unused_leaves {}
@@ -199,6 +187,100 @@ foreach leaf $unused_leaves {
   odb::dbInst_destroy $leaf
   odb::dbNet_destroy $net
 }
+
+# ---------------------------------------------------------------
+# Scan tree branch point
+# ---------------------------------------------------------------
+# In test mode a tile's pin offset is the ring path through the clock mux
+# less the scan path to its scan_clk pin, and the derates widen both paths
+# from the point where they part. The tree builder hung the mux's leaf on
+# the driver of the western tiles' leaves, so the eastern tiles parted
+# from the ring path one level higher, and their offset windows came out
+# 9 to 14 ps wider at SS (run 19). Every leaf of the scan tree is moved
+# onto the driver of the mux's leaf, and that driver goes to the centre
+# of its loads, so that the eight tiles part from the ring path at one
+# point.
+proc net_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { error "scan branch: [$net getName] has no driver" }
+  return [$driver getInst]
+}
+
+set block [ord::get_db_block]
+set mux_leaf ""
+foreach iterm [$root_mux getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+  if {[clock_source $net] eq "scan_clk" && [$net getBTerms] eq ""} { set mux_leaf [net_driver $net] }
+}
+if {$mux_leaf eq ""} { error "scan branch: no scan leaf at [$root_mux getName]" }
+set branch     [net_driver [[$mux_leaf findITerm A] getNet]]
+set branch_net [[$branch findITerm Y] getNet]
+
+set old_parents {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set leaf   [net_driver [[$inst findITerm scan_clk] getNet]]
+  set input  [$leaf findITerm A]
+  set parent [net_driver [$input getNet]]
+  if {$parent eq $branch} { continue }
+  $input disconnect
+  $input connect $branch_net
+  lappend old_parents [$parent getName]
+  puts "cts: [$leaf getName] ([$inst getName]) moves from [$parent getName] to [$branch getName]"
+}
+
+# Buffers left without loads go, up the tree
+while {[llength $old_parents]} {
+  set parent [$block findInst [lindex $old_parents 0]]
+  set old_parents [lrange $old_parents 1 end]
+  if {$parent eq "NULL"} { continue }
+  set net [[$parent findITerm Y] getNet]
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { continue }
+  set input_net [[$parent findITerm A] getNet]
+  puts "cts: [$parent getName] drives nothing and is removed"
+  odb::dbInst_destroy $parent
+  odb::dbNet_destroy $net
+  if {[llength [$input_net getBTerms]] == 0} { lappend old_parents [[net_driver $input_net] getName] }
+}
+
+set x 0
+set y 0
+set loads 0
+foreach iterm [$branch_net getITerms] {
+  if {![$iterm isInputSignal]} { continue }
+  lassign [[$iterm getInst] getLocation] load_x load_y
+  incr x $load_x
+  incr y $load_y
+  incr loads
+}
+$branch setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+$branch setPlacementStatus PLACED
+replace_cell $branch $clock_root_buffer
+puts "cts: scan branch [$branch getName] drives $loads leaves from [$branch getLocation]"
+
+# With the branch beside the mux, the ring side lost the wire from the
+# branch to the mux's leaf (59 um in run 19), and every window came out
+# 9 to 12 ps early at all three corners alike (run 20). A wire's delay
+# moves little between corners, where a buffer's falls to 0.57 of it at
+# FF, so the leaf goes back to that distance along the channel.
+lassign [$root_mux getLocation] mux_x mux_y
+$mux_leaf setLocation [expr {$mux_x - [ord::microns_to_dbu [expr {$scan_ring_wire / 2.0}]]}] $mux_y
+$mux_leaf setPlacementStatus PLACED
+puts "cts: scan leaf [$mux_leaf getName] of the mux at [$mux_leaf getLocation]"
+
+# Each tile's scan_clk pin gets its trim buffer here, so that the trim is
+# routed with the rest and the routed stage sizes it on real wires. Trims
+# inserted there ran 5 to 7 ps off their estimate once routed (run 20).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set buffer [insert_buffer -load_pins [get_pins [$inst getName]/scan_clk] -buffer_cell $scan_offset_buffer \
+    -buffer_name clkbuf_scan_offset -net_name clknet_scan_offset]
+  set name [expr {[catch {$buffer getName} db_name] ? [get_full_name $buffer] : $db_name}]
+  [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+  puts "cts: scan trim $name ahead of [$inst getName]/scan_clk"
+}
+detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------

@@ -49,19 +49,24 @@ set masters [instance_masters]
 # Ring clock leaves
 # ---------------------------------------------------------------
 set ::tile_clock_tree [read_clock_tree_path $tile_slow_lib ring_clk]
-set resized [dict keys [balance_ring_pins $tile_master ring_clk $clock_buffers]]
+set resized [dict keys [balance_ring_pins $tile_master ring_clk $ring_leaf_buffers]]
 lappend resized {*}[size_top_gates $top_gate_sizes]
+
+# The early gates are judged without derates, as the flat skew check
+# judges the ring domain, and as the view's internal paths are given. The
+# modes are read again below, which restores them.
+set_mode func
+unset_timing_derate
+lappend resized {*}[delay_early_gates $tile_master $scan_trim_buffers $clock_slew \
+  [read_clock_tree_path $tile_slow_lib ring_clk min] $::tile_clock_tree slow]
 
 # ---------------------------------------------------------------
 # Scan clock leaves
 # ---------------------------------------------------------------
-# The capture mode at SS is timed without derates while the leaves are
-# sized, so that each offset is the nominal one on the extracted routes.
-# Its constraints are read again below, which restores them.
-set_mode capture_ss
-unset_timing_derate
-lappend resized {*}[size_scan_leaves $tile_master $clock_buffers $scan_pin_offset_target $scan_offset_buffer]
-set_mode func
+# The leaves, the trims and the mux's scan leaf are sized on the
+# extracted routes, with the capture constraints' derates, against the
+# budget's middle at SS and at FF.
+lappend resized {*}[size_scan_leaves $tile_master $clock_buffers $scan_trim_buffers $scan_window_middle]
 
 # ---------------------------------------------------------------
 # Slew and hold
@@ -159,12 +164,11 @@ write_summary $build/7_eco.summary [concat \
   drc $violations [cell_figures] \
   run_time_s [expr {[clock seconds] - $start}]]
 
-# The scan offsets on the routed trims, against the target that the
-# leaves were sized to before the routes existed
-set_mode capture_ss
-unset_timing_derate
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_master} { continue }
-  puts [format "scan offset routed: %s %.1f ps (target %.1f)" [$inst getName] [pin_offset [$inst getName]] $scan_pin_offset_target]
+# The window middles on the new routes, against the budget's
+dict for {scene middle} $scan_window_middle {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} { continue }
+    puts [format "scan window routed: %-13s %s %.1f ps (middle %.1f)" $scene [$inst getName] [window_middle [$inst getName] $scene] $middle]
+  }
 }
 

@@ -141,18 +141,35 @@ set clock_slew         60
 set clock_wire_layer   M5
 set port_buffer        BUFx2_ASAP7_75t_R
 
-# A tile's cluster-domain registers trail its scan_clk pin by 376.2 ps on
-# average at SS, and its ring-domain registers trail its ring_clk pin by
-# 241.1 ps (run 15), so in test mode both domains are in step when the
-# ring_clk pin trails the scan_clk pin by the difference, 135.1 ps. The
-# routed repair sizes the scan tree's leaves towards a later target: with
-# the timer's early and late arrivals and in the tile's own frame
-# (check-pin-offset), the four tiles of the east half fit the budget at
-# SS only from about 152 ps of this nominal offset at SS, and every tile
-# fits at SS and FF up to about 160 ps. The routes to the new trims then
-# add 0 to 7 ps (run 19).
-set scan_pin_offset_target 153.0
-set scan_offset_buffer     BUFx4_ASAP7_75t_R
+# Scan clock trims. In test mode a tile's ring_clk pin must trail its
+# scan_clk pin by an offset inside the budget of the tile's constraints
+# (96 to 168 ps at SS, 54 to 101 ps at FF). The tile's own driving cells
+# on its two clock pins move that budget by 10.3 ps at SS and 4.7 ps at
+# FF (check-pin-offset), to a middle of 142.3 ps at SS, 101.4 ps at TT
+# and 82.2 ps at FF. Each window's middle, as the capture mode's derates
+# give it, is aimed at SS and FF. Aimed at those middles, the check's
+# windows came out 1.3 ps (SS) and 0.4 ps (FF) later than the routed
+# stage's own, whose extraction differs, and 2.4, 1.1 and 3.5 ps early at
+# SS, TT and FF, while TT is not timed in the stage (run 20, attempt 3).
+# The aims below move SS by 1.6 ps and FF by 2.2 ps, which leaves equal
+# room on both sides at SS and FF and about 5 ps at TT. Each
+# tile has a trim buffer of its own ahead of its scan_clk pin from the
+# tree stage on, so that the routed stage sizes it on its own routes.
+# Trims and the mux's scan leaf take their size from a finer ladder than
+# the tree's, since the tree's steps left the windows 8 ps apart at every
+# corner (run 20). The mux's leaf is given back the wire to its driver
+# that run 19's tree had.
+set scan_window_middle {capture_slow 139.8 capture_fast 81.1}
+set scan_offset_buffer BUFx4_ASAP7_75t_R
+set scan_trim_buffers  {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
+                        BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set scan_ring_wire     60
+
+# The leaves and feeders of the tiles' ring_clk pins take their size from
+# a finer ladder than the tree's, whose steps left the tiles' latest
+# registers 6 ps apart at SS (run 20).
+set ring_leaf_buffers  {BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                        BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # Sizes that the routed stage may give the top's own clock gates, whose
 # registers it brings in step with the top's ungated registers.
