@@ -20,5 +20,13 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The shift constraints hold scan_en at 1, under which the view would
+# give it no arc. The chip's scan timing needs its setup and hold at the
+# scan flops and clock gates, so it is set free in the shift view, which
+# then also holds the functional input paths that capture times.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 write_timing_model -library_name $name -cell_name $design $::env(OUTPUT_LIB)
