@@ -20,11 +20,11 @@ from the plan are estimates until the runs replace them.
 ========
 
 Every view is built by ``make handoff`` from the committed sources and the
-shipped layouts, which ``make`` builds in ``build`` (section 1.2). The
+shipped layouts, which ``make`` builds in ``build`` (section 1.4). The
 hand-off folder and the figures of this section are those of release 1.2
 (commit 2c5da74), built from a clean checkout: 96 files, on the layouts of
 runs 18 (tile) and 19 (top). The target fails when a view is missing or
-does not read back (section 1.1). The hand-off folder (``build/handoff``)
+does not read back (section 1.2). The hand-off folder (``build/handoff``)
 holds one folder per level, the sensor site view and a ``MANIFEST`` of
 SHA-256 sums. The views of each level are listed below.
 
@@ -34,8 +34,9 @@ View         Corners and modes           Content
 GDS          none                        layout, with the eight tiles merged into the top
 LEF          none                        abstract with pins and obstructions (section 3
                                          for the sensor sites, section 5 for supply)
-Liberty      SS, TT, FF                  timing model, one corner a file, written from
-                                         the functional constraints without driving cells
+Liberty      ``func``, ``shift``,        timing model, one mode and corner a file,
+             ``capture`` at SS, TT, FF   written from the mode's constraints without
+                                         driving cells (section 1.1)
 netlist      none                        routed Verilog netlist, scan chains stitched
 SPEF         SS, TT, FF                  parasitics of the routed layout
 SDC          ``func``, ``shift``,        constraints with every value written out
@@ -55,7 +56,10 @@ File                               Made by
                                    ``flow/handoff/top_abstract.tcl`` with
                                    ``flow/handoff/supply_pins.py`` for the top
 ``LEVEL_SS.lib`` (TT, FF)          ``flow/ring_stop/views.tcl`` and
-                                   ``flow/handoff/top_views.tcl``, one corner a session
+                                   ``flow/handoff/top_views.tcl``, one mode and corner a
+                                   session, ``func``
+``LEVEL_shift_SS.lib`` and the     the same scripts, ``shift`` and ``capture``
+rest
 ``LEVEL_SS.spef`` (TT, FF)         ``flow/handoff/extract.tcl``
 ``LEVEL_func_SS.sdc`` and the rest ``flow/handoff/sdc.tcl``, one mode and corner a session
 ``LEVEL_pins.tsv``                 ``flow/pin_order.py`` from the final DEF
@@ -105,17 +109,58 @@ chobe_ring capture FF     5661.539     18.811
 ========== ======= ====== ============ ============
 
 Every figure equals the sign-off run's within 0.001 ps. The power reports at
-idle, quarter and full load and the IR drop maps are copied from
-``build/reports`` into the hand-off folder. ``make handoff`` fails without
-them unless ``REPORTS_REQUIRED=no`` is given.
+idle, quarter and full load, the IR drop maps and their logs are copied from
+``build/reports`` into the hand-off folder, and no other file of that folder.
+``make handoff`` fails without them unless ``REPORTS_REQUIRED=no`` is given.
 
-1.1 Read-back of the views
+1.1 Timing views by mode
+------------------------
+
+Each level has a timing view for each mode and corner. A view is written
+with its corner's libraries alone, from a copy of the mode's constraints
+without driving cells, since the model would otherwise count the driving
+cell into every arc from a port. The tile's views are written from the
+hand-off extraction, which is the one sign-off times the tile with, and the
+top's view of a mode reads the tile's view of the same mode and corner. The
+views hold and leave out what is listed below.
+
+============================ ============================================================
+Item                         In the views
+============================ ============================================================
+tile, ``shift`` and          arcs against ``ring_clk`` for the ring-domain registers and
+``capture``                  against ``scan_clk`` for the cluster-domain registers, each
+                             from its own clock pin. The offset between the two pins comes
+                             from the arrivals at the top: the pin offset budget that the
+                             tile's constraints carry (section 4.3) as source latency and
+                             extra uncertainty is taken out when the view is written
+top, ``shift`` and           every port on ``scan_clk``: setup and hold of ``scan_in`` and
+``capture``                  the other inputs, clock to output of ``scan_out`` and the other
+                             outputs
+``scan_en``                  free in the ``shift`` views, so that its setup and hold at the
+                             scan flops and clock gates are given; the ``shift`` views then
+                             also hold the functional input paths. ``capture`` holds it at 0
+left out                     paths between the tile's two clock pins inside the tile (the
+                             ring to cluster crossings of ``capture``), which a Liberty
+                             model has no arc for, and exceptions with ``-through`` or
+                             ``-to``, which the writer leaves out
+============================ ============================================================
+
+The crossings inside a tile are timed by the tile's own sign-off against the
+pin offset budget and by the flat timing check of the top in ``shift`` and
+``capture``. The sign-off command's macro entry takes one Liberty view per
+corner, so the top's sign-off reads the tiles' ``func`` views in every mode,
+and the test-mode views of the tile serve a chip that times its scan modes
+on them.
+
+1.2 Read-back of the views
 --------------------------
 
 The LEF and Liberty views are written by the layout tool, so ``make
 check-handoff-views`` reads them back in OpenROAD before anything is
 copied into the hand-off folder. Each Liberty view is read after the kit's
-libraries of its own corner. The comparisons made for each level are
+libraries of its own corner, and each mode's views in a session of their
+own, since the timer matches a second view of one cell at a corner against
+the first, arc by arc. The comparisons made for each level are
 listed below.
 
 ==================== ===================================================
@@ -124,10 +169,11 @@ Item                 Required
 LEF pins             one pin for every bit of every port of the final
                      netlist, with its direction and at least one shape,
                      and no other pin but VDD and VSS
-Liberty pins         at each of SS, TT and FF, one pin or bus for every
-                     port, with its direction and the same bits, and no
-                     other pin but the supply pins VDD and VSS
-Liberty corner       library ``LEVEL_CORNER`` with the one cell ``LEVEL``,
+Liberty pins         in each mode at each of SS, TT and FF, one pin or bus
+                     for every port, with its direction and the same bits,
+                     and no other pin but the supply pins VDD and VSS
+Liberty corner       library ``LEVEL_CORNER`` (``LEVEL_MODE_CORNER`` in the
+                     test modes) with the one cell ``LEVEL``,
                      and the units, ``nom_process``, ``nom_temperature``
                      and ``nom_voltage`` of the kit's library of that
                      corner
@@ -143,17 +189,18 @@ the site list, a crash and a time-out each fail the check.
 copies of its LEF and SS Liberty, and passes only when the check names
 that pin as missing from both.
 
-1.2 Shipped layouts
+1.4 Shipped layouts
 -------------------
 
 The shipped layouts are built by ``make`` from the frozen RTL with every
-mode in the flow: the tile of run 18 and the top of run 19. Hold is
+mode in the flow: the tile of run 18 and the top of run 20. Hold is
 repaired once, on each level's extracted routes, in ``func``, ``shift`` and
 ``capture`` at SS and FF together. The top's routed stage sizes the scan
-clock leaf buffers that drive the tiles' ``scan_clk`` pins, and a trim
-buffer ahead of each, to the capture offset below (section 4.3), the
-buffers that drive the tiles' ``ring_clk`` pins to bring the tiles' latest
-registers together, and its own late clock gates (run 19). Release 1.1, the
+clock leaf buffers that drive the tiles' ``scan_clk`` pins, a trim buffer
+ahead of each and the clock mux's scan leaf, to the capture offset below
+(section 4.3), the buffers that drive the tiles' ``ring_clk`` pins to bring
+the tiles' latest registers together, its own late clock gates, and the
+leaves of its early ones (runs 19 and 20). Release 1.1, the
 capture-mode ECO on the release 1.0 databases, is rebuilt from its own
 commit (44091db) with ``make eco``.
 
@@ -370,18 +417,18 @@ pessimism given back: the early offset is the early ``ring_clk`` arrival
 against the late ``scan_clk`` arrival, as a hold check from the ring domain
 into the cluster domain sees it, and the late offset the reverse. The
 budget, the driving cell's delays and the shipped top's offset over the
-eight tiles (run 19) are listed below.
+eight tiles (run 20) are listed below.
 
 ====== ============== ================== ================= ==================
 Corner Budget         Driving cell,      Budget in the     Shipped top
                       ``ring_clk`` /     tile's frame
                       ``scan_clk``
 ====== ============== ================== ================= ==================
-SS     96 to 168 ps   11.0 to 13.4 /     104.8 to 179.7 ps 105.9 to 176.7 ps
+SS     96 to 168 ps   11.0 to 13.4 /     104.8 to 179.7 ps 112.2 to 174.7 ps
                       1.7 to 2.2 ps
-TT     68 to 122 ps   6.9 to 8.4 /       73.5 to 129.3 ps  80.4 to 127.8 ps
+TT     68 to 122 ps   6.9 to 8.4 /       73.5 to 129.3 ps  80.4 to 124.6 ps
                       1.1 to 1.4 ps
-FF     54 to 101 ps   5.0 to 6.1 /       58.0 to 106.3 ps  63.6 to 102.7 ps
+FF     54 to 101 ps   5.0 to 6.1 /       58.0 to 106.3 ps  62.0 to 97.4 ps
                       0.8 to 1.0 ps
 ====== ============== ================== ================= ==================
 
@@ -389,11 +436,13 @@ A top that places the tile anew must keep the ``ring_clk`` pin within this
 window after the ``scan_clk`` pin in test mode, or time the tile flat. Inside
 the tile the cluster domain trails the ``scan_clk`` pin by 376 ps on average
 at SS and the ring domain trails ``ring_clk`` by 241 ps, so the two domains
-are in step at an offset of 135 ps (run 15). The shipped top's routed stage
-sizes its scan clock leaves and a trim buffer ahead of each tile's
-``scan_clk`` pin towards 153 ps of nominal offset at SS, where every tile's
-window fits the budget at SS and FF; the shipped top keeps 1.1 ps of it at
-SS on the early side and 1.5 ps at TT on the late side.
+are in step at an offset of 135 ps (run 15). In the shipped top every tile's
+scan leaf hangs on the driver of the clock mux's scan leaf, and the routed
+stage sizes the leaves, a trim buffer ahead of each tile's ``scan_clk`` pin
+and the mux's scan leaf to bring each tile's window to the middle of the
+budget at SS and FF. The shipped top keeps 7.4 and 5.0 ps of the budget at
+SS (early and late side), 6.9 and 4.7 ps at TT, and 4.0 and 8.9 ps at FF
+(run 20), where 5 ps on each side was asked.
 
 5. Supply and bumps
 ===================
@@ -489,19 +538,20 @@ schedule rules                  The logic does not enforce the compiled schedule
                                 that arrives occupied). A schedule that breaks them is flagged as a
                                 schedule or credit fault and may drop flits (interface datasheet,
                                 sections 4 and 9).
-test-mode views                 The timing views of both levels are written from ``func``. In
-                                ``shift`` and ``capture`` the top's own run times its paths to the
-                                tiles' pins, but the paths inside a tile are timed only by the tile's
-                                own run (with the pin offset of section 4.3) and by flat timing.
-surviving mutants               Two of the 20 control mutants survive the testbench at the top. One
-                                acts only in the cycles after a disable, which the ports do not
-                                show. The other needs a best-effort flit from a stop to itself,
-                                which the design never produces (test plan, section 8).
+test-mode views                 The tile's ``shift`` and ``capture`` views hold no arc between its
+                                two clock pins, so the crossings inside a tile are timed by the
+                                tile's own run (with the pin offset of section 4.3) and by flat
+                                timing. The top's sign-off reads the tiles' ``func`` views in every
+                                mode (section 1.1).
+surviving mutant                One of the 20 control mutants survives the testbench at the top. It
+                                needs a best-effort flit from a stop to itself, which the design
+                                never produces, and every run now checks that no such flit reaches
+                                a cluster (test plan, section 8).
 test-mode offset margin         The shipped top keeps the tiles' clock pin offset inside the budget
-                                with 1.1 ps to spare at SS (early side) and 1.5 ps at TT (late
-                                side), in the tile's frame (section 4.3, run 19). A top change that
-                                moves the scan or ring tree by more must be checked with ``make
-                                check-pin-offset`` and flat timing.
+                                with 4.0 ps to spare at FF (early side) and 4.7 ps at TT (late
+                                side), in the tile's frame, where 5 ps was asked (section 4.3,
+                                run 20). A top change that moves the scan or ring tree must be
+                                checked with ``make check-pin-offset`` and flat timing.
 one extraction                  The kit has one set of extraction rules, so the SPEF of the three
                                 corners is one extraction.
 top views                       The top's LEF and Liberty are written by the layout tools and read

@@ -166,10 +166,14 @@ uncertainty between the two clocks alone, so that paths inside one domain
 carry none of it, and delay cells on the crossings cover the rest (runs 15,
 16 and 18). The budget holds in the tile's own frame, in which a driving
 cell at each clock pin makes ``ring_clk`` 9 to 12 ps later at SS than the
-pin's arrival (run 19). The top's routed stage sizes its scan clock leaves
-and a trim buffer ahead of each tile's ``scan_clk`` pin towards 153 ps of
-nominal offset at SS, where the window of every tile, taken with the timer's
-early and late arrivals, fits the budget at SS and at FF (run 19).
+pin's arrival (run 19). Every leaf of the top's scan tree hangs on the
+driver of the clock mux's scan leaf, so that the eight tiles part from the
+ring path at one point and their windows are equally wide. The top's routed
+stage sizes the leaves, a trim buffer ahead of each tile's ``scan_clk`` pin
+and the mux's scan leaf so that each tile's window, taken with the timer's
+early and late arrivals, sits at the middle of the budget at SS and at FF.
+That leaves 4.0 to 7.4 ps of the budget on each side at SS, TT and FF
+(run 20), short of the 5 ps asked at FF and TT (``signoff/pending``).
 
 3.2 Clock gates
 ---------------
@@ -219,7 +223,14 @@ apart.
 The scan clock's tree is built after the functional trees, which are held
 unchanged while it is built. Left free, the tree builder resizes the cells
 behind the ring clock mux for the scan tree as well, and in run 12 that left
-the top's registers about 100 ps ahead of the tiles' registers.
+the top's registers about 100 ps ahead of the tiles' registers. The tree
+builder also hung the mux's scan leaf on the western tiles' driver, so the
+eastern tiles shared less of their path with the ring path and their offset
+windows came out 9 to 14 ps wider (run 19). The tree stage therefore moves
+every scan leaf onto the mux leaf's driver, which goes to the centre of its
+loads, places the mux leaf 30 um from the mux (a wire's delay moves little
+between corners, where a buffer's falls to 0.57 of it at FF), and gives each
+tile's ``scan_clk`` pin a trim buffer of its own, routed with the rest.
 
 The ring clock mux is the root of the ring tree and is placed at the die
 centre before the tree is built. The mux is one ``OA222`` cell whose
@@ -238,7 +249,12 @@ moves it by 33 to 47 ps. Each link's control gate drives 48 registers
 through one buffer, and the smallest gate is slow into it, so the routed
 stage also sizes each of the top's clock gates whose registers come later
 than the top's ungated registers, up to ICGx4, to bring them to that
-arrival or before it (run 19).
+arrival or before it (run 19). The leaves below a top gate whose registers
+come before the tiles' earliest register take the slower size that brings
+them to it, within the clock slew limit: in run 20 the credit registers of
+four links had come 2 to 7 ps before every tile register. The ring pin
+leaves and feeders take their sizes from a finer ladder (BUFx4 to BUFx12f in
+eight steps), which brings the pins within 2.3 ps of each other.
 
 The flat skew is taken as the latest arrival at any register of the late
 analysis less the earliest arrival of the early analysis, with the OCV
@@ -248,8 +264,8 @@ arcs for one clock and its sharper edge, about 7 ps, and the difference
 grows by 1 to 2 ps at each buffer stage after it, so a tile's own registers
 span about 59 to 62 ps on this measure. The skew budget is met with the
 tiles' latest registers within a few ps of each other and as early as the
-top's registers allow: 64.0 ps at SS in ``func`` and 67.9 ps in the test
-modes (run 19).
+top's registers allow: 62.5 ps at SS in ``func`` and 66.7 ps in the test
+modes (run 20).
 
 4. Resets
 =========
