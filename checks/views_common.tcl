@@ -95,3 +95,45 @@ proc pin_value {pin property} {
   if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
   return $value
 }
+
+# ---------------------------------------------------------------
+# Worst link paths of a tile
+# ---------------------------------------------------------------
+# The worst path into a tile through its cw_in_* and ccw_in_* pins and
+# out of it through its cw_out_* and ccw_out_* pins, found by path
+# search. A pin's slack property is not used, since at a view's output
+# OpenROAD gave the same 15.2 ps more setup slack on every pin than the
+# worst path through it. Inputs of a view end their paths at the pin,
+# so they are taken with -to there and with -through in a flat netlist.
+
+# A flat netlist names the leaf pins next to each tile pin in inner_ports
+# (leaf pin to tile pin), as its paths hold leaf pins alone.
+proc link_pin_of {tile path inner_ports} {
+  foreach pin [$path pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $inner_ports $name]} { return [dict get $inner_ports $name] }
+    if {[regexp "^$tile/(c?cw_(in|out)_\[^/\]*)\$" $name -> port]} { return $port }
+  }
+  return "-"
+}
+
+proc link_worst {tile input_option {inner_ports {}}} {
+  set lines {}
+  foreach {direction patterns option} [list into {cw_in_* ccw_in_*} $input_option out {cw_out_* ccw_out_*} -through] {
+    set pins [get_pins [lmap pattern $patterns {string cat $tile/ $pattern}]]
+    foreach side {max min} {
+      set worst ""
+      set pin "-"
+      foreach end [find_timing_paths $option $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set pin [link_pin_of $tile [$end path] $inner_ports]
+        }
+      }
+      lappend lines [join [list $tile $direction [expr {$side eq "max" ? "setup" : "hold"}] $worst $pin] \t]
+    }
+  }
+  return $lines
+}

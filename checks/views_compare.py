@@ -315,17 +315,17 @@ def command_compare(options):
 # Top on the views against flat timing
 # ---------------------------------------------------------------
 def read_links(path):
-    """Setup and hold slack {(instance, pin): (setup, hold)} of one session."""
+    """Worst slack and pin {(instance, direction, side): (slack, pin)} of one session."""
     links = {}
     with open(path) as file:
         for number_line, line in enumerate(file, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
+            if len(fields) != 5 or fields[1] not in ("into", "out") or fields[2] not in ("setup", "hold"):
                 raise ViewError(f"{path} line {number_line}: unparsed line {line.strip()!r}")
-            instance, pin, setup, hold = fields
-            links[(instance, pin)] = (float(setup) if setup else None, float(hold) if hold else None)
+            instance, direction, side, slack, pin = fields
+            links[(instance, direction, side)] = (float(slack) if slack else None, pin)
     if not links:
-        raise ViewError(f"{path} holds no link pin")
+        raise ViewError(f"{path} holds no link path")
     return links
 
 
@@ -334,45 +334,30 @@ def command_links(options):
     flat = read_links(options.flat)
     session = options.session
     failures = []
-    groups = {}
-    for key in sorted(set(views) | set(flat)):
-        if key not in views or key not in flat:
-            failures.append(f"{key[0]}/{key[1]} is timed in one session only")
-            continue
-        direction = "into" if "_in_" in key[1] else "out of"
-        for side, position in (("setup", 0), ("hold", 1)):
-            view_slack, flat_slack = views[key][position], flat[key][position]
-            if view_slack is None and flat_slack is None:
-                continue
-            if view_slack is None or flat_slack is None:
-                failures.append(f"{side} at {key[0]}/{key[1]} is timed in one session only")
-                continue
-            group = groups.setdefault((key[0], direction, side), {"view": None, "flat": None, "difference": None})
-            if group["view"] is None or view_slack < group["view"][0]:
-                group["view"] = (view_slack, key[1])
-            if group["flat"] is None or flat_slack < group["flat"][0]:
-                group["flat"] = (flat_slack, key[1])
-            difference = view_slack - flat_slack
-            if group["difference"] is None or abs(difference) > abs(group["difference"][0]):
-                group["difference"] = (difference, key[1], view_slack, flat_slack)
+    compared = 0
     worst = None
-    for (instance, direction, side), group in sorted(groups.items()):
-        view_slack, view_pin = group["view"]
-        flat_slack, flat_pin = group["flat"]
-        difference, pin, pin_view, pin_flat = group["difference"]
-        print(f"FIGURE views_flat {session} {instance} {side} paths {direction} the tile: worst slack on the views"
-              f" {view_slack:.2f} ps ({view_pin}), flat {flat_slack:.2f} ps ({flat_pin}), worst slack"
-              f" {view_slack - flat_slack:+.2f} ps apart; widest pin {pin} {difference:+.2f} ps")
-        if abs(view_slack - flat_slack) > options.tolerance:
-            failures.append(f"{instance} {side} paths {direction} the tile: worst slack {view_slack - flat_slack:+.2f} ps"
-                            f" from flat, over {options.tolerance:.1f} ps")
+    for key in sorted(set(views) | set(flat)):
+        instance, direction, side = key
+        group = f"{instance} {side} paths {'into' if direction == 'into' else 'out of'} the tile"
+        if key not in views or key not in flat:
+            failures.append(f"{group} are timed in one session only")
+            continue
+        (view_slack, view_pin), (flat_slack, flat_pin) = views[key], flat[key]
+        if view_slack is None or flat_slack is None:
+            failures.append(f"{group}: no path found on the {'views' if view_slack is None else 'flat netlist'}")
+            continue
+        compared += 1
+        difference = view_slack - flat_slack
+        print(f"FIGURE views_flat {session} {group}: worst slack on the views {view_slack:.2f} ps ({view_pin}),"
+              f" flat {flat_slack:.2f} ps ({flat_pin}), {difference:+.2f} ps")
+        if abs(difference) > options.tolerance:
+            failures.append(f"{group}: worst slack {difference:+.2f} ps from flat, over {options.tolerance:.1f} ps")
         if worst is None or abs(difference) > abs(worst[0]):
-            worst = (difference, instance, pin, side, pin_view, pin_flat)
+            worst = (difference, group)
     if worst is not None:
-        print(f"FIGURE views_flat {session} widest pin {worst[1]}/{worst[2]} {worst[3]}: views {worst[4]:.2f} ps,"
-              f" flat {worst[5]:.2f} ps, {worst[0]:+.2f} ps")
-    if not groups:
-        failures.append("no link pin compared")
+        print(f"FIGURE views_flat {session} widest: {worst[1]}, {worst[0]:+.2f} ps, tolerance {options.tolerance:.1f} ps")
+    if compared == 0:
+        failures.append("no link path compared")
     for failure in failures:
         print(f"FAIL {CHECK} {session}: {failure}")
     if failures:

@@ -77,20 +77,12 @@ foreach port [get_ports *] {
 close $file
 
 # ---------------------------------------------------------------
-# Setup and hold slack at the tiles' link pins
+# Worst link paths of each tile
 # ---------------------------------------------------------------
-# The slack at a link input is the check of the view's arc at that pin,
-# and the slack at a link output the worst path from it to the top's
-# link registers.
 if {[info exists ::env(LINKS_OUT)]} {
   set file [open $::env(LINKS_OUT) w]
   foreach tile $tiles {
-    foreach pattern {cw_in_* ccw_in_* cw_out_* ccw_out_*} {
-      foreach pin [get_pins $tile/$pattern] {
-        set name [lindex [split [get_full_name $pin] /] end]
-        puts $file [join [list $tile $name [pin_value $pin slack_max] [pin_value $pin slack_min]] \t]
-      }
-    }
+    foreach line [link_worst $tile -to] { puts $file $line }
   }
   close $file
 }

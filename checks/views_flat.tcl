@@ -35,15 +35,17 @@ foreach tile $tiles {
 # The top's hand-off constraints, which its sign-off on the views reads
 if {[catch { read_sdc $sdc } message]} { fail "$sdc does not read: $message" }
 signoff_settings
+# Timer settings from the tools folder, as the layout stages read theirs
+if {[info exists ::env(TIMER_SETTINGS)]} { eval $::env(TIMER_SETTINGS) }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ---------------------------------------------------------------
-# Slack at each link pin
+# Worst link paths of each tile
 # ---------------------------------------------------------------
-# A link pin's slack is read at the leaf pin next to it inside the
-# tile: the loads of an input's net and the driver of an output's net,
-# so that every path through the pin and no other is counted.
+# The leaf pins next to each link pin inside the tile, the loads of an
+# input's net and the driver of an output's net, name the pin that a
+# path crosses.
 proc inner_pins {tile name direction} {
   set net [get_nets -quiet $tile/$name]
   if {$net eq ""} { return {} }
@@ -55,26 +57,19 @@ proc inner_pins {tile name direction} {
   return $found
 }
 
-proc worst_of {pins property} {
-  set worst ""
-  foreach pin $pins {
-    set value [pin_value $pin $property]
-    if {$value ne "" && ($worst eq "" || $value < $worst)} { set worst $value }
-  }
-  return $worst
-}
-
 set file [open $::env(LINKS_OUT) w]
 foreach tile $tiles {
+  set inner_ports [dict create]
   foreach pattern {cw_in_* ccw_in_* cw_out_* ccw_out_*} {
     set direction [expr {[string match *_in_* $pattern] ? "input" : "output"}]
     foreach pin [get_pins $tile/$pattern] {
       set name [lindex [split [get_full_name $pin] /] end]
       set inner [inner_pins $tile $name $direction]
       if {![llength $inner]} { fail "no leaf pin inside $tile on $name" }
-      puts $file [join [list $tile $name [worst_of $inner slack_max] [worst_of $inner slack_min]] \t]
+      foreach leaf $inner { dict set inner_ports [get_full_name $leaf] $name }
     }
   }
+  foreach line [link_worst $tile -through $inner_ports] { puts $file $line }
 }
 close $file
-puts "PASS $check_name $session: link slack of [llength $tiles] tiles written"
+puts "PASS $check_name $session: worst link paths of [llength $tiles] tiles written"

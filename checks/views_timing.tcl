@@ -38,7 +38,9 @@ puts $message
 # port nets' parasitics read again, or the timer takes the larger of the
 # load and the extracted wire where it should take their sum. Port
 # exceptions of set_max_delay are left out too, since the view holds
-# those pins' arcs as plain checks.
+# those pins' arcs as plain checks. Source latency and the uncertainty
+# between two clocks go as well, since no arc of a view holds them (the
+# test-mode constraints carry the ring pin's offset budget in both).
 set commands [sdc_commands $sdc]
 check_commands $sdc $commands
 set kept {}
@@ -47,6 +49,8 @@ foreach command $commands {
   set word [command_word $command]
   if {$word in {set_driving_cell set_input_delay set_input_transition set_load}} continue
   if {$word eq "set_max_delay" && [string match "*get_ports*" $command]} continue
+  if {$word eq "set_clock_latency" && [string match "*-source*" $command]} continue
+  if {$word eq "set_clock_uncertainty" && [regexp -- {-(rise_|fall_)?from\M} $command]} continue
   if {$word eq "set_timing_derate"} { lappend derates $command }
   lappend kept $command
 }

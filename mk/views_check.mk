@@ -6,7 +6,7 @@ CHECKS_DIR         ?= build/checks
 VIEWS_CHECK_DIR    := $(CHECKS_DIR)/views_timing
 VIEWS_CORNERS      := SS TT FF
 VIEWS_FLAT_CORNERS := SS TT FF
-VIEWS_JOBS         := 3
+VIEWS_JOBS         := 4
 VIEWS_TIMEOUT      := 1500
 
 # Every mode listed here must have its views, func as LEVEL_CORNER.lib and
@@ -14,9 +14,11 @@ VIEWS_TIMEOUT      := 1500
 VIEW_MODES ?= func shift capture
 
 # Tolerance of each arc against the level's own timing, and of the worst
-# link slack of each tile on the views against flat timing, in ps
+# link slack of each tile on the views against flat timing, in ps. A link
+# path holds one arc of the tile's view, and the flat session times the
+# top's part of it in the other timer, which differs by up to 2 ps.
 VIEWS_TOLERANCE_PS      := 4.0
-VIEWS_FLAT_TOLERANCE_PS := 8.0
+VIEWS_FLAT_TOLERANCE_PS := 6.0
 
 view_lib = $(SHIPPED_DIR)/$(1)/views/$(1)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
 
@@ -80,9 +82,15 @@ $(VIEWS_CHECK_DIR)/links_%.log: $(VIEWS_CHECK_DIR)/context_%.log $(VIEWS_CHECK_D
 	  --session "links $(subst _, ,$*)" > $@ 2>&1 || true
 
 VIEWS_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
-VIEWS_LOGS     := $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_CHECK_DIR)/context_$(session).log \
-                    $(VIEWS_CHECK_DIR)/ring_stop_$(session).log $(VIEWS_CHECK_DIR)/chobe_ring_$(session).log) \
+# Listed longest first, so that the tile's sessions start as soon as
+# their contexts are written and the short ones fill in behind them
+VIEWS_LOGS     := $(foreach level,ring_stop chobe_ring,$(foreach session,$(VIEWS_SESSIONS),$(VIEWS_CHECK_DIR)/$(level)_$(session).log)) \
                   $(if $(filter func,$(VIEW_MODES)),$(foreach corner,$(VIEWS_FLAT_CORNERS),$(VIEWS_CHECK_DIR)/links_func_$(corner).log))
+
+# The contexts and flat sessions are goals too, so that make keeps their
+# logs for the verdict.
+VIEWS_JUDGED   := $(VIEWS_LOGS) $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_CHECK_DIR)/context_$(session).log) \
+                  $(if $(filter func,$(VIEW_MODES)),$(foreach corner,$(VIEWS_FLAT_CORNERS),$(VIEWS_CHECK_DIR)/flat_func_$(corner).log))
 
 # Every view that the modes call for, before any session starts
 define views_expected
@@ -101,8 +109,8 @@ check-views-timing: $(GATE_LIBS)
 	@rm -rf $(VIEWS_CHECK_DIR)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	$(views_expected)
-	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_LOGS)
-	$(call judge_log,$(VIEWS_CHECK_DIR)/views.log $(VIEWS_LOGS),check-views-timing)
+	@$(MAKE) -s --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_JUDGED)
+	$(call judge_log,$(VIEWS_CHECK_DIR)/views.log $(VIEWS_JUDGED),check-views-timing)
 
 # ---------------------------------------------------------------
 # Bad input

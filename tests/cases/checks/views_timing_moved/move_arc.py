@@ -9,8 +9,8 @@ TIMING = "setup_rising"
 TABLE = "rise_constraint"
 ROW = 3
 COLUMN = 4
-ORIGINAL = "-18.25"
-MOVED = "1.75"
+ORIGINAL = "-18.17"
+MOVED = "1.83"
 
 
 def fail(text):
