@@ -60,6 +60,7 @@ CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 # Tools
 # ---------------------------------------------------------------
 include tools/tools.mk
+include tools/timer.mk
 include tools/equiv.mk
 
 # ---------------------------------------------------------------
@@ -130,6 +131,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $$(call level_dir,$$*)/equiv/pass
 include mk/ci.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/views_check.mk
 include mk/pictures.mk
 
 # ---------------------------------------------------------------

@@ -96,12 +96,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SHIPPED_DIR)/$(1)/handoff/$(1)_$(mode)_$(corner).sdc))
 
 # ---------------------------------------------------------------
-# Top abstract and timing views
+# Top abstract
 # ---------------------------------------------------------------
-# Both read the shipped top database, and the timing view the shipped
-# tile's Liberty of its corner.
 TOP_VIEWS    := $(SHIPPED_TOP)/views
-TOP_VIEW_SDC := $(TOP_VIEWS)/chobe_ring_views.sdc
 
 $(TOP_VIEWS)/chobe_ring.lef: $(SHIPPED_TOP)/8_final.odb $(BUMP_LIST) flow/handoff/top_abstract.tcl flow/handoff/supply_pins.py
 	@mkdir -p $(@D)
@@ -110,60 +107,62 @@ $(TOP_VIEWS)/chobe_ring.lef: $(SHIPPED_TOP)/8_final.odb $(BUMP_LIST) flow/handof
 	  > $(TOP_VIEWS)/chobe_ring_lef.log 2>&1 || { tail -20 $(TOP_VIEWS)/chobe_ring_lef.log; exit 1; }
 	@python3 flow/handoff/supply_pins.py $@.raw $(BUMP_LIST) $@
 
-$(TOP_VIEW_SDC): constraints/chobe_ring_func.sdc
-	@mkdir -p $(@D)
-	@grep -v set_driving_cell $< > $@
-
-$(TOP_VIEWS)/chobe_ring_%.lib: $(SHIPPED_TOP)/8_final.odb $(SHIPPED_TOP)/handoff/spef $(TOP_VIEW_SDC) $(SHIPPED_TILE_LIBS) flow/handoff/top_views.tcl
-	@rm -f $@
-	@echo "timing view: chobe_ring $*"
-	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TOP) MODE=func CORNER=$* SPEF_FILE=$(SHIPPED_TOP)/handoff/chobe_ring.spef VIEW_SDC=$(TOP_VIEW_SDC) \
-	  OUTPUT_LIB=$@ $(call lay_out,flow/handoff/top_views.tcl) > $(TOP_VIEWS)/chobe_ring_$*.log 2>&1 \
-	  || { tail -20 $(TOP_VIEWS)/chobe_ring_$*.log; rm -f $@; exit 1; }
-
 # ---------------------------------------------------------------
-# Test-mode timing views
+# Timing views
 # ---------------------------------------------------------------
-# Each level's shift and capture views are written beside its func
-# views, one mode and corner a session, from copies of the mode's
-# constraints without driving cells. The tile's copy keeps its test clock
-# file beside it, which it reads from its own folder. The top's view of a
-# mode reads the tile's view of the same mode and corner. The layout and
-# sign-off of the top stay on the tile's func views.
-TEST_MODES := shift capture
+# Each level's views are written for func, shift and capture, one mode
+# and corner a session, from copies of the mode's constraints without
+# driving cells (the tile's copies keep its test clock file beside them,
+# which they read from their own folder). They are written with the
+# timer settings of tools/pnr.mk, under which a gate's inputs that carry
+# one signal are timed one at a time, as OpenROAD's timer does. The tile's
+# own views in its layout folder, which the top's layout and sign-off
+# read, are written by the flow without them, so the hand-off's tile views
+# stand in a folder of their own. The top's view of a mode reads the
+# tile's hand-off view of the same mode and corner.
+TEST_MODES        := shift capture
+TILE_HANDOFF_VIEWS = $(SHIPPED_TILE)/handoff/views
+handoff_view_dir   = $(if $(filter ring_stop,$(1)),$(TILE_HANDOFF_VIEWS),$(TOP_VIEWS))
+handoff_view_name  = $(2)_$(if $(filter func,$(1)),,$(1)_)$(3)
+handoff_view       = $(call handoff_view_dir,$(1))/$(call handoff_view_name,$(2),$(1),$(3)).lib
 
-$(SHIPPED_TILE)/views/ring_stop_%_views.sdc: constraints/ring_stop_%.sdc constraints/ring_stop_test_clocks.sdc
+$(TILE_HANDOFF_VIEWS)/ring_stop_%_views.sdc: constraints/ring_stop_%.sdc constraints/ring_stop_test_clocks.sdc
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
 	@cp constraints/ring_stop_test_clocks.sdc $(@D)/
+
+$(TILE_HANDOFF_VIEWS)/ring_stop.lef: $(SHIPPED_TILE_LEF)
+	@mkdir -p $(@D)
+	@cp $< $@
 
 $(TOP_VIEWS)/chobe_ring_%_views.sdc: constraints/chobe_ring_%.sdc
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
 
-define test_view_rules
-$(SHIPPED_TILE)/views/ring_stop_$(1)_$(2).lib: $(SHIPPED_TILE)/8_final.odb $(SHIPPED_TILE)/handoff/spef $(SHIPPED_TILE)/views/ring_stop_$(1)_views.sdc flow/ring_stop/views.tcl
+define view_rules
+$(call handoff_view,ring_stop,$(1),$(2)): $(SHIPPED_TILE)/8_final.odb $(SHIPPED_TILE)/handoff/spef $(TILE_HANDOFF_VIEWS)/ring_stop_$(1)_views.sdc flow/ring_stop/views.tcl
 	@rm -f $$@
 	@echo "timing view: ring_stop $(1) $(2)"
-	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TILE) MODE=$(1) CORNER=$(2) SIGNOFF_CORNER=$(2) \
-	  VIEW_SDC=$(SHIPPED_TILE)/views/ring_stop_$(1)_views.sdc SPEF_FILE=$(SHIPPED_TILE)/handoff/ring_stop.spef \
-	  $(call lay_out,flow/ring_stop/views.tcl) > $(SHIPPED_TILE)/views/ring_stop_$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(SHIPPED_TILE)/views/ring_stop_$(1)_$(2).log; rm -f $$@; exit 1; }
+	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TILE) MODE=$(1) CORNER=$(2) SIGNOFF_CORNER=$(2) OUTPUT_DIR=$(TILE_HANDOFF_VIEWS) \
+	  VIEW_SDC=$(TILE_HANDOFF_VIEWS)/ring_stop_$(1)_views.sdc SPEF_FILE=$(SHIPPED_TILE)/handoff/ring_stop.spef \
+	  TIMER_SETTINGS='$(TIMER_SETTINGS)' $(call lay_out,flow/ring_stop/views.tcl) \
+	  > $(TILE_HANDOFF_VIEWS)/$(call handoff_view_name,$(1),ring_stop,$(2)).log 2>&1 \
+	  || { tail -20 $(TILE_HANDOFF_VIEWS)/$(call handoff_view_name,$(1),ring_stop,$(2)).log; rm -f $$@; exit 1; }
 
-$(TOP_VIEWS)/chobe_ring_$(1)_$(2).lib: $(SHIPPED_TOP)/8_final.odb $(SHIPPED_TOP)/handoff/spef $(TOP_VIEWS)/chobe_ring_$(1)_views.sdc \
-                                       $(SHIPPED_TILE)/views/ring_stop_$(1)_$(2).lib flow/handoff/top_views.tcl
+$(call handoff_view,chobe_ring,$(1),$(2)): $(SHIPPED_TOP)/8_final.odb $(SHIPPED_TOP)/handoff/spef $(TOP_VIEWS)/chobe_ring_$(1)_views.sdc \
+                                           $(call handoff_view,ring_stop,$(1),$(2)) flow/handoff/top_views.tcl
 	@rm -f $$@
 	@echo "timing view: chobe_ring $(1) $(2)"
 	@env $(handoff_env) BUILD_DIR=$(SHIPPED_TOP) MODE=$(1) CORNER=$(2) SPEF_FILE=$(SHIPPED_TOP)/handoff/chobe_ring.spef \
-	  VIEW_SDC=$(TOP_VIEWS)/chobe_ring_$(1)_views.sdc OUTPUT_LIB=$$@ \
-	  $(call lay_out,flow/handoff/top_views.tcl) > $(TOP_VIEWS)/chobe_ring_$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(TOP_VIEWS)/chobe_ring_$(1)_$(2).log; rm -f $$@; exit 1; }
+	  VIEW_SDC=$(TOP_VIEWS)/chobe_ring_$(1)_views.sdc TILE_VIEW=$(call handoff_view,ring_stop,$(1),$(2)) OUTPUT_LIB=$$@ \
+	  TIMER_SETTINGS='$(TIMER_SETTINGS)' $(call lay_out,flow/handoff/top_views.tcl) \
+	  > $(TOP_VIEWS)/$(call handoff_view_name,$(1),chobe_ring,$(2)).log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/$(call handoff_view_name,$(1),chobe_ring,$(2)).log; rm -f $$@; exit 1; }
 endef
-$(foreach mode,$(TEST_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call test_view_rules,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_rules,$(mode),$(corner)))))
 
 # Every view of a level, func first
-level_libs = $(foreach corner,$(HANDOFF_CORNERS),$(SHIPPED_DIR)/$(1)/views/$(1)_$(corner).lib) \
-             $(foreach mode,$(TEST_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SHIPPED_DIR)/$(1)/views/$(1)_$(mode)_$(corner).lib))
+level_libs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(1),$(mode),$(corner))))
 
 # ---------------------------------------------------------------
 # Pin order and sensor sites
@@ -192,7 +191,7 @@ level_views = $(SHIPPED_DIR)/$(1)/final.gds $(SHIPPED_DIR)/$(1)/final.v $(SHIPPE
 # pictures and cell counts.
 .PHONY: handoff
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) $(SENSOR_SITES) check-handoff-views \
-         check-handoff-sdc check-pin-offset check-link-minimum pictures cell-counts \
+         check-views-timing check-handoff-sdc check-pin-offset check-link-minimum pictures cell-counts \
          $(if $(filter yes,$(REPORTS_REQUIRED)),power-reports ir-maps)
 	@find $(HANDOFF) -mindepth 1 -maxdepth 1 ! -name sensor_site -exec rm -rf {} +
 	@mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level))
@@ -272,9 +271,9 @@ views_check = env $(handoff_env) LEVEL=$(1) NETLIST=$(SHIPPED_DIR)/$(1)/final.v 
 
 .PHONY: check-handoff-views
 check-handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(SHIPPED_DIR)/$(level)/views/$(level).lef \
-                       $(call level_libs,$(level))) $(SENSOR_SITES)
+                       $(call level_libs,$(level))) $(TILE_HANDOFF_VIEWS)/ring_stop.lef $(SENSOR_SITES)
 	@mkdir -p $(HANDOFF_VIEWS_DIR)
-	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),MODES=$(mode) $(call views_check,$(level),$(SHIPPED_DIR)/$(level)/views,$(HANDOFF_VIEWS_DIR)/$(level)_$(mode).log);))
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),MODES=$(mode) $(call views_check,$(level),$(call handoff_view_dir,$(level)),$(HANDOFF_VIEWS_DIR)/$(level)_$(mode).log);))
 	$(call judge_log,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS_DIR)/$(level)_$(mode).log)),check-handoff-views)
 
 # The bad input renames the tile's stop_fault pin in its LEF and in its

@@ -20,7 +20,8 @@ VIEW_MODES ?= func shift capture
 VIEWS_TOLERANCE_PS      := 4.0
 VIEWS_FLAT_TOLERANCE_PS := 6.0
 
-view_lib = $(SHIPPED_DIR)/$(1)/views/$(1)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+# The hand-off's views of each level (mk/handoff.mk)
+view_lib = $(call handoff_view,$(1),$(2),$(3))
 
 # ---------------------------------------------------------------
 # Sessions
@@ -55,7 +56,8 @@ views_level_settings = LEVEL=$(1) NETLIST=$(SHIPPED_DIR)/$(1)/final.v SPEF_FILE=
 
 views_flat_settings = NETLIST=$(SHIPPED_TOP)/final.v TILE_NETLIST=$(SHIPPED_TILE)/final.v \
   SPEF_FILE=$(SHIPPED_TOP)/handoff/chobe_ring.spef TILE_SPEF=$(SHIPPED_TILE)/handoff/ring_stop.spef \
-  SDC_FILE=$(SHIPPED_TOP)/handoff/chobe_ring_$(1)_$(2).sdc LINKS_OUT=$(VIEWS_CHECK_DIR)/links_flat_$(1)_$(2).tsv
+  SDC_FILE=$(SHIPPED_TOP)/handoff/chobe_ring_$(1)_$(2).sdc LINKS_OUT=$(VIEWS_CHECK_DIR)/links_flat_$(1)_$(2).tsv \
+  TIMER_SETTINGS='$(TIMER_SETTINGS)'
 
 $(VIEWS_CHECK_DIR)/context_%.log: FORCE
 	$(call views_session,context_$*,$@,$(OPEN_TIMER) checks/views_context.tcl,$(call views_context_settings,$(call views_session_mode,context_$*),$(call views_session_corner,context_$*)))

@@ -10,7 +10,7 @@ set mode   $::env(MODE)
 # One mode and corner a session, with the tile's view of the same two
 set libs [dict get [list SS $slow_libs TT $typical_libs FF $fast_libs] $corner]
 foreach lib $libs { read_liberty $lib }
-read_liberty [expr {$mode eq "func" ? "$tile_dir/views/ring_stop_$corner.lib" : "$tile_dir/views/ring_stop_${mode}_$corner.lib"}]
+read_liberty $::env(TILE_VIEW)
 read_db $build/8_final.odb
 read_spef $::env(SPEF_FILE)
 
@@ -27,6 +27,8 @@ set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
+
+if {[info exists ::env(TIMER_SETTINGS)]} { eval $::env(TIMER_SETTINGS) }
 
 set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 write_timing_model -library_name $name -cell_name $design $::env(OUTPUT_LIB)

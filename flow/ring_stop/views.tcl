@@ -42,6 +42,12 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# The hand-off's views are written with the timer settings that it gives,
+# and the flow's own views, which the top is laid out and signed off on,
+# without them.
+if {[info exists ::env(TIMER_SETTINGS)]} { eval $::env(TIMER_SETTINGS) }
+
 report_clock_latency
-set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
-write_timing_model -library_name $name -cell_name $design $build/views/$name.lib
+set name   [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set folder [expr {[info exists ::env(OUTPUT_DIR)] ? $::env(OUTPUT_DIR) : "$build/views"}]
+write_timing_model -library_name $name -cell_name $design $folder/$name.lib
