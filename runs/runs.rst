@@ -60,6 +60,7 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 19  chobe_ring route+eco   +20.9   0       +20.6  0        0     74,813    19-test-clock-offset.rst
 19  ring_stop  sign-off    +21.4   0       +15.0  0        0     5,674     19-test-clock-offset.rst
 19  chobe_ring sign-off    +21.0   0       +18.8  0        0     74,813    19-test-clock-offset.rst
+20  chobe_ring route+eco   +22.3   0       +18.7  0        0     74,798    20-scan-branch.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
@@ -73,4 +74,6 @@ figures at the end of the routed stage, and sign-off's). Run 19 rebuilt
 the top three times on run 18's tile; only its third attempt, the shipped
 top, is listed, and the run record gives the other two by the project's
 checks. Its tile row is run 18's tile signed off again with the release
-bars.
+bars. Run 20 rebuilt the top on run 18's tile with the tile's views from the
+hand-off extraction, in five layouts; only the shipped one is listed, and
+the run record gives the others by the pin offset check.
