@@ -74,6 +74,10 @@ read_spef $::env(SPEF_FILE)
 if {[catch { read_sdc $level_sdc } message]} { fail "$level_sdc does not read: $message" }
 signoff_settings
 
+# The top's shift view is written with scan_en free, which the shift
+# constraints hold at 1, so that it gives its arcs.
+if {$mode eq "shift" && $level eq "chobe_ring"} { unset_case_analysis [get_ports scan_en] }
+
 # Arcs hold neither uncertainty nor source latency, which the parent's
 # own constraints add at the pin.
 set_clock_uncertainty -setup 0 [all_clocks]

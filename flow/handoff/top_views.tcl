@@ -22,8 +22,9 @@ set_propagated_clock [all_clocks]
 
 # The shift constraints hold scan_en at 1, under which the view would
 # give it no arc. The chip's scan timing needs its setup and hold at the
-# scan flops and clock gates, so it is set free in the shift view, which
-# then also holds the functional input paths that capture times.
+# top's scan flops and clock gates, so it is set free in the shift view,
+# which then also holds the functional input paths that capture times.
+# The tile's shift view keeps it held (integration notes, section 1.1).
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }

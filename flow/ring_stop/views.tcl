@@ -34,14 +34,6 @@ if {$mode ne "func"} {
   }
 }
 
-# The shift constraints hold scan_en at 1, under which the view would
-# give it no arc. The chip's scan timing needs its setup and hold at the
-# scan flops and clock gates, so it is set free in the shift view, which
-# then also holds the functional input paths that capture times.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # The hand-off's views are written with the timer settings that it gives,
 # and the flow's own views, which the top is laid out and signed off on,
 # without them.
