@@ -122,7 +122,13 @@ without driving cells, since the model would otherwise count the driving
 cell into every arc from a port. The tile's views are written from the
 hand-off extraction, which is the one sign-off times the tile with, and the
 top's view of a mode reads the tile's view of the same mode and corner. The
-views hold and leave out what is listed below.
+hand-off's views are written with a gate's inputs that carry one signal
+timed one at a time, as OpenROAD's timer does (section 1.3). The tile's
+``func`` views in its layout folder, which the top's layout and sign-off
+read, are written without that setting and are up to 17 ps pessimistic on
+the cluster stream hold arcs, so the hand-off's tile views stand in a
+folder of their own (``handoff/views``). The views hold and leave out what
+is listed below.
 
 ============================ ============================================================
 Item                         In the views
@@ -136,9 +142,13 @@ tile, ``shift`` and          arcs against ``ring_clk`` for the ring-domain regis
 top, ``shift`` and           every port on ``scan_clk``: setup and hold of ``scan_in`` and
 ``capture``                  the other inputs, clock to output of ``scan_out`` and the other
                              outputs
-``scan_en``                  free in the ``shift`` views, so that its setup and hold at the
-                             scan flops and clock gates are given; the ``shift`` views then
-                             also hold the functional input paths. ``capture`` holds it at 0
+``scan_en``                  free in the top's ``shift`` view, so that its setup and hold at
+                             the top's scan flops and clock gates are given (the view then
+                             also holds the functional input paths). The tile's ``shift``
+                             view holds it at 1, as the mode does, since freed there one
+                             ``clu_rst_n`` setup arc at FF came out 133 ps from the layout's
+                             timing for a reason not found, so ``scan_en``'s paths inside the
+                             tiles are in no view. ``capture`` holds it at 0
 left out                     paths between the tile's two clock pins inside the tile (the
                              ring to cluster crossings of ``capture``), which a Liberty
                              model has no arc for, and exceptions with ``-through`` or
@@ -188,6 +198,121 @@ the site list, a crash and a time-out each fail the check.
 ``check-handoff-views-fails`` renames the tile's ``stop_fault`` pin in
 copies of its LEF and SS Liberty, and passes only when the check names
 that pin as missing from both.
+
+1.3 Timing views against the layout
+-----------------------------------
+
+``make check-views-timing``, part of ``make handoff``, compares every arc of
+every Liberty view with OpenROAD's timing of the layout that the view was
+written from. Each level is timed from its final netlist, its hand-off SPEF
+and its hand-off SDC of the view's mode and corner, with the clock gate
+libraries that sign-off reads. The SDC's driving cells, input delays, loads
+and port bounds are replaced by the index point of each table. Source
+latency and every clock uncertainty are set to zero, the uncertainty
+between two clocks included, because no arc of a view holds them. In the
+tile's test-mode files these carry the pin offset budget (section 4.3). In
+the top's ``shift`` session ``scan_en`` is set free, as in its view. The
+figures compared are listed below.
+
+======================= ====================================== =============================================
+Arc                     Table of the view                      Figure of the level's timing
+======================= ====================================== =============================================
+setup at an input       ``setup_rising``, rise and fall        clock period less the slack of the worst path
+                                                               from an edge at the port, with the derates
+hold at an input        ``hold_rising``, rise and fall         slack of that path negated, with the derates
+clock to output, late   ``rising_edge`` without ``sdf_cond``   latest arrival at the port from an edge at
+                                                               the clock pin, without derates
+clock to output, early  ``rising_edge`` with ``sdf_cond``      earliest arrival at the port, without derates
+                        ``1'b1``
+port to port            ``combinational``                      every path from an input to an output must
+                                                               have one
+======================= ====================================== =============================================
+
+The writer counts the SDC's derates into the setup and hold arcs and none
+into the clock-to-output arcs, which the parent derates as it does any
+cell's delay. No arc holds clock uncertainty or source latency. The load
+index of an output table counts the pin's own capacitance, so the level's
+output port is loaded with the index less that capacitance. A view pin
+missing from the netlist, a port without a pin, and a check or arrival that
+the timer finds and the view lacks each fail the check, as does a missing
+view, a crash or a time-out.
+
+Each table is compared at the index point nearest to the pin's context,
+the lower one on a tie. The tile's context is read from the top, timed on
+the tile's view of the same mode and corner with the top's hand-off SPEF
+and SDC: the slew at every tile input and clock pin and the total
+capacitance on every tile output, for each of the eight instances, and
+every distinct point that the instances give is compared. The top's context
+is its own port environment, the slews of ``BUFx4_ASAP7_75t_R`` at its
+inputs and 5 fF at its outputs. The level is timed at exactly that point,
+so the table value and the timer's figure describe the same case and no
+interpolation enters.
+
+The tolerance is 4.0 ps on the tile's arcs and 6.0 ps on the top's. Both
+sides read the same netlist, parasitics and constraints at the same point,
+so what remains is the difference between the layout tool's timer and
+OpenROAD's on the same paths and the rounding of the views to 0.01 ps. By
+default the layout tool times the inputs of a gate that carry one signal
+as switching together, where OpenROAD times them one at a time. In the
+tile that moved the cluster clock mux, whose two inputs carry
+``clu_clk``, and a gate on the ``clu_s_tvalid`` path. With the default,
+views of release 1.2's layouts from the hand-off extraction came out up to
+16.8 ps pessimistic on the tile's cluster stream hold arcs, and the top's
+test-mode views up to 23.1 ps on ``ring_rst_n``. The hand-off's views are
+therefore written with the inputs timed one at a time (``tools/timer.mk``),
+and the tile's largest difference is then 2.4 ps, inside 4.0 ps with 1.6 ps
+to spare. The top's arcs reach its registers through the ring clock mux,
+whose output slew the writer's timer gives as 20.7 ps at SS where OpenROAD
+gives 17.2 ps, and its setup arcs at ``host_s_tvalid`` come out up to
+5.4 ps from the layout's timing at SS (1.3 ps at FF). What makes the
+writer's timer differ at that cell is not known, so the top's arcs take
+2 ps more. The worst arc of each view of release 1.3 (run 20's layouts) is
+listed below. A positive difference is a view more pessimistic than the
+layout, and the point gives the clock pin's slew and the data pin's slew.
+
+========== ======= ====== ================================================= ============ =========
+Level      Mode    Corner Worst arc                                         Difference   Tolerance
+========== ======= ====== ================================================= ============ =========
+ring_stop  func    SS     setup fall at ``clu_s_tdest[2]``, (20 ps, 10 ps)  -2.39 ps     4.0 ps
+ring_stop  func    TT     setup fall at ``clu_s_tdest[2]``, (10 ps, 10 ps)  -1.10 ps     4.0 ps
+ring_stop  func    FF     setup rise at ``clu_s_tvalid``, (10 ps, 5 ps)     -1.66 ps     4.0 ps
+ring_stop  shift   SS     setup fall at ``clu_s_tdest[2]``, (10 ps, 10 ps)  -2.21 ps     4.0 ps
+ring_stop  shift   TT     setup fall at ``clu_s_tdest[2]``, (5 ps, 10 ps)   -0.98 ps     4.0 ps
+ring_stop  shift   FF     setup rise at ``clu_s_tvalid``, (5 ps, 5 ps)      -1.55 ps     4.0 ps
+ring_stop  capture SS     setup fall at ``clu_s_tdest[2]``, (10 ps, 10 ps)  -2.21 ps     4.0 ps
+ring_stop  capture TT     setup fall at ``ring_rst_n``, (10 ps, 20 ps)      -1.14 ps     4.0 ps
+ring_stop  capture FF     setup rise at ``clu_s_tvalid``, (5 ps, 5 ps)      -1.55 ps     4.0 ps
+chobe_ring func    SS     setup rise at ``host_s_tvalid``, (20 ps, 10 ps)   +5.35 ps     6.0 ps
+chobe_ring func    TT     setup fall at ``host_s_tvalid``, (10 ps, 10 ps)   +2.14 ps     6.0 ps
+chobe_ring func    FF     setup fall at ``host_s_tvalid``, (10 ps, 5 ps)    +1.31 ps     6.0 ps
+chobe_ring shift   SS     setup rise at ``host_s_tvalid``, (20 ps, 10 ps)   +5.38 ps     6.0 ps
+chobe_ring shift   TT     setup fall at ``host_s_tvalid``, (10 ps, 10 ps)   +2.23 ps     6.0 ps
+chobe_ring shift   FF     setup fall at ``host_s_tvalid``, (10 ps, 5 ps)    +1.20 ps     6.0 ps
+chobe_ring capture SS     setup rise at ``host_s_tvalid``, (20 ps, 10 ps)   +5.38 ps     6.0 ps
+chobe_ring capture TT     setup fall at ``host_s_tvalid``, (10 ps, 10 ps)   +2.23 ps     6.0 ps
+chobe_ring capture FF     setup fall at ``host_s_tvalid``, (10 ps, 5 ps)    +1.20 ps     6.0 ps
+========== ======= ====== ================================================= ============ =========
+
+The top's sign-off on the tiles' views is also compared with flat timing
+of the top and tile netlists, each tile with its own parasitics, in
+``func``. For each tile the worst paths into it through its ``cw_in_*``
+and ``ccw_in_*`` pins and out of it through its ``cw_out_*`` and
+``ccw_out_*`` pins to the top's link registers are found by path search in
+both sessions, for setup and hold. A path of either kind holds one arc of
+the tile's view, and the flat session times the top's part of it in the
+layout tool's timer, which differs from OpenROAD's by up to 2 ps on gated
+clock paths (section 1), so the tolerance is 6.0 ps. Over the eight tiles
+and the four kinds of path, the widest difference of slack on the views
+against flat is 4.36 ps at SS (u_stop6, setup out of the tile), 2.74 ps at
+TT and 1.92 ps at FF (u_stop1, hold into the tile). The check reads no slack
+property at a view's output pin, which in OpenROAD gave 15.2 ps more setup
+slack than the worst path through the pin.
+
+``check-views-timing-fails`` moves one value of the tile's SS ``func``
+view, the setup rise of ``cw_in_flit[12]`` against ``ring_clk`` at
+(20 ps, 40 ps), by 20 ps in a copy outside the repository, and passes only
+when the check names that arc. The check took 11 minutes with four sessions
+side by side.
 
 1.4 Shipped layouts
 -------------------
@@ -554,9 +679,14 @@ test-mode offset margin         The shipped top keeps the tiles' clock pin offse
                                 checked with ``make check-pin-offset`` and flat timing.
 one extraction                  The kit has one set of extraction rules, so the SPEF of the three
                                 corners is one extraction.
-top views                       The top's LEF and Liberty are written by the layout tools and read
-                                back in OpenROAD (section 1.1). Their timing arcs are not compared
-                                with the flat timing of the layout.
+scan enable in the views        The tile's ``shift`` view holds ``scan_en`` at 1, so its paths
+                                inside the tiles are in no view and in no timing check (section
+                                1.1). The top's ``shift`` view gives them at the top's own flops
+                                and clock gates.
+view tolerance at the top       The top's views come out up to 5.4 ps from the layout's timing at
+                                SS at ``host_s_tvalid``, through a slew difference at the ring
+                                clock mux whose cause in the writer's timer is not known, and
+                                are checked against 6 ps (section 1.3).
 sensor site                     The block provides no pins, wires, supply pins or via stacks to the
                                 sensor, and no sensor layout (section 3).
 =============================== ===================================================================

@@ -603,11 +603,12 @@ survived, which the check's bars allow (85% and 70%). The checks added for
 them are given below with the run and error that now catch each one. With
 the directed phase of section 4.4 the mutants check at the top catches 30
 of 30 in the full draw and 19 of 20 in the control draw, and the one
-survivor is explained below the table. These figures come from
-``signoff run signoff/chobe_ring.toml --only mutants --out build/mut-top
--j 4`` on the bench of that phase. With the same bench the coverage check
-(``--only design,bench,coverage --out build/sig-top``) still reaches 100%
-of lines and 99.07% of branches.
+survivor is explained below the table. These figures come from the
+mutants check of the top's whole sign-off run of release 1.3 (run 21), in
+which the tile's check caught 30 of 30 and 20 of 20, and an earlier run of
+``signoff run signoff/chobe_ring.toml --only mutants`` on the same bench
+gave the same. With this bench the coverage check still reaches 100% of
+lines and 99.07% of branches at the top.
 
 ====== ======= ================================================ ==============================================
 Number Draw    Mutation                                         Caught by

@@ -7,7 +7,7 @@ Cell counts by kind and layout stage
 =====================================
 
 The counts below come from the layout databases of run 18 for the tile and
-run 19 for the top, which ``make`` builds from the frozen RTL. Each level's ``4_place``, ``5_cts``,
+run 20 for the top (the clean clone of run 21), which ``make`` builds from the frozen RTL. Each level's ``4_place``, ``5_cts``,
 ``6_route``, ``7_eco`` and ``8_final`` databases were read by
 ``flow/cell_count.tcl`` (``make cell-counts``), which gives every instance
 exactly one kind. Release 1.1's counts (run 16) stand beside the final ones.
@@ -85,23 +85,24 @@ Kind         4_place  5_cts    6_route  7_eco    8_final  1.1 final
 ============ ======== ======== ======== ======== ======== ==========
 register        3,386    3,386    3,386    3,386    3,386      3,386
 clock_gate         34       34       34       34       34         34
-logic           4,860    4,860    4,860    4,860    4,860      4,857
+logic           4,861    4,860    4,860    4,860    4,860      4,857
 tie                26       26       26       26       26         26
 scan                1        1        1        1        1          1
 strip           2,296    2,296    2,296    2,296    2,296      2,296
-port                0      494      494      494      494        486
-repair          1,653    1,801    1,801    1,803    1,803      1,866
-hold                0        2        4      629      629      1,559
-clock               0      277      277      285      285        250
-without taps   12,256   13,177   13,179   13,814   13,814     14,761
+port                0      492      492      492      492        486
+repair          1,639    1,599    1,601    1,605    1,605      1,866
+hold                0        0        0      547      547      1,559
+clock               0      307      307      307      307        250
+without taps   12,243   13,001   13,003   13,554   13,554     14,761
 ============ ======== ======== ======== ======== ======== ==========
 
 In run 18 the top's 639 hold cells were 511 on the host stream inputs,
 whose locked 0 ps minimum needs about 55 ps each at FF, 106 on its own
 register paths, 13 on its scan ports and 9 others; the rebuilt top of run
-19 has 629, not broken down again. The eight scan clock trims are the
-clock tree's new cells at the routed stage, and twelve of the top's clock
-gates there take a larger size (run 19).
+19 had 629 and the top of run 20 has 547, not broken down again. The
+eight scan clock trims are inserted in the tree stage (run 20), and the
+routed stage sizes them, the ring pin leaves, the top's late clock gates and
+the leaves of its early ones.
 
 4. Whole design
 ===============
@@ -112,9 +113,9 @@ with decaps and fillers left out.
 =================== ============= =============== ========= ==========
 Stage               Tile (x 8)    Top             Total     Release 1.1
 =================== ============= =============== ========= ==========
-placed, no taps     26,218        12,256          222,000   222,081
-final, no taps      31,360        13,814          264,694   276,193
-hold cells          3,448         629             28,213    40,839
+placed, no taps     26,218        12,243          221,987   222,081
+final, no taps      31,360        13,554          264,434   276,193
+hold cells          3,448         547             28,131    40,839
 =================== ============= =============== ========= ==========
 
 5. Not covered

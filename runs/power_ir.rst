@@ -9,8 +9,8 @@ Power at three loads and static drop of both levels
 The power figures come from the power check's bench runs (idle, quarter
 and workload) on the final netlists of both levels, with the extracted
 parasitics, at the typical corner (TT, 0.7 V, 25 C). The netlists and
-databases are the shipped layouts of release 1.2: the tile of run 18 and the
-top of run 19, which ``make`` builds from the frozen RTL with every mode in
+databases are the shipped layouts of release 1.3: the tile of run 18 and the
+top of run 20, which ``make`` builds from the frozen RTL with every mode in
 the flow. The full-load schedule runs five connections and best-effort
 traffic at every stop. The drop figures come from the router's grid
 analysis on the same databases (``build/<level>/8_final.odb``), with each
@@ -18,10 +18,11 @@ instance's power from the full-load run. ``make power-reports`` writes
 ``build/reports/<level>/power_<load>.rpt`` and ``power_ratios.rpt``, and
 ``make ir-maps`` writes ``build/reports/ir_summary.rpt`` and the four maps
 in ``runs/pictures``. ``power-reports`` fails on a failed bench run or a
-ratio over its limit, and ``make handoff`` makes both first. Every figure
-below was read from the reports of ``make handoff`` in the working build of
-this session (run 19); release 1.1's figures (run 16) stand beside them
-where they are compared.
+ratio over its limit, and ``make handoff`` makes both first. The totals,
+ratios and drops below were read from the reports of ``make handoff`` in
+the clean clone of release 1.3 (run 21). The groups of sections 1.2 and 1.3
+are those of release 1.2's reports (run 19) and were not read again.
+Release 1.1's figures (run 16) stand beside them where they are compared.
 
 1. Power at the three loads
 ===========================
@@ -36,17 +37,19 @@ with its eight tiles.
 =========================== ========== ========== ========== =========== ===========
 Level                       Idle mW    Quarter mW Full mW    Idle/full   Quarter/full
 =========================== ========== ========== ========== =========== ===========
-ring_stop (u_stop0)         0.936      2.984      7.966      11.8%       37.5%
-chobe_ring, own cells       0.807      3.550      10.340     7.8%        34.3%
-chobe_ring with its tiles   8.312      27.213     73.398     11.3%       37.1%
+ring_stop (u_stop0)         0.937      2.982      7.957      11.8%       37.5%
+chobe_ring, own cells       0.772      3.547      10.345     7.5%        34.3%
+chobe_ring with its tiles   8.277      27.205     73.384     11.3%       37.1%
 limit                                                        15%         40%
 =========================== ========== ========== ========== =========== ===========
 
 Every ratio is within its limit, and the three bench runs passed. Against
-release 1.1 (8.024 mW in the tile and 73.866 mW in all at full load), the
-tile takes 0.058 mW less at full load and 0.121 mW more at idle, where its
-clock tree group (704 cells against 669) takes 0.114 mW more. The whole
-design takes 0.468 mW less at full load and 1.029 mW more at idle.
+release 1.2 (7.966 mW in the tile and 73.398 mW in all at full load) the
+whole design takes 0.014 mW less at full load and 0.035 mW less at idle.
+Against release 1.1 (8.024 mW in the tile and 73.866 mW in all at full
+load) the tile took 0.058 mW less at full load and 0.121 mW more at idle in
+release 1.2, where its clock tree group (704 cells against 669) took
+0.114 mW more.
 
 1.2 Groups
 ----------
@@ -160,10 +163,10 @@ The worst pin of each rail at 1.25 times full-load power is listed below.
 =========== ===== ======== ========= ================ ===================================
 Level       Rail  mV       % of 0.7  Place (um)       Instance
 =========== ===== ======== ========= ================ ===================================
-ring_stop   VDD   2.074    0.296%    (101.57, 35.91)  ``u_cw_lane.u_out_flit_gate.u_icg``
-ring_stop   VSS   2.008    0.287%    (30.83, 48.60)   ``clkbuf_leaf_0_cluster_clock``
-chobe_ring  VDD   9.838    1.405%    (138.67, 176.85) ``clkbuf_0__06467_``
-chobe_ring  VSS   10.743   1.535%    (442.63, 157.62) ``u_stop3``
+ring_stop   VDD   2.127    0.304%    (101.90, 11.61)  ``clkbuf_leaf_0__08835_``
+ring_stop   VSS   2.160    0.309%    (101.30, 30.78)  ``clkbuf_0__08835_``
+chobe_ring  VDD   9.154    1.308%    (139.16, 177.93) ``clkbuf_0__06467_``
+chobe_ring  VSS   10.680   1.526%    (442.63, 157.62) ``u_stop3``
 =========== ===== ======== ========= ================ ===================================
 
 The two levels' drops add, and their sums are within the target of 3% per
@@ -172,13 +175,15 @@ rail, as listed below.
 ===== ======== ======== ======== ======= =======
 Rail  Tile     Top      Sum      Limit   Verdict
 ===== ======== ======== ======== ======= =======
-VDD   0.296%   1.405%   1.701%   3%      PASS
-VSS   0.287%   1.535%   1.822%   3%      PASS
+VDD   0.304%   1.308%   1.612%   3%      PASS
+VSS   0.309%   1.526%   1.835%   3%      PASS
 ===== ======== ======== ======== ======= =======
 
-At the workload's own power the tile drops 0.237% (VDD) and 0.229% (VSS)
-against its share of 0.6%, and the top 1.124% and 1.228% against its 1.8%.
-Release 1.1's sums were 1.783% and 1.893%.
+At the workload's own power the tile drops 0.243% (VDD) and 0.247% (VSS)
+against its share of 0.6%, and the top 1.046% and 1.221% against its 1.8%.
+Release 1.2's sums were 1.701% and 1.822%, and release 1.1's 1.783% and
+1.893%. The tile's layout is release 1.2's; its instance powers come from
+the flat full-load run, in which the copy with the most power changed.
 
 .. image:: pictures/ring_stop_ir_VDD.png
 .. image:: pictures/ring_stop_ir_VSS.png
@@ -188,9 +193,9 @@ Release 1.1's sums were 1.783% and 1.893%.
 2.3 What the maps show
 ----------------------
 
-In the tile the worst VDD pin is the clock gate of the ``cw`` lane's output
-flit at the east edge near x = 101 um, where the ``cw`` output and staging
-registers sit, and the worst VSS pin a cluster clock leaf in the west half.
+In the tile the worst pins of both rails are buffers of one gated clock
+tree at the east edge near x = 101 um, where the ``cw`` output and staging
+registers sit.
 At the top the worst VDD pin is a clock buffer of the top's own tree in the
 north channel near ``u_stop1``, and the worst VSS pin is the supply pin of
 ``u_stop3`` in the north row's east end, where the VSS sites at (360, 120)
@@ -202,8 +207,8 @@ run.
 ----------------------------
 
 Sign-off's drop runs of run 19 (the tile's release run and the top's
-recorded run) on the same layouts and schedule are compared below, at 1.0
-times power.
+recorded run) on release 1.2's layouts and schedule are compared below, at
+1.0 times power, with this analysis of release 1.2.
 
 =========== ===== ==================================== ==================
 Level       Rail  Sign-off                             This analysis
