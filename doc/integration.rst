@@ -21,9 +21,9 @@ from the plan are estimates until the runs replace them.
 
 Every view is built by ``make handoff`` from the committed sources and the
 shipped layouts, which ``make`` builds in ``build`` (section 1.4). The
-hand-off folder and the figures of this section are those of release 1.2
-(commit 2c5da74), built from a clean checkout: 96 files, on the layouts of
-runs 18 (tile) and 19 (top). The target fails when a view is missing or
+hand-off folder and the figures of this section are those of release 1.3
+(commit e0589ea), built from a clean clone: 106 files, on the layouts of
+runs 18 (tile) and 20 (top). The target fails when a view is missing or
 does not read back (section 1.2). The hand-off folder (``build/handoff``)
 holds one folder per level, the sensor site view and a ``MANIFEST`` of
 SHA-256 sums. The views of each level are listed below.
@@ -84,7 +84,7 @@ reference register (the register nearest the mean arrival at that corner)
 and every value is a number. The tile's capture files hold the pin offset
 of their own corner as source latency (section 4.3). Read with the final
 netlist and the hand-off SPEF, the files reproduce the sign-off figures of
-run 19 listed below (``make check-handoff-sdc``, one corner a session in
+run 21 listed below (``make check-handoff-sdc``, one corner a session in
 OpenROAD's timer, with clock gate libraries whose CLK to GCLK arc has no
 enable condition, as sign-off reads them). The layout tool's timer differs
 by up to 2 ps on the tile's gated clock paths at FF, and chose a reference
@@ -100,12 +100,12 @@ ring_stop  shift   SS     63.342       45.413
 ring_stop  shift   FF     489.350      16.865
 ring_stop  capture SS     63.342       40.102
 ring_stop  capture FF     489.350      15.773
-chobe_ring func    SS     20.970       54.591
-chobe_ring func    FF     273.370      18.811
-chobe_ring shift   SS     5359.905     37.441
-chobe_ring shift   FF     5661.539     19.857
-chobe_ring capture SS     5359.905     37.441
-chobe_ring capture FF     5661.539     18.811
+chobe_ring func    SS     22.329       49.082
+chobe_ring func    FF     275.307      18.823
+chobe_ring shift   SS     5261.086     47.697
+chobe_ring shift   FF     5632.260     18.823
+chobe_ring capture SS     5261.086     47.697
+chobe_ring capture FF     5632.260     18.823
 ========== ======= ====== ============ ============
 
 Every figure equals the sign-off run's within 0.001 ps. The power reports at

@@ -8,7 +8,136 @@ chobe-ring release notes
 
 Each release is named by its commit. The repository holds no tags.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 of chobe-ring is commit e0589ea. It keeps the RTL frozen at
+commit 57244f5 and the tile of release 1.2 (run 18), and rebuilds the top
+with the scan tree parted from the ring path at one point and its trims
+aimed at the middle of the tile's pin offset budget (run 20). It adds
+timing views of both levels in ``shift`` and ``capture``, writes the
+hand-off's views with a gate's inputs timed one at a time, checks every
+view against its own layout, and gives the bench a directed disable phase
+that catches control mutant 94.
+
+A clean clone of commit 26b376a at ``/work/rel13``, run with ``env -i`` and
+only ``PATH``, ``HOME`` (empty) and ``PYTHON_EXE`` set, ran ``make layout``
+(10 minutes) and ``make signoff``. Both levels' final netlists, DEFs and
+SPEFs came out byte-identical to the working build's. ``make signoff`` gave
+``SIGNOFF PASS ring_stop`` (28 checks) and ``SIGNOFF PASS chobe_ring`` (30
+checks) with the release bars and release 1.2's goals, with the figures
+listed below. Its ``make checks`` passed every check but the tile's hold cell ceiling
+(3,448 against 2,455), which stands open in ``signoff/pending`` with the
+pin offset margin. The same clone was then moved to
+commit e0589ea, which changes only the hand-off's view scripts and rules, the view
+check and documents, and ran ``make handoff`` (24 minutes, on the
+sign-off runs and power reports of the first). It built 106 files in
+``build/handoff`` with their ``MANIFEST``, read every LEF and Liberty view of
+both levels back in all three modes, passed the view check on all 18 views
+(section 1.2 below), reproduced every sign-off slack of both levels in the
+three modes at SS and FF within 0.001 ps from the stand-alone SDC, passed
+the pin offset and link minimum checks, and wrote the power reports and
+drop maps of runs/power_ir.rst. The same clone at e0589ea then ran ``make
+signoff-chobe_ring`` (both levels' sign-off, without the project's checks,
+whose inputs the move did not change): CONFIRM_SENTENCE The ``--record`` run of
+the top in the clone gave the figures of ``runs/signoff.csv``, whose rows
+of the tile are release 1.2's. The command writes the file with the name,
+figure and value columns; the release column is the project's own.
+
+1.1 Changes from release 1.2
+----------------------------
+
+The changes are listed below.
+
+================================= ==================================================================
+Change                            Where
+================================= ==================================================================
+every scan leaf on the driver of  ``flow/chobe_ring/cts.tcl``, tree stage
+the mux's scan leaf, trims from
+the tree stage on
+trims, scan leaves and the mux's  ``flow/chobe_ring/clock_balance.tcl``, routed stage, per capture
+scan leaf sized to the window     scene
+middles at SS and FF
+ring pin leaves on a finer        ``flow/chobe_ring/clock_balance.tcl``, routed stage
+ladder, early link gates' leaves
+slowed to the tiles' earliest
+register
+tile views from the hand-off      ``flow/flow.mk``, ``flow/ring_stop/views.tcl``
+extraction
+``shift`` and ``capture`` views   ``mk/handoff.mk``, ``flow/ring_stop/views.tcl``,
+of both levels, hand-off views    ``flow/handoff/top_views.tcl``, ``tools/timer.mk``
+with inputs timed one at a time
+view check against the layouts    ``make check-views-timing`` (``mk/views_check.mk``,
+                                  ``checks/views_*``), in ``make handoff``
+directed disable phase and the    ``tb/chobe_ring_tb.sv``, test plan sections 4.4 and 8
+best-effort self-flit check
+only the hand-off's own reports   ``mk/handoff.mk``, ``mk/reports.mk``
+copied; record file with its
+release
+================================= ==================================================================
+
+1.2 Release 1.3 against release 1.2
+-----------------------------------
+
+Release 1.3 is compared with release 1.2 below. Sign-off figures are those
+of each level's whole run in the clean clone, and flat, skew and pin offset
+figures those of its ``make checks`` (run 20's layouts). Pin offset margins
+are the room left inside the tile's budget in its own frame, early side /
+late side.
+
+=================================== ======================= =======================
+Figure                              Release 1.2 (run 19)    Release 1.3 (run 20)
+=================================== ======================= =======================
+pin offset margin SS                1.1 / 3.0 ps            7.4 / 5.0 ps
+pin offset margin TT                6.9 / 1.5 ps            6.9 / 4.7 ps
+pin offset margin FF                5.6 / 3.6 ps            4.0 / 8.9 ps
+top func setup SS / TT / FF (ps)    +21.0 / +191.3 / +273.4 +22.3 / +192.1 / +275.3
+top func hold SS / TT / FF (ps)     +54.6 / +34.2 / +18.8   +49.1 / +31.7 / +18.8
+top shift setup SS / TT / FF (ps)   +5,359.9 / +5,552.2 /   +5,261.1 / +5,502.5 /
+                                    +5,661.5                +5,632.3
+top shift hold SS / TT / FF (ps)    +37.4 / +34.2 / +19.9   +47.7 / +31.7 / +18.8
+top capture setup SS / TT / FF      +5,359.9 / +5,552.2 /   +5,261.1 / +5,502.5 /
+(ps)                                +5,661.5                +5,632.3
+top capture hold SS / TT / FF (ps)  +37.4 / +34.2 / +18.8   +47.7 / +31.7 / +18.8
+top cell area / power with tiles    2,098.85 um2 / 72.60 mW 2,083.89 um2 / 72.58 mW
+top static drop                     1.65%                   1.65%
+flat func setup SS / hold FF        +20.9 / +17.1 ps        +20.9 / +17.1 ps
+flat func hold SS / setup FF        +44.1 / +273.6 ps       +44.1 / +273.6 ps
+flat shift hold SS / FF             +31.8 / +17.5 ps        +40.1 / +17.5 ps
+flat capture hold SS / FF           +30.9 / +13.6 ps        +35.7 / +13.3 ps
+ring-domain skew SS, func / test    64.0 / 67.9 ps          62.5 / 66.7 ps
+ring-domain skew FF, func / test    42.7 / 45.1 ps          43.7 / 46.8 ps
+hold cells, top                     629                     547
+timing views                        ``func``, SS, TT, FF,   ``func``, ``shift``,
+                                    never compared with     ``capture`` at SS, TT,
+                                    the layout              FF, each compared
+                                                            (below)
+mutants at the top, all / control   30 of 30 / 18 of 20     30 of 30 / 19 of 20
+=================================== ======================= =======================
+
+The views of release 1.2 were not compared with their layouts. The views
+of release 1.3 against their layouts (``make check-views-timing``, the
+integration notes' section 1.3) are listed below, with the largest
+difference over the three corners of each level and mode, and those of
+release 1.2's ``func`` views in the check's first run, on copies of the
+release 1.2 hand-off.
+
+========== ======= ================================= ==================================== =========
+Level      Mode    Release 1.2 views                 Release 1.3 views                    Tolerance
+========== ======= ================================= ==================================== =========
+ring_stop  func    +17.79 ps, hold at clu_s_tvalid   -2.39 ps, setup at clu_s_tdest[2]    4.0 ps
+ring_stop  shift   none written                      -2.21 ps, setup at clu_s_tdest[2]    4.0 ps
+ring_stop  capture none written                      -2.21 ps, setup at clu_s_tdest[2]    4.0 ps
+chobe_ring func    +5.21 ps, setup at host_s_tvalid  +5.35 ps, setup at host_s_tvalid     6.0 ps
+chobe_ring shift   none written                      +5.38 ps, setup at host_s_tvalid     6.0 ps
+chobe_ring capture none written                      +5.38 ps, setup at host_s_tvalid     6.0 ps
+========== ======= ================================= ==================================== =========
+
+The top on the tiles' views against flat timing, over the eight tiles and
+the paths into and out of each tile's link pins, is within 4.4 ps at SS,
+2.7 ps at TT and 1.9 ps at FF, against 6.0 ps.
+
+2. Release 1.2
 ==============
 
 Release 1.2 of chobe-ring is commit 2c5da74. It rebuilds both levels from
@@ -33,7 +162,7 @@ wrote the power reports and drop maps of runs/power_ir.rst, whose figures
 and pictures equal the working build's. The whole run took 2 hours 25
 minutes.
 
-1.1 Changes from release 1.1
+2.1 Changes from release 1.1
 ----------------------------
 
 ================================= ==================================================================
@@ -65,7 +194,7 @@ hold cell ceilings and release    ``make check-hold-cells``, goals in ``signoff/
 1.1's margins as targets
 ================================= ==================================================================
 
-1.2 Release 1.2 against release 1.1
+2.2 Release 1.2 against release 1.1
 -----------------------------------
 
 Release 1.2 is compared with release 1.1 below. Cell counts are those of
@@ -109,7 +238,7 @@ ring-domain skew SS, func / test    63.9 / 67.1 ps          64.0 / 67.9 ps
 ring-domain skew FF, func / test    not recorded            42.7 / 45.1 ps
 =================================== ======================= =======================
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of chobe-ring is commit 44091db. It holds the RTL frozen at
@@ -118,7 +247,7 @@ release 1.0 unchanged, and adds scan capture as a third timing mode at
 both levels, closed by an ECO on the 1.0 layouts (runs 15 and 16). Its
 figures are those of run 16, which the README's table lists.
 
-2.1 Changes from release 1.0
+3.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -140,7 +269,7 @@ hand-off                          stand-alone SDC for ``capture``, LEF and Liber
 CI                                every mode's constraint names on the placed tile
 ================================= ==================================================================
 
-2.2 Release run
+3.2 Release run
 ---------------
 
 The release was built from a clean checkout of commit 44091db with an
@@ -166,7 +295,7 @@ Step                        Result
                             failed on their bad inputs, as they must
 =========================== ===================================================================
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of chobe-ring is commit 719f6e9. It holds the RTL frozen at
@@ -196,7 +325,7 @@ Release 1.0 timed ``func`` and ``shift`` only. Its configurations
 (``signoff/ring_stop.toml``, ``signoff/chobe_ring.toml``) now include
 ``capture``, in which its tile misses hold (run 15).
 
-4. Contents
+5. Contents
 ===========
 
 The hand-off folder holds, for each level, the GDS, LEF abstract, Liberty

@@ -61,6 +61,8 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 19  ring_stop  sign-off    +21.4   0       +15.0  0        0     5,674     19-test-clock-offset.rst
 19  chobe_ring sign-off    +21.0   0       +18.8  0        0     74,813    19-test-clock-offset.rst
 20  chobe_ring route+eco   +22.3   0       +18.7  0        0     74,798    20-scan-branch.rst
+21  ring_stop  sign-off    +21.4   0       +15.0  0        0     5,674     21-release-1.3.rst
+21  chobe_ring sign-off    +22.3   0       +18.8  0        0     74,798    21-release-1.3.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
@@ -76,4 +78,6 @@ top, is listed, and the run record gives the other two by the project's
 checks. Its tile row is run 18's tile signed off again with the release
 bars. Run 20 rebuilt the top on run 18's tile with the tile's views from the
 hand-off extraction, in five layouts; only the shipped one is listed, and
-the run record gives the others by the pin offset check.
+the run record gives the others by the pin offset check. Run 21 is release
+1.3's clean clone, which rebuilt both levels byte for byte and signed them
+off with the release bars.
