@@ -39,7 +39,9 @@ three modes at SS and FF within 0.001 ps from the stand-alone SDC, passed
 the pin offset and link minimum checks, and wrote the power reports and
 drop maps of runs/power_ir.rst. The same clone at e0589ea then ran ``make
 signoff-chobe_ring`` (both levels' sign-off, without the project's checks,
-whose inputs the move did not change), which had not ended when this section was written. The ``--record`` run of
+whose inputs the move did not change, 44 minutes): ``SIGNOFF PASS
+ring_stop`` (28 checks) and ``SIGNOFF PASS chobe_ring`` (30 checks) with
+the release bars, with the same figures. The ``--record`` run of
 the top in the clone gave the figures of ``runs/signoff.csv``, whose rows
 of the tile are release 1.2's. The command writes the file with the name,
 figure and value columns; the release column is the project's own.
