@@ -85,6 +85,19 @@ write_hints $out/synth.hints
 # Netlist and reports
 # ---------------------------------------------------------------
 write_netlist $out/synth.v
+
+# A black box is a hardened partition built with the same parameters, and
+# the layout's netlist reader and the gate-level runs take none on its
+# instances, so they are written without them.
+set channel [open $out/synth.v]
+set netlist [read $channel]
+close $channel
+foreach box [dict get $setting blackboxes] {
+    regsub -all -line "^(\\s*$box) #\\((\\.\\w+\\(\[^()\]*\\)(, *)?)+\\) " $netlist {\1 } netlist
+}
+set channel [open $out/synth.v w]
+puts -nonewline $channel $netlist
+close $channel
 write_register_record $out/synth.registers.tsv
 
 report_results          > $out/synth.results
