@@ -97,9 +97,10 @@ foreach k $clusters {
     if {![llength [all_registers -clock c${k}_clk]]} continue
 
     # Each cluster clock is asynchronous to ring_clk. Every path between them
-    # is a Gray-coded pointer or a reset into a synchronizer, or queue data
-    # that a synchronized pointer qualifies, so it is bounded to one ring
-    # period and has no hold check.
+    # is a Gray-coded pointer, the TDEST fault request or its acknowledge, a
+    # register view or a reset into a synchronizer, or queue data that a
+    # synchronized pointer qualifies, so it is bounded to one ring period and
+    # has no hold check.
     set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks c${k}_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks c${k}_clk]
 

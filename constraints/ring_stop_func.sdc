@@ -132,8 +132,11 @@ set_false_path -hold -to [get_ports scan_out*]
 # Crossings between ring_clk and clu_clk
 # ---------------------------------------------------------------
 # The two clocks are asynchronous. Every path between them is a Gray-coded
-# pointer or a reset into a synchronizer, or queue data that a synchronized
-# pointer qualifies, so it is bounded to one ring period and has no hold check.
+# pointer, the TDEST fault request or its acknowledge, a register view or a
+# reset into a synchronizer, or queue data that a synchronized pointer
+# qualifies, so it is bounded to one ring period and has no hold check. The
+# fault request is held until its acknowledge returns, so the bound only
+# sets its latency.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clu_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clu_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clu_clk]

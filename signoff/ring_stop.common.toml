@@ -105,8 +105,8 @@ scheme = "synchroniser"
 from   = ["g_injection[*].u_injection_queue.read_gray", "g_injection[*].u_injection_queue.write_gray",
           "u_best_effort_queue.read_gray", "u_best_effort_queue.write_gray",
           "u_ejection_output_queue.read_gray", "u_ejection_output_queue.write_gray",
-          "u_cluster_input.tdest_toggle", "u_credit_registers.cluster_view"]
-reason = "Gray-coded queue pointers, the TDEST fault toggle and the registers' cluster view, each bit into a two-stage synchronizer"
+          "u_cluster_input.tdest_toggle", "u_fault_flags.toggle_seen", "u_credit_registers.cluster_view"]
+reason = "Gray-coded queue pointers, the TDEST fault request toggle and its acknowledge, which the sender holds until the acknowledge follows, and the registers' cluster view, each bit into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"

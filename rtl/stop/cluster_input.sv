@@ -25,7 +25,8 @@ module cluster_input #(
   output logic [131:0]               queue_data,
   output logic [2:0]                 queue_destination,
 
-  output logic                       tdest_toggle
+  output logic                       tdest_toggle,
+  input  logic                       tdest_acknowledge
 );
 
   localparam int QUEUES = CONNECTIONS + 1;
@@ -123,21 +124,39 @@ module cluster_input #(
     end
   end
 
-  // fault toggle to the ring domain
-  logic toggle_clock;
+  // fault request to the ring domain
+  // Each flip of the toggle is held until the ring side's acknowledge
+  // follows it, so no fault is lost at any clock ratio. Faults that come
+  // while a request is open wait and go as one request.
+  logic acknowledge;
+  logic request_idle;
+  logic fault_waiting;
+  logic request_clock;
 
-  clock_gate u_toggle_gate (
-    .clk         (clk),
-    .enable      (fault | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (toggle_clock)
+  sync_vector #(.WIDTH(1)) u_acknowledge_sync (
+    .clk (clk),
+    .d   (tdest_acknowledge),
+    .q   (acknowledge)
   );
 
-  always_ff @(posedge toggle_clock) begin
-    if (!rst_n)
-      tdest_toggle <= 1'b0;
-    else
-      tdest_toggle <= ~tdest_toggle;
+  assign request_idle = tdest_toggle == acknowledge;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (fault | fault_waiting | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    if (!rst_n) begin
+      tdest_toggle  <= 1'b0;
+      fault_waiting <= 1'b0;
+    end
+    else begin
+      tdest_toggle  <= tdest_toggle ^ request_idle;
+      fault_waiting <= ~request_idle;
+    end
   end
 
   // ===============================================================
@@ -152,17 +171,26 @@ module cluster_input #(
   logic [135:0]      head;
   logic [QUEUES-1:0] head_queue;
   logic              drain;
+  logic              discard;
+  logic              pop;
   logic [1:0]        count_next;
+  logic [1:0]        entry_valid;
+  logic [1:0]        entry_blocked;
 
+  // A transfer whose TDEST value is blocked while it waits here is marked,
+  // and a marked head is discarded, so that no transfer of a packet cut by
+  // a disable reaches the ring after the disable.
   assign head       = entry[read_pointer];
   assign head_queue = queue_select(head[135:132]);
-  assign drain      = (count != 2'd0) & ~(|(queue_full & head_queue));
+  assign discard    = (count != 2'd0) & entry_blocked[read_pointer];
+  assign drain      = (count != 2'd0) & ~entry_blocked[read_pointer] & ~(|(queue_full & head_queue));
+  assign pop        = discard | drain;
 
   assign queue_write       = head_queue & {QUEUES{drain}};
   assign queue_data        = head[131:0];
   assign queue_destination = head[134:132];
 
-  assign count_next = count + {1'b0, keep} - {1'b0, drain};
+  assign count_next = count + {1'b0, keep} - {1'b0, pop};
 
   // An entry is written on every accepted transfer, so its clock enable
   // needs no TDEST lookup. A dropped transfer leaves the pointer as it is.
@@ -227,7 +255,7 @@ module cluster_input #(
 
   clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (accept | drain | ~port_rst_n),
+    .enable      (accept | pop | ~port_rst_n),
     .test_enable (scan_en),
     .gated_clk   (buffer_clock)
   );
@@ -241,7 +269,21 @@ module cluster_input #(
     else begin
       count         <= count_next;
       write_pointer <= write_pointer ^ keep;
-      read_pointer  <= read_pointer ^ drain;
+      read_pointer  <= read_pointer ^ pop;
+    end
+  end
+
+  // blocked marks
+  for (genvar e = 0; e < 2; e++) begin : g_mark
+    logic written;
+
+    assign written = keep & (write_pointer == 1'(e));
+
+    always_ff @(posedge clk) begin
+      if (!port_rst_n)
+        entry_blocked[e] <= 1'b0;
+      else
+        entry_blocked[e] <= ~written & (entry_blocked[e] | (entry_valid[e] & blocked[entry[e][135:132]]));
     end
   end
 
@@ -256,7 +298,6 @@ module cluster_input #(
   // lookup off these paths and errs only towards a bit that is low.
   logic [QUEUES-1:0] space_next;
   logic              ready_next;
-  logic [1:0]        entry_valid;
   logic [QUEUES-1:0] entry_queue [2];
   logic [QUEUES-1:0] accept_queue;
   logic [1:0]        count_bound;
@@ -278,7 +319,7 @@ module cluster_input #(
     assign space_next[q] = held <= 4'd2;
   end
 
-  assign count_bound = count + {1'b0, accept} - {1'b0, drain};
+  assign count_bound = count + {1'b0, accept} - {1'b0, pop};
   assign ready_next  = count_bound <= 2'd1;
 
   // These follow the other side's pointers, so they are clocked every cycle.

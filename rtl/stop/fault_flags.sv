@@ -11,6 +11,7 @@ module fault_flags (
   input  logic       sync_fault,
   input  logic       tdest_fault,
   input  logic       tdest_toggle,
+  output logic       tdest_acknowledge,
   input  logic       cluster_in_reset,
   input  logic       config_fault,
   input  logic [4:0] clear,
@@ -34,10 +35,13 @@ module fault_flags (
   );
 
   // Follows the synchronizer through reset too, so no edge is seen when
-  // reset ends.
+  // reset ends. It also answers the cluster side, which sends no new
+  // request until this register has followed the last one.
   always_ff @(posedge clk) begin
     toggle_seen <= toggle_synced;
   end
+
+  assign tdest_acknowledge = toggle_seen;
 
   // A cluster reset clears the toggle, which is no fault. The ring side
   // sees the cluster reset before the cleared toggle has crossed.

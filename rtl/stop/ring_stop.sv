@@ -203,6 +203,7 @@ module ring_stop #(
   logic [131:0]        input_queue_data;
   logic [2:0]          input_queue_destination;
   logic                tdest_toggle;
+  logic                tdest_acknowledge;
 
   // ejection
   logic         cw_eject_valid;
@@ -709,7 +710,8 @@ module ring_stop #(
     .queue_write       (input_queue_write),
     .queue_data        (input_queue_data),
     .queue_destination (input_queue_destination),
-    .tdest_toggle      (tdest_toggle)
+    .tdest_toggle      (tdest_toggle),
+    .tdest_acknowledge (tdest_acknowledge)
   );
 
   cluster_output #(
@@ -736,19 +738,20 @@ module ring_stop #(
   // ===============================================================
 
   fault_flags u_fault_flags (
-    .clk              (ring_clk),
-    .rst_n            (ring_reset_n),
-    .scan_en          (scan_en),
-    .schedule_fault   (cw_schedule_fault | ccw_schedule_fault),
-    .credit_fault     (cw_dropped | ccw_dropped),
-    .sync_fault       (sync_error),
-    .tdest_fault      (best_effort_discard),
-    .tdest_toggle     (tdest_toggle),
-    .cluster_in_reset (cluster_in_reset),
-    .config_fault     (config_fault),
-    .clear            (fault_clear),
-    .flags            (flags),
-    .stop_fault       (stop_fault)
+    .clk               (ring_clk),
+    .rst_n             (ring_reset_n),
+    .scan_en           (scan_en),
+    .schedule_fault    (cw_schedule_fault | ccw_schedule_fault),
+    .credit_fault      (cw_dropped | ccw_dropped),
+    .sync_fault        (sync_error),
+    .tdest_fault       (best_effort_discard),
+    .tdest_toggle      (tdest_toggle),
+    .tdest_acknowledge (tdest_acknowledge),
+    .cluster_in_reset  (cluster_in_reset),
+    .config_fault      (config_fault),
+    .clear             (fault_clear),
+    .flags             (flags),
+    .stop_fault        (stop_fault)
   );
 
 endmodule

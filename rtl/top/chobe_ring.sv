@@ -520,10 +520,7 @@ module chobe_ring #(
   // Stop tiles
   // ============================================================
 
-  // The hardened tile is instantiated without a parameter override, so its
-  // own CONNECTIONS default must equal this one.
-
-  ring_stop u_stop0 (
+  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop0 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[0]),
     .slot_sync         (slot_sync[0]),
@@ -576,7 +573,7 @@ module chobe_ring #(
     .scan_out          (scan_out[15:0])
   );
 
-  ring_stop u_stop1 (
+  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop1 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[1]),
     .slot_sync         (slot_sync[1]),
@@ -629,7 +626,7 @@ module chobe_ring #(
     .scan_out          (scan_out[31:16])
   );
 
-  ring_stop u_stop2 (
+  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop2 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[2]),
     .slot_sync         (slot_sync[2]),
@@ -682,7 +679,7 @@ module chobe_ring #(
     .scan_out          (scan_out[47:32])
   );
 
-  ring_stop u_stop3 (
+  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop3 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[3]),
     .slot_sync         (slot_sync[3]),
@@ -735,7 +732,7 @@ module chobe_ring #(
     .scan_out          (scan_out[63:48])
   );
 
-  ring_stop u_stop4 (
+  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop4 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[4]),
     .slot_sync         (slot_sync[4]),
@@ -788,7 +785,7 @@ module chobe_ring #(
     .scan_out          (scan_out[79:64])
   );
 
-  ring_stop u_stop5 (
+  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop5 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[5]),
     .slot_sync         (slot_sync[5]),
@@ -841,7 +838,7 @@ module chobe_ring #(
     .scan_out          (scan_out[95:80])
   );
 
-  ring_stop u_stop6 (
+  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop6 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[6]),
     .slot_sync         (slot_sync[6]),
@@ -894,7 +891,7 @@ module chobe_ring #(
     .scan_out          (scan_out[111:96])
   );
 
-  ring_stop u_stop7 (
+  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop7 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[7]),
     .slot_sync         (slot_sync[7]),
