@@ -439,8 +439,11 @@ The clocks and resets that chip integration must provide are listed below.
 Port              Provide                                          Note
 ================= ================================================ ==========================================
 ``ring_clk``      943 ps (1.06 GHz) or slower                      runs during reset
-``c<k>_clk``      1.0 to 4.0 ns, asynchronous to every other       at 265 MHz or more if cluster k is to
-                  clock                                            take its full-load share
+``c<k>_clk``      1.0 to 4.0 ns, asynchronous to every other       at 265 MHz or more for cluster k's
+                  clock                                            full-load share, and at 323 MHz or more
+                                                                   where one queue carries a flit every 8
+                                                                   ring cycles (interface datasheet,
+                                                                   section 1)
 ``scan_clk``      10 ns (100 MHz) in shift and capture             unused in functional mode
 ``ring_rst_n``    asynchronous, active low, at least 24 cycles of  clears the ring: every table entry,
                   the slowest running clock (96 ns with a          register, credit counter, lane, link

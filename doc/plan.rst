@@ -846,6 +846,20 @@ Note that full load needs each stop's cluster clock at 265 MHz or more, since
 Below that the cluster is itself the backpressure, which the bound of 34 cycles
 excludes.
 
+The input side limits the rate of each queue. A cluster that follows
+``s_tspace`` waits for room for two transfers, and the write side sees a
+read only after the read pointer's round trip through the crossing, so a
+four-flit queue holds few transfers in flight. The testbench's workload run
+was repeated with the ring clock at 943 ps and every cluster clock at one
+period, on its own schedule and, without its check that every queue takes
+part, on the datasheet's full-load schedule (section 14.2). There one queue
+per ring carries one flit every 8 cycles, and every stop kept its share at
+2.8, 3.0 and 3.1 ns and fell short at 3.15, 3.2, 3.39 and 3.77 ns, so that
+schedule needs a cluster clock of 323 MHz (3.1 ns) or more. The testbench's
+full-load schedule (section 7.1) spreads each stop's share over six queues,
+none above 4 flits per 64 cycles, and kept it at every period from 2.8 ns to
+3.77 ns (265 MHz).
+
 9. Scan
 =======
 
