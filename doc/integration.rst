@@ -640,7 +640,8 @@ A connection or best-effort destination is changed while traffic runs in the
 order below.
 
 1. Write it with the enable bit at 0. An open packet is closed at the old
-   destination, and queued flits are discarded.
+   destination, and queued flits and transfers waiting in the cluster port
+   are discarded.
 2. Read it back until its idle bit (bit 22) is 1, which means that every
    credit is home.
 3. Write the new direction, destination or limit, with the enable bit at 0.

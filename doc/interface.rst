@@ -372,10 +372,13 @@ one is open.
 
 The cluster side drops the rest of an input packet that was broken. A
 transfer on a TDEST value is dropped while that value is blocked (section
-10.2) or ``input_drop`` is set. ``input_drop`` is set by a dropped transfer
-without TLAST, and in every cycle in which the value is blocked or the ring
-domain is in reset while ``input_open`` is set. A transfer with TLAST clears
-it. ``input_open`` follows every accepted transfer, dropped or not.
+10.2) or ``input_drop`` is set. A transfer that waits in the port's
+two-entry buffer while its TDEST value is blocked is discarded, also while
+its queue is full, and sets no TDEST fault. ``input_drop`` is set by a
+dropped transfer without TLAST, and in every cycle in which the value is
+blocked or the ring domain is in reset while ``input_open`` is set. A
+transfer with TLAST clears it. ``input_open`` follows every accepted
+transfer, dropped or not.
 
 7.4 Resets
 ----------
