@@ -550,6 +550,12 @@ Bit   Flag          Set when
                     the map
 ===== ============= ==========================================================
 
+A TDEST fault of a dropped transfer crosses from the cluster domain and sets
+bit 3 about 3 to 4 ring cycles after the transfer. Faults that come while an
+earlier one is still crossing wait and cross together, at most one more
+round trip later (about 4 ring cycles and 3 cluster cycles). No fault is
+lost at any clock ratio.
+
 10. Cluster ports
 =================
 

@@ -602,6 +602,16 @@ corner. SLVT cells are used only where needed, at most 25% of all cells.
 Crossings between asynchronous clocks are bounded by a maximum delay of one
 ring period, ignoring clock latency, with no hold check.
 
+The TDEST fault crosses from the cluster domain as a request toggle. The
+cluster side flips it only while no request is open, that is while it equals
+the synchronized acknowledge, and a fault that comes while a request is open
+sets one waiting flag and goes as one request once the acknowledge returns.
+The ring side synchronizes the toggle in two stages, and the register that
+follows sets the fault flag on a change and is itself the acknowledge, which
+the cluster side synchronizes in two stages. No fault is lost at any clock
+ratio, and the bound above sets only the latency (interface datasheet,
+section 9).
+
 6.2 Link path
 -------------
 
@@ -733,19 +743,21 @@ ring     2             ``ring_rst_n`` and ``slot_sync`` input registers
 ring     4             cluster reset synchronizer into the ring domain
 ring     38            pointer synchronizers into the ring domain (5 x 3 bits and 1 x 4 bits,
                        two stages)
-ring     3             TDEST fault toggle synchronizer and edge register
+ring     3             TDEST fault request synchronizer and acknowledge register
 ring            11     first-level gates of section 3.2
 cluster  8             cluster reset and ring reset synchronizers
 cluster  38            pointer synchronizers into the cluster domain
 cluster  24            register view for the TDEST decode (C + 8 bits, two stages)
+cluster  2             TDEST fault acknowledge synchronizer
+cluster  2             blocked marks of the input port's two buffer entries
 cluster  6             ``s_tready`` and ``s_tspace`` registers, held at 1
 cluster         4      first-level gates of section 3.2
-total    129    15
+total    133    15
 ======== ====== ====== ======================================================================
 
 A clock gate's clock pin has about four times the capacitance of a flop's
 (2.19 fF for ``ICGx1`` against 0.47 fF for ``DFFHQNx1`` in the kit's typical
-Liberty), so the idle clock load is 129 + 4 x 15 = 189 flop-equivalents.
+Liberty), so the idle clock load is 133 + 4 x 15 = 193 flop-equivalents.
 
 7.3 Power estimate
 ------------------
@@ -760,7 +772,7 @@ typical corner.
 ====== ===========================================================================
 Units  Part at full load
 ====== ===========================================================================
-189    clocked at idle (section 7.2)
+193    clocked at idle (section 7.2)
 504    lane flit registers, input and output, 4 x 144 bits at 7/8 occupancy
 144    lane valid and credit fields, 4 x 40 bits, open in about 90% of cycles
 72     staging registers and the gates under the lane gates
@@ -770,11 +782,11 @@ Units  Part at full load
 375    data toggles in the registers above, half of 750 bits
 540    pass-through wires, 2 x 144 at 7/8 occupancy, half of them toggling
 60     other long wires (ejection path, queue heads to staging)
-2,134  full load
+2,138  full load
 ====== ===========================================================================
 
-Idle is then 189 / 2,134 = 9% of full load, and quarter load is
-189 + (2,134 - 189) / 4 = 675 units, or 32%. Leakage at the typical corner is
+Idle is then 193 / 2,138 = 9% of full load, and quarter load is
+193 + (2,138 - 193) / 4 = 679 units, or 32%. Leakage at the typical corner is
 about 1% of idle power and is left out. The result is most sensitive to the
 energy of the pass-through wires. Counted at nothing, they would leave idle at
 12% and quarter load at 34%. It also rests on the first-level gates. If each
