@@ -193,18 +193,24 @@ The slot is free when it arrives with ``valid`` low, or when its flit was
 taken off in rule 1 or was a configuration write taken off in rule 2. The
 stop may inject into a free slot in the same cycle. The candidate comes from
 an inject staging register, loaded one cycle ahead from the table entry of
-the next index, in this order of priority. The staging register is loaded
-from the queues and credit counts as they stand after the current cycle's
-injection, so a connection that owns two entries in a row sends its next
-flit in the second only if it has one and a credit for it.
+the next index. The table is read only while a queue holds a flit or a
+closing flit is pending, and nothing is staged in the cycle in which the
+read resumes or in the next. The staging register is loaded from the queues
+and credit counts as they stand after the current cycle's injection on its
+own ring, so a connection that owns two entries in a row sends its next
+flit in the second only if it has one and a credit for it. Both rings draw
+on the one best-effort queue. A head injected by one ring in cycle n reaches
+the other ring's staging one cycle later, so the other ring injects the next
+head no earlier than cycle n+2. The candidates are taken in this order of
+priority.
 
 1. A closing flit of a guaranteed connection (section 7), then a flit from
    that connection's injection queue, when the entry has ``own`` = 1 and
    ``conn`` names a connection of this direction that has a credit.
-2. A best-effort closing flit, then the head of the best-effort queue, when
-   its destination is enabled on this direction, has a credit, and lies
-   between 1 and ``reach`` hops away (``cw``: dest - stop modulo 8;
-   ``ccw``: stop - dest modulo 8).
+2. A best-effort closing flit, the lowest destination first, then the head
+   of the best-effort queue, when its destination is enabled on this
+   direction, has a credit, and lies between 1 and ``reach`` hops away
+   (``cw``: dest - stop modulo 8; ``ccw``: stop - dest modulo 8).
 
 A connection that is disabled still sends its closing flit, but nothing from
 its queue. An owned slot that arrives holding a flit that the stop does not
@@ -249,7 +255,7 @@ the credit at its input register and adds it to its counter for the
 returning stop. A lane slot labelled k therefore always arrives at stop k
 empty. A stop keeps a count of pending credits per direction and target
 stop, and serves targets round-robin. A credit can be inserted from the
-second cycle after its flit has left the buffer. Each direction returns at most one
+third cycle after its flit's read. Each direction returns at most one
 best-effort credit per 8 cycles to each stop.
 
 5.3 Credit loop
@@ -291,9 +297,8 @@ A flit leaving the buffer is discarded instead of moved (its credit is
 still returned) while the stop's cluster is in reset, and while its source
 and class are in the drop state of section 7. The read port waits for room
 in the output queue even for a flit that it discards, except while the
-cluster is in reset. The buffer counts as holding a flit until that flit
-has left the read port, so a read in a cycle frees no entry for a write in
-the same cycle.
+cluster is in reset. A flit read in cycle n holds its entry through cycle
+n+1, and the entry takes a new flit from cycle n+2.
 
 The output stream presents the flit as listed below.
 
@@ -350,9 +355,14 @@ State              Domain    Meaning
 
 The source closes a cut packet. When a connection or best-effort destination
 with ``source_open`` set is disabled, or its cluster is reset, its
-``close_pending`` is set and its queued flits are discarded. The closing flit
-goes out in the connection's next owned slot with a credit (best-effort: the
-next slot that may carry it), and clears both bits.
+``close_pending`` is set and its queued flits are discarded. After a disable,
+``close_pending`` is set at the end of the cycle after the disable takes
+effect, counting a staged flit injected in that cycle. The closing flit goes
+out in an owned slot of the connection with a credit (best-effort: a slot
+that may carry it, section 4.2), and clears both bits. After a disable
+served at index 3k of stop k it goes no earlier than entry 3k+3, or 3k+5
+when no queue of the stop held a flit, so a connection whose next owned
+entries lie among 3k+2 to 3k+4 sends it in a later owned slot.
 
 The destination drops the rest of a broken packet. A flit that is discarded
 at the read port without ``last`` sets ``dest_drop`` of its source and class.
@@ -459,16 +469,19 @@ A request flit has type 2, ``dest`` = target stop, ``source`` = 0 and
 ``last`` = 1. A read's answer has type 3, ``dest`` = 0, ``source`` = the
 answering stop and ``last`` = 1. Its payload has bit 127 zero, the address
 in [119:112] and the register's read value in [111:0]. The gateway presents
-it on ``host_m`` with ``host_m_tid`` = the answering stop. A write has no
-answer. Requests are served in order, one per 64 cycles. The gateway holds
-one request and one answer, and sends a read only while its answer register
-is empty and no read is on the ring, so ``host_m_tready`` held low stalls
-reads but not writes.
+it on ``host_m`` in the next cycle (index 23), with ``host_m_tid`` = the
+answering stop. A write has no answer. Requests are served in order, one per
+64 cycles. The gateway holds one request and one answer, and sends a read
+only while its answer register is empty and no read is on the ring, so
+``host_m_tready`` held low stalls reads but not writes.
 
 A write takes effect at the end of the cycle in which the request is in the
 stop's input register. A read in that cycle, by the table or by the slot
-logic, sees the old value. Table entries therefore change at the next
-occurrence of their index.
+logic, sees the old value. Injection for slot i uses the staged copy of
+entry i, and the schedule fault reads entry i in slot i's own cycle, so a
+write to entry 3k+1 of stop k changes the injection 64 cycles later and the
+fault check at once. Every other entry changes for both at the next
+occurrence of its index.
 
 8.2 Register map
 ----------------
@@ -586,6 +599,10 @@ transfers to q. A cluster that presents a transfer to a queue only while
 its space bit is 1 is never stalled by another queue. A cluster that
 ignores the bits can stall every connection behind one full queue.
 
+A transfer is written into its queue at the cluster clock edge after its
+acceptance, unless its queue is full or an earlier transfer waits in the
+port, and reaches the queue's ring side within four ring cycles after that.
+
 10.2 TDEST faults
 -----------------
 
@@ -648,6 +665,7 @@ two targets pending on one ``be_credit`` lane slot   round-robin over targets
 a transfer in the cycle its connection is disabled   order free: queued and discarded, or
                                                      dropped, with the packet rule kept
 a host read while the answer register is full        held in the gateway
+a ``FAULT`` clear in the cycle of a new event        the flag stays set
 a flit dropped on a full buffer behind buffered      the buffered flits are delivered, and
 flits of its source and class                        the next flit closes the packet or is
                                                      discarded
@@ -718,6 +736,8 @@ credits              a limit lies outside 0 to 8, or the limits of all
                      add up to more than 8
 best-effort lane     the best-effort limits into one stop on one direction add
                      up to more than 4
+registers            a connection or best-effort destination is addressed to
+                     its own stop
 ==================== ==========================================================
 
 A flit that reaches position (0, 0) has left stop 7 at index 62 occupied,
