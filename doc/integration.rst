@@ -643,16 +643,19 @@ order below.
    destination, and queued flits and transfers waiting in the cluster port
    are discarded.
 2. Read it back until its idle bit (bit 22) is 1, which means that every
-   credit is home.
+   credit is home. For a best-effort destination the cluster holds its
+   best-effort traffic until the register reads idle.
 3. Write the new direction, destination or limit, with the enable bit at 0.
    This write is refused and flagged unless the register reads idle.
 4. Write it again with the enable bit at 1.
 
 Table ownership is removed in every stop before it is granted elsewhere,
-because a table write takes effect at the next occurrence of its index. The
-credits into any stop must stay at 8 or less at every step. A cluster should
-present a transfer on a TDEST value only while that queue's bit of
-``s_tspace`` is 1, or one full queue can stall all its connections.
+because a table write takes effect no earlier than the next occurrence of
+its index. A disabled connection keeps its owned slots until it reads idle,
+since its closing flit needs one. The credits into any stop must stay at 8
+or less at every step. A cluster should present a transfer on a TDEST value
+only while that queue's bit of ``s_tspace`` is 1, or one full queue can
+stall all its connections.
 
 8. Known limits
 ===============

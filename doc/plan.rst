@@ -129,7 +129,7 @@ of the interface datasheet. Their paths are listed below.
 ================= ============================ ================================ ====================================
 Clock             Enters at                    Mux                              Reaches
 ================= ============================ ================================ ====================================
-ring clock        ``ring_clk``, die east edge  ``u_ring_clock_mux`` at the      link stages, centre logic and the
+ring clock        ``ring_clk``, die west edge  ``u_ring_clock_mux`` at the      link stages, centre logic and the
                                                top's clock root                 ``ring_clk`` pins of the eight tiles
 cluster clock k   ``c<k>_clk``, die edge       the cluster clock mux inside     cluster sides of tile k's queues
                   beside tile k                tile k, beside its ``clu_clk``   and its cluster ports
@@ -359,8 +359,8 @@ The longest chain of each reset takes 14 cycles, so 24 cycles leave 10 in
 hand. Two handshakes run on after a reset and need no length. The output
 stream finishes the transfer it presents and its closing flits whenever the
 cluster takes them, and a source's closing flit waits in ``close_pending`` for
-the connection's next owned slot, which can be up to 64 ring cycles away and
-goes ahead of any new flit of that connection.
+an owned slot of its connection with a credit (interface datasheet, section
+7.3) and goes ahead of any new flit of that connection.
 
 5. Floorplan
 ============
