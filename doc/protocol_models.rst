@@ -236,10 +236,13 @@ and the loss of exactly two flits in a row would not be seen.
 Some behaviour had to be fixed before the models could be written. The
 decisions are listed below, and each agrees with the interface datasheet.
 
-* Every decision for slot i (eject, inject and the schedule fault) uses the
-  copy of entry i held in the staging register, not a second table read. A
-  write to entry 3k+1 of stop k, served in the configuration slot at index
-  3k, therefore takes effect 64 cycles later.
+* Injection for slot i uses the copy of entry i held in the staging
+  register, not a second table read, and so does the model's check that an
+  owned slot arrives empty. A write to entry 3k+1 of stop k, served in the
+  configuration slot at index 3k, therefore changes the injection 64 cycles
+  later. The design's schedule fault reads entry i in slot i's own cycle, so
+  the same write changes the fault check at once (interface datasheet,
+  section 8.1).
 * A disabled best-effort destination still sends its closing flit, as a
   disabled connection does.
 * An enable change reaches the cluster side, and every transfer written to a
@@ -419,7 +422,8 @@ below.
        after that.
      - ``+test=reconfig``
    * - Configuration write to entry 3k+1 of stop k.
-     - The old entry is used in that pass, and the new one 64 cycles later.
+     - Injection uses the old entry in that pass and the new one 64 cycles
+       later. The schedule fault follows the new entry at once.
      - not yet in the testbench
    * - Best-effort flit that ends at an owned slot of its destination.
      - Eject and inject happen in one slot, with no schedule fault.
