@@ -43,20 +43,20 @@ scan shift clock     ``scan_clk`` 10 ns (100 MHz)                       shift
 
 Cluster clocks have no phase or frequency relation to the ring clock or to
 each other. Every rule of this datasheet holds over the whole range. The
-full-load rate of 16 flits per 64 ring cycles into and out of each cluster is
-265 million transfers a second each way. Below a cluster clock of 265 MHz the
-output stream backs up and the credit loop grows with the cluster's
-backpressure. The input side limits each queue further, through the four-flit
-queue, the room-for-two rule of ``s_tspace`` and the pointer round trip of
-the queue's crossing. A queue that carries one flit every 8 ring cycles, as
-each connection of the full-load schedule of section 14.2 does, keeps that
-rate only at a cluster clock of 323 MHz (3.1 ns) or more. Between 265 and
-323 MHz the share is kept only where it is spread over several queues
-(design plan, section 8).
+full-load rate of 16 flits per 64 ring cycles into and out of each cluster
+is 265 million transfers a second each way. Below a cluster clock of 265 MHz
+the output stream backs up and the credit loop grows with the cluster's
+backpressure. The input side limits each queue further, through the
+four-flit queue, the room-for-two rule of ``s_tspace`` and the pointer round
+trip of the queue's crossing. A queue that carries one flit every 8 ring
+cycles, as each connection of the full-load schedule of section 14.2 does,
+keeps that rate at a cluster clock of 323 MHz (3.1 ns) or more, and not at
+317 MHz (3.15 ns). With no queue above 4 flits per 64 ring cycles, the share
+was kept at 265 MHz (design plan, section 8).
 
-In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) every
-register is clocked by ``scan_clk``, through the ring clock mux at the top's
-clock root and through each tile's own cluster clock mux.
+In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) every register is
+clocked by ``scan_clk``, through the ring clock mux at the top's clock root
+and through each tile's own cluster clock mux.
 
 2. Flit and link bundle
 =======================
