@@ -439,8 +439,11 @@ The clocks and resets that chip integration must provide are listed below.
 Port              Provide                                          Note
 ================= ================================================ ==========================================
 ``ring_clk``      943 ps (1.06 GHz) or slower                      runs during reset
-``c<k>_clk``      1.0 to 4.0 ns, asynchronous to every other       at 265 MHz or more if cluster k is to
-                  clock                                            take its full-load share
+``c<k>_clk``      1.0 to 4.0 ns, asynchronous to every other       at 265 MHz or more for cluster k's
+                  clock                                            full-load share, and at 323 MHz or more
+                                                                   where one queue carries a flit every 8
+                                                                   ring cycles (interface datasheet,
+                                                                   section 1)
 ``scan_clk``      10 ns (100 MHz) in shift and capture             unused in functional mode
 ``ring_rst_n``    asynchronous, active low, at least 24 cycles of  clears the ring: every table entry,
                   the slowest running clock (96 ns with a          register, credit counter, lane, link
@@ -637,18 +640,22 @@ A connection or best-effort destination is changed while traffic runs in the
 order below.
 
 1. Write it with the enable bit at 0. An open packet is closed at the old
-   destination, and queued flits are discarded.
+   destination, and queued flits and transfers waiting in the cluster port
+   are discarded.
 2. Read it back until its idle bit (bit 22) is 1, which means that every
-   credit is home.
+   credit is home. For a best-effort destination the cluster holds its
+   best-effort traffic until the register reads idle.
 3. Write the new direction, destination or limit, with the enable bit at 0.
    This write is refused and flagged unless the register reads idle.
 4. Write it again with the enable bit at 1.
 
 Table ownership is removed in every stop before it is granted elsewhere,
-because a table write takes effect at the next occurrence of its index. The
-credits into any stop must stay at 8 or less at every step. A cluster should
-present a transfer on a TDEST value only while that queue's bit of
-``s_tspace`` is 1, or one full queue can stall all its connections.
+because a table write takes effect no earlier than the next occurrence of
+its index. A disabled connection keeps its owned slots until it reads idle,
+since its closing flit needs one. The credits into any stop must stay at 8
+or less at every step. A cluster should present a transfer on a TDEST value
+only while that queue's bit of ``s_tspace`` is 1, or one full queue can
+stall all its connections.
 
 8. Known limits
 ===============

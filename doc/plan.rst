@@ -97,8 +97,8 @@ write per cycle, so its Gray pointers stay safe.
 
 ``CONNECTIONS`` (C below) is the number of guaranteed connections per stop,
 from 2 to 5. It is set once, from the first synthesis, to the value whose
-placed tile comes nearest 26,000 cells. Per-stop bandwidth does not depend on
-it. Each connection adds about 630 flops (a 4-flit queue, its credit bits in
+placed tile comes nearest 26,000 cells. It is a parameter of the top, which
+passes it to its eight tiles. Per-stop bandwidth does not depend on it. Each connection adds about 630 flops (a 4-flit queue, its credit bits in
 four lane registers, its registers and pointer synchronizers) and 8 bits to
 each link bundle.
 
@@ -129,7 +129,7 @@ of the interface datasheet. Their paths are listed below.
 ================= ============================ ================================ ====================================
 Clock             Enters at                    Mux                              Reaches
 ================= ============================ ================================ ====================================
-ring clock        ``ring_clk``, die east edge  ``u_ring_clock_mux`` at the      link stages, centre logic and the
+ring clock        ``ring_clk``, die west edge  ``u_ring_clock_mux`` at the      link stages, centre logic and the
                                                top's clock root                 ``ring_clk`` pins of the eight tiles
 cluster clock k   ``c<k>_clk``, die edge       the cluster clock mux inside     cluster sides of tile k's queues
                   beside tile k                tile k, beside its ``clu_clk``   and its cluster ports
@@ -359,8 +359,8 @@ The longest chain of each reset takes 14 cycles, so 24 cycles leave 10 in
 hand. Two handshakes run on after a reset and need no length. The output
 stream finishes the transfer it presents and its closing flits whenever the
 cluster takes them, and a source's closing flit waits in ``close_pending`` for
-the connection's next owned slot, which can be up to 64 ring cycles away and
-goes ahead of any new flit of that connection.
+an owned slot of its connection with a credit (interface datasheet, section
+7.3) and goes ahead of any new flit of that connection.
 
 5. Floorplan
 ============
@@ -602,6 +602,16 @@ corner. SLVT cells are used only where needed, at most 25% of all cells.
 Crossings between asynchronous clocks are bounded by a maximum delay of one
 ring period, ignoring clock latency, with no hold check.
 
+The TDEST fault crosses from the cluster domain as a request toggle. The
+cluster side flips it only while no request is open, that is while it equals
+the synchronized acknowledge, and a fault that comes while a request is open
+sets one waiting flag and goes as one request once the acknowledge returns.
+The ring side synchronizes the toggle in two stages, and the register that
+follows sets the fault flag on a change and is itself the acknowledge, which
+the cluster side synchronizes in two stages. No fault is lost at any clock
+ratio, and the bound above sets only the latency (interface datasheet,
+section 9).
+
 6.2 Link path
 -------------
 
@@ -733,19 +743,21 @@ ring     2             ``ring_rst_n`` and ``slot_sync`` input registers
 ring     4             cluster reset synchronizer into the ring domain
 ring     38            pointer synchronizers into the ring domain (5 x 3 bits and 1 x 4 bits,
                        two stages)
-ring     3             TDEST fault toggle synchronizer and edge register
+ring     3             TDEST fault request synchronizer and acknowledge register
 ring            11     first-level gates of section 3.2
 cluster  8             cluster reset and ring reset synchronizers
 cluster  38            pointer synchronizers into the cluster domain
 cluster  24            register view for the TDEST decode (C + 8 bits, two stages)
+cluster  2             TDEST fault acknowledge synchronizer
+cluster  2             blocked marks of the input port's two buffer entries
 cluster  6             ``s_tready`` and ``s_tspace`` registers, held at 1
 cluster         4      first-level gates of section 3.2
-total    129    15
+total    133    15
 ======== ====== ====== ======================================================================
 
 A clock gate's clock pin has about four times the capacitance of a flop's
 (2.19 fF for ``ICGx1`` against 0.47 fF for ``DFFHQNx1`` in the kit's typical
-Liberty), so the idle clock load is 129 + 4 x 15 = 189 flop-equivalents.
+Liberty), so the idle clock load is 133 + 4 x 15 = 193 flop-equivalents.
 
 7.3 Power estimate
 ------------------
@@ -760,7 +772,7 @@ typical corner.
 ====== ===========================================================================
 Units  Part at full load
 ====== ===========================================================================
-189    clocked at idle (section 7.2)
+193    clocked at idle (section 7.2)
 504    lane flit registers, input and output, 4 x 144 bits at 7/8 occupancy
 144    lane valid and credit fields, 4 x 40 bits, open in about 90% of cycles
 72     staging registers and the gates under the lane gates
@@ -770,11 +782,11 @@ Units  Part at full load
 375    data toggles in the registers above, half of 750 bits
 540    pass-through wires, 2 x 144 at 7/8 occupancy, half of them toggling
 60     other long wires (ejection path, queue heads to staging)
-2,134  full load
+2,138  full load
 ====== ===========================================================================
 
-Idle is then 189 / 2,134 = 9% of full load, and quarter load is
-189 + (2,134 - 189) / 4 = 675 units, or 32%. Leakage at the typical corner is
+Idle is then 193 / 2,138 = 9% of full load, and quarter load is
+193 + (2,138 - 193) / 4 = 679 units, or 32%. Leakage at the typical corner is
 about 1% of idle power and is left out. The result is most sensitive to the
 energy of the pass-through wires. Counted at nothing, they would leave idle at
 12% and quarter load at 34%. It also rests on the first-level gates. If each
@@ -845,6 +857,20 @@ Note that full load needs each stop's cluster clock at 265 MHz or more, since
 16 flits per 64 cycles at 1.06 GHz is 265 million transfers a second each way.
 Below that the cluster is itself the backpressure, which the bound of 34 cycles
 excludes.
+
+The input side limits the rate of each queue. A cluster that follows
+``s_tspace`` waits for room for two transfers, and the write side sees a
+read only after the read pointer's round trip through the crossing, so a
+four-flit queue holds few transfers in flight. The testbench's workload run
+was repeated with the ring clock at 943 ps and every cluster clock at one
+period, on its own schedule and, without its check that every queue takes
+part, on the datasheet's full-load schedule (section 14.2). There one queue
+per ring carries one flit every 8 cycles, and every stop kept its share at
+2.8, 3.0 and 3.1 ns and fell short at 3.15, 3.2, 3.39 and 3.77 ns, so that
+schedule needs a cluster clock of 323 MHz (3.1 ns) or more. The testbench's
+full-load schedule (section 7.1) spreads each stop's share over six queues,
+none above 4 flits per 64 cycles, and kept it at every period from 2.8 ns to
+3.77 ns (265 MHz).
 
 9. Scan
 =======
