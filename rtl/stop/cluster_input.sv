@@ -174,6 +174,8 @@ module cluster_input #(
   logic              discard;
   logic              pop;
   logic [1:0]        count_next;
+  logic [1:0]        count_if_pop;
+  logic [1:0]        count_if_held;
   logic [1:0]        entry_valid;
   logic [1:0]        entry_blocked;
 
@@ -190,7 +192,12 @@ module cluster_input #(
   assign queue_data        = head[131:0];
   assign queue_destination = head[134:132];
 
-  assign count_next = count + {1'b0, keep} - {1'b0, pop};
+  // The pop arrives last, from the queues' synchronized pointers, and the
+  // accepted transfer comes from the port, whose paths carry hold padding.
+  // Each outcome is formed apart and the pop selects.
+  assign count_if_pop  = count - {1'b0, ~keep};
+  assign count_if_held = count + {1'b0, keep};
+  assign count_next    = pop ? count_if_pop : count_if_held;
 
   // An entry is written on every accepted transfer, so its clock enable
   // needs no TDEST lookup. A dropped transfer leaves the pointer as it is.
@@ -277,7 +284,9 @@ module cluster_input #(
   for (genvar e = 0; e < 2; e++) begin : g_mark
     logic written;
 
-    assign written = keep & (write_pointer == 1'(e));
+    // Every accepted transfer writes the free entry, also one that is
+    // dropped, so the clear needs no TDEST lookup.
+    assign written = accept & (write_pointer == 1'(e));
 
     always_ff @(posedge clk) begin
       if (!port_rst_n)
@@ -300,7 +309,8 @@ module cluster_input #(
   logic              ready_next;
   logic [QUEUES-1:0] entry_queue [2];
   logic [QUEUES-1:0] accept_queue;
-  logic [1:0]        count_bound;
+  logic              ready_if_pop;
+  logic              ready_if_held;
 
   assign entry_valid[0] = (count == 2'd2) | ((count == 2'd1) & ~read_pointer);
   assign entry_valid[1] = (count == 2'd2) | ((count == 2'd1) & read_pointer);
@@ -319,8 +329,12 @@ module cluster_input #(
     assign space_next[q] = held <= 4'd2;
   end
 
-  assign count_bound = count + {1'b0, accept} - {1'b0, pop};
-  assign ready_next  = count_bound <= 2'd1;
+  // Ready while the buffer ends the cycle with at most one entry. The pop
+  // comes from the queues' synchronized pointers and arrives last, so it
+  // selects between the two outcomes.
+  assign ready_if_pop  = (count == 2'd1) | ~accept;
+  assign ready_if_held = (count == 2'd0) | ((count == 2'd1) & ~accept);
+  assign ready_next    = pop ? ready_if_pop : ready_if_held;
 
   // These follow the other side's pointers, so they are clocked every cycle.
   always_ff @(posedge clk) begin
