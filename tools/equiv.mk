@@ -33,7 +33,7 @@ build/%/equiv/pass: build/%/equiv/key
 	@echo "equivalence: $(call equiv_netlist,build/$*) against the RTL, in $(@D)"
 	@rm -rf $@ $(@D)/work
 	@mkdir -p $(@D)/work/inputs
-	@$(SYNTH) ref --top $(call level_of,$*) -f $(RTL_LIST) -G CONNECTIONS=$(call connections_of,$*) \
+	@$(SYNTH) ref --top $(call level_of,$*) -f $(RTL_LIST) -D RING_CONNECTIONS=$(call connections_of,$*) \
 	    $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(call synth_boxes,$*)) \
 	    $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
 	    --findings $(@D)/work/inputs/reference.findings -o $(@D)/work/inputs/reference.v \

@@ -46,7 +46,7 @@ proc list_sources {path {folder ""}} {
 set boxes {}
 foreach box [dict get $setting blackboxes] { lappend boxes -blackbox $box }
 
-read_rtl -top $top -parameter CONNECTIONS=[dict get $setting connections] {*}$boxes \
+read_rtl -top $top -define RING_CONNECTIONS=[dict get $setting connections] {*}$boxes \
     {*}[list_sources [dict get $setting files]]
 
 # ---------------------------------------------------------------
@@ -85,19 +85,6 @@ write_hints $out/synth.hints
 # Netlist and reports
 # ---------------------------------------------------------------
 write_netlist $out/synth.v
-
-# A black box is a hardened partition built with the same parameters, and
-# the layout's netlist reader and the gate-level runs take none on its
-# instances, so they are written without them.
-set channel [open $out/synth.v]
-set netlist [read $channel]
-close $channel
-foreach box [dict get $setting blackboxes] {
-    regsub -all -line "^(\\s*$box) #\\((\\.\\w+\\(\[^()\]*\\)(, *)?)+\\) " $netlist {\1 } netlist
-}
-set channel [open $out/synth.v w]
-puts -nonewline $channel $netlist
-close $channel
 write_register_record $out/synth.registers.tsv
 
 report_results          > $out/synth.results
