@@ -1,6 +1,7 @@
 {
   "top": "chobe_ring",
   "files": [
+    "rtl/lib/ring_config.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/sync_vector.sv",

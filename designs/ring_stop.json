@@ -1,6 +1,7 @@
 {
   "top": "ring_stop",
   "files": [
+    "rtl/lib/ring_config.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/sync_vector.sv",

@@ -8,7 +8,7 @@ package bench_pkg;
   // ===============================================================
   localparam int STOPS       = 8;
   localparam int SLOTS       = 64;
-  localparam int CONNECTIONS = 5;
+  localparam int CONNECTIONS = ring_config::CONNECTIONS;
   localparam int STREAMS     = 16;
   localparam int BEST_EFFORT = 7;
 

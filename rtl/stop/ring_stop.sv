@@ -2,7 +2,7 @@
 // ring_stop.sv  Ring stop tile of one cluster
 // ---------------------------------------------------------------
 module ring_stop #(
-  parameter int CONNECTIONS = 5
+  localparam int CONNECTIONS = ring_config::CONNECTIONS
 ) (
   input  logic                     ring_clk,
   /* verilator lint_off SYNCASYNCNET */

@@ -2,7 +2,7 @@
 // chobe_ring.sv  Ring top with stops, links and gateway
 // ---------------------------------------------------------------
 module chobe_ring #(
-  parameter int CONNECTIONS = 5
+  localparam int CONNECTIONS = ring_config::CONNECTIONS
 ) (
   input  logic                 ring_clk,
   input  logic                 ring_rst_n,
@@ -520,7 +520,10 @@ module chobe_ring #(
   // Stop tiles
   // ============================================================
 
-  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop0 (
+  // The tiles take their size from ring_config, as the top does, since a
+  // hardened tile takes no parameter override.
+
+  ring_stop u_stop0 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[0]),
     .slot_sync         (slot_sync[0]),
@@ -573,7 +576,7 @@ module chobe_ring #(
     .scan_out          (scan_out[15:0])
   );
 
-  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop1 (
+  ring_stop u_stop1 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[1]),
     .slot_sync         (slot_sync[1]),
@@ -626,7 +629,7 @@ module chobe_ring #(
     .scan_out          (scan_out[31:16])
   );
 
-  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop2 (
+  ring_stop u_stop2 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[2]),
     .slot_sync         (slot_sync[2]),
@@ -679,7 +682,7 @@ module chobe_ring #(
     .scan_out          (scan_out[47:32])
   );
 
-  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop3 (
+  ring_stop u_stop3 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[3]),
     .slot_sync         (slot_sync[3]),
@@ -732,7 +735,7 @@ module chobe_ring #(
     .scan_out          (scan_out[63:48])
   );
 
-  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop4 (
+  ring_stop u_stop4 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[4]),
     .slot_sync         (slot_sync[4]),
@@ -785,7 +788,7 @@ module chobe_ring #(
     .scan_out          (scan_out[79:64])
   );
 
-  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop5 (
+  ring_stop u_stop5 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[5]),
     .slot_sync         (slot_sync[5]),
@@ -838,7 +841,7 @@ module chobe_ring #(
     .scan_out          (scan_out[95:80])
   );
 
-  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop6 (
+  ring_stop u_stop6 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[6]),
     .slot_sync         (slot_sync[6]),
@@ -891,7 +894,7 @@ module chobe_ring #(
     .scan_out          (scan_out[111:96])
   );
 
-  ring_stop #(.CONNECTIONS(CONNECTIONS)) u_stop7 (
+  ring_stop u_stop7 (
     .ring_clk          (ring_clock),
     .ring_rst_n        (stop_rst_n[7]),
     .slot_sync         (slot_sync[7]),
