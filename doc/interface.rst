@@ -13,7 +13,8 @@ and the host gateway that loads every stop's slot table over the ring.
 This document gives what is seen at the ports and registers, fully enough
 to verify the design from. Sizes follow the parameter ``CONNECTIONS``
 (written C below, 5 in the delivered design, chosen by the tile sizing rule
-of the design plan).
+of the design plan). The top and every tile take it from the package
+``ring_config``, which a build sets with the define ``RING_CONNECTIONS``.
 
 1. Parameters and clocks
 ========================

@@ -97,10 +97,13 @@ write per cycle, so its Gray pointers stay safe.
 
 ``CONNECTIONS`` (C below) is the number of guaranteed connections per stop,
 from 2 to 5. It is set once, from the first synthesis, to the value whose
-placed tile comes nearest 26,000 cells. It is a parameter of the top, which
-passes it to its eight tiles. Per-stop bandwidth does not depend on it. Each connection adds about 630 flops (a 4-flit queue, its credit bits in
-four lane registers, its registers and pointer synchronizers) and 8 bits to
-each link bundle.
+placed tile comes nearest 26,000 cells. Both levels take it from the
+package ``ring_config``, which a build sets with the define
+``RING_CONNECTIONS``, because a hardened tile takes no parameter override
+from the top. Per-stop bandwidth does not depend on it. Each connection
+adds about 630 flops (a 4-flit queue, its credit bits in four lane
+registers, its registers and pointer synchronizers) and 8 bits to each link
+bundle.
 
 The figures for each value are listed below. Synthesis counts come from the
 first synthesis of each value at 943 ps, and placed counts from the first
