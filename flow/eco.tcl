@@ -33,7 +33,9 @@ proc touched_nets {masters} {
 # carry the cell, the cell goes before an earlier input pin of the same
 # early path, which the late paths into the endpoint may not pass. A cell
 # that leaves any path through it less setup slack than the floor is
-# taken out again. Ports and nets under dont_touch are left alone. With
+# taken out again. With several cells, each is tried at every pin before
+# the next, so a smaller one serves a path that the first would take
+# under the floor. Ports and nets under dont_touch are left alone. With
 # from, only paths from those pins or ports count. Returns the number of
 # cells added.
 proc setup_slack_through {pin} {
@@ -57,7 +59,7 @@ proc try_delay_cell {pin cell setup_floor} {
   return 1
 }
 
-proc pad_hold {scenes margin cell setup_floor rounds {from {}}} {
+proc pad_hold {scenes margin cells setup_floor rounds {from {}}} {
   set added 0
   set refused [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -80,11 +82,14 @@ proc pad_hold {scenes margin cell setup_floor rounds {from {}}} {
         if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} { lappend candidates $pin }
       }
       set placed 0
-      foreach pin $candidates {
-        if {[try_delay_cell $pin $cell $setup_floor]} {
-          set placed 1
-          break
+      foreach cell $cells {
+        foreach pin $candidates {
+          if {[try_delay_cell $pin $cell $setup_floor]} {
+            set placed 1
+            break
+          }
         }
+        if {$placed} { break }
       }
       if {$placed} {
         incr count

@@ -70,10 +70,10 @@ for {set round 0} {$round < 2} {incr round} {
   unset_dont_use $resizable_flops
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   set_dont_use $resizable_flops
-  incr added [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cell $eco_setup_floor $eco_rounds]
-  incr added [pad_hold fast $func_hold_margin $eco_delay_cell $eco_setup_floor $eco_rounds]
+  incr added [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds]
+  incr added [pad_hold fast $func_hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds]
 }
-incr added [pad_hold {shift_slow shift_fast capture_slow capture_fast} $eco_port_margin $eco_delay_cell $eco_setup_floor $eco_rounds [all_inputs]]
+incr added [pad_hold {shift_slow shift_fast capture_slow capture_fast} $eco_port_margin $eco_delay_cells $eco_setup_floor $eco_rounds [all_inputs]]
 puts "eco: $added delay cells beyond the hold repair"
 
 # The setup repair rebuffered the scan_en and test_mode trees, which
@@ -107,20 +107,23 @@ proc route_new_cells {masters prefix} {
 set violations [route_new_cells $masters $build/7_eco]
 
 # The new cells' routes and the wires that they moved change the early
-# paths by a few ps, so the functional checks at FF are topped up once
-# more on the extracted routes.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/7_eco_routed.spef
-read_spef $build/7_eco_routed.spef
-read_all_modes
-set masters [instance_masters]
-set_dont_touch $output_nets
-set late [pad_hold fast $func_hold_margin $eco_delay_cell $eco_setup_floor $eco_rounds]
-incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cell $eco_setup_floor $eco_rounds]
-unset_dont_touch $output_nets
-puts "eco: $late delay cells on the routed tile"
-if {$late > 0} {
-  set violations [route_new_cells $masters $build/7_eco_late]
+# paths by a few ps, so the functional checks at FF are topped up again on
+# the extracted routes, until a pass adds nothing. Each pass routes its
+# cells, which moves other early paths again (5 ps on a cluster input in
+# run 22).
+for {set pass 1} {$pass <= 3} {incr pass} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build/7_eco_routed.spef
+  read_spef $build/7_eco_routed.spef
+  read_all_modes
+  set masters [instance_masters]
+  set_dont_touch $output_nets
+  set late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds]
+  incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds]
+  unset_dont_touch $output_nets
+  puts "eco: pass $pass, $late delay cells on the routed tile"
+  if {$late == 0} { break }
+  set violations [route_new_cells $masters $build/7_eco_late$pass]
 }
 
 filler_placement $fill_cells

@@ -191,16 +191,19 @@ set pin_clearance      0.05
 # ---------------------------------------------------------------
 # After the hold repair, setup is repaired to 45 ps around the padding,
 # and the smallest delay cell (about 25 ps at SS) tops up each hold check
-# while every path through it keeps 17 ps of setup. Sign-off read the
-# tile's setup 5 to 6 ps better than this timer in runs 14 and 16, so
-# that leaves it 20 ps. Paths from ports get a wider hold margin in shift
+# while every path through it keeps 19 ps of setup. Where it would take
+# a path under that, a two-fold buffer (about 8 ps at FF) is tried
+# instead. A cluster input that the delay cell topped up kept 14.8 ps of
+# setup once its wires were routed, which the top read as 19.0 ps (run
+# 22), so the floor keeps 2 ps for the routing. Sign-off read the tile's
+# own setup 5 to 6 ps better than this timer in runs 14 and 16. Paths from ports get a wider hold margin in shift
 # and capture, because sign-off's sessions there take another reference
 # register for the port budgets, which read one link input 8 ps worse
 # (run 16). Slew is repaired last with 10% in hand, since sign-off's
 # extraction reads long nets a little slower.
 set eco_slew_margin    10
-set eco_delay_cell     HB1xp67_ASAP7_75t_R
-set eco_setup_floor    17
+set eco_delay_cells    {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set eco_setup_floor    19
 set eco_setup_margin   45
 set eco_port_margin    20
 set eco_rounds         12
