@@ -110,7 +110,8 @@ set violations [route_new_cells $masters $build/7_eco]
 # paths by a few ps, so the functional checks at FF are topped up again on
 # the extracted routes, until a pass adds nothing. Each pass routes its
 # cells, which moves other early paths again (5 ps on a cluster input in
-# run 22).
+# run 22). A cell that was tried and taken out leaves its net without
+# wires, so every pass routes, also one that adds nothing.
 for {set pass 1} {$pass <= 3} {incr pass} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build/7_eco_routed.spef
@@ -122,8 +123,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds]
   unset_dont_touch $output_nets
   puts "eco: pass $pass, $late delay cells on the routed tile"
-  if {$late == 0} { break }
   set violations [route_new_cells $masters $build/7_eco_late$pass]
+  if {$late == 0} { break }
 }
 
 filler_placement $fill_cells
