@@ -59,7 +59,13 @@ proc try_delay_cell {pin cell setup_floor} {
   return 1
 }
 
-proc pad_hold {scenes margin cells setup_floor rounds {from {}}} {
+# Endpoints that no cell could serve are kept across calls. A cell that is
+# tried and taken out leaves its net without wires, and the route that
+# follows moves the early paths that share the net, so a pad on routed
+# wires passes these endpoints over (skip_unserved).
+set ::unserved [dict create]
+
+proc pad_hold {scenes margin cells setup_floor rounds {from {}} {skip_unserved 0}} {
   set added 0
   set refused [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -72,6 +78,7 @@ proc pad_hold {scenes margin cells setup_floor rounds {from {}}} {
       if {[get_property $endpoint is_port]} { continue }
       set name [get_full_name $endpoint]
       if {[dict exists $refused $name] || [dict exists $ends $name]} { continue }
+      if {$skip_unserved && [dict exists $::unserved $name]} { continue }
       dict set ends $name $path
     }
     if {![dict size $ends]} { break }
@@ -95,6 +102,7 @@ proc pad_hold {scenes margin cells setup_floor rounds {from {}}} {
         incr count
       } else {
         dict set refused $name 1
+        dict set ::unserved $name 1
       }
     }
     if {$count == 0} { break }

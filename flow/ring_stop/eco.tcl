@@ -110,21 +110,25 @@ set violations [route_new_cells $masters $build/7_eco]
 # paths by a few ps, so the functional checks at FF are topped up again on
 # the extracted routes, until a pass adds nothing. Each pass routes its
 # cells, which moves other early paths again (5 ps on a cluster input in
-# run 22). A cell that was tried and taken out leaves its net without
-# wires, so every pass routes, also one that adds nothing.
-for {set pass 1} {$pass <= 3} {incr pass} {
+# run 22). Endpoints that no cell could serve are passed over, since a
+# cell that is tried and taken out leaves its net without wires. Every
+# pass routes, and the passes end when one adds no cell and finds no new
+# endpoint that it cannot serve.
+for {set pass 1} {$pass <= 4} {incr pass} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build/7_eco_routed.spef
   read_spef $build/7_eco_routed.spef
   read_all_modes
   set masters [instance_masters]
   set_dont_touch $output_nets
-  set late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds]
-  incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds]
+  set unserved [dict size $::unserved]
+  set late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds {} 1]
+  incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds {} 1]
   unset_dont_touch $output_nets
-  puts "eco: pass $pass, $late delay cells on the routed tile"
+  set unserved [expr {[dict size $::unserved] - $unserved}]
+  puts "eco: pass $pass, $late delay cells on the routed tile, $unserved endpoints not served"
   set violations [route_new_cells $masters $build/7_eco_late$pass]
-  if {$late == 0} { break }
+  if {$late == 0 && $unserved == 0} { break }
 }
 
 filler_placement $fill_cells
