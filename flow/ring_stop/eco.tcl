@@ -121,14 +121,14 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   read_all_modes
   set masters [instance_masters]
   set_dont_touch $output_nets
-  set unserved [dict size $::unserved]
+  set known [dict size $::unserved]
   set late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds {} 1]
   incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds {} 1]
   unset_dont_touch $output_nets
-  set unserved [expr {[dict size $::unserved] - $unserved}]
-  puts "eco: pass $pass, $late delay cells on the routed tile, $unserved endpoints not served"
+  set found [expr {[dict size $::unserved] - $known}]
+  puts "eco: pass $pass, $late delay cells on the routed tile, $found endpoints not served"
   set violations [route_new_cells $masters $build/7_eco_late$pass]
-  if {$late == 0 && $unserved == 0} { break }
+  if {$late == 0 && $found == 0} { break }
 }
 
 filler_placement $fill_cells
