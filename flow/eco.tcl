@@ -59,10 +59,10 @@ proc try_delay_cell {pin cell setup_floor} {
   return 1
 }
 
-# Endpoints that no cell could serve are kept across calls. A cell that is
-# tried and taken out leaves its net without wires, and the route that
-# follows moves the early paths that share the net, so a pad on routed
-# wires passes these endpoints over (skip_unserved).
+# On routed wires (skip_unserved), endpoints that no cell could serve are
+# kept across calls and passed over. A cell that is tried and taken out
+# leaves its net without wires, and the route that follows moves the
+# early paths that share the net.
 set ::unserved [dict create]
 
 proc pad_hold {scenes margin cells setup_floor rounds {from {}} {skip_unserved 0}} {
@@ -102,7 +102,7 @@ proc pad_hold {scenes margin cells setup_floor rounds {from {}} {skip_unserved 0
         incr count
       } else {
         dict set refused $name 1
-        dict set ::unserved $name 1
+        if {$skip_unserved} { dict set ::unserved $name 1 }
       }
     }
     if {$count == 0} { break }
