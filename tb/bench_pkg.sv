@@ -8,7 +8,11 @@ package bench_pkg;
   // ===============================================================
   localparam int STOPS       = 8;
   localparam int SLOTS       = 64;
+`ifdef BENCH_CONNECTIONS
+  localparam int CONNECTIONS = `BENCH_CONNECTIONS;
+`else
   localparam int CONNECTIONS = 5;
+`endif
   localparam int STREAMS     = 16;
   localparam int BEST_EFFORT = 7;
 

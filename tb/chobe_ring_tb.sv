@@ -54,7 +54,14 @@ module chobe_ring_tb;
   // ===============================================================
   // Design
   // ===============================================================
+  // A trial build with another CONNECTIONS value (BENCH_CONNECTIONS)
+  // passes it on. The delivered build sets no parameter, because the
+  // netlists that the sign-off runs the bench on take none.
+`ifdef BENCH_CONNECTIONS
+  chobe_ring #(.CONNECTIONS(C)) dut (
+`else
   chobe_ring dut (
+`endif
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .scan_clk      (scan_clk),
@@ -218,6 +225,7 @@ module chobe_ring_tb;
   real          cluster_period [STOPS];
   real          power_cluster_period;
   real          cluster_phase  [STOPS];
+  real          cluster_delay  [STOPS];
   bit           cluster_locked [STOPS];
   bit           clocks_running = 1'b0;
   bit           run_selected   = 1'b0;
@@ -250,6 +258,10 @@ module chobe_ring_tb;
   int           force_tdest      [STOPS];
   int           force_count      [STOPS];
   real          force_accepted   [STOPS];
+  real          force_gap        [STOPS];
+  bit           pair_request     [STOPS];
+  int           pair_tdest       [STOPS];
+  int           pairs_started;
   bit           all_blocked;
   int           loopback_stop;
   int           loopback_connection;
@@ -379,11 +391,17 @@ module chobe_ring_tb;
     end
   end
 
-  always @(posedge ring_clk) ring_cycle++;
+  real          ring_rise_ns;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    ring_rise_ns = $realtime;
+  end
 
   // A locked cluster clock rises with each falling edge of the ring
   // clock. Shared edges simulate several times faster than free ones,
-  // so table loads and rate measurements run locked.
+  // so table loads and rate measurements run locked. A free clock can be
+  // held low once for cluster_delay more, which sets its phase.
   for (genvar k = 0; k < STOPS; k++) begin : cluster_clock
     initial begin
       clu_clk[k] = 1'b0;
@@ -396,7 +414,8 @@ module chobe_ring_tb;
           #(high_time(ring_period));
           clu_clk[k] = 1'b0;
         end else begin
-          #(cluster_period[k] - high_time(cluster_period[k]));
+          #(cluster_period[k] - high_time(cluster_period[k]) + cluster_delay[k]);
+          cluster_delay[k] = 0.0;
           clu_clk[k] = 1'b1;
           #(high_time(cluster_period[k]));
           clu_clk[k] = 1'b0;
@@ -501,6 +520,7 @@ module chobe_ring_tb;
     stream_next[k][t] += stream_interval[k][t];
     if (force_count[k] > 0 && force_tdest[k] == t) begin
       force_count[k]--;
+      force_gap[k]      = $realtime - force_accepted[k];
       force_accepted[k] = $realtime;
     end
     presenting[k] = 1'b0;
@@ -541,9 +561,9 @@ module chobe_ring_tb;
 
     if (presenting[k]) begin
       present_wait[k]++;
-      if (present_spaced[k] && present_wait[k] > 8 && !in_any_reset(k) && $realtime > hol_exempt_until[k])
-        fail($sformatf("cluster %0d: TDEST %0d stalled %0d cycles although its s_tspace bit was set",
-                       k, present_tdest[k], present_wait[k]));
+      if (present_spaced[k] && present_wait[k] == 9 && !in_any_reset(k) && $realtime > hol_exempt_until[k])
+        fail($sformatf("cluster %0d: TDEST %0d not accepted in 8 cycles although its s_tspace bit was set",
+                       k, present_tdest[k]));
       if (present_wait[k] > 4000 && !in_any_reset(k))
         fail($sformatf("cluster %0d: TDEST %0d never accepted", k, present_tdest[k]));
     end else if (force_count[k] > 0) begin
@@ -1166,6 +1186,7 @@ module chobe_ring_tb;
       m_tready[k]    = 1'b0;
       cluster_period[k] = (power_cluster_period > 0.0) ? power_cluster_period : ring_period;
       cluster_phase[k]  = 0.137 * k;
+      cluster_delay[k]  = 0.0;
       cluster_locked[k] = power_cluster_period == 0.0;
       cluster_reset_on[k]   = 1'b0;
       cluster_reset_at[k]   = 0.0;
@@ -1177,6 +1198,9 @@ module chobe_ring_tb;
       force_tdest[k]    = 0;
       force_count[k]    = 0;
       force_accepted[k] = 0.0;
+      force_gap[k]      = 0.0;
+      pair_request[k]   = 1'b0;
+      pair_tdest[k]     = 0;
       hol_exempt_until[k] = 0.0;
       m_held[k]          = 1'b0;
       m_held_data[k]     = '0;
@@ -2645,6 +2669,167 @@ module chobe_ring_tb;
   endtask
 
   // ===============================================================
+  // Transfers held in the input port across a live change
+  // ===============================================================
+  // Stop 2 sends to stop 3 on cw, and its cluster ignores s_tspace.
+  // Connection 0 owns no slot, so four single-flit packets fill its queue
+  // and a fifth waits in the port's two-entry buffer. The next transfer,
+  // on the value under test, is taken into the buffer behind it and waits
+  // there while its register is disabled, read back idle and enabled
+  // again. Connection 0 is then given index 9 of the cw table, the port
+  // drains, and the held transfer must be discarded with the rest of its
+  // packet, without a fault. Connection 1 owns index 1 where it is the
+  // value under test, and every other cw entry but the configuration slot
+  // reaches one hop.
+  localparam int HELD_STOP = 2;
+  localparam int HELD_DEST = 3;
+
+  function automatic logic [111:0] held_block(int block, bit first_owned, bit second_owned);
+    logic [111:0] word;
+    for (int j = 0; j < 16; j++) begin
+      int index;
+      index = 16 * block + j;
+      word[7 * j +: 7] = 7'b0_000_001;
+      if (index == 3 * HELD_STOP) word[7 * j +: 7] = '0;
+      if (index == 1 && second_owned) word[7 * j +: 7] = 7'b1_001_001;
+      if (index == 9 && first_owned) word[7 * j +: 7] = 7'b1_000_001;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [7:0] unit_register(int t);
+    return t < 8 ? ADDRESS_CONN + 8'(t) : ADDRESS_BE + 8'(t - 8);
+  endfunction
+
+  task automatic wait_held_accepted(int t, int count, string what);
+    real limit;
+    limit = $realtime + 800.0 * ring_period;
+    while (accepted_count[HELD_STOP][t] < count && $realtime < limit) wait_ring(1);
+    if (accepted_count[HELD_STOP][t] < count)
+      fail($sformatf("stop %0d: %s on TDEST %0d not taken", HELD_STOP, what, t));
+  endtask
+
+  task automatic held_transfer(int t, bit head_held);
+    int            k;
+    int            d;
+    int            held;
+    int            taken;
+    logic [111:0]  value;
+    register_model unit;
+    k = HELD_STOP;
+    d = HELD_DEST;
+    unit = register_model'{enable: 1'b1, direction: 1'b0, dest: t < 8 ? 3'(d) : 3'd0, limit: 4'd1};
+    host_write(k, unit_register(t), register_word(unit));
+    host_write(k, ADDRESS_CW_TABLE, held_block(0, 1'b0, t == 1));
+    host_drain();
+    fence();
+    stream_on[k][t]        = 1'b1;
+    stream_dest[k][t]      = d;
+    stream_quota[k][t]     = 0;
+    stream_hold_last[k][t] = 1'b1;
+    taken = accepted_count[k][t];
+
+    // First flit delivered, unless the held transfer is the first
+    if (!head_held) begin
+      stream_quota[k][t] = 1;
+      taken++;
+      wait_held_accepted(t, taken, "first flit");
+      wait_ring(150);
+      if (!board.is_open(d, k, t)) fail($sformatf("cluster %0d: first flit from stop %0d TDEST %0d not delivered", d, k, t));
+    end
+
+    // Five packets for the full queue, then the transfer that waits
+    force_tdest[k]     = 0;
+    force_count[k]     = 5;
+    stream_quota[k][t] = 1;
+    taken++;
+    wait_held_accepted(t, taken, "transfer behind the stalled one");
+    held = board.next_index(k, t) - 1;
+    wait_ring(20);
+
+    // Live change while it waits
+    board.mark_dropped(k, t, held);
+    packet_cut[k][t] = 1'b1;
+    unit.enable = 1'b0;
+    host_write(k, unit_register(t), register_word(unit));
+    for (int i = 0; i < 12; i++) begin
+      host_read(k, unit_register(t), value);
+      if (value[22] === 1'b1) break;
+    end
+    if (value[22] !== 1'b1 || value[21:20] !== 2'b00)
+      fail($sformatf("stop %0d: register %h not idle after disable (%h)", k, unit_register(t), value[23:0]));
+    unit.enable = 1'b1;
+    host_write(k, unit_register(t), register_word(unit));
+    fence();
+    if (board.is_open(d, k, t))
+      fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d not closed after disable", d, k, t));
+
+    // Port drains, the rest of the cut packet is dropped, and two whole
+    // packets follow
+    stream_hold_last[k][t] = 1'b0;
+    packet_remaining[k][t] = 2;
+    stream_quota[k][t]     = 2;
+    host_write(k, ADDRESS_CW_TABLE, held_block(0, 1'b1, t == 1));
+    fence();
+    taken += 2;
+    wait_held_accepted(t, taken, "rest of the cut packet");
+    force_tdest[k] = t;
+    force_count[k] = 2;
+    wait_ring(200);
+    drain();
+    if (board.is_open(d, k, t))
+      fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d left open after a live change", d, k, t));
+
+    // Unit off, connection 0 without its slot
+    stream_on[k][t]    = 1'b0;
+    stream_quota[k][t] = -1;
+    unit.enable = 1'b0;
+    host_write(k, unit_register(t), register_word(unit));
+    host_write(k, ADDRESS_CW_TABLE, held_block(0, 1'b0, 1'b0));
+    host_drain();
+    fence();
+  endtask
+
+  task automatic held_transfers();
+    register_model value;
+    int            k;
+    k = HELD_STOP;
+    for (int block = 0; block < 4; block++) begin
+      host_write(k, ADDRESS_CW_TABLE + 8'(block), held_block(block, 1'b0, 1'b0));
+      host_write(k, ADDRESS_CCW_TABLE + 8'(block), '0);
+    end
+    value = register_model'{enable: 1'b1, direction: 1'b0, dest: 3'(HELD_DEST), limit: 4'd1};
+    host_write(k, ADDRESS_CONN, register_word(value));
+    host_drain();
+    fence();
+    for (int t = 0; t < STREAMS; t++) begin
+      stream_on[k][t]        = 1'b0;
+      stream_pause[k][t]     = 1'b0;
+      stream_lossy[k][t]     = 1'b0;
+      packet_remaining[k][t] = 0;
+      packet_cut[k][t]       = 1'b0;
+    end
+    stream_on[k][0]    = 1'b1;
+    stream_dest[k][0]  = HELD_DEST;
+    stream_quota[k][0] = 0;
+    driver_finish[k]   = 1'b0;
+    use_space[k]       = 1'b0;
+
+    held_transfer(8 + HELD_DEST, 1'b0);
+    held_transfer(1, 1'b0);
+    held_transfer(8 + HELD_DEST, 1'b1);
+
+    stream_on[k][0]    = 1'b0;
+    stream_quota[k][0] = -1;
+    use_space[k]       = 1'b1;
+    value.enable = 1'b0;
+    host_write(k, ADDRESS_CONN, register_word(value));
+    host_drain();
+    fence();
+    board.check_closed();
+  endtask
+
+  // ===============================================================
   // Run: reconfig
   // ===============================================================
   task automatic run_reconfig();
@@ -2795,6 +2980,7 @@ module chobe_ring_tb;
     check_faults(must, may);
 
     disable_timing();
+    held_transfers();
     check_no_faults();
   endtask
 
@@ -3079,6 +3265,110 @@ module chobe_ring_tb;
   endtask
 
   // ===============================================================
+  // TDEST faults from a cluster clock faster than the ring clock
+  // ===============================================================
+  // Every TDEST value is blocked after a ring reset. Each cluster sends
+  // two single-flit transfers on one value in consecutive cycles of its
+  // clock, both dropped, and every stop must then show the TDEST fault.
+  // The ring clock runs at 1.10 to 1.50 ns and the cluster clocks at 1.00
+  // to 1.07 ns, so the two drops of a pair can fall within one ring cycle.
+  // Cluster k starts its pair (k + 0.5) / 8 of a ring cycle after a ring
+  // edge, so the pairs of a round cover the whole ring cycle. The last
+  // round runs the ring clock at the run's own period.
+  function automatic real ring_phase(real at);
+    real offset;
+    offset = at - ring_rise_ns;
+    return offset - ring_period * $floor(offset / ring_period);
+  endfunction
+
+  task automatic start_pair(int k, int t);
+    real target;
+    real offset;
+    target = (k + 0.5) * ring_period / STOPS;
+    @(posedge clu_clk[k]);
+    offset = target - ring_phase($realtime + cluster_period[k]);
+    cluster_delay[k] = offset - ring_period * $floor(offset / ring_period);
+    @(posedge clu_clk[k]);
+    packet_remaining[k][t] = 0;
+    packet_cut[k][t]       = 1'b0;
+    stream_hold_last[k][t] = 1'b0;
+    force_tdest[k] = t;
+    force_count[k] = 2;
+    pairs_started++;
+  endtask
+
+  for (genvar k = 0; k < STOPS; k++) begin : pair_start
+    initial begin
+      wait (clocks_running);
+      forever begin
+        wait (pair_request[k]);
+        start_pair(k, pair_tdest[k]);
+        pair_request[k] = 1'b0;
+      end
+    end
+  end
+
+  task automatic tdest_fault_pairs();
+    real        base;
+    real        periods [4];
+    real        limit;
+    bit         busy;
+    logic [4:0] must [STOPS];
+    logic [4:0] may  [STOPS];
+    base    = ring_period;
+    periods = '{1.10, 1.30, 1.50, base};
+    for (int k = 0; k < STOPS; k++) begin
+      host_write(k, ADDRESS_FAULT, 112'h1f, 1'b0);
+      must[k] = 5'b01000;
+      may[k]  = '0;
+      fault_allowed[k] = 5'b01000;
+    end
+    fence();
+
+    foreach (periods[round]) begin
+      ring_period = periods[round];
+      for (int k = 0; k < STOPS; k++) begin
+        cluster_locked[k] = 1'b0;
+        cluster_period[k] = 1.0 + 0.01 * ((k + 3 * round) % 8);
+      end
+      wait_ring(40);
+      note($sformatf("TDEST fault pairs with the ring clock at %0.3f ns", ring_period));
+
+      // Two transfers a cluster on a value that holds no open packet
+      pairs_started = 0;
+      for (int k = 0; k < STOPS; k++) begin
+        pair_tdest[k]   = round % 2 == 0 ? 8 + k : 7;
+        pair_request[k] = 1'b1;
+      end
+      limit = $realtime + 200.0 * ring_period;
+      do begin
+        wait_ring(1);
+        busy = pairs_started < STOPS;
+        for (int k = 0; k < STOPS; k++) if (force_count[k] != 0) busy = 1'b1;
+      end while (busy && $realtime < limit);
+      for (int k = 0; k < STOPS; k++) begin
+        if (force_count[k] != 0)
+          fail($sformatf("cluster %0d: transfer to a blocked TDEST not accepted", k));
+        else if (force_gap[k] > 1.5 * cluster_period[k])
+          fail($sformatf("cluster %0d: blocked transfers taken %0.3f ns apart, not in consecutive cycles", k, force_gap[k]));
+        force_count[k] = 0;
+      end
+
+      // stop_fault 60 ring cycles later, then FAULT read and cleared on
+      // locked clocks, which simulate faster
+      wait_ring(60);
+      for (int k = 0; k < STOPS; k++)
+        if (stop_fault[k] !== 1'b1)
+          fail($sformatf("stop %0d: stop_fault low after two TDEST faults, ring clock %0.3f ns, cluster clock %0.3f ns",
+                         k, ring_period, cluster_period[k]));
+      clocks_locked();
+      check_faults(must, may);
+    end
+    ring_period = base;
+    clocks_locked();
+  endtask
+
+  // ===============================================================
   // Run: clocks
   // ===============================================================
   task automatic run_clocks();
@@ -3132,6 +3422,7 @@ module chobe_ring_tb;
     must[0][FAULT_TDEST] = 1'b1;
     must[1][FAULT_TDEST] = 1'b1;
     check_faults(must, may, 1'b0);
+    tdest_fault_pairs();
   endtask
 
   // ===============================================================
@@ -3146,6 +3437,7 @@ module chobe_ring_tb;
     int           zero_limit;
     int           accepted_before [STOPS][STREAMS];
     int           sink;
+    logic [111:0] saved_tables [4];
     register_model be_value;
     watchdog_ns = 80000.0;
     load_case("faults");
@@ -3234,6 +3526,38 @@ module chobe_ring_tb;
     host_write(5, ADDRESS_BE + 8'd5, 112'h900, 1'b0);
     host_read(5, ADDRESS_BE + 8'd5, value);
     if (value[11:8] !== 4'd0) fail($sformatf("stop 5: BE[5] took limit %0d", value[11:8]));
+
+    // Connection addresses from C on are not in the map
+    must[7][FAULT_CONFIG] = 1'b1;
+    fault_allowed[7][FAULT_CONFIG] = 1'b1;
+    for (int c = C; c < 8; c++) begin
+      host_read(7, ADDRESS_CONN + 8'(c), value);
+      if (value !== '0) fail($sformatf("stop 7: CONN[%0d], not in the map, reads %h", c, value[23:0]));
+      if (c == C) begin
+        host_read(7, ADDRESS_FAULT, value);
+        if (value[FAULT_CONFIG] !== 1'b1) fail($sformatf("stop 7: read of CONN[%0d] set no configuration fault", c));
+      end
+    end
+
+    // A best-effort queue that cannot drain, since stop 7's ccw table
+    // gives no reach. Its space bit must fall, so the cluster, which
+    // keeps to the bits, is never stalled.
+    for (int block = 0; block < 4; block++) begin
+      saved_tables[block] = model.table_block(7, 1, block);
+      host_write(7, ADDRESS_CCW_TABLE + 8'(block), '0);
+    end
+    host_write(7, ADDRESS_BE + 8'd6, register_word(register_model'{enable: 1'b1, direction: 1'b1, dest: 3'd0, limit: 4'd1}));
+    fence();
+    stream_on[7][8 + 6]   = 1'b1;
+    stream_dest[7][8 + 6] = 6;
+    wait_ring(300);
+    if (accepted_count[7][8 + 6] == 0) fail("stop 7: no best-effort transfer taken");
+    if (s_tspace[7][C] !== 1'b0)
+      fail($sformatf("cluster 7: s_tspace[%0d] set after %0d best-effort transfers with no reach",
+                     C, accepted_count[7][8 + 6]));
+    note($sformatf("cluster 7: %0d best-effort transfers taken with no reach", accepted_count[7][8 + 6]));
+    for (int block = 0; block < 4; block++) host_write(7, ADDRESS_CCW_TABLE + 8'(block), saved_tables[block]);
+    fence();
 
     // One stopped destination does not block other queues
     sink = 0;

@@ -139,6 +139,15 @@ package scoreboard_pkg;
         settled[source][t]++;
     endfunction
 
+    // An accepted record that must now never arrive
+    function void mark_dropped(int source, int t, int index);
+      if (!sent[source][t][index].drop && !sent[source][t][index].may_lose && !sent[source][t][index].delivered)
+        outstanding--;
+      sent[source][t][index].drop = 1'b1;
+      while (settled[source][t] < sent[source][t].size() && settled_record(source, t, settled[source][t]))
+        settled[source][t]++;
+    endfunction
+
     function void mark_all_lossy();
       for (int s = 0; s < STOPS; s++)
         for (int t = 0; t < STREAMS; t++) mark_lossy(s, t, -1);
