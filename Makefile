@@ -121,6 +121,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $$(call level_dir,$$*)/equiv/pass
 -include mk/checks.mk
 -include mk/reports.mk
 -include mk/sim.mk
+include mk/bench.mk
 
 # Protocol models, outside continuous integration
 -include protocol/protocol.mk

@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------
 # Steps
 # ---------------------------------------------------------------
-CI_STEPS := ci-functions ci-model ci-cases \
+CI_STEPS := ci-functions ci-bench-connections ci-model ci-cases \
             ci-place-tile ci-sdc-tile ci-floorplan ci-floorplan-bad ci-equiv-tile \
             ci-early-tile ci-early-top ci-xprop
 
@@ -46,6 +46,9 @@ ci-functions:
 	wait $$top; top_status=$$?; wait $$tile; tile_status=$$?; \
 	tail -n 12 build/ci/functions-chobe_ring.log build/ci/functions-ring_stop.log; \
 	test $$top_status -eq 0 && test $$tile_status -eq 0
+
+# The bench on a top built with two connections
+ci-bench-connections: bench-connections
 
 # ---------------------------------------------------------------
 # Reference model and compiled schedules
