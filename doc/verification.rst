@@ -8,10 +8,11 @@ chobe-ring verification plan
 
 The top-level testbench ``chobe_ring_tb`` is written from the chobe-ring
 interface datasheet alone. It instantiates the design once, as ``dut``, with
-its default parameters, and sees only the top's ports. Eight cluster agents
-drive and take the AXI4-Stream ports of the eight clusters, a host agent drives
-``host_s`` and takes ``host_m``, and a scoreboard checks every transfer that
-leaves an output stream. Schedules come from the compiled cases in
+its default parameters, and sees only the top's ports. One build outside the
+sign-off passes a smaller ``CONNECTIONS`` to the top (section 3.3). Eight
+cluster agents drive and take the AXI4-Stream ports of the eight clusters, a
+host agent drives ``host_s`` and takes ``host_m``, and a scoreboard checks
+every transfer that leaves an output stream. Schedules come from the compiled cases in
 ``tests/cases``, which the bench reads with ``$readmemh`` and plays through the
 host gateway. The bench writes no file, uses no DPI and has no hierarchical
 reference into the design.
@@ -306,8 +307,11 @@ design review findings that it covers.
        dropped, and the new destination sees only whole packets. A
        directed phase then disables one connection per stop and ring
        against a full queue, and no flit may leave after the staged one
-       (section 4.4).
-     - 4.2, 7.3, 8.1, 8.2, 12
+       (section 4.4). The last phase holds a transfer in stop 2's input
+       port while its value is disabled and enabled again, and the
+       transfer must be discarded with the rest of its packet (section
+       3.1).
+     - 4.2, 7.1, 7.3, 8.1, 8.2, 10.1, 12
      - R6, R7, C2
    * - ``ring_reset``
      - sweep 3
@@ -355,7 +359,10 @@ design review findings that it covers.
        backpressure from the slow clusters. Cluster resets at the minimum of
        each clock, then a ring reset of 24 cycles of the 4.0 ns clock, after
        which transfers are accepted and dropped and registers read zero.
-     - 1, 7.4
+       Last, every cluster sends pairs of blocked transfers on a clock
+       faster than the ring clock, and every pair must set the TDEST fault
+       (section 3.2).
+     - 1, 7.4, 9
      - R12, C1
    * - ``faults``
      - ``faults``
@@ -366,7 +373,10 @@ design review findings that it covers.
        dropped and
        flagged while the other streams keep moving. A write to an unknown
        address and a limit of 9 set the configuration fault and change
-       nothing. One stopped destination fills its sources' queues without
+       nothing, and so does a read of ``CONN[C]`` to ``CONN[7]``, which
+       answers zero. A best-effort queue that cannot drain, for want of
+       ``reach``, clears its bit of ``s_tspace`` before its cluster is
+       stalled. One stopped destination fills its sources' queues without
        stalling their other queues. ``stop_fault`` and FAULT read back, clear
        and stay clear. ID of every stop reads its number and C.
      - 4.2, 8.2, 9, 10.1, 10.2
@@ -398,6 +408,122 @@ design review findings that it covers.
        closes every packet.
      - 4.2, 5, 6, 7.3, 8.2, 9, 10.2, 12
      - R6, R7
+
+3.1 Held transfers
+------------------
+
+The input port's two-entry buffer can hold a transfer behind one that waits
+for a full queue, and the held transfer's TDEST value can be disabled and
+enabled again meanwhile, as in the live change of the integration notes,
+section 7.2. The last phase of ``reconfig`` sets this up at stop 2, whose
+cluster ignores ``s_tspace`` (interface datasheet, section 10.1). Every
+other connection and best-effort destination is disabled. Every entry of
+stop 2's ``cw`` table but the configuration slot (index 6) has ``reach`` 1,
+its ``ccw`` table is cleared, and connection 0 is enabled to stop 3 with
+limit 1 and no owned entry, so its queue cannot drain. The twelve runs that
+the plan allows are all in use, so this check and that of section 3.2 are
+directed phases of existing runs. Each case goes through the steps below.
+
+1. The unit under test is enabled to stop 3 with limit 1, and the cluster
+   sends the first flit of a packet on it, which must arrive. The third
+   case leaves this step out.
+2. The cluster sends five single-flit packets to connection 0. Four fill
+   its queue and the fifth waits in the port's buffer.
+3. The cluster sends the next flit of the packet, which the port must take
+   into its second entry.
+4. The unit is disabled, read back until idle and enabled again, and the
+   packet must be closed at stop 3.
+5. Connection 0 is given index 9 of the ``cw`` table, and the port drains.
+6. The cluster sends the rest of the cut packet (two flits), which must be
+   dropped, and then two single-flit packets, which must arrive.
+
+The held transfer must never arrive, and every packet must be closed at the
+end. The discard is not a TDEST fault, so FAULT must read zero after the
+phase. The cases are listed below.
+
+==== ====================================== ===================================
+Case Unit under test                        Held transfer
+==== ====================================== ===================================
+1    ``BE[3]`` (TDEST 11)                   second flit of a packet
+2    ``CONN[1]``, owner of ``cw`` index 1   second flit of a packet
+3    ``BE[3]`` (TDEST 11)                   first flit of a packet
+==== ====================================== ===================================
+
+The phase adds about 4,900 ring cycles to ``reconfig``.
+
+3.2 TDEST fault pairs
+---------------------
+
+The TDEST flag is set whenever a transfer is dropped as a TDEST fault
+(interface datasheet, section 9), at any pair of clocks in the range of
+section 1. The last phase of ``clocks`` checks this where the ring clock is
+slower than a cluster clock, so that two drops can fall within one ring
+cycle. It follows the run's ring reset, after which every TDEST value is
+blocked. FAULT of every stop is cleared, and in each round every cluster
+sends two single-flit transfers on one blocked value (8 + k at stop k in
+rounds 1 and 3, 7 in rounds 2 and 4), which must be taken in consecutive
+cycles of its clock. Cluster k's clock is delayed once so that its pair
+starts (k + 0.5) / 8 of a ring cycle after a rising edge of the ring clock,
+and the pairs of a round therefore cover the whole ring cycle at even
+steps. ``stop_fault`` of every stop must be high 60 ring cycles later, and
+FAULT of every stop must then read exactly the TDEST flag, which is cleared
+for the next round. FAULT is read with the cluster clocks locked to the
+ring clock, which simulates faster. The clocks of the four rounds are
+listed below, 32 pairs in all.
+
+===== ======================= =================================
+Round Ring clock              Clock of cluster k
+===== ======================= =================================
+1     1.10 ns                 1.00 + 0.01 (k mod 8) ns
+2     1.30 ns                 1.00 + 0.01 ((k + 3) mod 8) ns
+3     1.50 ns                 1.00 + 0.01 ((k + 6) mod 8) ns
+4     the run's (0.943 ns)    1.00 + 0.01 ((k + 1) mod 8) ns
+===== ======================= =================================
+
+The phase adds about 5,500 ring cycles to ``clocks``.
+
+3.3 Two-connection build
+------------------------
+
+Sizes follow ``CONNECTIONS``, which may be 2 to 5 (interface datasheet,
+section 1), and the sign-off runs the bench on the delivered design alone.
+``make bench-connections``, a step of CI, builds the bench with the
+simulator and ``BENCH_CONNECTIONS=2``, which the bench passes to the top as
+``CONNECTIONS`` and takes as its own C. The delivered build sets no
+parameter, because the netlists that the sign-off simulates take none. The
+build plays ``burst``, ``reconfig``, ``clocks`` and ``faults``, whose
+schedules use connections 0 and 1 alone or follow C, and each must end with
+``BENCH PASS`` and print no error. The checks that depend on C are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Check at C = 2
+     - Datasheet section
+     - Runs
+   * - ID reads ``0x200`` plus the stop number
+     - 8.2
+     - every run, ``faults`` at every stop
+   * - every flit of a connection with limit 1 from stops 1 to 7 arrives,
+       which needs its credit at bit 2s + c, and credits read home at the
+       end
+     - 2.2, 5.1, 5.3
+     - ``burst``, ``clocks``
+   * - ``CONN[2]`` to ``CONN[7]`` read zero and set the configuration fault
+     - 8.2
+     - ``faults``
+   * - bit 2 of ``s_tspace`` falls when the best-effort queue cannot drain,
+       and no transfer presented under a set bit waits more than 8 cluster
+       cycles
+     - 10.1
+     - ``faults``, every run
+
+The runs ``workload``, ``idle``, ``quarter`` and ``besteffort`` use schedules
+compiled for five connections, and ``sweep`` overflows every buffer with the
+credit grants of five, so none of them is played at C = 2. The four runs
+take about 6 seconds in all, build included.
 
 4. Figures
 ==========
@@ -522,39 +648,45 @@ cells itself.
      --top-module chobe_ring_tb --Mdir BUILD -o bench
    BUILD/bench +test=workload +period_ns=0.943
 
+The two-connection build of section 3.3 is made and run by ``make
+bench-connections``, which leaves its file lists and logs in
+``build/bench-connections2``.
+
 ``+seed=N`` changes the traffic and, in ``resets``, the start state and clock
 phases. ``+trace=K`` prints every transfer into and out of stop K and the
 output stream of cluster K, for debugging. The processor time of each run,
-built with the sign-off's optimization (``-O1``) and measured one run at a
-time, is listed below.
+built by the sign-off (with its optimization, ``-O1``) and measured one run
+at a time, is listed below.
 
 ============== ========= ==============
 Run            Seconds   Ring cycles
 ============== ========= ==============
-workload       2.1       19,387
-idle           4.1       54,843
-quarter        1.5       14,075
-burst          0.8       7,803
-besteffort     2.2       28,283
-reconfig       1.3       13,819
-ring_reset     1.9       19,047
-cluster_reset  3.5       18,107
-resets         2.3       20,840
-clocks         0.9       12,139
-faults         0.7       9,019
-sweep          3.3       41,590
-total          24.4
+workload       2.8       19,387
+idle           6.8       54,843
+quarter        1.9       14,075
+burst          1.2       7,803
+besteffort     3.6       28,283
+reconfig       2.4       18,747
+ring_reset     3.4       19,047
+cluster_reset  6.3       18,107
+resets         4.4       20,840
+clocks         2.6       17,667
+faults         1.3       10,427
+sweep          6.3       41,590
+total          43.0
 ============== ========= ==============
 
-Each time is the lower of two measurements, and times vary by about a third
-from one machine load to another. The time of ``reconfig`` was measured
-with its directed phase on a more heavily loaded machine, where the run
-without the phase took 0.7 seconds. The sign-off's bench check, which runs
-four runs at a time on a loaded machine, measured 33.4 and 37.3 seconds in
-all in two passes before the phase, and 47 seconds at the top and 44 at the
-tile with it, beside other jobs. Most of the time of ``workload``,
-``quarter`` and ``idle`` goes into loading the full-load tables and
-registers (160 requests, 10,240 cycles).
+Each time is the lowest of three measurements on a machine that other jobs
+shared (load average 8 to 11 on 15 cores), where the unchanged runs took a
+quarter to a half longer than in a quieter session. The same set took 24.4
+seconds on another machine before the phases of sections 3.1 and 3.2, when
+``reconfig`` had 13,819 ring cycles, ``clocks`` 12,139 and ``faults`` 9,019.
+The sign-off's bench check, which runs four runs at a time, measured 39.4
+seconds in all at the top and 48.8 at the tile with these phases, beside
+other jobs. Before them it had measured 33.4 and 37.3 seconds without the
+phase of section 4.4, and 47 at the top and 44 at the tile with it. Most of
+the time of ``workload``, ``quarter`` and ``idle`` goes into loading the
+full-load tables and registers (160 requests, 10,240 cycles).
 
 6. Not covered
 ==============
@@ -571,6 +703,8 @@ The bench leaves out the items below.
   or delivered. The phase sends single-flit packets, so a queued flit that
   follows a closing flit is left to the packet rule, which fails it unless
   it opens a new packet.
+* ``CONNECTIONS`` of 3 and 4, and the runs ``workload``, ``idle``,
+  ``quarter``, ``besteffort`` and ``sweep`` at 2 (section 3.3).
 * The exact slot in which a closing flit leaves. Only best-effort closing
   flits that leave together are held to consecutive slots (section 4.3).
   Elsewhere the runs check only that a closing flit leaves while the stop
@@ -592,6 +726,24 @@ source and class that were already buffered, as the datasheet's section 7.3
 says. Those flits are delivered and the packet is then closed. ``sweep``
 holds the stopped clusters to the rule and passes, and ``+drop_rule=0`` only
 counts broken packets there.
+
+Release 1.3 breaks the three rules that sections 3.1 to 3.3 check, and all
+three are fixed in the design. On its RTL, in the simulator, every case of
+section 3.1 delivers the held transfer after the enable, as a headless
+packet behind the closing flit in cases 1 and 2 and as a packet that the
+next one merges with in case 3 (``flit from stop 2 TDEST 11 index 1 should
+have been dropped``). Three of the 32 pairs of section 3.2 leave FAULT at
+zero, one at 1.30 ns and two at 1.50 ns (``stop 3: stop_fault low after two
+TDEST faults, ring clock 1.500 ns, cluster clock 1.010 ns``). The top of
+release 1.3 does not pass ``CONNECTIONS`` to its tiles, and all four runs of
+the two-connection build fail. ID reads ``0x507`` at stop 7, the connections
+of stops 5 to 7 in ``burst`` read no credit held at the end, and stop 4
+receives half the flits of the schedule. Transfers presented under a set
+space bit stall in every run and reach the limit of 20 errors, so the last
+two faults were seen in a build outside the repository with that limit
+raised. A read of ``CONN[2]`` answers ``0x400000`` and sets no fault, and
+bit 2 of ``s_tspace`` stays set after six best-effort transfers with no
+reach, so a cluster that keeps to it is stalled.
 
 8. Surviving mutants
 ====================
