@@ -232,6 +232,7 @@ module chobe_ring_tb;
   bit           run_done       = 1'b0;
   real          watchdog_ns;
   longint       ring_cycle;
+  real          ring_rise_ns;
   bit           checks_on;
   logic [31:0]  random_state;
   int           trace_stop;
@@ -390,8 +391,6 @@ module chobe_ring_tb;
       ring_clk = 1'b0;
     end
   end
-
-  real          ring_rise_ns;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -2671,159 +2670,213 @@ module chobe_ring_tb;
   // ===============================================================
   // Transfers held in the input port across a live change
   // ===============================================================
-  // Stop 2 sends to stop 3 on cw, and its cluster ignores s_tspace.
+  // Stop k sends to stop k+1 on cw, and its cluster ignores s_tspace.
   // Connection 0 owns no slot, so four single-flit packets fill its queue
   // and a fifth waits in the port's two-entry buffer. The next transfer,
   // on the value under test, is taken into the buffer behind it and waits
   // there while its register is disabled, read back idle and enabled
-  // again. Connection 0 is then given index 9 of the cw table, the port
+  // again. Connection 0 is then given entry 3k+1 of the cw table, the port
   // drains, and the held transfer must be discarded with the rest of its
-  // packet, without a fault. Connection 1 owns index 1 where it is the
-  // value under test, and every other cw entry but the configuration slot
-  // reaches one hop.
+  // packet, without a fault. Every stop takes part in the first case, and
+  // stop 2 alone in the others. The table blocks that hold the entries
+  // 3k-1 to 3k+2 reach one hop in every entry but the configuration slot,
+  // and connection 1 owns entry 3k+2 where it is the value under test.
   localparam int HELD_STOP = 2;
-  localparam int HELD_DEST = 3;
 
-  function automatic logic [111:0] held_block(int block, bit first_owned, bit second_owned);
+  function automatic bit held_block_used(int k, int block);
+    return block == ((3 * k + SLOTS - 1) % SLOTS) / 16 || block == (3 * k + 2) / 16;
+  endfunction
+
+  function automatic logic [111:0] held_block(int k, int block, bit first_owned, bit second_owned);
     logic [111:0] word;
     for (int j = 0; j < 16; j++) begin
       int index;
       index = 16 * block + j;
       word[7 * j +: 7] = 7'b0_000_001;
-      if (index == 3 * HELD_STOP) word[7 * j +: 7] = '0;
-      if (index == 1 && second_owned) word[7 * j +: 7] = 7'b1_001_001;
-      if (index == 9 && first_owned) word[7 * j +: 7] = 7'b1_000_001;
+      if (index == 3 * k) word[7 * j +: 7] = '0;
+      if (index == 3 * k + 1 && first_owned) word[7 * j +: 7] = 7'b1_000_001;
+      if (index == 3 * k + 2 && second_owned) word[7 * j +: 7] = 7'b1_001_001;
     end
     return word;
   endfunction
+
+  task automatic held_tables(bit on [STOPS], bit first_owned, bit second_owned);
+    for (int k = 0; k < STOPS; k++)
+      for (int block = 0; block < 4; block++)
+        if (on[k] && held_block_used(k, block))
+          host_write(k, ADDRESS_CW_TABLE + 8'(block), held_block(k, block, first_owned, second_owned));
+  endtask
 
   function automatic logic [7:0] unit_register(int t);
     return t < 8 ? ADDRESS_CONN + 8'(t) : ADDRESS_BE + 8'(t - 8);
   endfunction
 
-  task automatic wait_held_accepted(int t, int count, string what);
+  task automatic wait_held_accepted(bit on [STOPS], int t [STOPS], int count [STOPS], string what);
     real limit;
+    bit  busy;
     limit = $realtime + 800.0 * ring_period;
-    while (accepted_count[HELD_STOP][t] < count && $realtime < limit) wait_ring(1);
-    if (accepted_count[HELD_STOP][t] < count)
-      fail($sformatf("stop %0d: %s on TDEST %0d not taken", HELD_STOP, what, t));
+    do begin
+      wait_ring(1);
+      busy = 1'b0;
+      for (int k = 0; k < STOPS; k++) if (on[k] && accepted_count[k][t[k]] < count[k]) busy = 1'b1;
+    end while (busy && $realtime < limit);
+    for (int k = 0; k < STOPS; k++)
+      if (on[k] && accepted_count[k][t[k]] < count[k])
+        fail($sformatf("stop %0d: %s on TDEST %0d not taken", k, what, t[k]));
   endtask
 
-  task automatic held_transfer(int t, bit head_held);
-    int            k;
-    int            d;
-    int            held;
-    int            taken;
+  task automatic held_transfer(bit on [STOPS], bit second, bit head_held);
+    int            t     [STOPS];
+    int            d     [STOPS];
+    int            held  [STOPS];
+    int            taken [STOPS];
     logic [111:0]  value;
-    register_model unit;
-    k = HELD_STOP;
-    d = HELD_DEST;
-    unit = register_model'{enable: 1'b1, direction: 1'b0, dest: t < 8 ? 3'(d) : 3'd0, limit: 4'd1};
-    host_write(k, unit_register(t), register_word(unit));
-    host_write(k, ADDRESS_CW_TABLE, held_block(0, 1'b0, t == 1));
+    register_model unit  [STOPS];
+
+    // Units under test enabled
+    for (int k = 0; k < STOPS; k++) begin
+      d[k] = (k + 1) % STOPS;
+      t[k] = second ? 1 : 8 + d[k];
+      if (!on[k]) continue;
+      unit[k] = register_model'{enable: 1'b1, direction: 1'b0, dest: second ? 3'(d[k]) : 3'd0, limit: 4'd1};
+      host_write(k, unit_register(t[k]), register_word(unit[k]));
+    end
+    held_tables(on, 1'b0, second);
     host_drain();
     fence();
-    stream_on[k][t]        = 1'b1;
-    stream_dest[k][t]      = d;
-    stream_quota[k][t]     = 0;
-    stream_hold_last[k][t] = 1'b1;
-    taken = accepted_count[k][t];
+    for (int k = 0; k < STOPS; k++) begin
+      if (!on[k]) continue;
+      stream_on[k][t[k]]        = 1'b1;
+      stream_dest[k][t[k]]      = d[k];
+      stream_quota[k][t[k]]     = 0;
+      stream_hold_last[k][t[k]] = 1'b1;
+      taken[k] = accepted_count[k][t[k]];
+    end
 
     // First flit delivered, unless the held transfer is the first
     if (!head_held) begin
-      stream_quota[k][t] = 1;
-      taken++;
-      wait_held_accepted(t, taken, "first flit");
+      for (int k = 0; k < STOPS; k++)
+        if (on[k]) begin
+          stream_quota[k][t[k]] = 1;
+          taken[k]++;
+        end
+      wait_held_accepted(on, t, taken, "first flit");
       wait_ring(150);
-      if (!board.is_open(d, k, t)) fail($sformatf("cluster %0d: first flit from stop %0d TDEST %0d not delivered", d, k, t));
+      for (int k = 0; k < STOPS; k++)
+        if (on[k] && !board.is_open(d[k], k, t[k]))
+          fail($sformatf("cluster %0d: first flit from stop %0d TDEST %0d not delivered", d[k], k, t[k]));
     end
 
     // Five packets for the full queue, then the transfer that waits
-    force_tdest[k]     = 0;
-    force_count[k]     = 5;
-    stream_quota[k][t] = 1;
-    taken++;
-    wait_held_accepted(t, taken, "transfer behind the stalled one");
-    held = board.next_index(k, t) - 1;
+    for (int k = 0; k < STOPS; k++)
+      if (on[k]) begin
+        force_tdest[k]        = 0;
+        force_count[k]        = 5;
+        stream_quota[k][t[k]] = 1;
+        taken[k]++;
+      end
+    wait_held_accepted(on, t, taken, "transfer behind the stalled one");
     wait_ring(20);
 
     // Live change while it waits
-    board.mark_dropped(k, t, held);
-    packet_cut[k][t] = 1'b1;
-    unit.enable = 1'b0;
-    host_write(k, unit_register(t), register_word(unit));
-    for (int i = 0; i < 12; i++) begin
-      host_read(k, unit_register(t), value);
-      if (value[22] === 1'b1) break;
-    end
-    if (value[22] !== 1'b1 || value[21:20] !== 2'b00)
-      fail($sformatf("stop %0d: register %h not idle after disable (%h)", k, unit_register(t), value[23:0]));
-    unit.enable = 1'b1;
-    host_write(k, unit_register(t), register_word(unit));
+    for (int k = 0; k < STOPS; k++)
+      if (on[k]) begin
+        held[k] = board.next_index(k, t[k]) - 1;
+        board.mark_dropped(k, t[k], held[k]);
+        packet_cut[k][t[k]] = 1'b1;
+        unit[k].enable = 1'b0;
+        host_write(k, unit_register(t[k]), register_word(unit[k]));
+      end
+    for (int k = 0; k < STOPS; k++)
+      if (on[k]) begin
+        for (int i = 0; i < 12; i++) begin
+          host_read(k, unit_register(t[k]), value);
+          if (value[22] === 1'b1) break;
+        end
+        if (value[22] !== 1'b1 || value[21:20] !== 2'b00)
+          fail($sformatf("stop %0d: register %h not idle after disable (%h)", k, unit_register(t[k]), value[23:0]));
+      end
+    for (int k = 0; k < STOPS; k++)
+      if (on[k]) begin
+        unit[k].enable = 1'b1;
+        host_write(k, unit_register(t[k]), register_word(unit[k]));
+      end
     fence();
-    if (board.is_open(d, k, t))
-      fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d not closed after disable", d, k, t));
+    for (int k = 0; k < STOPS; k++)
+      if (on[k] && board.is_open(d[k], k, t[k]))
+        fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d not closed after disable", d[k], k, t[k]));
 
     // Port drains, the rest of the cut packet is dropped, and two whole
     // packets follow
-    stream_hold_last[k][t] = 1'b0;
-    packet_remaining[k][t] = 2;
-    stream_quota[k][t]     = 2;
-    host_write(k, ADDRESS_CW_TABLE, held_block(0, 1'b1, t == 1));
+    for (int k = 0; k < STOPS; k++)
+      if (on[k]) begin
+        stream_hold_last[k][t[k]] = 1'b0;
+        packet_remaining[k][t[k]] = 2;
+        stream_quota[k][t[k]]     = 2;
+        taken[k] += 2;
+      end
+    held_tables(on, 1'b1, second);
     fence();
-    taken += 2;
-    wait_held_accepted(t, taken, "rest of the cut packet");
-    force_tdest[k] = t;
-    force_count[k] = 2;
+    wait_held_accepted(on, t, taken, "rest of the cut packet");
+    for (int k = 0; k < STOPS; k++)
+      if (on[k]) begin
+        force_tdest[k] = t[k];
+        force_count[k] = 2;
+      end
     wait_ring(200);
     drain();
-    if (board.is_open(d, k, t))
-      fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d left open after a live change", d, k, t));
+    for (int k = 0; k < STOPS; k++)
+      if (on[k] && board.is_open(d[k], k, t[k]))
+        fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d left open after a live change", d[k], k, t[k]));
 
-    // Unit off, connection 0 without its slot
-    stream_on[k][t]    = 1'b0;
-    stream_quota[k][t] = -1;
-    unit.enable = 1'b0;
-    host_write(k, unit_register(t), register_word(unit));
-    host_write(k, ADDRESS_CW_TABLE, held_block(0, 1'b0, 1'b0));
+    // Units off, connection 0 without its slot
+    for (int k = 0; k < STOPS; k++)
+      if (on[k]) begin
+        stream_on[k][t[k]]    = 1'b0;
+        stream_quota[k][t[k]] = -1;
+        unit[k].enable = 1'b0;
+        host_write(k, unit_register(t[k]), register_word(unit[k]));
+      end
+    held_tables(on, 1'b0, 1'b0);
     host_drain();
     fence();
   endtask
 
   task automatic held_transfers();
-    register_model value;
-    int            k;
-    k = HELD_STOP;
-    for (int block = 0; block < 4; block++) begin
-      host_write(k, ADDRESS_CW_TABLE + 8'(block), held_block(block, 1'b0, 1'b0));
-      host_write(k, ADDRESS_CCW_TABLE + 8'(block), '0);
+    bit every [STOPS];
+    bit alone [STOPS];
+    for (int k = 0; k < STOPS; k++) begin
+      every[k] = 1'b1;
+      alone[k] = k == HELD_STOP;
+      host_write(k, ADDRESS_CONN, register_word(register_model'{enable: 1'b1, direction: 1'b0,
+                                                                dest: 3'((k + 1) % STOPS), limit: 4'd1}));
+      for (int t = 0; t < STREAMS; t++) begin
+        stream_on[k][t]        = 1'b0;
+        stream_pause[k][t]     = 1'b0;
+        stream_lossy[k][t]     = 1'b0;
+        packet_remaining[k][t] = 0;
+        packet_cut[k][t]       = 1'b0;
+      end
+      stream_on[k][0]    = 1'b1;
+      stream_dest[k][0]  = (k + 1) % STOPS;
+      stream_quota[k][0] = 0;
+      driver_finish[k]   = 1'b0;
+      use_space[k]       = 1'b0;
     end
-    value = register_model'{enable: 1'b1, direction: 1'b0, dest: 3'(HELD_DEST), limit: 4'd1};
-    host_write(k, ADDRESS_CONN, register_word(value));
-    host_drain();
-    fence();
-    for (int t = 0; t < STREAMS; t++) begin
-      stream_on[k][t]        = 1'b0;
-      stream_pause[k][t]     = 1'b0;
-      stream_lossy[k][t]     = 1'b0;
-      packet_remaining[k][t] = 0;
-      packet_cut[k][t]       = 1'b0;
+
+    held_transfer(every, 1'b0, 1'b0);
+    held_transfer(alone, 1'b1, 1'b0);
+    held_transfer(alone, 1'b0, 1'b1);
+
+    for (int k = 0; k < STOPS; k++) begin
+      register_model value;
+      stream_on[k][0]    = 1'b0;
+      stream_quota[k][0] = -1;
+      use_space[k]       = 1'b1;
+      value = model.conn[k][0];
+      value.enable = 1'b0;
+      host_write(k, ADDRESS_CONN, register_word(value));
     end
-    stream_on[k][0]    = 1'b1;
-    stream_dest[k][0]  = HELD_DEST;
-    stream_quota[k][0] = 0;
-    driver_finish[k]   = 1'b0;
-    use_space[k]       = 1'b0;
-
-    held_transfer(8 + HELD_DEST, 1'b0);
-    held_transfer(1, 1'b0);
-    held_transfer(8 + HELD_DEST, 1'b1);
-
-    stream_on[k][0]    = 1'b0;
-    stream_quota[k][0] = -1;
-    use_space[k]       = 1'b1;
-    value.enable = 1'b0;
-    host_write(k, ADDRESS_CONN, register_word(value));
     host_drain();
     fence();
     board.check_closed();
