@@ -2677,10 +2677,11 @@ module chobe_ring_tb;
   // there while its register is disabled, read back idle and enabled
   // again. Connection 0 is then given entry 3k+1 of the cw table, the port
   // drains, and the held transfer must be discarded with the rest of its
-  // packet, without a fault. Every stop takes part in the first case, and
-  // stop 2 alone in the others. The table blocks that hold the entries
-  // 3k-1 to 3k+2 reach one hop in every entry but the configuration slot,
-  // and connection 1 owns entry 3k+2 where it is the value under test.
+  // packet, without a fault. The value under test is the second flit of
+  // a best-effort packet, or at stop 2 of a packet on connection 1, which
+  // owns entry 3k+2, and then the first flit of a best-effort packet at
+  // every stop. The table blocks that hold the entries 3k-1 to 3k+2 reach
+  // one hop in every entry but the configuration slot.
   localparam int HELD_STOP = 2;
 
   function automatic bit held_block_used(int k, int block);
@@ -2700,11 +2701,11 @@ module chobe_ring_tb;
     return word;
   endfunction
 
-  task automatic held_tables(bit on [STOPS], bit first_owned, bit second_owned);
+  task automatic held_tables(bit on [STOPS], bit first_owned, bit second_owned [STOPS]);
     for (int k = 0; k < STOPS; k++)
       for (int block = 0; block < 4; block++)
         if (on[k] && held_block_used(k, block))
-          host_write(k, ADDRESS_CW_TABLE + 8'(block), held_block(k, block, first_owned, second_owned));
+          host_write(k, ADDRESS_CW_TABLE + 8'(block), held_block(k, block, first_owned, second_owned[k]));
   endtask
 
   function automatic logic [7:0] unit_register(int t);
@@ -2725,7 +2726,7 @@ module chobe_ring_tb;
         fail($sformatf("stop %0d: %s on TDEST %0d not taken", k, what, t[k]));
   endtask
 
-  task automatic held_transfer(bit on [STOPS], bit second, bit head_held);
+  task automatic held_transfer(bit on [STOPS], bit second [STOPS], bit head_held);
     int            t     [STOPS];
     int            d     [STOPS];
     int            held  [STOPS];
@@ -2736,9 +2737,9 @@ module chobe_ring_tb;
     // Units under test enabled
     for (int k = 0; k < STOPS; k++) begin
       d[k] = (k + 1) % STOPS;
-      t[k] = second ? 1 : 8 + d[k];
+      t[k] = second[k] ? 1 : 8 + d[k];
       if (!on[k]) continue;
-      unit[k] = register_model'{enable: 1'b1, direction: 1'b0, dest: second ? 3'(d[k]) : 3'd0, limit: 4'd1};
+      unit[k] = register_model'{enable: 1'b1, direction: 1'b0, dest: second[k] ? 3'(d[k]) : 3'd0, limit: 4'd1};
       host_write(k, unit_register(t[k]), register_word(unit[k]));
     end
     held_tables(on, 1'b0, second);
@@ -2806,8 +2807,9 @@ module chobe_ring_tb;
       if (on[k] && board.is_open(d[k], k, t[k]))
         fail($sformatf("cluster %0d: packet from stop %0d TDEST %0d not closed after disable", d[k], k, t[k]));
 
-    // Port drains, the rest of the cut packet is dropped, and two whole
-    // packets follow
+    // Port drains, the rest of the cut packet is dropped, and three whole
+    // packets follow. The odd count puts the held transfer of the next
+    // case into the other entry of the buffer.
     for (int k = 0; k < STOPS; k++)
       if (on[k]) begin
         stream_hold_last[k][t[k]] = 1'b0;
@@ -2821,7 +2823,7 @@ module chobe_ring_tb;
     for (int k = 0; k < STOPS; k++)
       if (on[k]) begin
         force_tdest[k] = t[k];
-        force_count[k] = 2;
+        force_count[k] = 3;
       end
     wait_ring(200);
     drain();
@@ -2837,17 +2839,19 @@ module chobe_ring_tb;
         unit[k].enable = 1'b0;
         host_write(k, unit_register(t[k]), register_word(unit[k]));
       end
-    held_tables(on, 1'b0, 1'b0);
+    held_tables(on, 1'b0, '{default: 1'b0});
     host_drain();
     fence();
   endtask
 
   task automatic held_transfers();
     bit every [STOPS];
-    bit alone [STOPS];
+    bit second [STOPS];
+    bit none [STOPS];
     for (int k = 0; k < STOPS; k++) begin
-      every[k] = 1'b1;
-      alone[k] = k == HELD_STOP;
+      every[k]  = 1'b1;
+      second[k] = k == HELD_STOP;
+      none[k]   = 1'b0;
       host_write(k, ADDRESS_CONN, register_word(register_model'{enable: 1'b1, direction: 1'b0,
                                                                 dest: 3'((k + 1) % STOPS), limit: 4'd1}));
       for (int t = 0; t < STREAMS; t++) begin
@@ -2864,9 +2868,8 @@ module chobe_ring_tb;
       use_space[k]       = 1'b0;
     end
 
-    held_transfer(every, 1'b0, 1'b0);
-    held_transfer(alone, 1'b1, 1'b0);
-    held_transfer(alone, 1'b0, 1'b1);
+    held_transfer(every, second, 1'b0);
+    held_transfer(every, none, 1'b1);
 
     for (int k = 0; k < STOPS; k++) begin
       register_model value;
