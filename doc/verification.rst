@@ -415,41 +415,47 @@ design review findings that it covers.
 The input port's two-entry buffer can hold a transfer behind one that waits
 for a full queue, and the held transfer's TDEST value can be disabled and
 enabled again meanwhile, as in the live change of the integration notes,
-section 7.2. The last phase of ``reconfig`` sets this up at stop 2, whose
-cluster ignores ``s_tspace`` (interface datasheet, section 10.1). Every
-other connection and best-effort destination is disabled. Every entry of
-stop 2's ``cw`` table but the configuration slot (index 6) has ``reach`` 1,
-its ``ccw`` table is cleared, and connection 0 is enabled to stop 3 with
-limit 1 and no owned entry, so its queue cannot drain. The twelve runs that
-the plan allows are all in use, so this check and that of section 3.2 are
+section 7.2. The last phase of ``reconfig`` sets this up at every stop k,
+whose cluster ignores ``s_tspace`` (interface datasheet, section 10.1) and
+sends to stop k+1 on ``cw``. Every other connection and best-effort
+destination is disabled. The blocks of stop k's ``cw`` table that hold the
+entries 3k-1 to 3k+2 are written with ``reach`` 1 in every entry but the
+configuration slot (3k), and connection 0 is enabled to stop k+1 with limit
+1 and no owned entry, so its queue cannot drain. The twelve runs that the
+plan allows are all in use, so this check and that of section 3.2 are
 directed phases of existing runs. Each case goes through the steps below.
 
-1. The unit under test is enabled to stop 3 with limit 1, and the cluster
-   sends the first flit of a packet on it, which must arrive. The third
+1. The unit under test is enabled to stop k+1 with limit 1, and the cluster
+   sends the first flit of a packet on it, which must arrive. The second
    case leaves this step out.
 2. The cluster sends five single-flit packets to connection 0. Four fill
    its queue and the fifth waits in the port's buffer.
 3. The cluster sends the next flit of the packet, which the port must take
    into its second entry.
 4. The unit is disabled, read back until idle and enabled again, and the
-   packet must be closed at stop 3.
-5. Connection 0 is given index 9 of the ``cw`` table, and the port drains.
+   packet must be closed at stop k+1.
+5. Connection 0 is given entry 3k+1 of the ``cw`` table, and the port
+   drains.
 6. The cluster sends the rest of the cut packet (two flits), which must be
-   dropped, and then two single-flit packets, which must arrive.
+   dropped, and then three single-flit packets, which must arrive.
 
 The held transfer must never arrive, and every packet must be closed at the
 end. The discard is not a TDEST fault, so FAULT must read zero after the
-phase. The cases are listed below.
+phase. Both cases, listed below, run at every stop at once. The odd number
+of packets in step 6 puts the held transfer of the second case into the
+other entry of the buffer, so both entries of every stop's port are held to
+the rule.
 
-==== ====================================== ===================================
-Case Unit under test                        Held transfer
-==== ====================================== ===================================
-1    ``BE[3]`` (TDEST 11)                   second flit of a packet
-2    ``CONN[1]``, owner of ``cw`` index 1   second flit of a packet
-3    ``BE[3]`` (TDEST 11)                   first flit of a packet
-==== ====================================== ===================================
+==== ========================================== ========================
+Case Unit under test                            Held transfer
+==== ========================================== ========================
+1    ``BE[k+1]`` (TDEST 8 + (k+1 mod 8)), and   second flit of a packet
+     at stop 2 ``CONN[1]``, owner of ``cw``
+     entry 8
+2    ``BE[k+1]``                                first flit of a packet
+==== ========================================== ========================
 
-The phase adds about 4,900 ring cycles to ``reconfig``.
+The phase adds about 11,700 ring cycles to ``reconfig``.
 
 3.2 TDEST fault pairs
 ---------------------
@@ -524,6 +530,12 @@ The runs ``workload``, ``idle``, ``quarter`` and ``besteffort`` use schedules
 compiled for five connections, and ``sweep`` overflows every buffer with the
 credit grants of five, so none of them is played at C = 2. The four runs
 take about 6 seconds in all, build included.
+
+The phases of sections 3.1 to 3.3 read only the ports. ``reconfig``,
+``clocks`` and ``faults`` were also run on the synthesized top with the
+tile's RTL, in the simulator with the kit's cell models and no delays, from
+unknown and from random start states, and passed. The sign-off's
+gate-level check was not run on them, since it needs the layouts' views.
 
 4. Figures
 ==========
@@ -661,28 +673,28 @@ at a time, is listed below.
 ============== ========= ==============
 Run            Seconds   Ring cycles
 ============== ========= ==============
-workload       2.8       19,387
-idle           6.8       54,843
-quarter        1.9       14,075
+workload       2.3       19,387
+idle           6.4       54,843
+quarter        1.6       14,075
 burst          1.2       7,803
-besteffort     3.6       28,283
-reconfig       2.4       18,747
-ring_reset     3.4       19,047
-cluster_reset  6.3       18,107
-resets         4.4       20,840
-clocks         2.6       17,667
-faults         1.3       10,427
-sweep          6.3       41,590
-total          43.0
+besteffort     3.3       28,283
+reconfig       3.4       25,531
+ring_reset     4.5       19,047
+cluster_reset  6.5       18,107
+resets         4.6       20,840
+clocks         2.7       17,667
+faults         1.4       10,427
+sweep          5.2       41,590
+total          43.3
 ============== ========= ==============
 
-Each time is the lowest of three measurements on a machine that other jobs
-shared (load average 8 to 11 on 15 cores), where the unchanged runs took a
-quarter to a half longer than in a quieter session. The same set took 24.4
+Each time is the lower of two measurements on a machine that other jobs
+shared (load average 4 to 7 on 15 cores), where the unchanged runs took a
+fifth to a half longer than in a quieter session. The same set took 24.4
 seconds on another machine before the phases of sections 3.1 and 3.2, when
 ``reconfig`` had 13,819 ring cycles, ``clocks`` 12,139 and ``faults`` 9,019.
-The sign-off's bench check, which runs four runs at a time, measured 39.4
-seconds in all at the top and 48.8 at the tile with these phases, beside
+The sign-off's bench check, which runs four runs at a time, measured 47.2
+seconds in all at the top and 37.9 at the tile with these phases, beside
 other jobs. Before them it had measured 33.4 and 37.3 seconds without the
 phase of section 4.4, and 47 at the top and 44 at the tile with it. Most of
 the time of ``workload``, ``quarter`` and ``idle`` goes into loading the
@@ -728,13 +740,15 @@ holds the stopped clusters to the rule and passes, and ``+drop_rule=0`` only
 counts broken packets there.
 
 Release 1.3 breaks the three rules that sections 3.1 to 3.3 check, and all
-three are fixed in the design. On its RTL, in the simulator, every case of
-section 3.1 delivers the held transfer after the enable, as a headless
-packet behind the closing flit in cases 1 and 2 and as a packet that the
-next one merges with in case 3 (``flit from stop 2 TDEST 11 index 1 should
-have been dropped``). Three of the 32 pairs of section 3.2 leave FAULT at
-zero, one at 1.30 ns and two at 1.50 ns (``stop 3: stop_fault low after two
-TDEST faults, ring clock 1.500 ns, cluster clock 1.010 ns``). The top of
+three are fixed in the design. On its RTL, in the simulator, both cases of
+section 3.1 deliver the held transfer after the enable at every stop, as a
+headless packet behind the closing flit in case 1 and as a packet that the
+next one merges with in case 2 (``flit from stop 0 TDEST 9 index 1 should
+have been dropped``). Case 1 reaches the limit of 20 errors, so case 2 was
+seen to fail in a build outside the repository with that limit raised.
+Three of the 32 pairs of section 3.2 leave FAULT at zero, one at 1.30 ns
+and two at 1.50 ns (``stop 3: stop_fault low after two TDEST faults, ring
+clock 1.500 ns, cluster clock 1.010 ns``). The top of
 release 1.3 does not pass ``CONNECTIONS`` to its tiles, and all four runs of
 the two-connection build fail. ID reads ``0x507`` at stop 7, the connections
 of stops 5 to 7 in ``burst`` read no credit held at the end, and stop 4
@@ -800,3 +814,15 @@ only when such a flit is moved into the output queue, which presents it at
 the cluster port. The check was seen to fail once, in a build outside the
 repository that forced one such flit into the ``cw`` output register of
 stop 3 during ``faults``.
+
+The changes to the design after release 1.3 move the draw. With the phases
+of sections 3.1 to 3.3, ``signoff run signoff/chobe_ring.toml --only
+coverage,mutants`` catches 29 of 30 in the full draw and 19 of 20 in the
+control draw, and coverage stays at 100% of lines and 99.08% of branches.
+Mutant 29 (``cluster_input.sv``, the blocked mark of one buffer entry at
+stop 0 stuck at 0) survived while section 3.1 held transfers at stop 2
+alone, and is now caught by ``reconfig`` (``flit from stop 0 TDEST 9 index
+7 should have been dropped``). Mutant 6 (``ejection_buffer.sv``, the drop
+state of one source and class at stop 7 set where it should clear)
+survives, and so does mutant 95, explained above. The tile's check was not
+run again.
