@@ -122,8 +122,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set masters [instance_masters]
   set_dont_touch $output_nets
   set known [dict size $::unserved]
-  set late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds {} 1]
-  incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_setup_floor $eco_rounds {} 1]
+  set late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_late_floor $eco_rounds {} 1]
+  incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_late_floor $eco_rounds {} 1]
   unset_dont_touch $output_nets
   set found [expr {[dict size $::unserved] - $known}]
   puts "eco: pass $pass, $late delay cells on the routed tile, $found endpoints not served"

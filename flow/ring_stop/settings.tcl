@@ -195,8 +195,11 @@ set pin_clearance      0.05
 # a path under that, a two-fold buffer (about 8 ps at FF) is tried
 # instead. A cluster input that the delay cell topped up kept 14.8 ps of
 # setup once its wires were routed, which the top read as 19.0 ps (run
-# 22), so the floor keeps 2 ps for the routing. Sign-off read the tile's
-# own setup 5 to 6 ps better than this timer in runs 14 and 16. Paths from ports get a wider hold margin in shift
+# 22), so the floor keeps 2 ps for the routing. On the routed tile the
+# top-up takes 1 ps less, since only its own cells are routed after it,
+# and a cluster input that took 32 ps of setup for its delay cell kept
+# 18.9 to 20.4 ps there. Sign-off read the tile's own setup 5 to 6 ps
+# better than this timer in runs 14 and 16. Paths from ports get a wider hold margin in shift
 # and capture, because sign-off's sessions there take another reference
 # register for the port budgets, which read one link input 8 ps worse
 # (run 16). Slew is repaired last with 10% in hand, since sign-off's
@@ -204,6 +207,7 @@ set pin_clearance      0.05
 set eco_slew_margin    10
 set eco_delay_cells    {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set eco_setup_floor    19
+set eco_late_floor     18
 set eco_setup_margin   45
 set eco_port_margin    20
 set eco_rounds         12
