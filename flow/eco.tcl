@@ -112,6 +112,46 @@ proc pad_hold {scenes margin cells setup_floor rounds {from {}} {skip_unserved 0
   return $added
 }
 
+# Gives the latest path from each port the target setup slack, by swapping
+# its cells one at a time to the next faster threshold flavour (R to L) of
+# the same footprint, so that no wire moves. A swap is kept where every
+# early path through the cell keeps the hold margin of its scenes. Returns
+# the number of cells swapped.
+proc speed_up_ports {ports target hold_margins} {
+  set swapped 0
+  foreach port $ports {
+    set path [lindex [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq "" || [$path slack] * 1e12 >= $target} { continue }
+    set cells {}
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} { continue }
+      set cell [get_cells -of_objects $pin]
+      if {[string match *_75t_R [get_property $cell ref_name]] && ![get_property $cell is_sequential]} {
+        lappend cells $cell
+      }
+    }
+    foreach cell $cells {
+      set master [get_property $cell ref_name]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      replace_cell [get_full_name $cell] [string map {_75t_R _75t_L} $master]
+      set kept 1
+      dict for {scenes margin} $hold_margins {
+        foreach early [find_timing_paths -through $output -path_delay min -scenes $scenes -group_path_count 1 -endpoint_path_count 1] {
+          if {[$early slack] * 1e12 < $margin} { set kept 0 }
+        }
+      }
+      if {!$kept} {
+        replace_cell [get_full_name $cell] $master
+        continue
+      }
+      incr swapped
+      set path [lindex [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1] 0]
+      if {[$path slack] * 1e12 >= $target} { break }
+    }
+  }
+  return $swapped
+}
+
 # Holds every placed cell that the ECO did not add while the new cells
 # are legalized, so that only these move.
 proc legalize_new_cells {masters} {

@@ -131,6 +131,17 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {$late == 0 && $found == 0} { break }
 }
 
+# A cluster input that took its last delay cell before routing can end a
+# few ps under the floor once routed. Its cells are swapped to a faster
+# flavour where its hold has room.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/7_eco_routed.spef
+read_spef $build/7_eco_routed.spef
+read_all_modes
+set swapped [speed_up_ports [get_ports -filter "direction == input" $padded_ports] $eco_port_setup \
+  [dict create fast $func_hold_margin {slow shift_slow shift_fast capture_slow capture_fast} $hold_margin]]
+puts "eco: $swapped cells on cluster input paths swapped to a faster flavour"
+
 filler_placement $fill_cells
 global_connect
 check_placement
