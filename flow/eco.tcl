@@ -59,13 +59,11 @@ proc try_delay_cell {pin cell setup_floor} {
   return 1
 }
 
-# On routed wires (skip_unserved), endpoints that no cell could serve are
-# kept across calls and passed over. A cell that is tried and taken out
-# leaves its net without wires, and the route that follows moves the
-# early paths that share the net.
-set ::unserved [dict create]
-
-proc pad_hold {scenes margin cells setup_floor rounds {from {}} {skip_unserved 0}} {
+# A cell that is tried and taken out leaves its net without wires, and the
+# route that follows moves the early paths that share the net. With a
+# cost, a cell is not tried where the setup through the pin, less that
+# cost, is already under the floor.
+proc pad_hold {scenes margin cells setup_floor rounds {from {}} {cost 0}} {
   set added 0
   set refused [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -78,7 +76,6 @@ proc pad_hold {scenes margin cells setup_floor rounds {from {}} {skip_unserved 0
       if {[get_property $endpoint is_port]} { continue }
       set name [get_full_name $endpoint]
       if {[dict exists $refused $name] || [dict exists $ends $name]} { continue }
-      if {$skip_unserved && [dict exists $::unserved $name]} { continue }
       dict set ends $name $path
     }
     if {![dict size $ends]} { break }
@@ -91,6 +88,7 @@ proc pad_hold {scenes margin cells setup_floor rounds {from {}} {skip_unserved 0
       set placed 0
       foreach cell $cells {
         foreach pin $candidates {
+          if {$cost > 0 && [setup_slack_through $pin] - $cost < $setup_floor} { continue }
           if {[try_delay_cell $pin $cell $setup_floor]} {
             set placed 1
             break
@@ -102,7 +100,6 @@ proc pad_hold {scenes margin cells setup_floor rounds {from {}} {skip_unserved 0
         incr count
       } else {
         dict set refused $name 1
-        if {$skip_unserved} { dict set ::unserved $name 1 }
       }
     }
     if {$count == 0} { break }

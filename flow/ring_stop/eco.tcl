@@ -110,10 +110,9 @@ set violations [route_new_cells $masters $build/7_eco]
 # paths by a few ps, so the functional checks at FF are topped up again on
 # the extracted routes, until a pass adds nothing. Each pass routes its
 # cells, which moves other early paths again (5 ps on a cluster input in
-# run 22). Endpoints that no cell could serve are passed over, since a
-# cell that is tried and taken out leaves its net without wires. Every
-# pass routes, and the passes end when one adds no cell and finds no new
-# endpoint that it cannot serve.
+# run 22). A cell is only tried where the setup through the pin can carry
+# its cost, since one that is taken out again leaves its net without
+# wires. Every pass routes, and the passes end when one adds no cell.
 for {set pass 1} {$pass <= 4} {incr pass} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build/7_eco_routed.spef
@@ -121,14 +120,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   read_all_modes
   set masters [instance_masters]
   set_dont_touch $output_nets
-  set known [dict size $::unserved]
-  set late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_late_floor $eco_rounds {} 1]
-  incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_late_floor $eco_rounds {} 1]
+  set late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_late_floor $eco_rounds {} $eco_delay_cost]
+  incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_late_floor $eco_rounds {} $eco_delay_cost]
   unset_dont_touch $output_nets
-  set found [expr {[dict size $::unserved] - $known}]
-  puts "eco: pass $pass, $late delay cells on the routed tile, $found endpoints not served"
+  puts "eco: pass $pass, $late delay cells on the routed tile"
   set violations [route_new_cells $masters $build/7_eco_late$pass]
-  if {$late == 0 && $found == 0} { break }
+  if {$late == 0} { break }
 }
 
 # A cluster input that took its last delay cell before routing can end a

@@ -197,9 +197,9 @@ set pin_clearance      0.05
 # setup once its wires were routed, which the top read as 19.0 ps (run
 # 22), so the floor keeps 2 ps for the routing. On the routed tile the
 # top-up keeps 17 ps, since only its own cells are routed after it. There
-# a delay cell costs a cluster input some 31 ps of setup for 12 ps of hold,
-# and the inputs left short kept 19.0 to 20.4 ps with one, each 1 to 2 ps
-# more than when the top-up judged them. Sign-off read the tile's own setup 5 to 6 ps
+# a delay cell costs a cluster input 29 to 32 ps of setup for 12 ps of
+# hold, so it is not tried where 28 ps would take the path under the
+# floor. Sign-off read the tile's own setup 5 to 6 ps
 # better than this timer in runs 14 and 16. Paths from ports get a wider hold margin in shift
 # and capture, because sign-off's sessions there take another reference
 # register for the port budgets, which read one link input 8 ps worse
@@ -209,11 +209,12 @@ set eco_slew_margin    10
 set eco_delay_cells    {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set eco_setup_floor    19
 set eco_late_floor     17
+set eco_delay_cost     28
 
-# The top reads a cluster input's setup about 4 ps better than this timer
-# (14.8 against 19.0 ps in run 22), and keeps 20 ps as its goal, so every
-# cluster input ends with at least 17 ps here.
-set eco_port_setup     17
+# The top reads a cluster input's setup 3 to 4 ps better than this timer
+# (14.8 against 19.0 ps, and 17.1 against 20.3 ps in run 22), and keeps
+# 20 ps as its goal, so every cluster input ends with at least 18 ps here.
+set eco_port_setup     18
 set eco_setup_margin   45
 set eco_port_margin    20
 set eco_rounds         12
