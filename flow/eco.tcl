@@ -117,33 +117,30 @@ proc pad_hold {scenes margin cells setup_floor rounds {from {}} {cost 0}} {
 proc speed_up_ports {ports target hold_margins} {
   set swapped 0
   foreach port $ports {
-    set path [lindex [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1] 0]
-    if {$path eq "" || [$path slack] * 1e12 >= $target} { continue }
-    set cells {}
-    foreach pin [[$path path] pins] {
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} { continue }
-      set cell [get_cells -of_objects $pin]
-      if {[string match *_75t_R [get_property $cell ref_name]] && ![get_property $cell is_sequential]} {
-        lappend cells $cell
-      }
-    }
-    foreach cell $cells {
-      set master [get_property $cell ref_name]
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      replace_cell [get_full_name $cell] [string map {_75t_R _75t_L} $master]
-      set kept 1
-      dict for {scenes margin} $hold_margins {
-        foreach early [find_timing_paths -through $output -path_delay min -scenes $scenes -group_path_count 1 -endpoint_path_count 1] {
-          if {[$early slack] * 1e12 < $margin} { set kept 0 }
-        }
-      }
-      if {!$kept} {
-        replace_cell [get_full_name $cell] $master
-        continue
-      }
-      incr swapped
+    for {set round 0} {$round < 8} {incr round} {
       set path [lindex [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1] 0]
-      if {[$path slack] * 1e12 >= $target} { break }
+      if {$path eq "" || [$path slack] * 1e12 >= $target} { break }
+      set progress 0
+      foreach pin [[$path path] pins] {
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} { continue }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![string match *_75t_R $master] || [get_property $cell is_sequential]} { continue }
+        replace_cell [get_full_name $cell] [string map {_75t_R _75t_L} $master]
+        set kept 1
+        dict for {scenes margin} $hold_margins {
+          foreach early [find_timing_paths -through $pin -path_delay min -scenes $scenes -group_path_count 1 -endpoint_path_count 1] {
+            if {[$early slack] * 1e12 < $margin} { set kept 0 }
+          }
+        }
+        if {$kept} {
+          incr swapped
+          set progress 1
+          break
+        }
+        replace_cell [get_full_name $cell] $master
+      }
+      if {!$progress} { break }
     }
   }
   return $swapped
