@@ -121,6 +121,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set masters [instance_masters]
   set_dont_touch $output_nets
   set late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_late_floor $eco_rounds {} $eco_delay_cost]
+  incr late [pad_hold fast $func_hold_margin $eco_delay_cells $eco_payload_floor $eco_rounds [get_ports clu_s_tdata*] $eco_delay_cost]
   incr late [pad_hold {slow fast shift_slow shift_fast capture_slow capture_fast} $hold_margin $eco_delay_cells $eco_late_floor $eco_rounds {} $eco_delay_cost]
   unset_dont_touch $output_nets
   puts "eco: pass $pass, $late delay cells on the routed tile"

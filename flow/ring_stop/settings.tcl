@@ -195,11 +195,13 @@ set pin_clearance      0.05
 # a path under that, a two-fold buffer (about 8 ps at FF) is tried
 # instead. A cluster input that the delay cell topped up kept 14.8 ps of
 # setup once its wires were routed, which the top read as 19.0 ps (run
-# 22), so the floor keeps 2 ps for the routing. On the routed tile a
-# delay cell costs a cluster input 29 to 32 ps of setup for 11 ps of hold,
-# more hold than the last few ps need, so the top-up there keeps only 13 ps
-# and the faster flavours below then give setup back where the hold has
-# room. A cell is not tried where 28 ps would take the path under that. Sign-off read the tile's own setup 5 to 6 ps
+# 22), so the floor keeps 2 ps for the routing. On the routed tile the
+# top-up keeps 17 ps. A delay cell there costs a payload input 29 to 32 ps
+# of setup for 11 ps of hold, more hold than the last few ps need, so on
+# the payload inputs' own paths, which reach an entry register alone, the
+# cell only has to leave positive setup, and the faster flavours below
+# then give setup back where the hold has room. A cell is not tried where
+# 28 ps would take the path under its floor. Sign-off read the tile's own setup 5 to 6 ps
 # better than this timer in runs 14 and 16. Paths from ports get a wider hold margin in shift
 # and capture, because sign-off's sessions there take another reference
 # register for the port budgets, which read one link input 8 ps worse
@@ -208,7 +210,8 @@ set pin_clearance      0.05
 set eco_slew_margin    10
 set eco_delay_cells    {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set eco_setup_floor    19
-set eco_late_floor     13
+set eco_late_floor     17
+set eco_payload_floor  0
 set eco_delay_cost     28
 
 # The top reads a cluster input's setup 3 to 4 ps better than this timer
