@@ -5,7 +5,7 @@
 
 module xprop_tb;
 
-  localparam int    CONNECTIONS   = 5;
+  localparam int    CONNECTIONS   = ring_config::CONNECTIONS;
   localparam real   RING_PERIOD   = 0.943;
   localparam real   SCAN_PERIOD   = 10.0;
   localparam real   RESET_LENGTH  = 40.0;
@@ -74,7 +74,7 @@ module xprop_tb;
     .c``k``_m_tdest  (m_tdest[k]), \
     .c``k``_m_tuser  (m_tuser[k])
 
-  chobe_ring #(.CONNECTIONS(CONNECTIONS)) dut (
+  chobe_ring dut (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .scan_clk      (scan_clk),

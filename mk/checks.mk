@@ -413,7 +413,9 @@ check-pin-offset: $(OFFSET_TOP)/handoff/spef $(DRIVE_DIR)/ring_stop_capture.sdc
 POWER_DIR       := $(CHECKS_DIR)/power
 POWER_PERIOD_NS := 0.943
 POWER_LIBS       = $(foreach vt,RVT LVT SLVT,$(call CORNER_LIBS,$(vt)_TT))
-BENCH_SOURCES    = $(if $(wildcard tb/files.f),$(shell cat tb/files.f))
+# The bench takes its size from the RTL's package, which the netlists
+# do not carry.
+BENCH_SOURCES    = rtl/lib/ring_config.sv $(if $(wildcard tb/files.f),$(shell cat tb/files.f))
 
 .PHONY: check-power
 check-power: THREADS := 2

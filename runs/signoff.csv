@@ -16,20 +16,20 @@ chobe_ring,setup_slack_ns,0.022329,1.3
 chobe_ring,synth_cells,8289,1.3
 chobe_ring,timed_endpoints,32971,1.3
 chobe_ring,wire_length_um,255723,1.3
-ring_stop,bench_credit_loop_max_cycles,33,1.2
-ring_stop,bench_power_from_ns,10519,1.2
-ring_stop,bench_power_to_ns,14382,1.2
-ring_stop,bench_stop_flits_per_kcycle,234.4,1.2
-ring_stop,cell_area_um2,5674.11,1.2
-ring_stop,core_area_um2,8678.63,1.2
-ring_stop,die_area_um2,9089.32,1.2
-ring_stop,excepted_endpoints,22736,1.2
-ring_stop,exceptions,27,1.2
-ring_stop,hold_slack_ns,0.015041,1.2
-ring_stop,max_delays_ns,1.743,1.2
-ring_stop,period_ns,0.943,1.2
-ring_stop,power_mw,7.8051,1.2
-ring_stop,setup_slack_ns,0.021416,1.2
-ring_stop,synth_cells,23753,1.2
-ring_stop,timed_endpoints,54564,1.2
-ring_stop,wire_length_um,241746,1.2
+ring_stop,bench_credit_loop_max_cycles,33,1.4
+ring_stop,bench_power_from_ns,10519,1.4
+ring_stop,bench_power_to_ns,14382,1.4
+ring_stop,bench_stop_flits_per_kcycle,234.4,1.4
+ring_stop,cell_area_um2,5632.11,1.4
+ring_stop,core_area_um2,8683.03,1.4
+ring_stop,die_area_um2,9093.84,1.4
+ring_stop,excepted_endpoints,22743,1.4
+ring_stop,exceptions,27,1.4
+ring_stop,hold_slack_ns,0.01345,1.4
+ring_stop,max_delays_ns,1.743,1.4
+ring_stop,period_ns,0.943,1.4
+ring_stop,power_mw,7.82507,1.4
+ring_stop,setup_slack_ns,0.02109,1.4
+ring_stop,synth_cells,23724,1.4
+ring_stop,timed_endpoints,54594,1.4
+ring_stop,wire_length_um,239032,1.4
