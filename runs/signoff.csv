@@ -1,21 +1,21 @@
 name,figure,value,release
-chobe_ring,bench_credit_loop_max_cycles,33,1.3
-chobe_ring,bench_power_from_ns,10519,1.3
-chobe_ring,bench_power_to_ns,14382,1.3
-chobe_ring,bench_stop_flits_per_kcycle,234.4,1.3
-chobe_ring,cell_area_um2,2083.89,1.3
-chobe_ring,core_area_um2,106009,1.3
-chobe_ring,die_area_um2,107568,1.3
-chobe_ring,excepted_endpoints,3821,1.3
-chobe_ring,exceptions,18,1.3
-chobe_ring,hold_slack_ns,0.018823,1.3
-chobe_ring,max_delays_ns,0.943,1.3
-chobe_ring,period_ns,0.943,1.3
-chobe_ring,power_mw,72.5776,1.3
-chobe_ring,setup_slack_ns,0.022329,1.3
-chobe_ring,synth_cells,8289,1.3
-chobe_ring,timed_endpoints,32971,1.3
-chobe_ring,wire_length_um,255723,1.3
+chobe_ring,bench_credit_loop_max_cycles,33,1.4
+chobe_ring,bench_power_from_ns,10519,1.4
+chobe_ring,bench_power_to_ns,14382,1.4
+chobe_ring,bench_stop_flits_per_kcycle,234.4,1.4
+chobe_ring,cell_area_um2,2047.12,1.4
+chobe_ring,core_area_um2,106054,1.4
+chobe_ring,die_area_um2,107613,1.4
+chobe_ring,excepted_endpoints,3821,1.4
+chobe_ring,exceptions,18,1.4
+chobe_ring,hold_slack_ns,0.015875,1.4
+chobe_ring,max_delays_ns,0.943,1.4
+chobe_ring,period_ns,0.943,1.4
+chobe_ring,power_mw,72.5556,1.4
+chobe_ring,setup_slack_ns,0.022445,1.4
+chobe_ring,synth_cells,8289,1.4
+chobe_ring,timed_endpoints,32971,1.4
+chobe_ring,wire_length_um,254644,1.4
 ring_stop,bench_credit_loop_max_cycles,33,1.4
 ring_stop,bench_power_from_ns,10519,1.4
 ring_stop,bench_power_to_ns,14382,1.4
