@@ -820,7 +820,10 @@ control draw, and coverage stays at 100% of lines and 99.08% of branches.
 Mutant 29 (``cluster_input.sv``, the blocked mark of one buffer entry at
 stop 0 stuck at 0) survived while section 3.1 held transfers at stop 2
 alone, and is now caught by ``reconfig`` (``flit from stop 0 TDEST 9 index
-7 should have been dropped``). Mutant 6 (``ejection_buffer.sv``, the drop
-state of one source and class at stop 7 set where it should clear)
-survives, and so does mutant 95, explained above. The tile's check was not
-run again.
+7 should have been dropped``). Mutant 6 (``ejection_buffer.sv:131``, ``dropping[14]`` of stop 7 stuck at
+1 where it should clear) survives, and so does mutant 95, explained above.
+Which port behaviour it changes was not analysed for this release, and it
+has no test that catches it yet. It is listed as an open item in the
+README. The release run's sign-off (run 23) gave the same at
+the top, and 30 of 30 and 20 of 20 at the tile, with 100% of lines and
+99.10% of branches at the top and 99.01% at the tile.
