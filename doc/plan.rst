@@ -873,7 +873,7 @@ per ring carries one flit every 8 cycles, and every stop kept its share at
 schedule needs a cluster clock of 323 MHz (3.1 ns) or more. The testbench's
 full-load schedule (section 7.1) spreads each stop's share over six queues,
 none above 4 flits per 64 cycles, and kept it at every period from 2.8 ns to
-3.77 ns (265 MHz).
+3.77 ns (265 MHz), as run 22 records.
 
 9. Scan
 =======

@@ -171,3 +171,30 @@ PASS ring_stop`` with setup +21.1 ps at SS and hold +15.3 ps at FF in
 
 The sign-off figures of both levels and the project's checks are those of
 the clean clone (run 23).
+
+5. Cluster clock for the full-load share
+========================================
+
+The datasheet's figure for the cluster clock that the full-load share
+needs was measured with the bench's ``workload`` run, built by the
+simulator from the working tree's RTL and bench, with the ring clock at
+943 ps, every cluster clock at one period (``+cluster_period_ns``) and
+seeds 1 and 2, which gave the same counts. On the bench's own schedule
+(design plan, section 7.1) every stop kept its share at every period from
+2.8 to 3.77 ns. The datasheet's full-load schedule (its section 14.2) ran
+in a copy of the bench outside the repository, with the schedule of that
+section in ``tests/cases/full``, best-effort words zero and the checks that
+every queue and the best-effort class take part taken out. Flits per 1000
+ring cycles there:
+
+========== ========================================================= ======
+Period     Stops 0 to 7                                              Share
+========== ========================================================= ======
+2.8 ns     250.2, 250.0, 250.2, 250.0, 250.2, 250.2, 250.2, 234.6    kept
+3.0 ns     250.2, 250.0, 250.2, 249.8, 250.0, 249.8, 250.0, 234.4    kept
+3.1 ns     250.0 at six stops, 250.2, 234.4                          kept
+3.15 ns    248.0, 247.6, 248.5, 248.3, 248.3, 248.5, 248.5, 233.9    short
+3.2 ns     240.7, 236.8, 241.0 at five stops, 229.5                  short
+3.39 ns    221.9, 220.5, 222.2, 221.9 at four stops, 220.2           short
+3.77 ns    194.8, 192.1, 190.7, 190.9, 191.4, 193.6, 195.6, 194.8    short
+========== ========================================================= ======
