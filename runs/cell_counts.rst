@@ -6,11 +6,13 @@
 Cell counts by kind and layout stage
 =====================================
 
-The counts below come from the layout databases of run 18 for the tile and
-run 20 for the top (the clean clone of run 21), which ``make`` builds from the frozen RTL. Each level's ``4_place``, ``5_cts``,
+The counts below come from the layout databases of run 22 (release 1.4),
+which ``make`` builds from the frozen RTL and the clean clone of run 23
+rebuilt byte for byte. Each level's ``4_place``, ``5_cts``,
 ``6_route``, ``7_eco`` and ``8_final`` databases were read by
 ``flow/cell_count.tcl`` (``make cell-counts``), which gives every instance
-exactly one kind. Release 1.1's counts (run 16) stand beside the final ones.
+exactly one kind. Release 1.3's final counts (runs 18 and 20) stand beside
+the final ones.
 
 1. Kinds
 ========
@@ -54,25 +56,25 @@ too, which makes its tile 4,936 and its top 1,605 by this rule.
 The tile's counts at each stage are listed below.
 
 ============ ======== ======== ======== ======== ======== ==========
-Kind         4_place  5_cts    6_route  7_eco    8_final  1.1 final
+Kind         4_place  5_cts    6_route  7_eco    8_final  1.3 final
 ============ ======== ======== ======== ======== ======== ==========
-register        8,754    8,754    8,754    8,754    8,754      8,754
+register        8,759    8,759    8,759    8,759    8,759      8,754
 clock_gate        136      136      136      136      136        136
-logic          14,673   14,673   14,667   14,667   14,667     14,660
+logic          14,689   14,668   14,668   14,668   14,668     14,667
 tie                 6        6        6        6        6          6
 scan                1        2        2        2        2          2
-port                0    1,092    1,092    1,092    1,092      1,092
-repair          2,648    2,648    2,694    2,695    2,695      2,593
-hold                0    1,030    1,030    3,448    3,448      4,910
-clock               0      560      560      560      560        526
-without taps   26,218   28,901   28,941   31,360   31,360     32,679
+port                0    1,093    1,093    1,093    1,093      1,092
+repair          2,562    2,313    2,315    2,315    2,315      2,695
+hold                0      970      970    2,999    2,999      3,448
+clock               0      723      723      723      723        560
+without taps   26,153   28,670   28,672   30,701   30,701     31,360
 ============ ======== ======== ======== ======== ======== ==========
 
-The tile gains 5,142 cells from placement to the final layout. Hold padding
-is 3,448 of them (1,030 at the tree stage, 652 of those in the chains after
-the cluster stream ports, and 2,418 in the routed repair), then the 1,092
-port buffers and the 560 cells of the tree. Run 17 gives the hold cells of
-release 1.1 by cause, and ``make hold-cells-report`` those of these layouts.
+The tile gains 4,548 cells from placement to the final layout. Hold padding
+is 2,999 of them (970 at the tree stage and 2,029 in the routed repair and
+its top-up), then the 1,093 port buffers and the 723 cells of the tree.
+Run 17 gives the hold cells of release 1.1 by cause, and ``make
+hold-cells-report`` those of these layouts.
 
 3. Top
 ======
@@ -81,25 +83,26 @@ The top's own counts at each stage are listed below. The eight tiles are
 not included in any row.
 
 ============ ======== ======== ======== ======== ======== ==========
-Kind         4_place  5_cts    6_route  7_eco    8_final  1.1 final
+Kind         4_place  5_cts    6_route  7_eco    8_final  1.3 final
 ============ ======== ======== ======== ======== ======== ==========
 register        3,386    3,386    3,386    3,386    3,386      3,386
 clock_gate         34       34       34       34       34         34
-logic           4,861    4,860    4,860    4,860    4,860      4,857
+logic           4,859    4,857    4,857    4,857    4,857      4,860
 tie                26       26       26       26       26         26
 scan                1        1        1        1        1          1
 strip           2,296    2,296    2,296    2,296    2,296      2,296
-port                0      492      492      492      492        486
-repair          1,639    1,599    1,601    1,605    1,605      1,866
-hold                0        0        0      547      547      1,559
-clock               0      307      307      307      307        250
-without taps   12,243   13,001   13,003   13,554   13,554     14,761
+port                0      487      487      487      487        492
+repair          1,737    1,819    1,602    1,620    1,620      1,605
+hold                0        0        0      560      560        547
+clock               0      283      283      283      283        307
+without taps   12,339   13,189   12,972   13,550   13,550     13,554
 ============ ======== ======== ======== ======== ======== ==========
 
 In run 18 the top's 639 hold cells were 511 on the host stream inputs,
 whose locked 0 ps minimum needs about 55 ps each at FF, 106 on its own
 register paths, 13 on its scan ports and 9 others; the rebuilt top of run
-19 had 629 and the top of run 20 has 547, not broken down again. The
+19 had 629, the top of run 20 547 and the top of run 22 560, not broken
+down again. The
 eight scan clock trims are inserted in the tree stage (run 20), and the
 routed stage sizes them, the ring pin leaves, the top's late clock gates and
 the leaves of its early ones.
@@ -111,11 +114,11 @@ The whole design is counted below, as eight tiles and the top's own cells,
 with decaps and fillers left out.
 
 =================== ============= =============== ========= ==========
-Stage               Tile (x 8)    Top             Total     Release 1.1
+Stage               Tile (x 8)    Top             Total     Release 1.3
 =================== ============= =============== ========= ==========
-placed, no taps     26,218        12,243          221,987   222,081
-final, no taps      31,360        13,554          264,434   276,193
-hold cells          3,448         547             28,131    40,839
+placed, no taps     26,153        12,339          221,563   221,987
+final, no taps      30,701        13,550          259,158   264,434
+hold cells          2,999         560             24,552    28,131
 =================== ============= =============== ========= ==========
 
 5. Not covered

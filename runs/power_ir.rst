@@ -9,19 +9,21 @@ Power at three loads and static drop of both levels
 The power figures come from the power check's bench runs (idle, quarter
 and workload) on the final netlists of both levels, with the extracted
 parasitics, at the typical corner (TT, 0.7 V, 25 C). The netlists and
-databases are the shipped layouts of release 1.3: the tile of run 18 and the
-top of run 20, which ``make`` builds from the frozen RTL with every mode in
-the flow. The full-load schedule runs five connections and best-effort
+databases are the shipped layouts of release 1.4 (run 22), which ``make``
+builds from the frozen RTL with every mode in the flow. The full-load schedule runs five connections and best-effort
 traffic at every stop. The drop figures come from the router's grid
 analysis on the same databases (``build/<level>/8_final.odb``), with each
 instance's power from the full-load run. ``make power-reports`` writes
 ``build/reports/<level>/power_<load>.rpt`` and ``power_ratios.rpt``, and
 ``make ir-maps`` writes ``build/reports/ir_summary.rpt`` and the four maps
 in ``runs/pictures``. ``power-reports`` fails on a failed bench run or a
-ratio over its limit, and ``make handoff`` makes both first. The totals,
-ratios and drops below were read from the reports of ``make handoff`` in
-the clean clone of release 1.3 (run 21). The groups of sections 1.2 and 1.3
-are those of release 1.2's reports (run 19) and were not read again.
+ratio over its limit, and ``make handoff`` makes both first. The totals and
+ratios below were read from the power check of ``make checks`` in the clean
+clone of release 1.4 (run 23). The drops and maps of section 2 are still
+those of release 1.3 (run 21) and were not read again for release 1.4.
+Sign-off's own analysis of the
+release 1.4 layouts gives 0.26% in the tile and 1.64% at the top. The groups of sections 1.2 and 1.3 are those of release 1.2's
+reports (run 19) and were not read again.
 Release 1.1's figures (run 16) stand beside them where they are compared.
 
 1. Power at the three loads
@@ -37,15 +39,21 @@ with its eight tiles.
 =========================== ========== ========== ========== =========== ===========
 Level                       Idle mW    Quarter mW Full mW    Idle/full   Quarter/full
 =========================== ========== ========== ========== =========== ===========
-ring_stop (u_stop0)         0.937      2.982      7.957      11.8%       37.5%
-chobe_ring, own cells       0.772      3.547      10.345     7.5%        34.3%
-chobe_ring with its tiles   8.277      27.205     73.384     11.3%       37.1%
+ring_stop (u_stop0)         1.009      3.032      7.969      12.7%       38.0%
+chobe_ring, own cells       0.727      3.445      10.113     7.2%        34.1%
+chobe_ring with its tiles   8.810      27.513     73.268     12.0%       37.6%
 limit                                                        15%         40%
 =========================== ========== ========== ========== =========== ===========
 
 Every ratio is within its limit, and the three bench runs passed. Against
+release 1.3 (0.937, 2.982 and 7.957 mW in the tile, 8.277, 27.205 and
+73.384 mW in all) the tile takes 0.072 mW more at idle and the whole
+design 0.116 mW less at full load. The groups were not read again, so the
+idle rise is not broken down; the tile's new registers include two blocked
+marks and an acknowledge synchronizer that are clocked every cycle. Against
 release 1.2 (7.966 mW in the tile and 73.398 mW in all at full load) the
-whole design takes 0.014 mW less at full load and 0.035 mW less at idle.
+whole design of release 1.3 took 0.014 mW less at full load and 0.035 mW
+less at idle.
 Against release 1.1 (8.024 mW in the tile and 73.866 mW in all at full
 load) the tile took 0.058 mW less at full load and 0.121 mW more at idle in
 release 1.2, where its clock tree group (704 cells against 669) took
