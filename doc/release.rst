@@ -8,7 +8,115 @@ chobe-ring release notes
 
 Each release is named by its commit. The repository holds no tags.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 of chobe-ring is commit 322ade9. It mends three faults of the
+RTL that tests at the top's ports found in release 1.3, and lays both levels out again on the
+mended RTL (run 22). A transfer that waits in a cluster input buffer while
+its TDEST value is blocked is now discarded, the TDEST fault crosses to the
+ring clock as a request held until it is acknowledged, and the top and its
+tiles take ``CONNECTIONS`` from one package, so that a top built for 2 to 5
+connections has tiles of the same size. Each mend has a test of the bench
+that fails on release 1.3 (test plan, sections 3.1 to 3.3).
+
+A clean clone of commit 021c455 at ``/work/rel14``, run with ``env -i``
+and only ``PATH``, ``HOME`` (empty) and ``PYTHON_EXE`` set, ran ``make
+layout`` (13 minutes). Both levels' final netlists, DEFs and SPEFs, and the
+tile's LEF and Liberty views, came out byte-identical to the working
+build's. Its first ``make checks`` stopped in the four-state check and the
+power check, whose benches still gave the top a size, and the clone was
+moved to commit 87e1dc4, which mends those two benches and holds the
+tile's rows of ``runs/signoff.csv`` from the working build's ``--record``
+run. There it ran ``make -k checks`` and ``make signoff-ring_stop``, which
+gave ``SIGNOFF PASS ring_stop`` (28 checks) with the release bars. Moved to
+commit 322ade9, which adds only the top's rows of the record and the
+pending list, it ran ``python3 flow/bump_sources.py --check`` and the
+sign-off of the top with the release bars, the two steps of ``make
+signoff-chobe_ring`` after the tile's, which gave ``SIGNOFF PASS chobe_ring`` (30 checks), and then
+``make -k handoff``. That wrote every timing view of both levels in the
+three modes at SS, TT and FF and read them all back, passed the pin offset
+check, and, run again after the top's sign-off, reproduced every sign-off
+setup and hold figure of both levels in the three modes at SS and FF within
+1 ps from the stand-alone SDC (``make check-handoff-sdc``). It stopped at
+the view check, which fails on the tile's ``capture`` views at TT and FF,
+whose setup arc of ``ring_rst_n`` lies 146.5 ps and 77.0 ps above the
+routed tile's timing (the largest difference elsewhere is 5.21 ps, inside
+the top's 6.0 ps), so the hand-off folder was not assembled
+(``signoff/pending``). ``make checks`` failed only on the tile's
+hold cell ceiling and the ring-domain skew at SS, both in
+``signoff/pending``. The figures are listed below (run 23).
+
+1.1 Changes from release 1.3
+----------------------------
+
+The changes are listed below.
+
+================================= ==================================================================
+Change                            Where
+================================= ==================================================================
+held transfers marked and         ``rtl/stop/cluster_input.sv``; datasheet section 7.3
+discarded while their TDEST
+value is blocked
+TDEST fault request and           ``rtl/stop/cluster_input.sv``, ``rtl/stop/fault_flags.sv``,
+acknowledge                       ``signoff/ring_stop.common.toml`` (crossing), the constraints'
+                                  crossing comments; datasheet section 9, plan section 6.1
+``CONNECTIONS`` from the package  ``rtl/lib/ring_config.sv``, both levels' RTL, synthesis and the
+``ring_config``, set by           equivalence reference (``tools/``); datasheet section 1, plan
+``RING_CONNECTIONS``              section 2.2
+next count and ready of the       ``rtl/stop/cluster_input.sv``, for timing (run 22, section 2)
+input buffer selected by the pop
+tile ECO: a buffer where the      ``flow/eco.tcl``, ``flow/ring_stop/eco.tcl``,
+delay cell fails, top-up passes   ``flow/ring_stop/settings.tcl`` (run 22, section 3)
+on routed wires until none adds
+a cell, faster flavours on
+cluster inputs short of setup
+three directed tests              ``tb/``, ``make bench-connections`` in CI; test plan sections
+                                  3.1 to 3.3
+document corrections              datasheet, integration notes, plan, protocol models
+================================= ==================================================================
+
+1.2 Release 1.4 against release 1.3
+-----------------------------------
+
+Release 1.4 is compared with release 1.3 below. Sign-off figures are those
+of each level's run in the clean clone, and flat, skew, pin offset, hold
+cell and power figures those of its ``make checks``. Pin offset margins are
+the room left inside the tile's budget in its own frame, early side / late
+side.
+
+=================================== ======================= =======================
+Figure                              Release 1.3 (runs 20,   Release 1.4 (runs 22,
+                                    21)                     23)
+=================================== ======================= =======================
+tile func setup SS / hold FF        +21.4 / +15.0 ps        +21.1 / +15.3 ps
+tile shift / capture hold FF        +16.9 / +15.8 ps        +15.8 / +13.5 ps
+tile cell area / power              5,674 um2 / 7.81 mW     5,632 um2 / 7.83 mW
+top func setup SS / TT / FF (ps)    +22.3 / +192.1 / +275.3 +22.4 / +187.9 / +264.4
+top func hold SS / TT / FF (ps)     +49.1 / +31.7 / +18.8   +41.0 / +25.9 / +15.9
+top shift and capture hold FF       +18.8 ps                +15.9 ps
+top cell area / power with tiles    2,083.89 um2 / 72.58 mW 2,047.12 um2 / 72.56 mW
+top static drop                     1.65%                   1.64%
+flat func setup SS / hold FF        +20.9 / +17.1 ps        +18.9 / +16.0 ps
+flat shift / capture hold FF        +17.5 / +13.3 ps        +11.8 / +11.8 ps
+ring-domain skew SS, func / test    62.5 / 66.7 ps          71.5 / 75.9 ps
+ring-domain skew FF, func / test    43.7 / 46.8 ps          46.5 / 49.8 ps
+pin offset margin SS / TT / FF      7.4 / 5.0, 6.9 / 4.7,   1.6 / 8.7, 4.1 / 5.8,
+                                    4.0 / 8.9 ps            3.5 / 8.2 ps
+hold cells, tile / top              3,448 / 547             2,999 / 560
+SLVT share, tile / all levels       1.08% / 1.29%           0.50% / 0.63%
+mutants at the top, all / control   30 of 30 / 19 of 20     29 of 30 / 19 of 20
+mutants at the tile, all / control  30 of 30 / 20 of 20     30 of 30 / 20 of 20
+coverage, lines / branches (top)    100% / 99.07%           100% / 99.10%
+=================================== ======================= =======================
+
+The skew and the pin offset margins moved because the top's leaf balance
+and window aims were set for release 1.3's tile and were not set again for
+the rebuilt one (``signoff/pending``). Mutant 6 of the new draw, a drop
+state of the ejection buffer at stop 7 set where it should be cleared,
+survives at the top (test plan, section 8).
+
+2. Release 1.3
 ==============
 
 Release 1.3 of chobe-ring is commit e0589ea. It keeps the RTL frozen at
@@ -34,7 +142,7 @@ check and documents, and ran ``make handoff`` (24 minutes, on the
 sign-off runs and power reports of the first). It built 106 files in
 ``build/handoff`` with their ``MANIFEST``, read every LEF and Liberty view of
 both levels back in all three modes, passed the view check on all 18 views
-(section 1.2 below), reproduced every sign-off slack of both levels in the
+(section 2.2 below), reproduced every sign-off slack of both levels in the
 three modes at SS and FF within 0.001 ps from the stand-alone SDC, passed
 the pin offset and link minimum checks, and wrote the power reports and
 drop maps of runs/power_ir.rst. The same clone at e0589ea then ran ``make
@@ -46,7 +154,7 @@ the top in the clone gave the figures of ``runs/signoff.csv``, whose rows
 of the tile are release 1.2's. The command writes the file with the name,
 figure and value columns; the release column is the project's own.
 
-1.1 Changes from release 1.2
+2.1 Changes from release 1.2
 ----------------------------
 
 The changes are listed below.
@@ -78,7 +186,7 @@ copied; record file with its
 release
 ================================= ==================================================================
 
-1.2 Release 1.3 against release 1.2
+2.2 Release 1.3 against release 1.2
 -----------------------------------
 
 Release 1.3 is compared with release 1.2 below. Sign-off figures are those
@@ -139,7 +247,7 @@ The top on the tiles' views against flat timing, over the eight tiles and
 the paths into and out of each tile's link pins, is within 4.4 ps at SS,
 2.7 ps at TT and 1.9 ps at FF, against 6.0 ps.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 of chobe-ring is commit 2c5da74. It rebuilds both levels from
@@ -164,7 +272,7 @@ wrote the power reports and drop maps of runs/power_ir.rst, whose figures
 and pictures equal the working build's. The whole run took 2 hours 25
 minutes.
 
-2.1 Changes from release 1.1
+3.1 Changes from release 1.1
 ----------------------------
 
 ================================= ==================================================================
@@ -196,7 +304,7 @@ hold cell ceilings and release    ``make check-hold-cells``, goals in ``signoff/
 1.1's margins as targets
 ================================= ==================================================================
 
-2.2 Release 1.2 against release 1.1
+3.2 Release 1.2 against release 1.1
 -----------------------------------
 
 Release 1.2 is compared with release 1.1 below. Cell counts are those of
@@ -240,7 +348,7 @@ ring-domain skew SS, func / test    63.9 / 67.1 ps          64.0 / 67.9 ps
 ring-domain skew FF, func / test    not recorded            42.7 / 45.1 ps
 =================================== ======================= =======================
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 of chobe-ring is commit 44091db. It holds the RTL frozen at
@@ -249,7 +357,7 @@ release 1.0 unchanged, and adds scan capture as a third timing mode at
 both levels, closed by an ECO on the 1.0 layouts (runs 15 and 16). Its
 figures are those of run 16, which the README's table lists.
 
-3.1 Changes from release 1.0
+4.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -271,7 +379,7 @@ hand-off                          stand-alone SDC for ``capture``, LEF and Liber
 CI                                every mode's constraint names on the placed tile
 ================================= ==================================================================
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 The release was built from a clean checkout of commit 44091db with an
@@ -297,7 +405,7 @@ Step                        Result
                             failed on their bad inputs, as they must
 =========================== ===================================================================
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of chobe-ring is commit 719f6e9. It holds the RTL frozen at
@@ -327,7 +435,7 @@ Release 1.0 timed ``func`` and ``shift`` only. Its configurations
 (``signoff/ring_stop.toml``, ``signoff/chobe_ring.toml``) now include
 ``capture``, in which its tile misses hold (run 15).
 
-5. Contents
+6. Contents
 ===========
 
 The hand-off folder holds, for each level, the GDS, LEF abstract, Liberty
