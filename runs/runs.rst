@@ -65,6 +65,8 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 21  chobe_ring sign-off    +22.3   0       +18.8  0        0     74,798    21-release-1.3.rst
 22  ring_stop  route+eco   +18.1   0       +17.5  0        0     5,632     22-release-1.4.rst
 22  chobe_ring route+eco   +22.4   0       +16.0  0        0     74,798    22-release-1.4.rst
+23  ring_stop  sign-off    +21.1   0       +15.3  0        0     5,632     23-release-1.4.rst
+23  chobe_ring sign-off    +22.4   0       +15.9  0        0     74,798    23-release-1.4.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
@@ -84,4 +86,5 @@ the run record gives the others by the pin offset check. Run 21 is release
 1.3's clean clone, which rebuilt both levels byte for byte and signed them
 off with the release bars. Run 22 rebuilt both levels on the mended RTL of
 release 1.4 in twelve layouts; only the shipped one is listed, and the run
-record gives the others.
+record gives the others. Run 23 is release 1.4's clean clone, which rebuilt
+both levels byte for byte and signed them off with the release bars.
