@@ -19,11 +19,11 @@ instance's power from the full-load run. ``make power-reports`` writes
 in ``runs/pictures``. ``power-reports`` fails on a failed bench run or a
 ratio over its limit, and ``make handoff`` makes both first. The totals and
 ratios below were read from the power check of ``make checks`` in the clean
-clone of release 1.4 (run 23). The drops and maps of section 2 are still
-those of release 1.3 (run 21) and were not read again for release 1.4.
-Sign-off's own analysis of the
-release 1.4 layouts gives 0.26% in the tile and 1.64% at the top. The groups of sections 1.2 and 1.3 are those of release 1.2's
-reports (run 19) and were not read again.
+clone of release 1.4 (run 23), and the drops and maps of section 2 from
+the reports of its ``make -k handoff``, whose power reports and drop maps
+passed although the target stopped at the view check. The groups of
+sections 1.2 and 1.3 are those of release 1.2's reports (run 19) and were
+not read again.
 Release 1.1's figures (run 16) stand beside them where they are compared.
 
 1. Power at the three loads
@@ -157,7 +157,7 @@ instance, and once more at the workload's own power for comparison with
 sign-off. The tile is fed along its own M6 supply pins (a source point
 every micron, as wide as the pin), since the top lands its M7 straps on
 them. Its instance powers are those of the copy with the most power at full
-load, ``u_stop4`` in this run. The top is fed only at its 33 bump sites, two points
+load, by the full-load run. The top is fed only at its 33 bump sites, two points
 on the M9 straps under each pad as ``bumps.tsv`` lists them, and each tile
 is a block whose power is the sum of that copy's cells. The platform gives
 M8 and M9 no resistance (PSM-0021), so they take 8.4e-3 and 8.9e-3 per
@@ -171,10 +171,10 @@ The worst pin of each rail at 1.25 times full-load power is listed below.
 =========== ===== ======== ========= ================ ===================================
 Level       Rail  mV       % of 0.7  Place (um)       Instance
 =========== ===== ======== ========= ================ ===================================
-ring_stop   VDD   2.127    0.304%    (101.90, 11.61)  ``clkbuf_leaf_0__08835_``
-ring_stop   VSS   2.160    0.309%    (101.30, 30.78)  ``clkbuf_0__08835_``
-chobe_ring  VDD   9.154    1.308%    (139.16, 177.93) ``clkbuf_0__06467_``
-chobe_ring  VSS   10.680   1.526%    (442.63, 157.62) ``u_stop3``
+ring_stop   VDD   2.118    0.303%    (7.45, 32.67)    ``clkbuf_leaf_0__08784_``
+ring_stop   VSS   2.732    0.390%    (101.63, 29.70)  ``clkbuf_0__08840_``
+chobe_ring  VDD   9.513    1.359%    (138.51, 176.85) ``clkbuf_0__06467_``
+chobe_ring  VSS   10.826   1.547%    (376.27, 177.12) ``clkbuf_0__06463_``
 =========== ===== ======== ========= ================ ===================================
 
 The two levels' drops add, and their sums are within the target of 3% per
@@ -183,15 +183,15 @@ rail, as listed below.
 ===== ======== ======== ======== ======= =======
 Rail  Tile     Top      Sum      Limit   Verdict
 ===== ======== ======== ======== ======= =======
-VDD   0.304%   1.308%   1.612%   3%      PASS
-VSS   0.309%   1.526%   1.835%   3%      PASS
+VDD   0.303%   1.359%   1.662%   3%      PASS
+VSS   0.390%   1.547%   1.937%   3%      PASS
 ===== ======== ======== ======== ======= =======
 
-At the workload's own power the tile drops 0.243% (VDD) and 0.247% (VSS)
-against its share of 0.6%, and the top 1.046% and 1.221% against its 1.8%.
-Release 1.2's sums were 1.701% and 1.822%, and release 1.1's 1.783% and
-1.893%. The tile's layout is release 1.2's; its instance powers come from
-the flat full-load run, in which the copy with the most power changed.
+At the workload's own power the tile drops 0.242% (VDD) and 0.312% (VSS)
+against its share of 0.6%, and the top 1.087% and 1.237% against its 1.8%.
+Release 1.3's sums were 1.612% and 1.835%. The sections below describe the
+maps of release 1.3 and were not written again for the rebuilt tile, whose
+worst VDD pin now lies at the west edge.
 
 .. image:: pictures/ring_stop_ir_VDD.png
 .. image:: pictures/ring_stop_ir_VSS.png
