@@ -89,7 +89,12 @@ failed on one arc class of the tile's ``capture`` views:
 In release 1.3 the same arc of the TT view was 1.14 ps from the layout.
 The rebuilt tile has delay cells on ``ring_rst_n``'s path into its reset
 synchronizer (three HB3 and one HB1 in attempt c of run 22), and the arc's
-path through them was not traced, so the cause is not known. The view is more pessimistic than the layout there. Every other view
+path through them was not traced, so the cause is not known. One
+figure points at it: the check's own timing of the routed tile at TT gives
+the rise arc of that pin 374.55 ps and the fall arc 238.20 ps
+(``figures.tsv`` of the check), and the view's fall arc, 384.70 ps, lies
+within 10 ps of the rise arc, as if the writer had timed the fall table
+through the rising path. Every other view
 of both levels is within its tolerance, and the hand-off folder was not
 assembled, since the target stops at the check.
 
