@@ -140,6 +140,7 @@ foreach port [get_ports -filter "direction == input" *] {
 # Each data input is launched at an ideal edge of every clock whose
 # checks the view holds for it. An input without checks in the view is
 # launched on every clock, so that an arc that the view lacks is seen.
+set launch_clocks [dict create]
 foreach name $data_inputs {
   set clocks {}
   if {[llength [related_of $name]]} {
@@ -147,6 +148,8 @@ foreach name $data_inputs {
   } else {
     set clocks [all_clocks]
   }
+  set clocks [lsort -unique $clocks]
+  dict set launch_clocks $name $clocks
   foreach clock $clocks {
     set_input_delay 0 -clock $clock -add_delay [get_ports $name]
   }
@@ -162,7 +165,9 @@ foreach port [get_ports *] {
 
 # Setup is the period less the slack from an ideal launch at the port,
 # hold the slack negated. A pin with more than one clock takes the worst
-# path launched and captured by each clock alone.
+# path launched and captured by each clock alone. The port's launches by
+# its other clocks are taken out while it is timed, since they can fill
+# every path that a search keeps at an endpoint.
 proc check_figure {name clock edge side} {
   set related_clocks [related_of $name]
   set period [get_property $clock period]
@@ -170,8 +175,10 @@ proc check_figure {name clock edge side} {
     set slack [pin_value [get_ports $name] slack_[expr {$side eq "max" ? "max" : "min"}]_$edge]
   } else {
     set slack ""
-    set ends [find_timing_paths -${edge}_from [get_ports $name] -path_delay $side \
-                -group_path_count 1000 -endpoint_path_count 4 -sort_by_slack]
+    set others [lsearch -all -inline -not -exact [dict get $::launch_clocks $name] $clock]
+    foreach other $others { unset_input_delay -clock $other [get_ports $name] }
+    set ends [find_timing_paths -${edge}_from [get_ports $name] -to $clock -path_delay $side \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     foreach end $ends {
       set start_clock [get_property $end startpoint_clock]
       set end_clock   [get_property $end endpoint_clock]
@@ -180,6 +187,7 @@ proc check_figure {name clock edge side} {
       set slack [get_property $end slack]
       break
     }
+    foreach other $others { set_input_delay 0 -clock $other -add_delay [get_ports $name] }
   }
   if {$slack eq ""} { return "" }
   expr {$side eq "max" ? $period - $slack : -$slack}

@@ -126,12 +126,13 @@ check-views-timing: $(GATE_LIBS)
 # ---------------------------------------------------------------
 # Bad input
 # ---------------------------------------------------------------
-# A copy of the tile's SS view with one arc moved by 20 ps, timed alone
-# in func at SS in the context of the shipped view, must fail on that
-# arc and name it.
-VIEWS_MOVED     := tests/cases/checks/views_timing_moved
-VIEWS_MOVED_DIR := $(VIEWS_CHECK_DIR)/moved
-VIEWS_MOVED_ARC := setup rise at cw_in_flit[12] from ring_clk at (20 ps, 40 ps) differs by +
+# A copy of the tile's SS view with two arcs moved by 20 ps, one of a pin
+# with one clock and one of a pin with two, timed alone in func at SS in
+# the context of the shipped view, must fail on both arcs and name them.
+VIEWS_MOVED      := tests/cases/checks/views_timing_moved
+VIEWS_MOVED_DIR  := $(VIEWS_CHECK_DIR)/moved
+VIEWS_MOVED_ARCS := 'setup rise at cw_in_flit[12] from ring_clk at (20 ps, 40 ps) differs by +' \
+                    'setup rise at clu_rst_n from ring_clk at (20 ps, 10 ps) differs by +'
 
 .PHONY: check-views-timing-fails
 check-views-timing-fails: $(GATE_LIBS)
@@ -144,8 +145,10 @@ check-views-timing-fails: $(GATE_LIBS)
 	  $(subst $(VIEWS_CHECK_DIR)/,$(VIEWS_MOVED_DIR)/,$(call views_level_settings,ring_stop,func,SS)) \
 	  VIEW=$(VIEWS_MOVED_DIR)/ring_stop/views/ring_stop_SS.lib)
 	@grep -h '^FIGURE \|^PASS \|^FAIL ' $(VIEWS_MOVED_DIR)/ring_stop_func_SS.log || true
-	@if grep -qF "FAIL check-views-timing ring_stop func SS: $(VIEWS_MOVED_ARC)" $(VIEWS_MOVED_DIR)/ring_stop_func_SS.log; then \
-	  echo "check-views-timing-fails: failed as expected on the moved arc"; \
-	else \
-	  echo "check-views-timing-fails: the check did not name the moved arc"; exit 1; \
-	fi
+	@for arc in $(VIEWS_MOVED_ARCS); do \
+	  if grep -qF "FAIL check-views-timing ring_stop func SS: $$arc" $(VIEWS_MOVED_DIR)/ring_stop_func_SS.log; then \
+	    echo "check-views-timing-fails: failed as expected on $$arc"; \
+	  else \
+	    echo "check-views-timing-fails: the check did not name $$arc"; exit 1; \
+	  fi; \
+	done
