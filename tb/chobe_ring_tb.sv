@@ -2186,9 +2186,9 @@ module chobe_ring_tb;
   // connection 0 of stop 2 reaches fills its buffer, output register
   // and output queue (17 flits) behind a stopped cluster, and one
   // more flit of the other connection is dropped. Only that source and
-  // class is marked. Connection 0 sends packets of one flit, so none is
-  // open at the drop, and every flit that it sends while the mark
-  // stands must arrive.
+  // class is marked. While the mark stands, every class of stop 2 sends
+  // packets of one flit to that stop, the connections on the owned
+  // entries of connection 0 in turn, and every flit must arrive.
   task automatic drop_beside_other_sources();
     int            sink;
     int            other_stop;
@@ -2197,6 +2197,10 @@ module chobe_ring_tb;
     longint        settled_cycle;
     int            missing;
     int            packet_length;
+    int            direction;
+    int            owned;
+    logic [111:0]  original [4];
+    logic [111:0]  word;
     register_model value;
     logic [4:0]    must [STOPS];
     logic [4:0]    may  [STOPS];
@@ -2220,7 +2224,7 @@ module chobe_ring_tb;
       fail($sformatf("schedule besteffort: no second connection into stop %0d, or %0d flits left for it", sink, fill));
       return;
     end
-    note($sformatf("stop %0d: drop from connection %0d of stop %0d beside connection 0 of stop 2",
+    note($sformatf("stop %0d: drop from connection %0d of stop %0d beside every class of stop 2",
                    sink, other_connection, other_stop));
 
     // Both connections with eight credits
@@ -2271,14 +2275,52 @@ module chobe_ring_tb;
     ready_percent[sink] = 100;
     wait_ring(60);
     dest_lossy[sink]   = 1'b0;
-    settled_cycle      = ring_cycle;
-    stream_pause[2][0] = 1'b0;
+
+    // Other connections of stop 2 share the owned entries of connection 0
+    direction = int'(model.conn[2][0].direction);
+    owned     = 0;
+    for (int block = 0; block < 4; block++) begin
+      original[block] = model.table_block(2, direction, block);
+      word = original[block];
+      for (int j = 0; j < 16; j++)
+        if (word[7 * j + 6] && word[7 * j + 3 +: 3] == 3'd0) begin
+          word[7 * j + 3 +: 3] = 3'(owned % C);
+          owned++;
+        end
+      if (word !== original[block])
+        host_write(2, (direction == 0 ? ADDRESS_CW_TABLE : ADDRESS_CCW_TABLE) + 8'(block), word);
+    end
+    for (int c = 1; c < C; c++) begin
+      value = register_model'{enable: 1'b1, direction: model.conn[2][0].direction, dest: 3'(sink), limit: 4'd2};
+      host_write(2, ADDRESS_CONN + 8'(c), register_word(value));
+      stream_on[2][c]    = 1'b1;
+      stream_dest[2][c]  = sink;
+      stream_pause[2][c] = 1'b1;
+      stream_quota[2][c] = -1;
+    end
+    host_drain();
+    fence();
+    if (owned < C)
+      fail($sformatf("schedule besteffort: connection 0 of stop 2 owns %0d entries, fewer than %0d", owned, C));
+
+    // Every class of stop 2 into the stop
+    settled_cycle = ring_cycle;
+    for (int c = 0; c < C; c++) stream_pause[2][c] = 1'b0;
+    stream_pause[2][8 + sink] = 1'b0;
+    stream_quota[2][8 + sink] = -1;
     wait_ring(600);
-    stream_pause[2][0] = 1'b1;
+    for (int c = 0; c < C; c++) stream_pause[2][c] = 1'b1;
+    stream_pause[2][8 + sink] = 1'b1;
     wait_ring(200);
-    missing = board.missing_since(2, 0, settled_cycle);
+    for (int c = 0; c < C; c++) begin
+      missing = board.missing_since(2, c, settled_cycle);
+      if (missing > 0)
+        fail($sformatf("stop %0d: %0d flits of connection %0d of stop 2 lost behind another source's drop",
+                       sink, missing, c));
+    end
+    missing = board.missing_since(2, 8 + sink, settled_cycle);
     if (missing > 0)
-      fail($sformatf("stop %0d: %0d flits of connection 0 of stop 2 lost behind another source's drop", sink, missing));
+      fail($sformatf("stop %0d: %0d best-effort flits of stop 2 lost behind another source's drop", sink, missing));
 
     // A dropped last leaves its packet open until the next packet of
     // that connection, whose first flit closes it, so every stream sends
@@ -2305,13 +2347,19 @@ module chobe_ring_tb;
     fault_allowed[sink] = '0;
     stream_lossy[other_stop][other_connection] = 1'b0;
 
-    // Both connections off again
-    value = model.conn[2][0];
-    value.enable = 1'b0;
-    host_write(2, ADDRESS_CONN, register_word(value));
+    // Connections off again, table back
+    for (int c = 0; c < C; c++) begin
+      stream_pause[2][c] = 1'b0;
+      value = model.conn[2][c];
+      value.enable = 1'b0;
+      host_write(2, ADDRESS_CONN + 8'(c), register_word(value));
+    end
     value = model.conn[other_stop][other_connection];
     value.enable = 1'b0;
     host_write(other_stop, ADDRESS_CONN + 8'(other_connection), register_word(value));
+    for (int block = 0; block < 4; block++)
+      if (model.table_block(2, direction, block) !== original[block])
+        host_write(2, (direction == 0 ? ADDRESS_CW_TABLE : ADDRESS_CCW_TABLE) + 8'(block), original[block]);
     host_drain();
     fence();
   endtask
