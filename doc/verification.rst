@@ -281,19 +281,21 @@ design review findings that it covers.
        Next, connection 2 of stop 2 alone owns every ``cw`` index but the
        configuration slot and has one credit for stop 3, and every interval
        between its deliveries must be the budget's 29 cycles, or 30 where
-       the credit meets the configuration slot (section 4.2). Then
-       connection 0 of stop 2 and the other connection into stop 7 get 8
-       credits each and, with the best-effort flows into stop 7, fill its
-       17 places behind the stopped cluster. One more flit of the other
-       connection is dropped with the credit fault, and while that source
-       and class stays marked, every packet that stop 2 sends afterwards
-       must arrive whole. Last, every stop sends best-effort to the three
-       nearest stops on each ring, with 2 credits to the nearest on
-       ``ccw``, so flits to it leave back to back. Each cluster then resets
-       alone with its six packets open and its credits home, every packet
-       must be closed at its own destination within 100 cycles, and the
-       closing flits of each ring must leave the stop in consecutive slots
-       (section 4.3).
+       the credit meets the configuration slot (section 4.2). Then, in the
+       phase of drops beside other sources, connection 0 of stop 2 and the
+       other connection into stop 7 get 8 credits each and, with the
+       best-effort flows into stop 7, fill its 17 places behind the stopped
+       cluster. One more flit of the other connection is dropped with the
+       credit fault. While that source and class stays marked, every
+       connection of stop 2, each on the owned entries of connection 0 in
+       turn, and its best-effort destination send packets of one flit into
+       stop 7, and every flit must arrive. Last, every stop sends
+       best-effort to the three nearest stops on each ring, with 2 credits
+       to the nearest on ``ccw``, so flits to it leave back to back. Each
+       cluster then resets alone with its six packets open and its credits
+       home, every packet must be closed at its own destination within 100
+       cycles, and the closing flits of each ring must leave the stop in
+       consecutive slots (section 4.3).
      - 4.2, 5.2, 7.3, 8.2
      - R1, R4, R11, C5
    * - ``reconfig``
@@ -675,7 +677,7 @@ workload       2.3       19,387
 idle           6.4       54,843
 quarter        1.6       14,075
 burst          1.2       7,803
-besteffort     3.3       28,283
+besteffort     4.0       29,307
 reconfig       3.4       25,531
 ring_reset     4.5       19,047
 cluster_reset  6.5       18,107
@@ -683,7 +685,7 @@ resets         4.6       20,840
 clocks         2.7       17,667
 faults         1.4       10,427
 sweep          5.2       41,590
-total          43.3
+total          44.0
 ============== ========= ==============
 
 Each time is the lower of two measurements on a machine that other jobs
@@ -697,6 +699,15 @@ other jobs. Before them it had measured 33.4 and 37.3 seconds without the
 phase of section 4.4, and 47 at the top and 44 at the tile with it. Most of
 the time of ``workload``, ``quarter`` and ``idle`` goes into loading the
 full-load tables and registers (160 requests, 10,240 cycles).
+
+The row of ``besteffort`` comes from a later session, after every
+connection of stop 2 joined its phase of drops beside other sources, which
+added 1,024 ring cycles. There the run took 3.96 seconds, against 3.76 for
+the run before that change, each the lowest of six. In the same session the
+sign-off's bench check (``signoff run signoff/chobe_ring.toml --only
+bench``) passed all twelve runs and measured 48 seconds in all at the top,
+at a load average of 1 to 3, and the tile's check passed them in 61 seconds
+beside other jobs.
 
 6. Not covered
 ==============
@@ -820,10 +831,21 @@ control draw, and coverage stays at 100% of lines and 99.08% of branches.
 Mutant 29 (``cluster_input.sv``, the blocked mark of one buffer entry at
 stop 0 stuck at 0) survived while section 3.1 held transfers at stop 2
 alone, and is now caught by ``reconfig`` (``flit from stop 0 TDEST 9 index
-7 should have been dropped``). Mutant 6 (``ejection_buffer.sv:131``, ``dropping[14]`` of stop 7 stuck at
-1 where it should clear) survives, and so does mutant 95, explained above.
-Which port behaviour it changes was not analysed for this release, and it
-has no test that catches it yet. It is listed as an open item in the
-README. The release run's sign-off (run 23) gave the same at
-the top, and 30 of 30 and 20 of 20 at the tile, with 100% of lines and
-99.10% of branches at the top and 99.01% at the tile.
+7 should have been dropped``). The release run's sign-off (run 23) gave
+the same at the top, and 30 of 30 and 20 of 20 at the tile, with 100% of
+lines and 99.10% of branches at the top and 99.01% at the tile.
+
+Mutant 6 of that draw (``ejection_buffer.sv:131``, ``dropping[14]`` of stop
+7 stuck at 1 in ``dropping[s][k] <= 1'b0``) sets the drop mark of
+connection 2 of stop 2 at stop 7 whenever any mark there is updated, and
+only a flit of that connection with TLAST clears it. After a drop of another
+source or class at stop 7, the next packet of that connection into cluster
+7 is then discarded, although none of its flits was dropped.
+``besteffort`` catches it in its phase of drops beside other sources, where
+every connection of stop 2 sends into stop 7 while connection 1 of stop 4
+stays marked (``stop 7: 22 flits of connection 2 of stop 2 lost behind
+another source's drop``). With that phase, ``signoff run
+signoff/chobe_ring.toml --only coverage,mutants`` catches 30 of 30 in the
+full draw and 19 of 20 in the control draw at the top, mutant 95 being the
+survivor, and coverage reaches 100% of lines and 99.10% of branches (219 of
+221).
