@@ -6,6 +6,7 @@
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PICTURE      ?= openroad -no_init -exit
+OPEN_TIMER   ?= openroad -no_splash -no_init -threads 1 -exit
 BUILD        ?= build
 LEVELS       := ring_stop chobe_ring
 
@@ -91,7 +92,7 @@ TILE_DIR   = $(BUILD)/ring_stop
 TILE_LEF   = $(TILE_DIR)/views/ring_stop.lef
 TILE_LIBS  = $(foreach corner,SS TT FF,$(TILE_DIR)/views/ring_stop_$(corner).lib)
 TILE_VIEWS = $(TILE_LEF) $(TILE_LIBS)
-TOP_ENV    = MACRO_LEFS=$(TILE_LEF) TILE_DIR=$(TILE_DIR)
+TOP_ENV    = MACRO_LEFS=$(TILE_LEF) TILE_DIR=$(TILE_DIR) OPEN_EXTRACT='$(OPEN_TIMER)'
 
 $(eval $(call level_rules,ring_stop,,,,$(TILE_DIR)/ring_stop.lef))
 $(eval $(call level_rules,chobe_ring,$(TILE_VIEWS),$(TOP_ENV),$(BUILD)/chobe_ring/bumps.tsv))
@@ -170,7 +171,7 @@ gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/route.png
 endef
 
 $(eval $(call late_rules,ring_stop,constraints/ring_stop_test_clocks.sdc,,$(TILE_LEF)))
-$(eval $(call late_rules,chobe_ring,$(TILE_VIEWS) flow/chobe_ring/scan_bound.tcl flow/chobe_ring/clock_balance.tcl,$(TOP_ENV),,$(TILE_DIR)/final.gds))
+$(eval $(call late_rules,chobe_ring,$(TILE_VIEWS) flow/chobe_ring/scan_bound.tcl flow/chobe_ring/clock_balance.tcl flow/handoff/extract.tcl,$(TOP_ENV),,$(TILE_DIR)/final.gds))
 
 # ---------------------------------------------------------------
 # Tile timing views

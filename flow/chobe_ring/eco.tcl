@@ -34,8 +34,22 @@ proc read_all_modes {} {
   read_capture $::env(CAPTURE_SDC_FILE) $libs_slow $libs_fast $clock_slew
 }
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/7_eco_before.spef
+# ---------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------
+# The stage times on the extraction that sign-off and the hand-off read,
+# taken by OpenROAD from a DEF of the stage's own routes. The router's
+# extraction spreads a clock's branches differently, and left the tiles'
+# scan windows up to 8 ps from the hand-off's.
+proc extract_routes {name} {
+  set def $::build/$name.def
+  write_def $def
+  exec env LEVEL=chobe_ring BUILD_DIR=$::build DEF_FILE=$def SPEF_FILE=$::build/$name.spef \
+    {*}$::env(OPEN_EXTRACT) flow/handoff/extract.tcl > $::build/${name}_extract.log 2>@1
+  file delete $def
+}
+
+extract_routes 7_eco_before
 set ::clock_tree_built 1
 read_all_modes
 read_spef $build/7_eco_before.spef
@@ -152,8 +166,7 @@ write_db $build/7_eco.odb
 # ---------------------------------------------------------------
 # Figures
 # ---------------------------------------------------------------
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/7_eco.spef
+extract_routes 7_eco
 read_spef $build/7_eco.spef
 read_all_modes
 report_checks -path_delay min -scenes {fast shift_fast capture_fast} -group_path_count 5 -format end

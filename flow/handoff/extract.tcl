@@ -8,7 +8,7 @@ set build $::env(BUILD_DIR)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 if {[info exists tile_dir]} { read_lef $tile_dir/views/ring_stop.lef }
-read_def $build/final.def
+read_def [expr {[info exists ::env(DEF_FILE)] ? $::env(DEF_FILE) : "$build/final.def"}]
 
 # The technology LEF gives the cuts no resistance, so each via layer gets
 # the kit's figure from its RC script (there in kilohms), as sign-off
