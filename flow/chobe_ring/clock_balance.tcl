@@ -481,9 +481,10 @@ proc size_top_gates {sizes} {
 # before the tiles' earliest register take the slower size that brings
 # them closest to it from after, as long as the slew at the registers
 # stays within the clock limit and they come no later than the tiles'
-# latest. Arrivals are those of the functional scene at SS, and the tiles'
-# registers are their pins' arrivals plus the view's internal path at the
-# pin's slew.
+# latest. A group that no leaf size brings that late gets a buffer of its
+# own behind the gate. Arrivals are those of the functional scene at SS,
+# and the tiles' registers are their pins' arrivals plus the view's
+# internal path at the pin's slew.
 proc gate_leaves {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -509,6 +510,40 @@ proc group_slew {pins} {
   tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
 }
 
+# At or after the tiles' earliest register beats before it; after it the
+# earliest wins, and before it the latest.
+proc earlier_fit {early best_early floor} {
+  set fits      [expr {$early >= $floor - 0.05}]
+  set best_fits [expr {$best_early >= $floor - 0.05}]
+  expr {($fits && !$best_fits) || ($fits && $best_fits && $early < $best_early - 0.05)
+        || (!$fits && !$best_fits && $early > $best_early + 0.05)}
+}
+
+# The leaf size, and the stage size where a stage is given, that brings a
+# group nearest the floor within the limits. Returns the sizes and the
+# group's earliest arrival, or nothing if no size keeps the limits.
+proc size_gate_group {pins leaves stage sizes slew_limit floor ceiling scene} {
+  set best {}
+  set best_early -1e9
+  foreach stage_size [expr {$stage eq "" ? {-} : $sizes}] {
+    if {$stage ne ""} { replace_cell $stage $stage_size }
+    foreach size $sizes {
+      foreach leaf $leaves { replace_cell $leaf $size }
+      lassign [group_span $pins $scene] early late
+      if {[group_slew $pins] > $slew_limit || $late > $ceiling} { continue }
+      if {$best eq "" || [earlier_fit $early $best_early $floor]} {
+        set best [list $size $stage_size]
+        set best_early $early
+      }
+    }
+  }
+  if {$best eq ""} { return {} }
+  lassign $best size stage_size
+  if {$stage ne ""} { replace_cell $stage $stage_size }
+  foreach leaf $leaves { replace_cell $leaf $size }
+  list $size $stage_size $best_early
+}
+
 proc delay_early_gates {tile_master sizes slew_limit min_tree max_tree scene} {
   set block [ord::get_db_block]
   set tile_early 1e9
@@ -526,41 +561,45 @@ proc delay_early_gates {tile_master sizes slew_limit min_tree max_tree scene} {
   set resized {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} { continue }
-    set leaves [gate_leaves [[$inst findITerm GCLK] getNet]]
+    set gclk   [[$inst findITerm GCLK] getNet]
+    set leaves [gate_leaves $gclk]
     if {![llength $leaves]} { continue }
-    set pins [gate_registers [[$inst findITerm GCLK] getNet]]
+    set pins [gate_registers $gclk]
     if {![llength $pins]} { continue }
     lassign [group_span $pins $scene] before_early before_late
     if {$before_early >= $tile_early} { continue }
 
     set originals [lmap leaf $leaves { [$leaf getMaster] getName }]
-    set best {}
-    set best_early $before_early
-    foreach size $sizes {
-      foreach leaf $leaves { replace_cell $leaf $size }
-      lassign [group_span $pins $scene] early late
-      if {[group_slew $pins] > $slew_limit || $late > $tile_late} { continue }
-      # At or after the tiles' earliest register beats before it; after
-      # it the earliest wins, and before it the latest.
-      set fits      [expr {$early >= $tile_early - 0.05}]
-      set best_fits [expr {$best_early >= $tile_early - 0.05}]
-      if {$best eq "" && !$fits && $early <= $best_early} { continue }
-      if {$best eq "" || ($fits && !$best_fits) || ($fits && $best_fits && $early < $best_early - 0.05)
-          || (!$fits && !$best_fits && $early > $best_early + 0.05)} {
-        set best $size
-        set best_early $early
-      }
-    }
-    if {$best eq ""} {
+    set result [size_gate_group $pins $leaves "" $sizes $slew_limit $tile_early $tile_late $scene]
+    if {![llength $result] || [lindex $result 2] < $before_early + 0.05} {
       foreach leaf $leaves original $originals { replace_cell $leaf $original }
+      set result {}
+    }
+
+    # The stage takes a size with the leaves
+    set stage ""
+    if {![llength $result] || [lindex $result 2] < $tile_early - 0.05} {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell [lindex $sizes 0] -net [$gclk getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name early_stage -net_name early_stage
+      set stage [[[[lindex $leaves 0] findITerm A] getNet] getFirstOutput]
+      if {$stage eq "NULL" || [$stage getInst] eq $inst} { error "early gates: no stage after [$inst getName]" }
+      set stage [$stage getInst]
+      set staged [size_gate_group $pins $leaves $stage $sizes $slew_limit $tile_early $tile_late $scene]
+      if {![llength $staged]} { error "early gates: [$stage getName] after [$inst getName] keeps no size within the limits" }
+      set result $staged
+    }
+
+    if {![llength $result]} {
       puts [format "early gates: %-36s kept, registers from %.1f ps" [$inst getName] $before_early]
       continue
     }
-    foreach leaf $leaves { replace_cell $leaf $best }
     lappend resized {*}[lmap leaf $leaves { $leaf getName }]
-    lassign [group_span $pins $scene] early late
-    puts [format "early gates: %-36s leaves %s -> %s, registers from %.1f -> %.1f ps" \
-      [$inst getName] [lsort -unique $originals] $best $before_early $early]
+    lassign $result size stage_size early
+    puts [format "early gates: %-36s leaves %s -> %s%s, registers from %.1f -> %.1f ps" \
+      [$inst getName] [lsort -unique $originals] $size \
+      [expr {$stage eq "" ? "" : " behind [$stage getName] $stage_size"}] $before_early $early]
   }
   return $resized
 }
