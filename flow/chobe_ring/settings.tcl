@@ -144,22 +144,19 @@ set port_buffer        BUFx2_ASAP7_75t_R
 # Scan clock trims. In test mode a tile's ring_clk pin must trail its
 # scan_clk pin by an offset inside the budget of the tile's constraints
 # (96 to 168 ps at SS, 54 to 101 ps at FF). The tile's own driving cells
-# on its two clock pins move that budget by 10.3 ps at SS and 4.7 ps at
-# FF (check-pin-offset), to a middle of 142.3 ps at SS, 101.4 ps at TT
-# and 82.2 ps at FF. Each window's middle, as the capture mode's derates
-# give it, is aimed at SS and FF. Aimed at those middles, the check's
-# windows came out 1.3 ps (SS) and 0.4 ps (FF) later than the routed
-# stage's own, whose extraction differs, and 2.4, 1.1 and 3.5 ps early at
-# SS, TT and FF, while TT is not timed in the stage (run 20, attempt 3).
-# The aims below move SS by 1.6 ps and FF by 2.2 ps, which leaves equal
-# room on both sides at SS and FF and about 5 ps at TT. Each
-# tile has a trim buffer of its own ahead of its scan_clk pin from the
-# tree stage on, so that the routed stage sizes it on its own routes.
-# Trims and the mux's scan leaf take their size from a finer ladder than
-# the tree's, since the tree's steps left the windows 8 ps apart at every
-# corner (run 20). The mux's leaf is given back the wire to its driver
-# that run 19's tree had.
-set scan_window_middle {capture_slow 139.8 capture_fast 81.1}
+# on its two clock pins move that budget (check-pin-offset) to a middle of
+# 142.4 ps at SS, 101.5 ps at TT and 82.2 ps at FF. Each window's middle,
+# as the capture mode's derates give it on the hand-off's extraction, is
+# aimed at SS and FF. Aimed at those middles, the check found the eight
+# windows' extremes 3.1 ps late at SS and 1.6 ps early at FF, after the
+# ECO's routes (run 24, attempt a), so the aims below take those out, and
+# TT follows them. Each tile has a trim buffer of its own ahead of its
+# scan_clk pin from the tree stage on, so that the routed stage sizes it
+# on its own routes. Trims and the mux's scan leaf take their size from a
+# finer ladder than the tree's, since the tree's steps left the windows
+# 8 ps apart at every corner (run 20). The mux's leaf is given back the
+# wire to its driver that run 19's tree had.
+set scan_window_middle {capture_slow 139.4 capture_fast 83.8}
 set scan_offset_buffer BUFx4_ASAP7_75t_R
 set scan_trim_buffers  {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
                         BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
