@@ -53,7 +53,7 @@ hold cell ceiling and on the ring-domain skew at SS, both listed in
    PASS check-power
 
 The figures are compared with release 1.3 in the release notes, section
-1.2. The power check gave 73.27 mW at full load for all levels and
+2.2. The power check gave 73.27 mW at full load for all levels and
 7.97 mW for one tile, with idle at 12.0% and 12.7% and quarter load at
 37.6% and 38.0% of full load.
 
