@@ -23,10 +23,9 @@ Every view is built by ``make handoff`` from the committed sources and the
 shipped layouts, which ``make`` builds in ``build`` (section 1.4). The
 hand-off folder and the figures of this section are those of release 1.3
 (commit e0589ea), built from a clean clone: 106 files, on the layouts of
-runs 18 (tile) and 20 (top). Release 1.4's ``make handoff`` stops at the
-view check, whose tile ``capture`` views at TT and FF give the setup arc of
-``ring_rst_n`` 146.5 ps and 77.0 ps above the routed tile's timing, so no
-hand-off folder of release 1.4 is assembled (release notes, section 1). The target fails when a view is missing or
+runs 18 (tile) and 20 (top). Release 1.5's ``make handoff`` (commit 0724067, run 25) assembled
+the same 106 files on release 1.4's tile and run 24's top, with every view
+check passed (release notes, section 1). The target fails when a view is missing or
 does not read back (section 1.2). The hand-off folder (``build/handoff``)
 holds one folder per level, the sensor site view and a ``MANIFEST`` of
 SHA-256 sums. The views of each level are listed below.

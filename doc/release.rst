@@ -8,7 +8,95 @@ chobe-ring release notes
 
 Each release is named by its commit. The repository holds no tags.
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 of chobe-ring is commit 0724067. It keeps release 1.4's RTL
+(frozen at commit db21277) and tile (run 22), and lays the top out again
+(run 24). The top's routed stage times on OpenROAD's extraction of its own
+routes, the one that sign-off and the hand-off read, in place of the
+router's, which had put the tiles' scan windows up to 6 ps from where the
+checks found them and the ring clock pins 2.3 ps apart where they were
+5.7 ps apart. A clock gate whose
+registers no leaf size brings to the tiles' earliest register gets a
+buffer of its own, and the scan trims are aimed again. The view check now
+times a pin with two clocks for each clock with the other's launches taken
+out, and the bench catches mutant 6.
+
+A clean clone of commit c96b30a at ``/work/rel15``, run with ``env -i`` and
+only ``PATH``, ``HOME`` (empty) and ``PYTHON_EXE`` set, ran ``make layout``
+(16 minutes). Both levels' final netlists, DEFs and SPEFs, and the tile's
+LEF and Liberty views, came out byte-identical to the working build's. It
+ran ``make -k checks`` (40 minutes), which failed only on the tile's hold
+cell ceiling and on the ring-domain skew at SS in ``shift`` and
+``capture``, both in ``signoff/pending``, and ``make signoff-ring_stop``
+with the release bars beside them (35 minutes), which gave ``SIGNOFF PASS
+ring_stop`` (28 checks) on the record rows of release 1.4, whose tile it
+is. Moved to commit 0724067, which adds only the top's rows of the record
+from the working build's ``--record`` run, it ran ``python3
+flow/bump_sources.py --check`` and the top's sign-off with the release bars,
+which gave ``SIGNOFF PASS chobe_ring`` (30 checks) with the record check
+within 2% of those rows, and then ``make handoff``. That read every view back, passed the view
+check on all 18 views of both levels (largest difference 3.01 ps at the
+tile against 4.0 ps and 4.50 ps at the top against 6.0 ps), reproduced
+every sign-off setup and hold figure within 1 ps from the stand-alone SDC,
+and assembled 106 files in ``build/handoff`` (72 minutes). The
+figures are listed below (run 25).
+
+1.1 Changes from release 1.4
+----------------------------
+
+The changes are listed below.
+
+================================= ==================================================================
+Change                            Where
+================================= ==================================================================
+top's routed stage on the         ``flow/chobe_ring/eco.tcl``, ``flow/handoff/extract.tcl``,
+hand-off's extraction             ``flow/flow.mk`` (run 24, section 2)
+a buffer behind an early clock    ``flow/chobe_ring/clock_balance.tcl`` (run 24, section 3)
+gate
+scan trim aims 139.4 ps at SS     ``flow/chobe_ring/settings.tcl`` (run 24, section 4)
+and 83.8 ps at FF
+view check: a pin with two        ``checks/views_timing.tcl``, its bad input in
+clocks timed for each clock       ``tests/cases/checks/views_timing_moved`` (run 24, section 1)
+alone
+every class of stop 2 into stop   ``tb/chobe_ring_tb.sv``; test plan sections 3 and 8 (run 24,
+7 beside another source's drop    section 5)
+================================= ==================================================================
+
+1.2 Release 1.5 against release 1.4
+-----------------------------------
+
+Release 1.5 is compared with release 1.4 below. Sign-off figures are those
+of each level's run in the clean clone, and flat, skew, pin offset, hold
+cell and power figures those of its ``make checks``. The tile is release
+1.4's, and its figures are not repeated.
+
+=================================== ======================= =======================
+Figure                              Release 1.4 (runs 22,   Release 1.5 (runs 24,
+                                    23)                     25)
+=================================== ======================= =======================
+top func setup SS / TT / FF (ps)    +22.4 / +187.9 / +264.4 +22.4 / +187.9 / +264.4
+top func hold SS / TT / FF (ps)     +41.0 / +25.9 / +15.9   +38.5 / +24.9 / +15.5
+top shift and capture hold FF       +15.9 ps                +15.5 ps
+top cell area / power with tiles    2,047.12 um2 / 72.56 mW 2,042.19 um2 / 72.54 mW
+top static drop                     1.64%                   1.64%
+flat func setup SS / hold FF        +18.9 / +16.0 ps        +18.9 / +15.5 ps
+flat shift / capture hold FF        +11.8 / +11.8 ps        +11.6 / +11.6 ps
+ring-domain skew SS, func / test    71.5 / 75.9 ps          68.2 / 72.9 ps
+ring-domain skew FF, func / test    46.5 / 49.8 ps          49.1 / 52.4 ps
+pin offset margin SS / TT / FF      1.6 / 8.7, 4.1 / 5.8,   6.4 / 7.5, 6.8 / 7.0,
+                                    3.5 / 8.2 ps            3.2 / 9.2 ps
+hold cells, tile / top              2,999 / 560             2,999 / 485
+own power, all levels / idle /      73.27 mW / 12.0% /      73.27 mW / 12.0% /
+quarter                             37.6%                   37.5%
+mutants at the top, all / control   29 of 30 / 19 of 20     30 of 30 / 19 of 20
+view check                          fails on the tile's     passes on all 18
+                                    capture views at TT
+                                    and FF
+=================================== ======================= =======================
+
+2. Release 1.4
 ==============
 
 Release 1.4 of chobe-ring is commit 322ade9. It mends three faults of the
@@ -47,7 +135,7 @@ the top's 6.0 ps), so the hand-off folder was not assembled
 hold cell ceiling and the ring-domain skew at SS, both in
 ``signoff/pending``. The figures are listed below (run 23).
 
-1.1 Changes from release 1.3
+2.1 Changes from release 1.3
 ----------------------------
 
 The changes are listed below.
@@ -76,7 +164,7 @@ three directed tests              ``tb/``, ``make bench-connections`` in CI; tes
 document corrections              datasheet, integration notes, plan, protocol models
 ================================= ==================================================================
 
-1.2 Release 1.4 against release 1.3
+2.2 Release 1.4 against release 1.3
 -----------------------------------
 
 Release 1.4 is compared with release 1.3 below. Sign-off figures are those
@@ -116,7 +204,7 @@ the rebuilt one (``signoff/pending``). Mutant 6 of the new draw, a drop
 state of the ejection buffer at stop 7 set where it should be cleared,
 survives at the top (test plan, section 8).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 of chobe-ring is commit e0589ea. It keeps the RTL frozen at
@@ -142,7 +230,7 @@ check and documents, and ran ``make handoff`` (24 minutes, on the
 sign-off runs and power reports of the first). It built 106 files in
 ``build/handoff`` with their ``MANIFEST``, read every LEF and Liberty view of
 both levels back in all three modes, passed the view check on all 18 views
-(section 2.2 below), reproduced every sign-off slack of both levels in the
+(section 3.2 below), reproduced every sign-off slack of both levels in the
 three modes at SS and FF within 0.001 ps from the stand-alone SDC, passed
 the pin offset and link minimum checks, and wrote the power reports and
 drop maps of runs/power_ir.rst. The same clone at e0589ea then ran ``make
@@ -154,7 +242,7 @@ the top in the clone gave the figures of ``runs/signoff.csv``, whose rows
 of the tile are release 1.2's. The command writes the file with the name,
 figure and value columns; the release column is the project's own.
 
-2.1 Changes from release 1.2
+3.1 Changes from release 1.2
 ----------------------------
 
 The changes are listed below.
@@ -186,7 +274,7 @@ copied; record file with its
 release
 ================================= ==================================================================
 
-2.2 Release 1.3 against release 1.2
+3.2 Release 1.3 against release 1.2
 -----------------------------------
 
 Release 1.3 is compared with release 1.2 below. Sign-off figures are those
@@ -247,7 +335,7 @@ The top on the tiles' views against flat timing, over the eight tiles and
 the paths into and out of each tile's link pins, is within 4.4 ps at SS,
 2.7 ps at TT and 1.9 ps at FF, against 6.0 ps.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 of chobe-ring is commit 2c5da74. It rebuilds both levels from
@@ -272,7 +360,7 @@ wrote the power reports and drop maps of runs/power_ir.rst, whose figures
 and pictures equal the working build's. The whole run took 2 hours 25
 minutes.
 
-3.1 Changes from release 1.1
+4.1 Changes from release 1.1
 ----------------------------
 
 ================================= ==================================================================
@@ -304,7 +392,7 @@ hold cell ceilings and release    ``make check-hold-cells``, goals in ``signoff/
 1.1's margins as targets
 ================================= ==================================================================
 
-3.2 Release 1.2 against release 1.1
+4.2 Release 1.2 against release 1.1
 -----------------------------------
 
 Release 1.2 is compared with release 1.1 below. Cell counts are those of
@@ -348,7 +436,7 @@ ring-domain skew SS, func / test    63.9 / 67.1 ps          64.0 / 67.9 ps
 ring-domain skew FF, func / test    not recorded            42.7 / 45.1 ps
 =================================== ======================= =======================
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 of chobe-ring is commit 44091db. It holds the RTL frozen at
@@ -357,7 +445,7 @@ release 1.0 unchanged, and adds scan capture as a third timing mode at
 both levels, closed by an ECO on the 1.0 layouts (runs 15 and 16). Its
 figures are those of run 16, which the README's table lists.
 
-4.1 Changes from release 1.0
+5.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -379,7 +467,7 @@ hand-off                          stand-alone SDC for ``capture``, LEF and Liber
 CI                                every mode's constraint names on the placed tile
 ================================= ==================================================================
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 The release was built from a clean checkout of commit 44091db with an
@@ -405,7 +493,7 @@ Step                        Result
                             failed on their bad inputs, as they must
 =========================== ===================================================================
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of chobe-ring is commit 719f6e9. It holds the RTL frozen at
@@ -435,7 +523,7 @@ Release 1.0 timed ``func`` and ``shift`` only. Its configurations
 (``signoff/ring_stop.toml``, ``signoff/chobe_ring.toml``) now include
 ``capture``, in which its tile misses hold (run 15).
 
-6. Contents
+7. Contents
 ===========
 
 The hand-off folder holds, for each level, the GDS, LEF abstract, Liberty

@@ -67,6 +67,9 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 22  chobe_ring route+eco   +22.4   0       +16.0  0        0     74,798    22-release-1.4.rst
 23  ring_stop  sign-off    +21.1   0       +15.3  0        0     5,632     23-release-1.4.rst
 23  chobe_ring sign-off    +22.4   0       +15.9  0        0     74,798    23-release-1.4.rst
+24  chobe_ring route+eco   +22.4   0       +15.5  0        0     74,793    24-top-clock-aims.rst
+25  ring_stop  sign-off    +21.1   0       +15.3  0        0     5,632     25-release-1.5.rst
+25  chobe_ring sign-off    +22.4   0       +15.5  0        0     74,793    25-release-1.5.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
@@ -87,4 +90,8 @@ the run record gives the others by the pin offset check. Run 21 is release
 off with the release bars. Run 22 rebuilt both levels on the mended RTL of
 release 1.4 in twelve layouts; only the shipped one is listed, and the run
 record gives the others. Run 23 is release 1.4's clean clone, which rebuilt
-both levels byte for byte and signed them off with the release bars.
+both levels byte for byte and signed them off with the release bars. Run 24
+rebuilt the top twice on run 22's tile; only the shipped second attempt is
+listed, and the run record gives the first by the project's checks. Run 25
+is release 1.5's clean clone, which rebuilt both levels byte for byte and
+signed them off with the release bars.
