@@ -3523,6 +3523,95 @@ module chobe_ring_tb;
   endtask
 
   // ===============================================================
+  // Best-effort values blocked by their register
+  // ===============================================================
+  // Stop 0 sends to BE[1], enabled with a zero limit, and stop 3 to BE[7],
+  // disabled with a limit of 2. Other registers of both stops are written
+  // with their own values after the blocking writes and again during the
+  // traffic. A flit queued for a disabled destination is also discarded
+  // with the TDEST fault, so stop 3 holds its packet open across a FAULT
+  // clear, and the rest of the packet must not set the fault again.
+  localparam int ZERO_LIMIT_STOP        = 0;
+  localparam int ZERO_LIMIT_DESTINATION = 1;
+  localparam int DISABLED_STOP          = 3;
+  localparam int DISABLED_DESTINATION   = 7;
+  localparam int DISABLED_LIMIT         = 2;
+
+  // Fields written back unchanged, always accepted
+  task automatic rewrite_unchanged(int stop, logic [7:0] address);
+    register_model value;
+    if (address >= ADDRESS_BE) value = model.be[stop][address - ADDRESS_BE];
+    else value = model.conn[stop][address - ADDRESS_CONN];
+    host_write(stop, address, register_word(value));
+  endtask
+
+  task automatic wait_accepted(int k, int t, int count, string what);
+    real limit;
+    limit = $realtime + 400.0 * ring_period;
+    while (accepted_count[k][t] < count && $realtime < limit) wait_ring(1);
+    if (accepted_count[k][t] < count) fail($sformatf("stop %0d: %s on TDEST %0d not taken", k, what, t));
+  endtask
+
+  task automatic block_best_effort();
+    register_model value;
+    value = model.be[ZERO_LIMIT_STOP][ZERO_LIMIT_DESTINATION];
+    value.enable = 1'b1;
+    value.limit  = 4'd0;
+    host_write(ZERO_LIMIT_STOP, ADDRESS_BE + 8'(ZERO_LIMIT_DESTINATION), register_word(value));
+    value = model.be[DISABLED_STOP][DISABLED_DESTINATION];
+    value.enable = 1'b0;
+    value.limit  = 4'(DISABLED_LIMIT);
+    host_write(DISABLED_STOP, ADDRESS_BE + 8'(DISABLED_DESTINATION), register_word(value));
+    rewrite_unchanged(ZERO_LIMIT_STOP, ADDRESS_CONN);
+    rewrite_unchanged(DISABLED_STOP, ADDRESS_CONN);
+  endtask
+
+  function automatic void blocked_best_effort_streams();
+    int t;
+    t = 8 + ZERO_LIMIT_DESTINATION;
+    stream_on[ZERO_LIMIT_STOP][t]       = 1'b1;
+    stream_drop[ZERO_LIMIT_STOP][t]     = 1'b1;
+    stream_interval[ZERO_LIMIT_STOP][t] = 40.0;
+    t = 8 + DISABLED_DESTINATION;
+    stream_on[DISABLED_STOP][t]        = 1'b1;
+    stream_drop[DISABLED_STOP][t]      = 1'b1;
+    stream_hold_last[DISABLED_STOP][t] = 1'b1;
+    stream_interval[DISABLED_STOP][t]  = 16.0;
+  endfunction
+
+  task automatic blocked_best_effort_traffic();
+    int           t;
+    int           taken;
+    logic [111:0] value;
+    t = 8 + DISABLED_DESTINATION;
+    taken = accepted_count[DISABLED_STOP][t];
+
+    // Zero limit
+    rewrite_unchanged(ZERO_LIMIT_STOP, ADDRESS_BE + 8'(ZERO_LIMIT_DESTINATION + 1));
+    check_register(ZERO_LIMIT_STOP, ADDRESS_BE + 8'(ZERO_LIMIT_DESTINATION), 1'b0, 1'b0);
+
+    // Disabled with a limit, one fault per packet
+    wait_accepted(DISABLED_STOP, t, taken + 2, "packet to a disabled destination");
+    host_write(DISABLED_STOP, ADDRESS_FAULT, 112'(1) << FAULT_TDEST, 1'b0);
+    rewrite_unchanged(DISABLED_STOP, ADDRESS_BE + 8'(DISABLED_DESTINATION - 1));
+    check_register(DISABLED_STOP, ADDRESS_BE + 8'(DISABLED_DESTINATION), 1'b0, 1'b1);
+    host_read(DISABLED_STOP, ADDRESS_FAULT, value);
+    if (value[FAULT_TDEST] !== 1'b0)
+      fail($sformatf("stop %0d: rest of a packet to BE[%0d], disabled with limit %0d, set the TDEST fault again",
+                     DISABLED_STOP, DISABLED_DESTINATION, DISABLED_LIMIT));
+
+    // Packet ended, and the next one flagged
+    while (presenting[DISABLED_STOP] && present_tdest[DISABLED_STOP] == t) wait_ring(1);
+    stream_hold_last[DISABLED_STOP][t] = 1'b0;
+    packet_remaining[DISABLED_STOP][t] = 1;
+    wait_accepted(DISABLED_STOP, t, accepted_count[DISABLED_STOP][t] + 2, "packet after the held one");
+    wait_ring(20);
+    if (stop_fault[ZERO_LIMIT_STOP] !== 1'b1)
+      fail($sformatf("stop %0d: transfers to BE[%0d], enabled with a zero limit, set no TDEST fault",
+                     ZERO_LIMIT_STOP, ZERO_LIMIT_DESTINATION));
+  endtask
+
+  // ===============================================================
   // Run: faults
   // ===============================================================
   task automatic run_faults();
@@ -3565,6 +3654,9 @@ module chobe_ring_tb;
         fail($sformatf("stop %0d: ID reads %h", k, value[15:0]));
     end
 
+    // Best-effort destinations blocked, other registers written after them
+    block_best_effort();
+
     // Best-effort destination enabled with a zero limit
     zero_limit = -1;
     for (int d = 0; d < STOPS; d++)
@@ -3573,8 +3665,8 @@ module chobe_ring_tb;
       be_value = model.be[4][zero_limit];
       be_value.enable = 1'b1;
       host_write(4, ADDRESS_BE + 8'(zero_limit), register_word(be_value));
-      fence();
     end
+    fence();
 
     // TDEST faults in mid-traffic, the stream keeps moving
     for (int s = 0; s < STOPS; s++)
@@ -3584,6 +3676,8 @@ module chobe_ring_tb;
     must[2][FAULT_TDEST] = 1'b1;
     if (zero_limit >= 0) must[4][FAULT_TDEST] = 1'b1;
     must[6][FAULT_TDEST] = 1'b1;
+    must[ZERO_LIMIT_STOP][FAULT_TDEST] = 1'b1;
+    must[DISABLED_STOP][FAULT_TDEST]   = 1'b1;
     for (int k = 0; k < STOPS; k++) fault_allowed[k] |= must[k];
     stream_on[1][blocked_tdest]   = 1'b1;
     stream_drop[1][blocked_tdest] = 1'b1;
@@ -3603,7 +3697,11 @@ module chobe_ring_tb;
         stream_interval[6][c] = 40.0;
         break;
       end
-    wait_ring(500);
+    blocked_best_effort_streams();
+    fork
+      wait_ring(500);
+      blocked_best_effort_traffic();
+    join
     for (int s = 0; s < STOPS; s++)
       for (int t = 0; t < STREAMS; t++) begin
         if (!stream_on[s][t]) continue;
