@@ -35,7 +35,7 @@ ci:
 # ---------------------------------------------------------------
 # Both levels run side by side, each on half the cores, since the
 # mutants repeat the bench many times. Coverage is held from RTL freeze on.
-CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
 ci-functions:
 	@mkdir -p build/ci

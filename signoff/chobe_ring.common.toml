@@ -169,3 +169,14 @@ modes  = ["func"]
 from   = ["scan_in"]
 to     = ["u_stop*.scan_in"]
 reason = "the functional mode holds scan_en at 0, so scan_in reaches only the tiles' deselected scan inputs"
+
+# ---------------------------------------------------------------
+# Planted faults
+# ---------------------------------------------------------------
+# A best-effort destination that is disabled with a non-zero limit, or
+# enabled with a zero limit, must stay blocked at the cluster port after
+# later writes to the stop's other registers.
+[[fault]]
+name  = "best_effort_view"
+patch = "tests/cases/rtl_faults/best_effort_view.patch"
+fails = "bench:run/test=faults"
