@@ -371,9 +371,12 @@ design review findings that it covers.
      - The owned-slot conflict of the schedule sets the schedule fault where
        the tables predict it, and only there. TDEST faults in mid-traffic
        (connection value C, a disabled connection, best-effort to the stop
-       itself and to a destination enabled with a zero limit) are accepted,
-       dropped and
-       flagged while the other streams keep moving. A write to an unknown
+       itself, to a destination enabled with a zero limit and to one
+       disabled with a limit of 2) are accepted, dropped and flagged while
+       the other streams keep moving. The two best-effort destinations at
+       stops 0 and 3 stay blocked while other registers of their stops are
+       written before and during their traffic, and the rest of a dropped
+       packet sets no second fault after a FAULT clear. A write to an unknown
        address and a limit of 9 set the configuration fault and change
        nothing, and so does a read of ``CONN[C]`` to ``CONN[7]``, which
        answers zero. A best-effort queue that cannot drain, for want of
@@ -683,9 +686,9 @@ ring_reset     4.5       19,047
 cluster_reset  6.5       18,107
 resets         4.6       20,840
 clocks         2.7       17,667
-faults         1.4       10,427
+faults         1.6       10,683
 sweep          5.2       41,590
-total          44.0
+total          44.2
 ============== ========= ==============
 
 Each time is the lower of two measurements on a machine that other jobs
@@ -708,6 +711,14 @@ sign-off's bench check (``signoff run signoff/chobe_ring.toml --only
 bench``) passed all twelve runs and measured 48 seconds in all at the top,
 at a load average of 1 to 3, and the tile's check passed them in 61 seconds
 beside other jobs.
+
+The row of ``faults`` is also later. The blocked best-effort destinations
+of stops 0 and 3 added 256 ring cycles, and the run took 1.62 seconds
+against 1.51 for the run before, each the lowest of two or more beside a
+layout run on the same machine. There the sign-off's bench check
+(``signoff run signoff/chobe_ring.toml --only bench``) measured 62 seconds
+for the twelve runs before the change and 63 after it, each beside other
+jobs.
 
 6. Not covered
 ==============
@@ -849,3 +860,30 @@ signoff/chobe_ring.toml --only coverage,mutants`` catches 30 of 30 in the
 full draw and 19 of 20 in the control draw at the top, mutant 95 being the
 survivor, and coverage reaches 100% of lines and 99.10% of branches (219 of
 221).
+
+9. Planted faults
+=================
+
+The top's sign-off configuration plants one fault of its own, which the
+``faults`` check applies to a copy of the project and which must turn a
+passing run into a failing one. It is listed in the table below.
+
+==================== ========================================== ==============================================
+Name                 Fault                                      Caught by
+==================== ========================================== ==============================================
+``best_effort_view`` ``credit_registers.sv``: the cluster side  ``faults``: ``stop 0: transfers to BE[1],
+                     view of a best-effort destination formed   enabled with a zero limit, set no TDEST
+                     as enable OR a non-zero limit, where it    fault`` and ``stop 3: rest of a packet to
+                     is enable AND a non-zero limit, whenever   BE[7], disabled with limit 2, set the TDEST
+                     another register of the stop is written    fault again``
+==================== ========================================== ==============================================
+
+The patch is ``tests/cases/rtl_faults/best_effort_view.patch``. The fault
+leaves the view right in the cycle of the write to that destination, so
+only a later write to another register of the same stop shows it. In a
+clone with this phase, ``make ci-functions`` (the sign-off's lock, design,
+bench, coverage, mutants and faults checks of both levels) passed. The
+planted fault ended ``faults`` in ``BENCH FAIL after 20 errors``, the top's
+mutants were caught 30 of 30 and 19 of 20 with coverage at 100% of lines
+and 99.10% of branches, and the tile's 30 of 30 and 20 of 20 with 100% and
+99.01%.
