@@ -70,6 +70,8 @@ Run Level      Stage       WNS     TNS     Hold   Overflow DRC   Area um2  Recor
 24  chobe_ring route+eco   +22.4   0       +15.5  0        0     74,793    24-top-clock-aims.rst
 25  ring_stop  sign-off    +21.1   0       +15.3  0        0     5,632     25-release-1.5.rst
 25  chobe_ring sign-off    +22.4   0       +15.5  0        0     74,793    25-release-1.5.rst
+26  ring_stop  sign-off    +21.1   0       +15.3  0        0     5,632     26-best-effort-view-test.rst
+26  chobe_ring sign-off    +22.4   0       +15.5  0        0     74,793    26-best-effort-view-test.rst
 === ========== =========== ======= ======= ====== ======== ===== ========= ===================
 
 In run 13, (a) is the trial with a skew limit on the tree builder and (b) the
@@ -94,4 +96,6 @@ both levels byte for byte and signed them off with the release bars. Run 24
 rebuilt the top twice on run 22's tile; only the shipped second attempt is
 listed, and the run record gives the first by the project's checks. Run 25
 is release 1.5's clean clone, which rebuilt both levels byte for byte and
-signed them off with the release bars.
+signed them off with the release bars. Run 26 laid out both levels again
+on a new machine, after the bench's ``faults`` run was extended, and signed
+them off with the release bars.
